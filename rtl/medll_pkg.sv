@@ -2,7 +2,7 @@
 package medll_pkg;
 
   // channel count, 4 to 7 accepted
-  localparam int NUM_CHANNELS = 6;
+  localparam int NUM_CHANNELS = 4;
 
   // taps and accumulators
   localparam int NUM_TAPS = 9;
@@ -49,7 +49,7 @@ package medll_pkg;
   localparam logic [7:0] LENGTH_STATUS_REQUEST = 8'd0;
 
   localparam logic [7:0] LENGTH_FIT = 8'd36;
-  localparam logic [7:0] LENGTH_RAW_TAPS = 8'd48;
+  localparam logic [7:0] LENGTH_RAW_TAPS = 8'd52;
   localparam logic [7:0] LENGTH_STATUS = 8'd12;
 
   // TAP
