@@ -1,4 +1,4 @@
-// Nine-term signed 12 by 12 dot product, three pipeline stages
+// Nine-term signed 12 by 12 dot product, two pipeline stages
 module fit_dot_product (
   input  logic               clk,
   input  logic               rst_n,
@@ -7,28 +7,23 @@ module fit_dot_product (
   output logic [27:0]        sum
 );
 
-  logic [8:0][23:0] product_q;
+  logic [8:0][23:0] product;
   logic [2:0][25:0] partial_q;
   logic [27:0]      sum_q;
 
-  // products
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product_q <= '0;
-    end else begin
-      for (int k = 0; k < 9; k++) begin
-        product_q[k] <= 24'($signed(reference[k]) * $signed(residual[k]));
-      end
+  // products and three partial sums of three
+  always_comb begin
+    for (int k = 0; k < 9; k++) begin
+      product[k] = 24'($signed(reference[k]) * $signed(residual[k]));
     end
   end
 
-  // three partial sums of three
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       partial_q <= '0;
     end else begin
       for (int g = 0; g < 3; g++) begin
-        partial_q[g] <= 26'($signed(product_q[3*g]) + $signed(product_q[3*g+1]) + $signed(product_q[3*g+2]));
+        partial_q[g] <= 26'($signed(product[3*g])) + 26'($signed(product[3*g+1])) + 26'($signed(product[3*g+2]));
       end
     end
   end
@@ -38,7 +33,7 @@ module fit_dot_product (
     if (!rst_n) begin
       sum_q <= '0;
     end else begin
-      sum_q <= 28'($signed(partial_q[0]) + $signed(partial_q[1]) + $signed(partial_q[2]));
+      sum_q <= 28'($signed(partial_q[0])) + 28'($signed(partial_q[1])) + 28'($signed(partial_q[2]));
     end
   end
 
