@@ -104,7 +104,6 @@ module fit_engine
   logic        scorer_done;
   logic        scorer_found;
   logic [9:0]  scorer_delay;
-  logic [15:0] scorer_norm;
 
   // solver arithmetic
   logic        issue;
@@ -129,9 +128,8 @@ module fit_engine
   logic        carrier_filter_start;
   logic [31:0] code_integrator;
   logic [31:0] carrier_integrator;
-  logic [31:0] code_integrator_next;
+  logic [31:0] integrator_next;
   logic [31:0] code_filter_command;
-  logic [31:0] carrier_integrator_next;
   logic [31:0] carrier_filter_command;
   logic        active;
 
@@ -220,14 +218,12 @@ module fit_engine
     .scorer_done             (scorer_done),
     .scorer_found            (scorer_found),
     .scorer_delay            (scorer_delay),
-    .scorer_norm             (scorer_norm),
     .code_filter_start       (code_filter_start),
     .carrier_filter_start    (carrier_filter_start),
     .code_integrator         (code_integrator),
     .carrier_integrator      (carrier_integrator),
-    .code_integrator_next    (code_integrator_next),
+    .integrator_next         (integrator_next),
     .code_filter_command     (code_filter_command),
-    .carrier_integrator_next (carrier_integrator_next),
     .carrier_filter_command  (carrier_filter_command),
     .cmd_write               (cmd_write),
     .cmd_code_freq           (cmd_code_freq),
@@ -295,8 +291,7 @@ module fit_engine
     .sum_q           (sum_q),
     .done            (scorer_done),
     .found           (scorer_found),
-    .best_delay      (scorer_delay),
-    .best_norm       (scorer_norm)
+    .best_delay      (scorer_delay)
   );
 
   fit_arithmetic u_arithmetic (
@@ -328,29 +323,21 @@ module fit_engine
   );
 
   fit_loop_filter #(
-    .PROPORTIONAL_SHIFT (4),
-    .INTEGRAL_SHIFT     (7)
-  ) u_code_filter (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .start           (code_filter_start),
-    .product         (accumulator),
-    .integrator      (code_integrator),
-    .integrator_next (code_integrator_next),
-    .command         (code_filter_command)
-  );
-
-  fit_loop_filter #(
-    .PROPORTIONAL_SHIFT (16),
-    .INTEGRAL_SHIFT     (19)
-  ) u_carrier_filter (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .start           (carrier_filter_start),
-    .product         (accumulator),
-    .integrator      (carrier_integrator),
-    .integrator_next (carrier_integrator_next),
-    .command         (carrier_filter_command)
+    .CODE_PROPORTIONAL_SHIFT    (4),
+    .CODE_INTEGRAL_SHIFT        (7),
+    .CARRIER_PROPORTIONAL_SHIFT (16),
+    .CARRIER_INTEGRAL_SHIFT     (19)
+  ) u_loop_filter (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .code_start         (code_filter_start),
+    .carrier_start      (carrier_filter_start),
+    .product            (accumulator),
+    .code_integrator    (code_integrator),
+    .carrier_integrator (carrier_integrator),
+    .integrator_next    (integrator_next),
+    .code_command       (code_filter_command),
+    .carrier_command    (carrier_filter_command)
   );
 
   assign result_code_freq = cmd_code_freq;

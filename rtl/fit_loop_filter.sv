@@ -1,46 +1,72 @@
-// Second-order loop filter: integrator and held command, two cycles
+// Code and carrier loop filters on one shared 32-bit adder. The integral step
+// goes straight to the sequencer's integrator, and the command follows a cycle
+// later from the new integrator and the proportional step.
 module fit_loop_filter #(
-  parameter int PROPORTIONAL_SHIFT = 4,
-  parameter int INTEGRAL_SHIFT = 7
+  parameter int CODE_PROPORTIONAL_SHIFT = 4,
+  parameter int CODE_INTEGRAL_SHIFT = 7,
+  parameter int CARRIER_PROPORTIONAL_SHIFT = 16,
+  parameter int CARRIER_INTEGRAL_SHIFT = 19
 ) (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               start,
+  input  logic               code_start,
+  input  logic               carrier_start,
   input  logic [47:0]        product,
-  input  logic [31:0]        integrator,
+  input  logic [31:0]        code_integrator,
+  input  logic [31:0]        carrier_integrator,
   output logic [31:0]        integrator_next,
-  output logic [31:0]        command
+  output logic [31:0]        code_command,
+  output logic [31:0]        carrier_command
 );
 
-  logic [31:0] integrator_q;
-  logic [31:0] proportional_q;
-  logic [31:0] command_q;
-  logic        second_q;
-  logic [31:0] integral_step;
-  logic [31:0] proportional_step;
+  logic        code_second_q;
+  logic        carrier_second_q;
+  logic [31:0] code_command_q;
+  logic [31:0] carrier_command_q;
+  logic        carrier;
+  logic [31:0] integrator;
+  logic [31:0] step;
+  logic [31:0] sum;
 
-  assign integral_step = 32'($signed(product) >>> INTEGRAL_SHIFT);
-  assign proportional_step = 32'($signed(product) >>> PROPORTIONAL_SHIFT);
+  // The accumulator still holds the product in the second cycle, because the
+  // sequencer issues nothing to the multiplier in between.
+  assign carrier = carrier_start | carrier_second_q;
+  assign integrator = carrier ? carrier_integrator : code_integrator;
+
+  always_comb begin
+    if (carrier_second_q) begin
+      step = 32'($signed(product) >>> CARRIER_PROPORTIONAL_SHIFT);
+    end else if (carrier_start) begin
+      step = 32'($signed(product) >>> CARRIER_INTEGRAL_SHIFT);
+    end else if (code_second_q) begin
+      step = 32'($signed(product) >>> CODE_PROPORTIONAL_SHIFT);
+    end else begin
+      step = 32'($signed(product) >>> CODE_INTEGRAL_SHIFT);
+    end
+  end
+
+  assign sum = integrator + step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      integrator_q <= '0;
-      proportional_q <= '0;
-      command_q <= '0;
-      second_q <= 1'b0;
+      code_second_q <= 1'b0;
+      carrier_second_q <= 1'b0;
+      code_command_q <= '0;
+      carrier_command_q <= '0;
     end else begin
-      second_q <= start;
-      if (start) begin
-        integrator_q <= integrator + integral_step;
-        proportional_q <= proportional_step;
+      code_second_q <= code_start;
+      carrier_second_q <= carrier_start;
+      if (code_second_q) begin
+        code_command_q <= sum;
       end
-      if (second_q) begin
-        command_q <= integrator_q + proportional_q;
+      if (carrier_second_q) begin
+        carrier_command_q <= sum;
       end
     end
   end
 
-  assign integrator_next = integrator_q;
-  assign command = command_q;
+  assign integrator_next = sum;
+  assign code_command = code_command_q;
+  assign carrier_command = carrier_command_q;
 
 endmodule

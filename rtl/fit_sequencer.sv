@@ -1,9 +1,9 @@
-// Fit sequencer. It takes one queued dump at a time, loads the taps and the
-// channel's state, solves the amplitudes afresh, runs two search passes over
-// the three paths, solves again and updates the loops. The solver shares one
-// multiplier-accumulator, whose results come back tagged, and one divider.
-// A fit whose generation no longer matches at the start or at the commit
-// leaves no trace.
+// Fit sequencer. It takes one queued dump at a time, copies the taps to the
+// state memory and loads the channel's state, solves the amplitudes afresh,
+// runs two search passes over the three paths, solves again and updates the
+// loops. The solver shares one multiplier-accumulator, whose results come back
+// tagged, and one divider. A fit whose generation no longer matches at the
+// start or at the commit leaves no trace.
 module fit_sequencer
   import medll_pkg::*;
 (
@@ -84,16 +84,14 @@ module fit_sequencer
   input  logic                                 scorer_done,
   input  logic                                 scorer_found,
   input  logic [9:0]                           scorer_delay,
-  input  logic [15:0]                          scorer_norm,
 
   // loop filters
   output logic                                 code_filter_start,
   output logic                                 carrier_filter_start,
   output logic [31:0]                          code_integrator,
   output logic [31:0]                          carrier_integrator,
-  input  logic [31:0]                          code_integrator_next,
+  input  logic [31:0]                          integrator_next,
   input  logic [31:0]                          code_filter_command,
-  input  logic [31:0]                          carrier_integrator_next,
   input  logic [31:0]                          carrier_filter_command,
 
   // results
@@ -136,7 +134,17 @@ module fit_sequencer
 
   // state memory words
   localparam int STATE_WORDS_USED = 13;
+  localparam int STATE_WORDS_LOADED = 10;
   localparam logic [4:0] RESIDUAL_WORD = 5'd13;
+
+  // The taps of the running fit are kept in block 7 of the state memory,
+  // which no channel owns while NUM_CHANNELS is at most 7. Word k holds tap I
+  // (19:0) and the top of tap Q (31:20), and the low byte of Q stays here.
+  localparam logic [2:0] TAP_BLOCK = 3'd7;
+
+  if (NUM_CHANNELS > 7) begin : g_tap_block_check
+    $error("the tap block of the state memory needs NUM_CHANNELS of 7 or less");
+  end
 
   typedef enum logic [3:0] {
     IDLE,
@@ -178,17 +186,6 @@ module fit_sequencer
 
   function automatic logic [16:0] absolute16(input logic [15:0] value);
     return value[15] ? 17'(-$signed({value[15], value})) : {1'b0, value};
-  endfunction
-
-  function automatic logic [19:0] pick_tap20(input logic [8:0][19:0] values, input logic [3:0] index);
-    logic [19:0] picked;
-    picked = values[0];
-    for (int k = 1; k < 9; k++) begin
-      if (32'(index) == k) begin
-        picked = values[k];
-      end
-    end
-    return picked;
   endfunction
 
   function automatic logic [15:0] pick_tap16(input logic [8:0][15:0] values, input logic [3:0] index);
@@ -260,8 +257,7 @@ module fit_sequencer
   logic [3:0]  stored_generation_q;
 
   // taps and path state
-  logic [8:0][19:0] tap_i_q;
-  logic [8:0][19:0] tap_q_q;
+  logic [8:0][7:0]  tap_low_q;
   logic [2:0][9:0]  delay_q;
   logic [2:0][15:0] amp_i_q;
   logic [2:0][15:0] amp_q_q;
@@ -271,23 +267,23 @@ module fit_sequencer
   logic [31:0]      carrier_integrator_q;
 
   // solver work registers
-  logic [5:0][23:0] gram_q;
-  logic [23:0]      e32_q;
-  logic [31:0]      test_q;
-  logic [2:0][23:0] rhs_i_q;
-  logic [2:0][23:0] rhs_q_q;
-  logic [8:0][15:0] hold_q;
+  // The diagonal of G is built in the pivot registers, where the factor
+  // turns it into the pivots. gram_q holds G21, G31 and G32, and E32 takes
+  // the place of G32 after its one use.
+  logic [2:0][23:0] gram_q;
+  logic [2:0][23:0] rhs_i;
+  logic [2:0][23:0] rhs_q;
+  logic [31:0]      test;
+  logic [22:0]      magnitude_or;
+  logic [35:0]      test_scratch;
+  logic [23:0]      magnitude_scratch;
+  logic [15:0]      held_q;
+  logic             half_q;
 
   // search
-  logic [22:0]      magnitude_or_q;
   logic [4:0]       length_q;
   logic [8:0][11:0] mantissa_i_q;
   logic [8:0][11:0] mantissa_q_q;
-  logic [27:0]      winner_i_q;
-  logic [27:0]      winner_q_q;
-  logic [9:0]       winner_delay_q;
-  logic [15:0]      winner_norm_q;
-  logic             winner_found_q;
 
   // results
   logic [1:0]       direct_q;
@@ -308,6 +304,7 @@ module fit_sequencer
   logic [1:0]       other_a;
   logic [1:0]       other_b;
   logic [23:0]      writeback_value24;
+  logic [23:0]      gram_value;
   logic [15:0]      writeback_value16;
   logic [22:0]      residual_magnitude;
   logic             fresh;
@@ -342,16 +339,32 @@ module fit_sequencer
   logic [3:0]       tap_index;
   logic [19:0]      tap_i_now;
   logic [19:0]      tap_q_now;
-  logic [15:0]      hold_now;
+  logic [3:0]       tap_read;
+  logic             tap_arriving;
+  logic             cross_chain;
+  logic [9:0]       row_a;
+  logic [9:0]       row_b;
   logic [15:0]      live_now;
   logic             residual_component;
   logic [7:0]       slot_times_nine;
+  logic [15:0]      winner_norm;
 
   always_comb begin
     for (int k = 0; k < 9; k++) begin
       live[k] = reference[16*k +: 16];
     end
   end
+
+  // The mantissa registers are needed only from the block scaling to the end
+  // of the search, which rewrites all of them, so they also hold the solver's
+  // right-hand side (b, then z, then w), the pivot floor test product and the
+  // residual magnitudes of the block exponent.
+  assign rhs_i = mantissa_i_q[5:0];
+  assign rhs_q = mantissa_q_q[5:0];
+  assign test_scratch = mantissa_q_q[8:6];
+  assign test = test_scratch[31:0];
+  assign magnitude_scratch = mantissa_i_q[8:7];
+  assign magnitude_or = magnitude_scratch[22:0];
 
   // channel inputs padded to eight so that every index is in range
   assign enable_padded = 8'(channel_enable);
@@ -395,13 +408,14 @@ module fit_sequencer
   // write-back values
   assign writeback_value24 = saturate24(48'($signed(accumulator) >>> 12));
   assign writeback_value16 = saturate16(48'($signed(accumulator) >>> 12));
+  assign gram_value = saturate24(48'($signed(accumulator) >>> 10));
   assign residual_magnitude = writeback_value24[23] ? ~writeback_value24[22:0] : writeback_value24[22:0];
 
   // block exponent: s = length - 11, mantissa = ({e, 11'b0} >>> length)
   always_comb begin
     exponent_shift = 5'd0;
     for (int b = 0; b < 23; b++) begin
-      if (magnitude_or_q[b]) begin
+      if (magnitude_or[b]) begin
         exponent_shift = 5'(b + 1);
       end
     end
@@ -414,7 +428,7 @@ module fit_sequencer
   // pivot floor test, 256 D < floor G or D <= 0, on the path the factor is at
   assign test_index = (step_q == 5'd9) ? 2'd1 : (step_q == 5'd15) ? 2'd2 : 2'd0;
   assign test_pivot = pick_path24(pivot_q, test_index);
-  assign pivot_dropped = ($signed(test_pivot) <= 0) || ($signed({test_pivot, 8'b0}) < $signed(test_q));
+  assign pivot_dropped = ($signed(test_pivot) <= 0) || ($signed({test_pivot, 8'b0}) < $signed(test));
 
   // direct path: earliest valid path whose amplitude passes the threshold
   assign threshold = (amp_threshold == 16'd0) ? 17'd1 : {1'b0, amp_threshold};
@@ -437,13 +451,32 @@ module fit_sequencer
   assign code_error = 11'd512 - {1'b0, pick_path10(delay_q, direct_q)};
   assign signed_quadrature = level_amp_i[15] ? 17'(-$signed({level_amp_q[15], level_amp_q})) : {level_amp_q[15], level_amp_q};
   assign slot_times_nine = {slot_q, 3'b0} + {3'b0, slot_q};
+  assign winner_norm = reference[159:144];
   assign residual_tap = operation_index_q[5:2];
 
   // one tap index for both the right-hand side and the residual
   assign tap_index = (phase_q == RESIDUAL) ? residual_tap : tap_q;
-  assign tap_i_now = pick_tap20(tap_i_q, tap_index);
-  assign tap_q_now = pick_tap20(tap_q_q, tap_index);
-  assign hold_now = pick_tap16(hold_q, tap_index);
+
+  // Tap words are read two cycles ahead of their use. The low bytes of Q
+  // rotate by one after each tap's last use, so the one in use is always at
+  // index 0. Both the right-hand side chains and the residual take nine
+  // steps, which brings them back.
+  assign tap_i_now = state_rdata[19:0];
+  assign tap_q_now = {state_rdata[31:20], tap_low_q[0]};
+  assign tap_arriving = ring_pipe_q[1];
+
+  // tap word wanted two cycles from now
+  always_comb begin
+    if (phase_q == RESIDUAL) begin
+      tap_read = (count_q != 5'd2) ? 4'd0 : 4'((operation_index_q + 6'd2) >> 2);
+    end else if (count_q != 5'd2) begin
+      tap_read = 4'(count_q);
+    end else if (tap_q >= 4'd7) begin
+      tap_read = tap_q - 4'd7;
+    end else begin
+      tap_read = tap_q + 4'd2;
+    end
+  end
   assign live_now = pick_tap16(live, tap_index);
   assign factor_index = (step_q == 5'd3) ? 2'd0 : (step_q == 5'd4) ? 2'd1 : 2'd2;
   assign factor_skipped = (step_q == 5'd10) ? (pivot_q[1] == 24'd0) : (pivot_q[0] == 24'd0);
@@ -493,18 +526,34 @@ module fit_sequencer
     end
   end
 
-  // off-diagonal Gram terms take the held reference, diagonal ones the live one
+  // Off-diagonal Gram terms need two reference rows. Their chain reads the
+  // rows in turn, holds each value of row a for a cycle and issues every
+  // other cycle, so it takes 18 cycles instead of 9.
+  assign cross_chain = final_q && chain_tag[8:5] == KIND_GRAM
+                       && (chain_tag[2:0] == 3'd1 || chain_tag[2:0] == 3'd2 || chain_tag[2:0] == 3'd4);
+
+  always_comb begin
+    case (segment_q)
+      2'd1: begin
+        row_a = delay_q[0];
+        row_b = delay_q[1];
+      end
+      2'd2: begin
+        row_a = delay_q[0];
+        row_b = delay_q[2];
+      end
+      default: begin
+        row_a = delay_q[2];
+        row_b = delay_q[1];
+      end
+    endcase
+  end
+
   always_comb begin
     case (chain_tag[8:5])
       KIND_RHS_I: chain_operand = 24'($signed(tap_i_now));
       KIND_RHS_Q: chain_operand = 24'($signed(tap_q_now));
-      default: begin
-        if (chain_tag[2:0] == 3'd1 || chain_tag[2:0] == 3'd2 || chain_tag[2:0] == 3'd4) begin
-          chain_operand = 24'($signed(hold_now));
-        end else begin
-          chain_operand = 24'($signed(live_now));
-        end
-      end
+      default: chain_operand = cross_chain ? 24'($signed(held_q)) : 24'($signed(live_now));
     endcase
   end
 
@@ -537,21 +586,36 @@ module fit_sequencer
         pop = head_valid;
       end
 
+      // an arriving ring word is written at once and the state reads wait
       LOAD: begin
         ring_rd_req = ring_count_q < 4'd9;
-        state_en = state_count_q < 5'(STATE_WORDS_USED);
-        state_addr = {channel_q, state_count_q};
+        if (tap_arriving) begin
+          state_en = 1'b1;
+          state_we = 1'b1;
+          state_addr = {TAP_BLOCK, 1'b0, ring_tap_pipe_q[1]};
+          state_wdata = {ring_rd_data[27:16], ring_rd_data[47:28]};
+        end else begin
+          state_en = state_count_q < 5'(STATE_WORDS_USED);
+          state_addr = {channel_q, state_count_q};
+        end
       end
 
+      // a cross chain's last row a read goes to row b, for the next chain
       RHS: begin
         single_enable = 1'b1;
-        case (segment_q)
-          2'd0: single_address = delay_q[0];
-          2'd1: single_address = delay_q[1];
-          2'd2: single_address = delay_q[2];
-          default: single_address = delay_q[1];
-        endcase
-        if (count_q == 5'd2) begin
+        if (cross_chain) begin
+          single_address = (count_q == 5'd1 || (count_q == 5'd2 && (half_q || tap_q == 4'd8))) ? row_b : row_a;
+        end else begin
+          case (segment_q)
+            2'd0: single_address = delay_q[0];
+            2'd1: single_address = delay_q[1];
+            2'd2: single_address = delay_q[2];
+            default: single_address = delay_q[1];
+          endcase
+        end
+        state_en = 1'b1;
+        state_addr = {TAP_BLOCK, 1'b0, tap_read};
+        if (count_q == 5'd2 && (!cross_chain || half_q)) begin
           issue = 1'b1;
           operation = (tap_q == 4'd0) ? LOAD_ADD : ADD;
           operand_a = chain_operand;
@@ -565,26 +629,26 @@ module fit_sequencer
         case (step_q)
           5'd0: begin
             issue = 1'b1;
-            operand_a = gram_q[0];
+            operand_a = pivot_q[0];
             operand_b = {10'b0, pivot_floor};
             last = 1'b1;
             tag = {KIND_TEST, 5'd0};
           end
           5'd3: begin
             divide_start = !divide_wait_q && (pivot_q[0] != 24'd0);
-            numerator = 48'($signed({gram_q[1], 12'b0}));
+            numerator = 48'($signed({gram_q[0], 12'b0}));
             divisor = 28'(pivot_q[0]);
           end
           5'd4: begin
             divide_start = !divide_wait_q && (pivot_q[0] != 24'd0);
-            numerator = 48'($signed({gram_q[2], 12'b0}));
+            numerator = 48'($signed({gram_q[1], 12'b0}));
             divisor = 28'(pivot_q[0]);
           end
           5'd5: begin
             issue = 1'b1;
             operation = LOAD_SUB;
-            base = 48'($signed({gram_q[3], 12'b0}));
-            operand_a = gram_q[1];
+            base = 48'($signed({pivot_q[1], 12'b0}));
+            operand_a = gram_q[0];
             operand_b = 18'($signed(factor_q[0]));
             last = 1'b1;
             tag = {KIND_PIVOT, 5'd1};
@@ -592,42 +656,42 @@ module fit_sequencer
           5'd6: begin
             issue = 1'b1;
             operation = LOAD_SUB;
-            base = 48'($signed({gram_q[4], 12'b0}));
-            operand_a = gram_q[1];
+            base = 48'($signed({gram_q[2], 12'b0}));
+            operand_a = gram_q[0];
             operand_b = 18'($signed(factor_q[1]));
             last = 1'b1;
             tag = {KIND_E32, 5'd0};
           end
           5'd7: begin
             issue = 1'b1;
-            operand_a = gram_q[3];
+            operand_a = pivot_q[1];
             operand_b = {10'b0, pivot_floor};
             last = 1'b1;
             tag = {KIND_TEST, 5'd0};
           end
           5'd10: begin
             divide_start = !divide_wait_q && (pivot_q[1] != 24'd0);
-            numerator = 48'($signed({e32_q, 12'b0}));
+            numerator = 48'($signed({gram_q[2], 12'b0}));
             divisor = 28'(pivot_q[1]);
           end
           5'd11: begin
             issue = 1'b1;
             operation = LOAD_SUB;
-            base = 48'($signed({gram_q[5], 12'b0}));
-            operand_a = gram_q[2];
+            base = 48'($signed({pivot_q[2], 12'b0}));
+            operand_a = gram_q[1];
             operand_b = 18'($signed(factor_q[1]));
           end
           5'd12: begin
             issue = 1'b1;
             operation = SUB;
-            operand_a = e32_q;
+            operand_a = gram_q[2];
             operand_b = 18'($signed(factor_q[2]));
             last = 1'b1;
             tag = {KIND_PIVOT, 5'd2};
           end
           5'd13: begin
             issue = 1'b1;
-            operand_a = gram_q[5];
+            operand_a = pivot_q[2];
             operand_b = {10'b0, pivot_floor};
             last = 1'b1;
             tag = {KIND_TEST, 5'd0};
@@ -642,8 +706,8 @@ module fit_sequencer
           5'd0: begin
             issue = 1'b1;
             operation = LOAD_SUB;
-            base = 48'($signed({component_q ? rhs_q_q[1] : rhs_i_q[1], 12'b0}));
-            operand_a = component_q ? rhs_q_q[0] : rhs_i_q[0];
+            base = 48'($signed({component_q ? rhs_q[1] : rhs_i[1], 12'b0}));
+            operand_a = component_q ? rhs_q[0] : rhs_i[0];
             operand_b = 18'($signed(factor_q[0]));
             last = 1'b1;
             tag = {component_q ? KIND_RHS_Q : KIND_RHS_I, 5'd1};
@@ -651,27 +715,27 @@ module fit_sequencer
           5'd2: begin
             issue = 1'b1;
             operation = LOAD_SUB;
-            base = 48'($signed({component_q ? rhs_q_q[2] : rhs_i_q[2], 12'b0}));
-            operand_a = component_q ? rhs_q_q[0] : rhs_i_q[0];
+            base = 48'($signed({component_q ? rhs_q[2] : rhs_i[2], 12'b0}));
+            operand_a = component_q ? rhs_q[0] : rhs_i[0];
             operand_b = 18'($signed(factor_q[1]));
           end
           5'd3: begin
             issue = 1'b1;
             operation = SUB;
-            operand_a = component_q ? rhs_q_q[1] : rhs_i_q[1];
+            operand_a = component_q ? rhs_q[1] : rhs_i[1];
             operand_b = 18'($signed(factor_q[2]));
             last = 1'b1;
             tag = {component_q ? KIND_RHS_Q : KIND_RHS_I, 5'd2};
           end
           5'd5, 5'd6, 5'd7: begin
             divide_start = !divide_wait_q && (pick_path24(pivot_q, solve_index) != 24'd0);
-            numerator = 48'($signed({component_q ? pick_path24(rhs_q_q, solve_index) : pick_path24(rhs_i_q, solve_index), 14'b0}));
+            numerator = 48'($signed({component_q ? pick_path24(rhs_q, solve_index) : pick_path24(rhs_i, solve_index), 14'b0}));
             divisor = 28'(pick_path24(pivot_q, solve_index));
           end
           5'd9: begin
             issue = 1'b1;
             operation = LOAD_SUB;
-            base = 48'($signed({component_q ? rhs_q_q[1] : rhs_i_q[1], 12'b0}));
+            base = 48'($signed({component_q ? rhs_q[1] : rhs_i[1], 12'b0}));
             operand_a = 24'($signed(component_q ? amp_q_q[2] : amp_i_q[2]));
             operand_b = 18'($signed(factor_q[2]));
             last = 1'b1;
@@ -680,7 +744,7 @@ module fit_sequencer
           5'd11: begin
             issue = 1'b1;
             operation = LOAD_SUB;
-            base = 48'($signed({component_q ? rhs_q_q[0] : rhs_i_q[0], 12'b0}));
+            base = 48'($signed({component_q ? rhs_q[0] : rhs_i[0], 12'b0}));
             operand_a = 24'($signed(component_q ? amp_q_q[1] : amp_i_q[1]));
             operand_b = 18'($signed(factor_q[0]));
           end
@@ -699,7 +763,12 @@ module fit_sequencer
 
       RESIDUAL: begin
         single_enable = 1'b1;
-        single_address = (segment_q == 2'd0) ? pick_path10(delay_q, other_a) : pick_path10(delay_q, other_b);
+        // rows of the two other paths in turn, row a for the even operations
+        if (segment_q == 2'd1 && (count_q == 5'd1 || (count_q == 5'd2 && operation_index_q[0]))) begin
+          single_address = pick_path10(delay_q, other_b);
+        end else begin
+          single_address = pick_path10(delay_q, other_a);
+        end
         if (segment_q == 2'd1 && count_q == 5'd2) begin
           issue = 1'b1;
           if (operation_index_q[0]) begin
@@ -712,14 +781,19 @@ module fit_sequencer
             operation = LOAD_SUB;
             base = 48'($signed({residual_component ? tap_q_now : tap_i_now, 12'b0}));
             operand_a = 24'($signed(residual_component ? pick_path16(amp_q_q, other_a) : pick_path16(amp_i_q, other_a)));
-            operand_b = 18'($signed(hold_now));
+            operand_b = 18'($signed(live_now));
           end
         end
+        // Residual writes come back on odd operations and the tap reads go
+        // out on even ones, so the two never meet.
         if (writeback && writeback_tag[8:5] == KIND_RESIDUAL) begin
           state_en = 1'b1;
           state_we = 1'b1;
           state_addr = {channel_q, RESIDUAL_WORD + writeback_tag[4:0]};
           state_wdata = 32'($signed(writeback_value24));
+        end else if (segment_q == 2'd1 && (count_q == 5'd0 || (count_q == 5'd2 && !operation_index_q[0]))) begin
+          state_en = 1'b1;
+          state_addr = {TAP_BLOCK, 1'b0, tap_read};
         end
       end
 
@@ -733,19 +807,24 @@ module fit_sequencer
         scorer_start = step_q == 5'd0;
       end
 
+      // The scorer holds its winner until the next scan, so it is not copied.
+      // The winner's row is read on every cycle of both steps, which keeps
+      // its norm and the correlator's sums valid for both divisions.
       WINNER: begin
         single_enable = 1'b1;
-        single_address = winner_delay_q;
+        single_address = scorer_delay;
       end
 
       AMPLITUDE: begin
-        divide_start = winner_found_q && !divide_wait_q;
+        single_enable = 1'b1;
+        single_address = scorer_delay;
+        divide_start = scorer_found && !divide_wait_q;
         if (exponent >= 0) begin
-          numerator = 48'($signed(component_q ? winner_q_q : winner_i_q)) <<< length_q - 5'd11;
-          divisor = 28'(winner_norm_q);
+          numerator = 48'($signed(component_q ? sum_q : sum_i)) <<< length_q - 5'd11;
+          divisor = 28'(winner_norm);
         end else begin
-          numerator = 48'($signed(component_q ? winner_q_q : winner_i_q));
-          divisor = 28'(winner_norm_q) << (5'd11 - length_q);
+          numerator = 48'($signed(component_q ? sum_q : sum_i));
+          divisor = 28'(winner_norm) << (5'd11 - length_q);
         end
       end
 
@@ -833,8 +912,7 @@ module fit_sequencer
       state_pipe_q <= '0;
       state_word_pipe_q <= '0;
       stored_generation_q <= '0;
-      tap_i_q <= '0;
-      tap_q_q <= '0;
+      tap_low_q <= '0;
       delay_q <= '0;
       amp_i_q <= '0;
       amp_q_q <= '0;
@@ -843,20 +921,11 @@ module fit_sequencer
       code_integrator_q <= '0;
       carrier_integrator_q <= '0;
       gram_q <= '0;
-      e32_q <= '0;
-      test_q <= '0;
-      rhs_i_q <= '0;
-      rhs_q_q <= '0;
-      hold_q <= '0;
-      magnitude_or_q <= '0;
+      held_q <= '0;
+      half_q <= 1'b0;
       length_q <= '0;
       mantissa_i_q <= '0;
       mantissa_q_q <= '0;
-      winner_i_q <= '0;
-      winner_q_q <= '0;
-      winner_delay_q <= '0;
-      winner_norm_q <= '0;
-      winner_found_q <= 1'b0;
       direct_q <= '0;
       direct_found_q <= 1'b0;
       no_direct_q <= 1'b0;
@@ -868,21 +937,41 @@ module fit_sequencer
       ring_pipe_q <= '0;
       state_pipe_q <= '0;
       divide_wait_q <= 1'b0;
+      half_q <= 1'b0;
     end else begin
       if (phase_q != IDLE) begin
         fit_cycles_q <= fit_cycles_q + 16'd1;
       end
 
+      // Integral steps of the loop filters. Without a direct path the loop
+      // step still issues the code product, whose write-back lands in the
+      // store and must leave the integrator alone.
+      if (phase_q == LOOP && code_filter_start) begin
+        code_integrator_q <= integrator_next;
+      end
+      if (phase_q == LOOP && carrier_filter_start) begin
+        carrier_integrator_q <= integrator_next;
+      end
+
       // tagged write-backs
       if (writeback) begin
         case (writeback_tag[8:5])
-          KIND_GRAM: gram_q[writeback_tag[2:0]] <= saturate24(48'($signed(accumulator) >>> 10));
-          KIND_RHS_I: rhs_i_q[writeback_tag[1:0]] <= writeback_value24;
-          KIND_RHS_Q: rhs_q_q[writeback_tag[1:0]] <= writeback_value24;
-          KIND_RESIDUAL: magnitude_or_q <= magnitude_or_q | residual_magnitude;
+          KIND_GRAM: begin
+            case (writeback_tag[2:0])
+              3'd0: pivot_q[0] <= gram_value;
+              3'd1: gram_q[0] <= gram_value;
+              3'd2: gram_q[1] <= gram_value;
+              3'd3: pivot_q[1] <= gram_value;
+              3'd4: gram_q[2] <= gram_value;
+              default: pivot_q[2] <= gram_value;
+            endcase
+          end
+          KIND_RHS_I: mantissa_i_q[{writeback_tag[1:0], 1'b0} +: 2] <= writeback_value24;
+          KIND_RHS_Q: mantissa_q_q[{writeback_tag[1:0], 1'b0} +: 2] <= writeback_value24;
+          KIND_RESIDUAL: mantissa_i_q[8:7] <= {1'b0, magnitude_or | residual_magnitude};
           KIND_PIVOT: pivot_q[writeback_tag[1:0]] <= writeback_value24;
-          KIND_E32: e32_q <= writeback_value24;
-          KIND_TEST: test_q <= accumulator[31:0];
+          KIND_E32: gram_q[2] <= writeback_value24;
+          KIND_TEST: mantissa_q_q[8:6] <= {4'b0, accumulator[31:0]};
           KIND_AMP_I: amp_i_q[writeback_tag[1:0]] <= writeback_value16;
           KIND_AMP_Q: amp_q_q[writeback_tag[1:0]] <= writeback_value16;
           default: begin
@@ -916,18 +1005,20 @@ module fit_sequencer
           end
           ring_pipe_q <= {ring_pipe_q[0], ring_rd_req && ring_rd_grant};
           ring_tap_pipe_q <= {ring_tap_pipe_q[0], ring_count_q};
+          // ring words arrive in tap order and shift in from the top
           if (ring_pipe_q[1]) begin
-            tap_i_q[ring_tap_pipe_q[1]] <= ring_rd_data[47:28];
-            tap_q_q[ring_tap_pipe_q[1]] <= ring_rd_data[27:8];
+            tap_low_q <= {ring_rd_data[15:8], tap_low_q[8:1]};
             ring_received_q <= ring_received_q + 4'd1;
             if (ring_rd_data[7:5] != channel_q || ring_rd_data[4:1] != ring_tap_pipe_q[1] || ring_rd_data[0] != epoch_q[0]) begin
               ring_mismatch_q <= 1'b1;
             end
           end
-          if (state_en) begin
-            state_count_q <= state_count_q + 5'd1;
+          // The stored amplitudes (words 2 to 4) are not read, because the
+          // fresh solve or the initial state replaces them before any use.
+          if (state_en && !state_we) begin
+            state_count_q <= (state_count_q == 5'd1) ? 5'd5 : state_count_q + 5'd1;
           end
-          state_pipe_q <= {state_pipe_q[0], state_en};
+          state_pipe_q <= {state_pipe_q[0], state_en && !state_we};
           state_word_pipe_q <= {state_word_pipe_q[0], state_count_q};
           if (state_pipe_q[1]) begin
             state_received_q <= state_received_q + 5'd1;
@@ -937,18 +1028,6 @@ module fit_sequencer
                 delay_q[0] <= state_rdata[9:0];
                 delay_q[1] <= state_rdata[19:10];
                 delay_q[2] <= state_rdata[29:20];
-              end
-              5'd2: begin
-                amp_i_q[0] <= state_rdata[15:0];
-                amp_q_q[0] <= state_rdata[31:16];
-              end
-              5'd3: begin
-                amp_i_q[1] <= state_rdata[15:0];
-                amp_q_q[1] <= state_rdata[31:16];
-              end
-              5'd4: begin
-                amp_i_q[2] <= state_rdata[15:0];
-                amp_q_q[2] <= state_rdata[31:16];
               end
               5'd5: pivot_q[0] <= state_rdata[23:0];
               5'd6: pivot_q[1] <= state_rdata[23:0];
@@ -960,7 +1039,7 @@ module fit_sequencer
               default: carrier_integrator_q <= state_rdata;
             endcase
           end
-          if (ring_received_q == 4'd9 && state_received_q == 5'(STATE_WORDS_USED)) begin
+          if (ring_received_q == 4'd9 && state_received_q == 5'(STATE_WORDS_LOADED)) begin
             phase_q <= DECIDE;
           end
         end
@@ -994,14 +1073,19 @@ module fit_sequencer
         end
 
         RHS: begin
+          if (issue) begin
+            tap_low_q <= {tap_low_q[0], tap_low_q[8:1]};
+          end
           if (count_q != 5'd2) begin
             count_q <= count_q + 5'd1;
-            if (count_q == 5'd0 && (segment_q == 2'd1 || segment_q == 2'd3)) begin
-              hold_q <= live;
-            end
+          end else if (cross_chain && !half_q) begin
+            held_q <= live_now;
+            half_q <= 1'b1;
           end else if (tap_q != 4'd8) begin
+            half_q <= 1'b0;
             tap_q <= tap_q + 4'd1;
           end else begin
+            half_q <= 1'b0;
             tap_q <= '0;
             if (chain_q != chain_last) begin
               chain_q <= chain_q + 2'd1;
@@ -1027,10 +1111,7 @@ module fit_sequencer
                 step_q <= step_q + 5'd1;
               end
             end
-            5'd2: begin
-              pivot_q[0] <= gram_q[0];
-              step_q <= 5'd16;
-            end
+            5'd2: step_q <= 5'd16;
             5'd16: begin
               if (pivot_dropped) begin
                 pivot_q[0] <= '0;
@@ -1078,9 +1159,9 @@ module fit_sequencer
             5'd5, 5'd6, 5'd7: begin
               if (pick_path24(pivot_q, solve_index) == 24'd0) begin
                 if (component_q) begin
-                  rhs_q_q[solve_index] <= '0;
+                  mantissa_q_q[{solve_index, 1'b0} +: 2] <= '0;
                 end else begin
-                  rhs_i_q[solve_index] <= '0;
+                  mantissa_i_q[{solve_index, 1'b0} +: 2] <= '0;
                 end
                 step_q <= step_q + 5'd1;
               end else if (!divide_wait_q) begin
@@ -1088,18 +1169,18 @@ module fit_sequencer
               end else if (divide_done) begin
                 divide_wait_q <= 1'b0;
                 if (component_q) begin
-                  rhs_q_q[solve_index] <= 24'($signed(saturate16(48'($signed(quotient)))));
+                  mantissa_q_q[{solve_index, 1'b0} +: 2] <= 24'($signed(saturate16(48'($signed(quotient)))));
                 end else begin
-                  rhs_i_q[solve_index] <= 24'($signed(saturate16(48'($signed(quotient)))));
+                  mantissa_i_q[{solve_index, 1'b0} +: 2] <= 24'($signed(saturate16(48'($signed(quotient)))));
                 end
                 step_q <= step_q + 5'd1;
               end
             end
             5'd8: begin
               if (component_q) begin
-                amp_q_q[2] <= rhs_q_q[2][15:0];
+                amp_q_q[2] <= rhs_q[2][15:0];
               end else begin
-                amp_i_q[2] <= rhs_i_q[2][15:0];
+                amp_i_q[2] <= rhs_i[2][15:0];
               end
               step_q <= 5'd9;
             end
@@ -1128,7 +1209,7 @@ module fit_sequencer
         RESIDUAL: begin
           case (segment_q)
             2'd0: begin
-              magnitude_or_q <= '0;
+              mantissa_i_q[8:7] <= '0;
               operation_index_q <= '0;
               if (count_q != 5'd2) begin
                 count_q <= count_q + 5'd1;
@@ -1140,13 +1221,15 @@ module fit_sequencer
             2'd1: begin
               if (count_q != 5'd2) begin
                 count_q <= count_q + 5'd1;
-                if (count_q == 5'd0) begin
-                  hold_q <= live;
-                end
-              end else if (operation_index_q != 6'd35) begin
-                operation_index_q <= operation_index_q + 6'd1;
               end else begin
-                segment_q <= 2'd2;
+                if (operation_index_q[1:0] == 2'd3) begin
+                  tap_low_q <= {tap_low_q[0], tap_low_q[8:1]};
+                end
+                if (operation_index_q != 6'd35) begin
+                  operation_index_q <= operation_index_q + 6'd1;
+                end else begin
+                  segment_q <= 2'd2;
+                end
               end
             end
             default: begin
@@ -1182,9 +1265,6 @@ module fit_sequencer
           if (step_q == 5'd0) begin
             step_q <= 5'd1;
           end else if (scorer_done) begin
-            winner_found_q <= scorer_found;
-            winner_delay_q <= scorer_delay;
-            winner_norm_q <= scorer_norm;
             count_q <= '0;
             step_q <= '0;
             phase_q <= scorer_found ? WINNER : AMPLITUDE;
@@ -1194,8 +1274,6 @@ module fit_sequencer
         WINNER: begin
           count_q <= count_q + 5'd1;
           if (count_q == 5'd4) begin
-            winner_i_q <= sum_i;
-            winner_q_q <= sum_q;
             count_q <= '0;
             component_q <= 1'b0;
             phase_q <= AMPLITUDE;
@@ -1203,7 +1281,7 @@ module fit_sequencer
         end
 
         AMPLITUDE: begin
-          if (!winner_found_q) begin
+          if (!scorer_found) begin
             divide_wait_q <= 1'b0;
           end else if (!divide_wait_q) begin
             divide_wait_q <= 1'b1;
@@ -1212,12 +1290,12 @@ module fit_sequencer
             component_q <= !component_q;
             if (component_q) begin
               amp_q_q[path_q] <= saturate16(48'($signed(quotient)));
-              delay_q[path_q] <= winner_delay_q;
+              delay_q[path_q] <= scorer_delay;
             end else begin
               amp_i_q[path_q] <= saturate16(48'($signed(quotient)));
             end
           end
-          if (!winner_found_q || (divide_wait_q && divide_done && component_q)) begin
+          if (!scorer_found || (divide_wait_q && divide_done && component_q)) begin
             component_q <= 1'b0;
             segment_q <= '0;
             count_q <= '0;
@@ -1268,11 +1346,7 @@ module fit_sequencer
                 end
               end
               5'd3, 5'd4, 5'd5, 5'd6: step_q <= step_q + 5'd1;
-              default: begin
-                code_integrator_q <= code_integrator_next;
-                carrier_integrator_q <= carrier_integrator_next;
-                phase_q <= COMMIT;
-              end
+              default: phase_q <= COMMIT;
             endcase
           end
         end
