@@ -652,7 +652,7 @@ module medll_tb;
     record.enabled = payload_byte(6);
     record.bist = payload_byte(7);
     status_log.push_back(record);
-    if (payload32(8) != 0 || payload_byte(7)[7:1] != 0) fail("STATUS reserved bits set");
+    if (payload_byte(9) != 0 || payload16(10) != 0 || payload_byte(7)[7:2] != 0) fail("STATUS reserved bits set");
   endfunction
 
   task automatic request_status(output status_record status, input real timeout_us = 200.0);
