@@ -306,6 +306,7 @@ module fit_sequencer
   logic [23:0]      writeback_value24;
   logic [23:0]      gram_value;
   logic [15:0]      writeback_value16;
+  logic [23:0]      solve_value24;
   logic [22:0]      residual_magnitude;
   logic             fresh;
   logic             entry_current;
@@ -409,6 +410,7 @@ module fit_sequencer
   assign writeback_value24 = saturate24(48'($signed(accumulator) >>> 12));
   assign writeback_value16 = saturate16(48'($signed(accumulator) >>> 12));
   assign gram_value = saturate24(48'($signed(accumulator) >>> 10));
+  assign solve_value24 = 24'($signed(saturate16(48'($signed(quotient)))));
   assign residual_magnitude = writeback_value24[23] ? ~writeback_value24[22:0] : writeback_value24[22:0];
 
   // block exponent: s = length - 11, mantissa = ({e, 11'b0} >>> length)
@@ -966,8 +968,17 @@ module fit_sequencer
               default: pivot_q[2] <= gram_value;
             endcase
           end
-          KIND_RHS_I: mantissa_i_q[{writeback_tag[1:0], 1'b0} +: 2] <= writeback_value24;
-          KIND_RHS_Q: mantissa_q_q[{writeback_tag[1:0], 1'b0} +: 2] <= writeback_value24;
+          // Every 24-bit value goes in as two 12-bit words, because a
+          // variable two-word part-select comes back from Yosys as a select
+          // with a negative base, which Verilator then reads as zero.
+          KIND_RHS_I: begin
+            mantissa_i_q[{writeback_tag[1:0], 1'b0}] <= writeback_value24[11:0];
+            mantissa_i_q[{writeback_tag[1:0], 1'b1}] <= writeback_value24[23:12];
+          end
+          KIND_RHS_Q: begin
+            mantissa_q_q[{writeback_tag[1:0], 1'b0}] <= writeback_value24[11:0];
+            mantissa_q_q[{writeback_tag[1:0], 1'b1}] <= writeback_value24[23:12];
+          end
           KIND_RESIDUAL: mantissa_i_q[8:7] <= {1'b0, magnitude_or | residual_magnitude};
           KIND_PIVOT: pivot_q[writeback_tag[1:0]] <= writeback_value24;
           KIND_E32: gram_q[2] <= writeback_value24;
@@ -1159,9 +1170,11 @@ module fit_sequencer
             5'd5, 5'd6, 5'd7: begin
               if (pick_path24(pivot_q, solve_index) == 24'd0) begin
                 if (component_q) begin
-                  mantissa_q_q[{solve_index, 1'b0} +: 2] <= '0;
+                  mantissa_q_q[{solve_index, 1'b0}] <= '0;
+                  mantissa_q_q[{solve_index, 1'b1}] <= '0;
                 end else begin
-                  mantissa_i_q[{solve_index, 1'b0} +: 2] <= '0;
+                  mantissa_i_q[{solve_index, 1'b0}] <= '0;
+                  mantissa_i_q[{solve_index, 1'b1}] <= '0;
                 end
                 step_q <= step_q + 5'd1;
               end else if (!divide_wait_q) begin
@@ -1169,9 +1182,11 @@ module fit_sequencer
               end else if (divide_done) begin
                 divide_wait_q <= 1'b0;
                 if (component_q) begin
-                  mantissa_q_q[{solve_index, 1'b0} +: 2] <= 24'($signed(saturate16(48'($signed(quotient)))));
+                  mantissa_q_q[{solve_index, 1'b0}] <= solve_value24[11:0];
+                  mantissa_q_q[{solve_index, 1'b1}] <= solve_value24[23:12];
                 end else begin
-                  mantissa_i_q[{solve_index, 1'b0} +: 2] <= 24'($signed(saturate16(48'($signed(quotient)))));
+                  mantissa_i_q[{solve_index, 1'b0}] <= solve_value24[11:0];
+                  mantissa_i_q[{solve_index, 1'b1}] <= solve_value24[23:12];
                 end
                 step_q <= step_q + 5'd1;
               end
