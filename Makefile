@@ -1,0 +1,140 @@
+# Tarboro-MEDLL build: synthesis, floorplan and placement of medll_chip
+#
+# BUILD may point elsewhere for a private run, for example make BUILD=/tmp/medll place.
+
+BUILD ?= build
+RESULTS := $(BUILD)/medll
+REPORTS := $(RESULTS)/reports
+THREADS ?= 4
+
+RTL := rtl/medll_pkg.sv $(filter-out rtl/medll_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+EXTRA_RTL ?=
+SDC := constraints/func.sdc
+SDC_PARTS := $(sort $(wildcard constraints/*.tcl))
+
+# floorplan and placement settings
+CORE_UTILIZATION ?= 53
+PLACE_DENSITY ?= 0.65
+
+comma := ,
+space := $(subst ,, )
+
+include tools/tools.mk
+
+export FLOW_THREADS := $(THREADS)
+export FLOW_SDC := $(SDC)
+export CORE_UTILIZATION PLACE_DENSITY
+
+.PHONY: ci all synth floorplan place report checks def power-sources equivalence early picture floorplan-check ci-flow clean FORCE
+all: place
+
+$(RESULTS) $(REPORTS):
+	mkdir -p $@
+
+# A stage's stamp holds the checksums of its inputs and settings, and changes only
+# when their content does, so make redoes exactly the stages behind a real change.
+define stamp
+@{ sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+$(RESULTS)/synth.stamp: $(RTL) $(EXTRA_RTL) $(SDC) $(SDC_PARTS) tools/synth.tcl tools/tools.mk FORCE | $(RESULTS)
+	$(call stamp)
+
+# Synthesis and the equivalence reference read a copy of the RTL, so that both see
+# the same text while the sources are being edited.
+$(RESULTS)/synth.v: $(RESULTS)/synth.stamp
+	rm -rf $(RESULTS)/rtl && mkdir -p $(RESULTS)/rtl
+	cp $(RTL) $(EXTRA_RTL) $(RESULTS)/rtl/
+	printf '%s\n' $(addprefix $(RESULTS)/rtl/,$(notdir $(RTL) $(EXTRA_RTL))) > $(RESULTS)/sources.f
+	$(call synthesize,$(RESULTS),$(RESULTS)/sources.f,$(SDC),$(RESULTS)/1_synth.log)
+
+synth: $(RESULTS)/synth.v
+
+# floorplan stages: die and pads, SRAMs, scan flops, power grid
+$(RESULTS)/2_1_floorplan.stamp: $(RESULTS)/synth.v flow/setup.tcl flow/floorplan.tcl FORCE
+	$(call stamp,$(CORE_UTILIZATION))
+$(RESULTS)/2_2_macros.stamp: $(RESULTS)/2_1_floorplan.odb flow/setup.tcl flow/macros.tcl FORCE
+	$(call stamp)
+$(RESULTS)/2_3_scan.stamp: $(RESULTS)/2_2_macros.odb flow/setup.tcl flow/scan_swap.tcl FORCE
+	$(call stamp)
+$(RESULTS)/2_4_pdn.stamp: $(RESULTS)/2_3_scan.odb flow/setup.tcl flow/pdn.tcl FORCE
+	$(call stamp)
+
+$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/2_1_floorplan.stamp
+	FLOW_INPUT=$(RESULTS)/synth.v FLOW_OUTPUT=$@ $(call layout,flow/floorplan.tcl) > $(RESULTS)/2_1_floorplan.log 2>&1
+$(RESULTS)/2_2_macros.odb: $(RESULTS)/2_2_macros.stamp
+	FLOW_INPUT=$(RESULTS)/2_1_floorplan.odb FLOW_OUTPUT=$@ $(call layout,flow/macros.tcl) > $(RESULTS)/2_2_macros.log 2>&1
+$(RESULTS)/2_3_scan.odb: $(RESULTS)/2_3_scan.stamp
+	FLOW_INPUT=$(RESULTS)/2_2_macros.odb FLOW_OUTPUT=$@ $(call layout,flow/scan_swap.tcl) > $(RESULTS)/2_3_scan.log 2>&1
+$(RESULTS)/2_4_pdn.odb: $(RESULTS)/2_4_pdn.stamp
+	FLOW_INPUT=$(RESULTS)/2_3_scan.odb FLOW_OUTPUT=$@ $(call layout,flow/pdn.tcl) > $(RESULTS)/2_4_pdn.log 2>&1
+
+floorplan: $(RESULTS)/2_4_pdn.odb
+
+# placement: global, repair, detailed
+$(RESULTS)/3_place.stamp: $(RESULTS)/2_4_pdn.odb flow/setup.tcl flow/place.tcl FORCE
+	$(call stamp,$(PLACE_DENSITY))
+$(RESULTS)/3_3_detailed.odb: $(RESULTS)/3_place.stamp
+	FLOW_INPUT=$(RESULTS)/2_4_pdn.odb FLOW_OUTPUT=$@ $(call layout,flow/place.tcl) > $(RESULTS)/3_place.log 2>&1
+
+place: $(RESULTS)/3_3_detailed.odb
+
+# reports and checks on the placed design
+$(REPORTS)/slack.rpt: $(RESULTS)/3_3_detailed.odb flow/report.tcl | $(REPORTS)
+	FLOW_INPUT=$< FLOW_REPORTS=$(REPORTS) $(call layout,flow/report.tcl) > $(RESULTS)/4_report.log 2>&1
+report: $(REPORTS)/slack.rpt
+
+$(RESULTS)/checks.ok: $(RESULTS)/3_3_detailed.odb flow/checks.tcl | $(REPORTS)
+	FLOW_INPUT=$< FLOW_REPORTS=$(REPORTS) $(call layout,flow/checks.tcl) > $(RESULTS)/4_checks.log 2>&1
+	@if grep -E '$(UNMATCHED_CONSTRAINT)' $(RESULTS)/*.log; then \
+	    echo "constraints that match nothing, in the logs above"; exit 1; fi
+	touch $@
+checks: $(RESULTS)/checks.ok
+
+$(RESULTS)/placed.def: $(RESULTS)/3_3_detailed.odb flow/export.tcl
+	FLOW_INPUT=$< FLOW_OUTPUT=$@ $(call layout,flow/export.tcl) > $(RESULTS)/5_export.log 2>&1
+def: $(RESULTS)/placed.def
+
+# drop analysis feed points, committed beside the sign-off configuration
+power-sources: $(RESULTS)/3_3_detailed.odb flow/power_sources.tcl
+	FLOW_INPUT=$< FLOW_OUTPUT=signoff/medll.power.toml $(call layout,flow/power_sources.tcl) > $(RESULTS)/5_power_sources.log 2>&1
+
+# placed netlist against the RTL
+$(RESULTS)/equivalence/equivalence.log: $(RESULTS)/placed.def
+	$(call equivalence,$(RESULTS)/equivalence,$(RESULTS)/placed.v,-f $(abspath $(RESULTS)/sources.f),$(RESULTS)/stages)
+equivalence: $(RESULTS)/equivalence/equivalence.log
+
+# sign-off's early look at constraints and placement
+early: $(RESULTS)/placed.def
+	signoff run signoff/medll.toml --early $< -j $(THREADS) --out $(RESULTS)/signoff-early
+
+# layout picture for the documents
+picture: $(RESULTS)/placed.def
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< openroad -exit -no_init flow/picture.tcl > $(RESULTS)/6_picture.log 2>&1
+
+# floorplan and scan targets on the placed design, and once on a bad input
+floorplan-check: $(RESULTS)/placed.def
+	python3 scripts/check_floorplan.py $< --netlist $(RESULTS)/synth.v --utilization $(CORE_UTILIZATION)
+	@if python3 scripts/check_floorplan.py tests/cases/rotated_sram.def > $(RESULTS)/bad_floorplan.log 2>&1; then \
+	    echo "the floorplan check passed a rotated SRAM"; exit 1; fi
+	@grep -q "u_ref_mem2: turned by 90 degrees" $(RESULTS)/bad_floorplan.log
+
+ci-flow: checks equivalence floorplan-check
+
+# Continuous integration: the models' unit tests, the committed bench cases against
+# their generator, sign-off's function checks, the flow through placement with its
+# checks and equivalence, and sign-off's early look at the placed design.
+CI_CHECKS ?= lock,design,bench,coverage,mutants
+ci:
+	mkdir -p $(BUILD)
+	python3 -m pytest -q model
+	python3 -m model.cases > $(BUILD)/cases.log
+	git diff --exit-code --stat tests/cases
+	signoff run signoff/medll.toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff-function
+	$(MAKE) ci-flow
+	$(MAKE) early
+
+clean:
+	rm -rf $(RESULTS)

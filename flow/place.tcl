@@ -1,0 +1,23 @@
+# Global placement, repair and detailed placement
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set results [file dirname $::env(FLOW_OUTPUT)]
+set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+
+global_placement -density $::env(PLACE_DENSITY) -routability_driven -timing_driven
+write_db $results/3_1_global.odb
+
+# slew, capacitance and fanout, then setup, on placement wires
+estimate_parasitics -placement
+repair_design
+
+# Setup repair sizes and buffers but keeps the logic and its pin order, since rebuilt
+# cones left the equivalence proof of the placed netlist undecided after 20 minutes.
+repair_timing -setup -skip_pin_swap
+write_db $results/3_2_repair.odb
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+write_db $::env(FLOW_OUTPUT)

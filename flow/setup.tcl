@@ -1,0 +1,35 @@
+# Libraries, design and constraints for every layout stage
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_kinds {1024x32 256x48 256x32 512x32}
+
+set_thread_count $::env(FLOW_THREADS)
+
+# slow corner, where placement is judged
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+foreach kind $sram_kinds {
+    read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${kind}_c2_bm_bist_slow_1p08V_125C.lib
+}
+
+# A stage starts from the netlist or from the database of the stage before it.
+set flow_input $::env(FLOW_INPUT)
+if {[file extension $flow_input] eq ".v"} {
+    # The platform's technology LEF names its generated vias as the sign-off reads
+    # them; the kit's own names them otherwise, and a DEF made with it is refused.
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
+    read_lef $platform/lef/bondpad_70x70.lef
+    foreach kind $sram_kinds {
+        read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_${kind}_c2_bm_bist.lef
+    }
+    read_verilog $flow_input
+    link_design medll_chip
+} else {
+    read_db $flow_input
+}
+
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
