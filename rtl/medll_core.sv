@@ -297,9 +297,27 @@ module medll_core
 
   // Domain resets, every one taken from rst_n in test mode. The sample and TAP reset
   // synchronizers sit inside sample_port and tap_controller.
-  assign sample_reset_source_n = test_mode ? rst_n : sample_rst_n;
-  assign host_reset_source_n = test_mode ? rst_n : host_rst_n;
-  assign tap_reset_source_n = test_mode ? rst_n : trst_n;
+  // Kit muxes, so case analysis on test_mode cuts rst_n from them in func.
+  clock_mux u_sample_reset_mux (
+    .clk0    (sample_rst_n),
+    .clk1    (rst_n),
+    .select  (test_mode),
+    .clk_out (sample_reset_source_n)
+  );
+
+  clock_mux u_host_reset_mux (
+    .clk0    (host_rst_n),
+    .clk1    (rst_n),
+    .select  (test_mode),
+    .clk_out (host_reset_source_n)
+  );
+
+  clock_mux u_tap_reset_mux (
+    .clk0    (trst_n),
+    .clk1    (rst_n),
+    .select  (test_mode),
+    .clk_out (tap_reset_source_n)
+  );
 
   reset_sync u_core_reset_sync (
     .clk       (clk_g0),

@@ -19,7 +19,13 @@ module reset_sync (
     end
   end
 
-  // scan test drives the reset straight from the pin
-  assign rst_n_out = test_mode ? rst_n_in : stage2_q;
+  // Scan test drives the reset straight from the pin. The bypass is a kit
+  // mux, so case analysis on test_mode cuts the pin from the flops in func.
+  clock_mux u_bypass (
+    .clk0    (stage2_q),
+    .clk1    (rst_n_in),
+    .select  (test_mode),
+    .clk_out (rst_n_out)
+  );
 
 endmodule
