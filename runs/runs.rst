@@ -1,0 +1,22 @@
+Runs
+====
+
+One line a run that decided something. Slack is at the slow corner, in ns;
+hold is the worst hold slack; area is standard-cell area in um2.
+
+===========================  ========  ==========  ======  =====  ======  ========  =====  =========
+run                          commit    stage       WNS     TNS    hold    overflow  DRC    area
+===========================  ========  ==========  ======  =====  ======  ========  =====  =========
+trial synthesis, channel     aa7a623   synthesis   +0.10   0      n/a     n/a       n/a    76,917
+trial synthesis, fit engine  690527f   synthesis   +0.06   0      n/a     n/a       n/a    443,415
+fit engine area rework       4cf36de   synthesis   +0.15   0      n/a     n/a       n/a    362,535
+first synthesis, six ch.     (note 1)  synthesis   +0.27   0      n/a     n/a       n/a    n/a
+flow through placement       8cb1477   placement   +1.295  0      -0.456  n/a       n/a    1,056,342
+===========================  ========  ==========  ======  =====  ======  ========  =====  =========
+
+Records: ``trial_synthesis.rst``, ``fit_area.rst``, ``first_synthesis.rst``,
+``placement.rst``. Synthesis slack is the synthesis tool's estimate of the
+layout.
+
+(1) Run on the working RTL just before commit ``e087bfd``, with six
+channels and the fit engine as first written; not repeatable from a commit.
