@@ -1,0 +1,78 @@
+# Own checks on the chip netlist: memory BIST, known control outputs after reset, scan shift
+#
+# make check-bist-netlist NETLIST=build/medll/placed.v, for example. check-bad-inputs runs
+# each check once on an input it must reject.
+
+BUILD ?= build
+NETLIST ?= $(BUILD)/medll/synth.v
+SCAN_CHAINS ?= $(BUILD)/medll/scan_chains.txt
+SCAN_CHAIN_NUMBERS ?= 0,1,2,3,4,5,6,7
+CHECKS := $(BUILD)/checks
+comma := ,
+
+include tools/sim.mk
+
+CHECK_RTL := rtl/medll_pkg.sv $(filter-out rtl/medll_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CHECK_SRAMS := $(SIM_SRAM_CORE) $(foreach kind,1024x32 256x48 256x32 512x32,$(call SIM_SRAM_MODEL,$(kind)))
+FAULTY_SRAMS := $(filter-out %_512x32_c2_bm_bist.v,$(CHECK_SRAMS)) scripts/sim/faulty_sram_512x32.v
+
+# Run a bench and require its pass line: $(call bench,NAME,TOP,PLUSARGS,FILES...)
+# The file list and log are $(CHECKS)/NAME.f and $(CHECKS)/NAME.log.
+define bench
+printf '%s\n' $(4) > $(CHECKS)/$(1).f
+$(call simulate,$(CHECKS)/$(1).f,$(2),$(CHECKS)/$(1).log,$(3)) || { tail -n 20 $(CHECKS)/$(1).log; exit 1; }
+tail -n 5 $(CHECKS)/$(1).log
+grep -q 'CHECK PASS' $(CHECKS)/$(1).log
+endef
+
+# A bench that must fail, with a given line in its log: $(call bench_rejects,NAME,TOP,PLUSARGS,FILES,LINE)
+define bench_rejects
+printf '%s\n' $(4) > $(CHECKS)/$(1).f
+if $(call simulate,$(CHECKS)/$(1).f,$(2),$(CHECKS)/$(1).log,$(3)); then \
+    echo "$(CHECKS)/$(1).log: the bench passed a bad input"; exit 1; fi
+grep -q '$(5)' $(CHECKS)/$(1).log || { echo "$(CHECKS)/$(1).log: failed without '$(5)'"; exit 1; }
+@echo "$(1): rejected as expected ($(5))"
+endef
+
+# Trace the chains, then shift through them: $(call scan_shift,NAME,NETLIST,CHAIN_LIST,CHAIN_NUMBERS)
+scan_shift = python3 scripts/scan_chains.py $(2) --chains $(4) $(if $(3),--list $(3)) \
+        --out $(CHECKS)/$(1).chains --plusargs $(CHECKS)/$(1).args > $(CHECKS)/$(1).trace.log \
+    && printf '%s\n' scripts/sim/scan_shift_tb.sv $(2) $(CHECK_SRAMS) > $(CHECKS)/$(1).f \
+    && $(call simulate,$(CHECKS)/$(1).f,scan_shift_tb,$(CHECKS)/$(1).log,$$(cat $(CHECKS)/$(1).args)) \
+    && grep -q 'SCAN SHIFT PASS' $(CHECKS)/$(1).log
+
+.PHONY: check-bist-netlist check-four-state check-scan-shift check-bad-inputs
+
+$(CHECKS):
+	mkdir -p $@
+
+# March C- through the TAP, once on the kit's SRAM models and once with a stuck bit in
+# u_out_mem, which must read back as memory 7, address 0x1A5.
+check-bist-netlist: $(NETLIST) | $(CHECKS)
+	$(call bench,bist_pass,bist_tb,,scripts/sim/bist_tb.sv $(NETLIST) $(CHECK_SRAMS))
+	$(call bench,bist_stuck_bit,bist_tb,+fail_memory=7 +fail_address=1A5,scripts/sim/bist_tb.sv $(NETLIST) $(FAULTY_SRAMS))
+
+check-four-state: $(NETLIST) | $(CHECKS)
+	$(call bench,four_state_netlist,four_state_tb,,scripts/sim/four_state_tb.sv $(NETLIST) $(CHECK_SRAMS))
+	$(call bench,four_state_rtl,four_state_tb,,scripts/sim/four_state_tb.sv $(CHECK_RTL) $(CHECK_SRAMS))
+
+check-scan-shift: $(NETLIST) | $(CHECKS)
+	$(call scan_shift,scan_shift,$(NETLIST),$(SCAN_CHAINS),$(SCAN_CHAIN_NUMBERS)) \
+	    || { cat $(CHECKS)/scan_shift.trace.log; tail -n 20 $(CHECKS)/scan_shift.log 2>/dev/null; exit 1; }
+	cat $(CHECKS)/scan_shift.trace.log
+	grep -A9 '^chain group' $(CHECKS)/scan_shift.log
+
+# Each check on a bad input, and the scan check on a good two-chain netlist as well.
+check-bad-inputs: $(NETLIST) | $(CHECKS)
+	$(call bench_rejects,bad_bist_stuck_bit,bist_tb,,scripts/sim/bist_tb.sv $(NETLIST) $(FAULTY_SRAMS),status 0x0000d2f6$(comma) expected 0x00000002)
+	$(call bench_rejects,bad_four_state,four_state_tb,,scripts/sim/four_state_tb.sv tests/cases/four_state_unreset.v,host_rx_ready is x)
+	$(call scan_shift,scan_pair,tests/cases/scan_pair.v,tests/cases/scan_pair_chains.txt,0$(comma)2)
+	@echo "scan_pair: two chains traced and shifted"
+	if $(call scan_shift,bad_scan_broken,tests/cases/scan_broken.v,tests/cases/scan_pair_chains.txt,0$(comma)2); then \
+	    echo "the scan check passed a broken chain"; exit 1; fi
+	grep -q 'chain 2: stops after u_chain2_1' $(CHECKS)/bad_scan_broken.trace.log
+	@echo "bad_scan_broken: rejected as expected"
+	if $(call scan_shift,bad_scan_wrong_phase,tests/cases/scan_wrong_phase.v,tests/cases/scan_pair_chains.txt,0$(comma)2); then \
+	    echo "the scan check passed a flop shifting on another group's phase"; exit 1; fi
+	grep -q 'chain 2 (group 1) changed on a phase 0 edge' $(CHECKS)/bad_scan_wrong_phase.log
+	@echo "bad_scan_wrong_phase: rejected as expected"
