@@ -1,0 +1,772 @@
+Tarboro-MEDLL specification
+===========================
+
+Tarboro-MEDLL tracks the C/A code of six GPS L1 satellites and estimates the
+multipath on each of them. Every channel mixes the 2-bit I and Q samples from
+the front end with its own carrier replica and correlates the result with its
+satellite's code at nine taps a quarter chip apart, from one chip early to one
+chip late. At the end of each epoch a shared fit engine fits three paths to
+the nine complex taps, using a table of band-limited correlation shapes, and
+the delay of the earliest strong path closes the channel's code loop. A survey
+receiver uses two chips for twelve satellites.
+
+The chip is one flat level (sign-off level ``medll``, RTL top ``medll_chip``
+with the pads around the core ``medll_core``) in IHP SG13G2. It contains about
+33,000 cells, eight SRAMs of the kit and 68 pads, and runs its datapath at
+100 MHz. The channel count is ``NUM_CHANNELS`` in ``medll_pkg``. We plan six,
+and the design accepts four to seven.
+
+Data flow
+---------
+
+::
+
+    sample pads -> sample_port -> FIFO 8 x 6 -> sample strobe to every channel
+                                                        |
+                          channel 0 .. NUM_CHANNELS-1 (taps, dump registers)
+                                                        |
+                                        dump_writer -> u_dump_mem (ring)
+                                                        |          |
+    u_ref_mem0..4 -> fit_engine <- - - - - - - - - - - -+          |
+    u_state_mem  <-> fit_engine -> NCO commands to channels        |
+                         |                                         |
+                         +-> packet_builder <- - - - - - - - - - - +
+                                   |
+    host pads <- host_tx <- FIFO 16 x 8 <- u_out_mem
+    host pads -> host_rx -> FIFO 16 x 4 -> packet_parser -> configuration,
+                                                            u_ref_mem0..4
+
+Everything from the sample FIFO's read side to the host FIFOs' core sides runs
+on ``clk``. Only the sample capture, the host shells and the TAP have clocks
+of their own.
+
+Sample path
+~~~~~~~~~~~
+
+``sample_port`` captures ``sample_i``, ``sample_q`` and ``sample_sync``
+(2-bit sign and magnitude, -3 to +3) on ``sample_clk`` at 40.96 MHz and
+writes them into an asynchronous FIFO of eight 6-bit entries. The core side
+pops one entry at most every other cycle and broadcasts it to every channel
+with a one-cycle ``sample_strobe``, on average every 2.44 cycles. The front
+end has no ready signal, so a sample that finds the FIFO full or the core
+side in reset is lost, and the next sample written carries a mark that tells
+the core about the loss. In practice this happens only around a reset.
+
+The samples-lost flag of every enabled channel is set while the sample domain
+is in reset, after a marked sample, and when no sample has arrived for 64
+core cycles, because the channels' code phases have then slipped against the
+signal. The flag is sticky and each channel has its own. Only that channel's
+next configuration or a clear-flags packet clears it (``sample_sync`` does
+not), and every packet about the channel carries it.
+
+Channels
+~~~~~~~~
+
+Each channel holds a 32-bit carrier NCO, a 32-bit code NCO, a C/A Gold
+generator (G1 and G2, PRN 1 to 32, with the G2 tap pairs of IS-GPS-200,
+Navstar GPS Space Segment/Navigation User Interfaces, Table 3-Ia), a nine-stage
+delay line, eighteen 20-bit accumulators and the dump registers. Its
+operation follows the correlator and code generator structure of the thesis
+"Spread spectrum signal tracking loop models and raw measurements accuracy
+improvement method", Chapter II.1.1 and Chapter II.2. On every strobe, while
+the channel is enabled, it does the following.
+
+1. The carrier NCO's top three bits, taken before the add, select an octant
+   p, and the phase then advances by ``carrier_freq``. The mixer forms
+   ``mix_i = I*cos + Q*sin`` and ``mix_q = Q*cos - I*sin`` with the values of
+   the table below.
+2. The code NCO advances by ``code_freq``. A carry out of bit 31 is one
+   quarter-chip step, which shifts the delay line by one stage, and every
+   fourth step the Gold generator moves on one chip.
+3. Each tap k (0 to 8) adds ``mix_i`` and ``mix_q``, multiplied by its chip
+   sign (+1 for chip 0, -1 for chip 1), into its two accumulators.
+
+======== ==== ==== ==== ==== ==== ==== ==== ====
+octant p 0    1    2    3    4    5    6    7
+======== ==== ==== ==== ==== ==== ==== ==== ====
+cos      2    1    -1   -2   -2   -1   1    2
+sin      1    2    2    1    -1   -2   -2   -1
+======== ==== ==== ==== ==== ==== ==== ==== ====
+
+Tap k correlates with the code shifted by k - 4 quarter chips from the prompt
+tap 4. Tap 0 is one chip early (it holds the chip the prompt will see four
+steps later) and tap 8 one chip late. The Gold generator feeds tap 0 and the
+delay line carries the code towards tap 8.
+
+**Epochs.** A normal epoch ends on the sample in which the prompt chip index
+wraps from 1022 to 0, which is the channel's own code rollover, or after
+43,008 samples if that comes first. The second limit only matters with a code
+rate far below nominal, because at the nominal rate an epoch is 40,960 samples
+(1 ms). With ``test_epoch`` set the epoch is a fixed 16,384 samples (0.4 ms).
+At the end of an epoch the eighteen accumulators, including that sample,
+are copied into the dump registers and cleared, the epoch count increases,
+and a loop command received during the epoch becomes the active carrier and
+code rate. When several commands arrive in one epoch, the last one counts.
+Holding the command until the epoch boundary is the multi-rate loop model with
+a held NCO command of the thesis, Chapter III.2.1.3.
+
+Epochs end at each satellite's own rollover because a navigation data bit can
+only change there. An epoch counted from a common start would straddle a bit
+edge, and a flip in the middle would cancel the taps.
+
+**Sample sync.** A sample with ``sample_sync`` set restarts the epoch of every
+channel that has both ``sync_enable`` and ``test_epoch`` set. The epoch
+counter and the accumulators clear and nothing is dumped, so no extra fit is
+queued and no epoch runs longer than 16,384 samples. When a restart and an
+epoch end fall on the same sample, the restart wins. Normal epochs ignore
+``sample_sync``.
+
+**Configuration.** A channel configuration loads the PRN, both rates and the
+code phase (0 to 4091 quarter chips). It clears the NCO phases,
+accumulators, epoch count, any undrained dump, any held loop command and the
+samples-lost flag, and increases the channel's 4-bit generation number, which
+wraps at 16. The channel then places tap 0 that many quarter chips into the
+code, so the
+prompt starts one chip behind it (the prompt lands on chip c with a phase of
+4(c + 1) modulo 4,092). It steps its Gold generator there one chip a cycle,
+then one quarter a cycle, which takes up to 1,027 cycles (about 420 samples),
+and ignores samples until it is done. Disabling a channel is a configuration
+with the enable bit clear and also increases the generation.
+
+Dump ring
+~~~~~~~~~
+
+``dump_writer`` copies every channel's dump registers into ``u_dump_mem``,
+one tap a cycle, so a channel's dump takes nine cycles. When several channels
+have a dump waiting, it serves them round robin, starting after the channel
+it served last. The ring has 28 slots of nine words, and slot s holds its
+taps at words 9s to 9s + 8. The slot counter advances with every dump and
+wraps from 27 to 0. Each 48-bit word holds
+``{I[19:0], Q[19:0], channel[2:0], tap[3:0], epoch[0]}``. On the cycle after
+the ninth word the writer releases the channel's dump registers and posts a
+dump event (channel, slot, epoch and generation) to the fit engine and to the
+packet builder.
+
+The ring has one port and three users. The writer always goes first, then the
+fit engine, then the packet builder, and a refused reader keeps its request
+until it is granted. An epoch that ends while the channel's previous dump
+is still waiting is an overrun. The new dump replaces the old one and the
+overrun is counted. Because the writer has first claim on the ring, this
+cannot happen in normal operation.
+
+Fit engine
+~~~~~~~~~~
+
+The reference table holds, for each fine delay d of 0 to 1023 (a delay of
+(d - 512)/256 chip, so -2 to +2 chips), the nine signed 16-bit values of the
+correlation shape at the tap offsets and their unsigned 16-bit squared norm
+n(d). Value k of entry d is R((d - 512)/256 - (k - 4)/4). The shape R is the
+chip triangle of the thesis, Chapter I.2.2.2, filtered once by an ideal
+low-pass of 4 MHz two-sided bandwidth, because the front end filters the
+signal and the replica is not filtered. It is scaled to a peak of 30,000.
+The norm is the sum of the nine squared values divided by 65,536 and rounded.
+At d = 512 the values
+are 783, 7831, 15762, 23851, 30000, 23851, 15762, 7831 and 783, and the norm
+is 40,565. One entry is 160 bits, one 32-bit lane in each of the five
+reference SRAMs, so the engine reads a whole entry every cycle.
+
+The engine has an 18-multiplier correlator (12 by 12 bits) fed straight from
+the reference SRAMs, and for everything else one 24 by 18 multiplier with a
+48-bit accumulator, one restoring divider (16-bit quotient, 18 cycles a
+division) and one 32-bit adder that both loop filters share.
+
+Every dump event enters a queue, and fits run one at a time in the order of
+the events, each channel waiting at most once. A dump for a channel that is
+still waiting replaces the waiting one and counts in ``fits_missed``, which
+must stay 0. A dump for a channel whose fit is running waits for its turn. A
+fit of channel c goes through six steps.
+
+1. Load the nine taps y from the ring, copying them into a scratch block of
+   ``u_state_mem`` as they arrive, and read the channel's state (delays,
+   pivots and factor of the last solve, and the two loop integrators) in the
+   cycles between.
+2. Solve the amplitudes again at the old delays with the stored factor, so
+   that a data-bit flip or a carrier phase step does not leave stale
+   amplitudes for the search. A channel in its initial state (delays 512,
+   448 and 576, zero amplitudes, integrators at the configured words) skips
+   this step.
+3. Search, in two passes over paths 0, 1 and 2. For path p, form the residual
+   e = y - sum over q != p of a_q r(d_q) / 4096, scale it to 12-bit mantissas
+   with one shared exponent, then stream every candidate d of the window
+   through the correlator, one entry a cycle, and keep the first d that
+   maximizes P(d) / n(d), where P is the 16-bit power of the correlation of
+   the top 12 bits of r(d) with the mantissas. The comparison cross-multiplies
+   instead of dividing, and the winner's correlation over its norm gives a_p.
+4. Solve again at the new delays. The Gram matrix G and right-hand side b are
+   formed at full precision and G is factored as LDL', the square-root-free
+   form of Cholesky, which suits a real matrix shared by I and Q. A path whose
+   pivot is at most 0 or below ``pivot_floor``/256 of its diagonal is
+   dropped. It gets amplitude 0 exactly, the other paths are solved as if it
+   were absent, and it cannot be the direct path. Equal delays give a zero
+   pivot, and the divider is only started with a positive one, so no division
+   by zero can occur.
+5. The direct path is the valid path with the smallest delay whose
+   abs(a_I) + abs(a_Q) reaches max(``amp_threshold``, 1), the lower index
+   winning a tie. Its delay and phase drive the loop filters, and the new
+   code and carrier commands are written to the channel together with the
+   result for the fit packet.
+6. Store the 13 state words (delays, amplitudes, pivots, factor and
+   integrators).
+
+The window of path p runs from max(d_p - W, ``table_lo``) to
+min(d_p + W, ``table_hi``) and never wraps, with W = 16, 32, 64, 128 or 256
+set per channel. A candidate is skipped when its norm is below
+max(``norm_floor``, 1), so a zero norm never wins, or when it lies less than
+26 entries (0.1 chip) from either other path, so two paths never merge. If no
+candidate survives, the path keeps its delay and amplitude. For example, with
+``table_hi`` = 957, d_p = 900 and W = 256 the window is 644 to 957, which is
+314 candidates.
+
+The loops follow the multi-rate model with a held NCO command of the thesis,
+Chapter III.2. Both are second order on the 32-bit NCO words:
+
+::
+
+    v       = v + (error x gain) >> S_I        (wraps at 32 bits)
+    command = v + (error x gain) >> S_P
+
+========= ============================================ ======== ===== =====
+loop      error                                        gain     S_P   S_I
+========= ============================================ ======== ===== =====
+code      512 - d_direct, in table entries             16 bits  4     7
+carrier   sign(a_I) a_Q / (abs(a_I) + abs(a_Q)), Q14   16 bits  16    19
+========= ============================================ ======== ===== =====
+
+The code error is positive when the direct path is early, and the carrier
+error does not change with a data-bit flip. A command computed from the dump
+of epoch m is written during epoch m + 1 and governs epoch m + 2. With that
+delay the loops are stable for ``code_gain`` up to 17,952 and
+``carrier_gain`` up to 45,728.
+
+Each queued dump carries the generation the channel had when it dumped. A
+fit is discarded when its generation differs from the channel's, or the
+channel is disabled, at the start of the fit or in the cycle that would write
+the command. A discarded fit writes no command, no result and no state, and
+the channel's next fit starts from the initial state. This keeps a fit of a
+channel's old satellite from steering the newly configured one. A fit is also
+discarded when a ring word does not carry the expected channel, tap and epoch
+bit, which can happen only if its slot has been overwritten.
+
+The search moves one path at a time against the others' amplitudes, so it
+can settle away from the least-squares optimum. In the fit model, two paths of
+amplitude ratio 0.5 and 80 entries apart settled within 20 epochs with the
+direct path about 8 entries (0.03 chip) late. A noise path near the table
+ends gets a large amplitude from a small correlation and can pass as an early
+direct path. In 60 runs of the fit model with one path (tap amplitude 8,000,
+noise 200 a tap, W = 256) this happened 5 times with a ``norm_floor`` of
+1,024, once with 4,096 and never with 8,192, so we set the floor near 8,192.
+
+Packets
+~~~~~~~
+
+The host configures the chip over a 50 MHz link, nibbles in and bytes out,
+with valid and ready on both. Every packet carries a sync byte, a type, a
+length and a CRC-8. ``packet_parser`` commits a packet only after its check
+has passed, and drops, counts and hunts past any packet that is bad,
+unknown, wrongly sized, truncated or out of range. ``packet_builder`` makes
+a fit packet from every fit result, a raw-tap packet from every dump while
+raw taps are enabled, and a status packet on request, into the outbound FIFO
+in ``u_out_mem``. Host back-pressure never stops tracking, because a packet
+that does not find room is dropped and counted, raw taps first. The
+formats, registers and counters are given in the interface specification
+(Tarboro-MEDLL ports, packets and registers).
+
+Test access
+~~~~~~~~~~~
+
+An IEEE 1149.1 TAP on ``tck`` holds IDCODE, BYPASS and a BIST register. A
+start written to the BIST register crosses to ``clk`` as a request level held
+until ``bist_controller`` acknowledges it. The controller runs March C- on
+all eight SRAMs at 100 MHz through one ``bist_collar`` beside each SRAM, which
+uses the SRAM's BIST port, so the functional paths carry no test logic. The
+status (busy, done, fail and the first failing memory and address) returns as
+a snapshot under a toggle handshake that repeats all the time, so the TAP's
+copy recovers by itself after either side is reset.
+
+A start is accepted only while every channel is disabled, and is otherwise
+refused and reported. During the run ``datapath_hold`` clears the channels,
+the dump writer, the fit engine and the packet builder synchronously. The
+controller leaves four cycles between the hold and ``A_BIST_EN`` and between
+``A_BIST_EN`` and the first access, and the same at the end, so ``A_MEN`` and
+``A_BIST_MEN`` are low for a cycle on each side of every ``A_BIST_EN`` edge,
+as the SRAM datasheet (Operation Tables) requires. A run takes 10,276 cycles
+(102.8 us). SRAM contents are lost, so the host reloads the table and
+reconfigures the channels afterwards.
+
+Clocks and resets
+-----------------
+
+=============== ========= ==================== ======================================
+clock           period    source               clocks
+=============== ========= ==================== ======================================
+``clk``         10 ns     south pad, SW corner channels, dump writer, fit engine,
+                                               packet logic, BIST, all eight SRAMs
+``sample_clk``  24.414 ns front end, west      sample capture, FIFO write side
+``host_clk``    20 ns     host, east           host shells and their FIFO sides
+``tck``         100 ns    tester, south        TAP and its data registers (not scanned)
+``test_clk``    20 ns     tester, south        every scanned flop in ``test_mode``
+=============== ========= ==================== ======================================
+
+The functional clocks are asynchronous to one another. There is no separate
+BIST mode, because BIST runs on the functional clocks and the ``func`` mode
+times it.
+
+Each domain has its own reset pad (``rst_n``, ``sample_rst_n``,
+``host_rst_n``, ``trst_n``). It is asserted asynchronously and released
+through a two-stage ``reset_sync`` in its own domain. Three rules hold
+everywhere.
+
+* A flop is reset asynchronously only by its own domain's reset. Another
+  domain's reset reaches it only as a level passed through ``bit_sync`` and
+  used as a synchronous clear, to avoid releasing a running flop in one domain
+  at an arbitrary point of another domain's clock.
+* No port accepts a transfer while the logic behind it is in reset. Each side
+  of a FIFO sees the other side's reset through ``bit_sync``, clears itself,
+  and keeps its ready or not-empty low until both sides are out of reset.
+* In ``test_mode`` every ``reset_sync`` passes ``rst_n`` straight through, so
+  the tester controls every asynchronous reset. ``test_mode`` must change
+  only while ``rst_n`` is low, because it switches both clocks and resets.
+
+What a reset of one domain alone does:
+
+================ =============================================================
+reset            effect
+================ =============================================================
+``rst_n``        Clears the whole core to its reset values, so every channel
+                 is disabled, and stops a BIST run. Both sides of all three
+                 FIFOs clear, so ``host_rx_ready`` and ``host_tx_valid`` are
+                 low and samples are dropped until the core is out of reset,
+                 and an outbound packet in flight is cut off. SRAM contents
+                 survive, so the reference table stays usable.
+``sample_rst_n`` Clears the sample capture and both sides of the sample FIFO.
+                 No strobes reach the channels, which keep their state but do
+                 not advance. The core sees the reset as a synchronized level
+                 and sets the samples-lost flag of every enabled channel.
+``host_rst_n``   Clears the host shells and both sides of both host FIFOs. In
+                 the core the synchronized level ``host_in_reset`` clears the
+                 parser, which drops any partial packet and hunts for a sync
+                 byte, and flushes the outbound path (``u_out_mem`` pointers
+                 and the byte FIFO). The builder restarts at a packet
+                 boundary. Channels, fits, configuration, counters and
+                 flags carry on.
+``trst_n``       Puts the TAP into Test-Logic-Reset with IDCODE selected. A
+                 BIST run in the core carries on, and its status can be read
+                 once the TAP is out of reset.
+================ =============================================================
+
+The first transfer that a port accepts after a reset is handled like any
+other, and a packet may start on it.
+
+The crossings are listed below. Every synchronizer, FIFO and clock gate is
+instantiated through its wrapper (``bit_sync``, ``reset_sync``,
+``async_fifo``, ``clock_gate``, ``clock_mux``), so that the netlist and the
+crossing checks find them by name.
+
+============================ ===================================================
+crossing                     structure
+============================ ===================================================
+sample to core               ``async_fifo``, 8 entries of 6 bits, Gray pointers
+host to core                 ``async_fifo``, 16 nibbles
+core to host                 ``async_fifo``, 16 bytes, fed from ``u_out_mem``
+``tck`` to ``clk``           start request held as a level until acknowledged,
+                             status copied under a toggle handshake, all
+                             through ``bit_sync``
+reset levels between domains ``bit_sync``, used as a synchronous clear
+============================ ===================================================
+
+Memories
+--------
+
+All eight memories are single-port kit macros with a BIST port. Each stands
+behind a wrapper (``sram_1024x32``, ``sram_256x48``, ``sram_256x32``,
+``sram_512x32``) that holds the macro as ``u_macro``, ties ``A_DLY`` to 1 and
+``A_BM`` to all ones, gates the macro clock with its own ``u_clock_gate`` that
+stops it in ``test_mode``, and registers ``A_DOUT`` in flops at the macro pins.
+Read data is therefore valid two rising edges after the request edge. The
+sizes come from the kit's LEF views.
+
+================= ==================================== ================ ===================================
+instance          macro                                size (um)        use
+================= ==================================== ================ ===================================
+``u_ref_mem0..4`` RM_IHPSG13_1P_1024x32_c2_bm_bist     416.64 x 336.46  reference table, lane k of 160 bits
+``u_dump_mem``    RM_IHPSG13_1P_256x48_c2_bm_bist      596.48 x 118.78  tap dump ring, 28 slots of 9 words
+``u_state_mem``   RM_IHPSG13_1P_256x32_c2_bm_bist      416.64 x 118.78  32 words a channel of fit and loop
+                                                                        state, and the running fit's taps
+                                                                        in words 224 to 232
+``u_out_mem``     RM_IHPSG13_1P_512x32_c2_bm_bist      416.64 x 191.34  outbound packet FIFO
+================= ==================================== ================ ===================================
+
+The reference table is written only while every channel is disabled, the
+fit engine is idle and no BIST run holds the datapath. A load at any other
+time is refused, counted and not written. The parser's payload register holds
+the whole 160-bit entry and writes all five lanes in the same cycle, so a fit
+never sees a torn entry.
+
+Floorplan and clocking
+----------------------
+
+The core is square and sized at 53% utilization, about 1,792 um a side on a
+die of about 2,552 um (see `Core side`_ and `Pad ring and die`_), inside a
+ring of 68 pads. The pinout is inherited from the previous part: the core
+clock at the southwest corner, the samples west, the host east, the TAP, test
+controls and scan outputs south, and the scan inputs north. Every side has one
+core supply pair and one I/O supply pair.
+
+No SRAM is rotated by 90 degrees. Their signal pins lie along one long edge
+on Metal2 and their supply pins are vertical Metal4 stripes, which the
+horizontal Metal5 straps must cross. Each macro is placed R0 or mirrored so
+that its pin edge faces the logic that uses it most.
+
+==================== ============================================ ==========================================
+region               contents                                     reason
+==================== ============================================ ==========================================
+north row, flush     ``u_ref_mem0..3``, pins facing south         128 of the 160 reference bits a cycle
+with the top edge                                                 face the multipliers directly
+fit band, about      fit engine, multipliers nearest the          shortest path from the reference pins
+420 um tall          reference pins
+middle row           ``u_ref_mem4`` at the centre and             the fifth lane and the state memory face
+                     ``u_state_mem`` east of it, both mirrored    the fit band from below. The fit engine
+                     with pins north. ``u_dump_mem`` at the west  reads only nine ring words a fit.
+                     end, pins south
+centre and south     the channels, one region each, side by side  the sample broadcast and the NCO commands
+                                                                  reach all of them
+west, below the      ``sample_port`` and its FIFO                 faces the sample pads
+middle row
+east, south half     ``u_out_mem``, host shells, parser, builder  beside the host pads
+south centre         TAP, BIST controller, ``shift_phase``, test  beside the test pads
+                     clock muxes and gates
+==================== ============================================ ==========================================
+
+A BIST collar sits beside each SRAM. The north row is 4 x 416.64 = 1,666.56 um
+wide and 336.46 um tall, the fit band takes the next 420 um, and the middle
+row (596.48 + 416.64 + 416.64 = 1,429.76 um wide) ends about 1,093 um below
+the top edge. That leaves about 700 um of full-width rows for the channels and
+the south-side logic.
+
+The ``clk`` pad is at the southwest corner, but the clock's sinks are centred
+on the middle of the core. A trunk on wide wires carries the clock from the
+pad to a root near the core centre, where ``u_clk_mux`` and the four group
+gates ``u_group_gate0..3`` sit. Each group tree starts at its gate and covers
+one of four vertical stripes of the core, west to east, about 448 um wide. The
+channels' accumulator gates (enable ``sample_strobe``) hang below the group
+trees. There is no separate macro tree. Each SRAM takes its clock from the
+nearest group tree through the gate in its wrapper, and that branch is
+balanced to arrive 0.2 to 0.3 ns before the registers it talks to. The early
+SRAM clock adds to the read margin and eases the SRAM input hold (see `SRAM
+read margin`_ and `Hold cells`_).
+
+The NCO phase adds and the accumulator adds are loops that must close in
+one cycle. Because strobes are at least two cycles apart, each NCO adds its
+low 16 bits on the strobe cycle and its high 16 bits with the carry on the
+next, and each tap's single adder serves Q on one cycle and I on the next.
+The accumulators and dump registers run on clocks gated by the strobe, and
+each channel's logic is kept inside its own region.
+
+Power
+-----
+
+Each core supply pad pair feeds a core ring on TopMetal1 and TopMetal2.
+Vertical TopMetal1 and horizontal TopMetal2 straps cover the core. Horizontal
+Metal5 straps over every SRAM cross its vertical Metal4 supply pins and join
+the TopMetal1 straps, and Metal1 rails follow the standard-cell rows. Signals
+use Metal1 to Metal5. The chip has a seal ring and metal fill, and the
+density rules are part of sign-off.
+
+The static drop limit is 2% on each core rail at 1.25 times the peak
+functional power, and 2% at the shift power of each shift phase. The
+arithmetic is under `IR drop`_. The strap pitches will be set by the power
+grid script, and its run record will give the measured drop.
+
+Scan and test clocking
+----------------------
+
+Scan uses ``sg13g2_sdfrbpq_1`` flops in eight chains, two in each of four
+groups, balanced to within 1%. The groups are the four clock stripes, so each
+group's tree is compact and its chains run from the scan inputs in the north
+to the scan outputs in the south. In ``test_mode`` each functional clock root
+is switched to ``test_clk`` by its ``clock_mux`` (``u_clk_mux``,
+``u_sample_clk_mux``, ``u_host_clk_mux``).
+
+Shift is staggered, because four core supply pairs cannot carry every flop
+switching on one edge. ``shift_phase`` is a two-bit counter on ``test_clk``
+that counts while ``scan_en`` is high. With ``scan_en`` high, group g's gate
+passes only the ``test_clk`` edges on which the phase equals g, so one stripe
+shifts on each edge and each chain shifts at 12.5 MHz. With ``scan_en`` low
+(capture) every gate passes every edge at 50 MHz. Sample-domain flops join
+group 0 through ``u_sample_gate`` and host-domain flops group 3 through
+``u_host_gate``. ``shift_phase`` has no synchronizer and is reset by the
+``rst_n`` pad directly. Its output is used only in ``test_mode``, where every
+reset comes straight from ``rst_n`` under the tester's control. A chain that
+passes from one group's tree to another does so through a lockup latch
+(``sg13g2_dllrq_1``). Functional clock gates take ``scan_en`` on their test
+enable. The TAP is not scanned.
+
+In the RTL every core flop is clocked by group 0's gate output. The flow
+assigns flops to groups 1 to 3 by location after placement. All four gates
+pass every edge in functional mode, so the assignment does not change the
+function.
+
+Sizes and margins
+-----------------
+
+The figures below are derived from the kit data and the targets. Apart from
+the fit cycle counts, which come from a run of the fit engine's unit
+testbench, none of them is measured yet. Those that rest on estimates say
+so, and each names the run that will give the measured figure.
+
+Core side
+~~~~~~~~~
+
+The macro areas come from the LEF sizes:
+
+=================== ======================== ============ =========
+macro               size (um)                area (um2)   count
+=================== ======================== ============ =========
+1024x32             416.64 x 336.46          140,182.7    5
+256x48              596.48 x 118.78          70,849.9     1
+256x32              416.64 x 118.78          49,488.5     1
+512x32              416.64 x 191.34          79,719.9     1
+total                                        900,971.8    8
+=================== ======================== ============ =========
+
+With the cells estimated at 0.8 mm2 before the first synthesis, the core
+holds 0.800 + 0.901 = 1.701 mm2 of cells and macros. At 53% utilization the
+core is 1.701 / 0.53 = 3.209 mm2, which is sqrt(3.209) = 1,791.5 um a side.
+Rounded up to whole sites (0.48 um) and rows (3.78 um), that is 3,733 sites
+(1,791.84 um) by 474 rows (1,791.72 um). The floorplan script repeats this
+sum on the synthesized netlist, so the first synthesis record will give the
+measured cell area and the side that follows from it, before the outline is
+frozen.
+
+Pad ring and die
+~~~~~~~~~~~~~~~~
+
+Every pad cell is 80 um wide and 180 um deep, and a corner cell is 180 um
+square (kit LEF). The pads per side are:
+
+====== ======= ======== ===== ==============
+side   signals supplies total pad row (um)
+====== ======= ======== ===== ==============
+south  18      4        22    1,760
+west   8       4        12    960
+east   18      4        22    1,760
+north  8       4        12    960
+====== ======= ======== ===== ==============
+
+Outside the pad cells, the 70 um bond pads and the 70 um kept for the seal
+ring take 140 um to the die edge. These two are the open flow's defaults for
+this kit, which we keep. Inside them we leave 60 um between the pad cells and
+the core edge for the core ring and the pad connections, an estimate that the
+power grid run will confirm. The die side is then
+
+1,791.84 + 2 x (140 + 180 + 60) = 2,551.84, rounded up to 2,552 um.
+
+With 5 um of filler at least between pads, the 22-pad sides would need only
+2 x (140 + 180) + 22 x 80 + 23 x 5 = 2,515 um, so the die is set by the core
+and not by the pads. Each side has 2,552 - 2 x 320 = 1,912 um for its pads,
+which are spread evenly. The south and east sides then have 6.6 um between
+pads and the west and north sides 73.2 um. The floorplan run will give the
+final die.
+
+SRAM read margin
+~~~~~~~~~~~~~~~~
+
+A read launches at the SRAM clock pin and is captured by the register at the
+macro pins one cycle later, with no logic between. At the slow corner:
+
+=================================== ======== ======= ======= =======
+item (ns)                           1024x32  512x32  256x48  256x32
+=================================== ======== ======= ======= =======
+period                              10.00    10.00   10.00   10.00
+setup uncertainty (3%)              -0.30    -0.30   -0.30   -0.30
+clock to output (datasheet, slow)   7.32     6.45    5.32    5.19
+with 5% OCV                         -7.69    -6.77   -5.59   -5.45
+capture flop setup (scan flop)      -0.33    -0.33   -0.33   -0.33
+margin without the clock lead       1.68     2.60    3.78    3.92
+SRAM clock lead (0.2 to 0.3)        +0.20    +0.20   +0.20   +0.20
+margin                              1.88     2.80    3.98    4.12
+=================================== ======== ======= ======= =======
+
+The flop setup is that of ``sg13g2_sdfrbpq_1`` at a small input slew. The
+1024x32 read leaves about 1.9 ns for the wire to the register and the OCV on
+the uncommon part of the clock. The SRAM input setup times in the slow
+Liberty are negative, so the lead costs the write and address paths nothing
+that matters. The placed timing record will give the measured read slack,
+which rests on the kit's SRAM timing models.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budget is 3.5 ns from the ``clk`` pad to any sink and 0.6 ns of skew over
+all ``clk`` sinks. We split the insertion as follows, from slow-corner cell
+delays. This is an estimate.
+
+==================================================== =========
+stage                                                ns
+==================================================== =========
+input pad (``sg13g2_IOPadIn``, light load)           0.2
+trunk, about 1,500 um Manhattan from the pad to the  0.9
+core centre, four buffers on wide wires
+``u_clk_mux`` and a group gate                       0.5
+group tree, four levels to about 2,100 sinks         1.3
+total                                                2.9
+margin                                               0.6
+==================================================== =========
+
+The skew budget has two parts. The flops of all four groups are held within
+0.3 ns of one another, and the SRAM clock pins arrive up to 0.3 ns earlier
+than their registers on purpose, so the spread over every sink stays within
+0.6 ns. The clock-tree script, still to come, will measure both figures on the
+routed design, with the SRAM clock pins counted as sinks.
+
+IR drop
+~~~~~~~
+
+Static drop is proportional to current. The limit of 2% at 1.25 times the
+peak functional power therefore becomes 2% / 1.25 = 1.6% at the peak power
+itself. That is the locked limit, checked with the activity of the
+testbench's peak workload (``test=workload``, with all channels tracking at
+the widest search and raw taps streaming). The design is flat, so the whole
+limit belongs to this level. The power grid run will give the measured drop.
+
+Shift power is not spread over the core. Each shift phase clocks one vertical
+stripe, so a quarter of the flops switch in a quarter of the area while the
+other three stripes are quiet. An average over the four phases would put a
+quarter of that current on every stripe and hide the drop of the stripe that
+is shifting. The shift IR drop is therefore computed once per phase, with that
+phase's activity from the shift simulation, and the worst phase is held to 2%.
+The shift IR script that runs this is still to come, and its record will give
+the four figures.
+
+Accumulator width
+~~~~~~~~~~~~~~~~~
+
+Each sample adds at most 12 to an accumulator (3 x (2 + 2), the largest
+sample magnitude times the largest possible ``abs(cos) + abs(sin)``), and an
+epoch has at most 43,008 samples. The largest sum is 12 x 43,008 = 516,096,
+below 2^19 = 524,288, so a 20-bit signed accumulator never overflows. The real
+bound is tighter, because ``abs(cos) + abs(sin)`` is exactly 3 in every octant,
+which gives 9 x 43,008 = 387,072.
+
+Fit cycles
+~~~~~~~~~~
+
+A fit costs 2 passes x 3 paths x (2W + 1 + overhead) + solves. Before the RTL
+we estimated a per-path overhead of 14 cycles and 450 cycles of solves, which
+gives 6 x (513 + 14) + 450 = 3,612 cycles at W = 256 and set the design target
+of 4,000. A run of the fit engine's unit testbench (RTL in the simulator, six
+channels, the ring grant withheld on a quarter of the cycles) measured the
+parts at W = 256 as follows.
+
+============================================================ ======== =======
+part                                                         cycles   count
+============================================================ ======== =======
+load (9 ring words and their tap writes, 10 state words)     23       1
+fresh solve (right-hand side 60, substitution 146)           206      1
+residual                                                     44       6
+block scaling                                                20       6
+scan (513 candidates and 10 of pipeline)                     523      6
+winner read and two divisions                                41       6
+final solve (Gram matrix 143, factor 74, substitution 146)   363      1
+direct path (one path a cycle), loops and commit             29       1
+============================================================ ======== =======
+
+So the per-path overhead is 10 + 44 + 20 + 41 = 115 cycles and the rest 621:
+
+6 x (513 + 115) + 621 = 3,768 + 621 = 4,389 cycles,
+
+and 4,180 for a channel in its initial state, which skips the fresh solve. The
+state store adds 13 cycles after the commit. This meets the limit of 5,000
+cycles but misses the design target of 4,000, mainly because each of the 28
+divisions of a fit takes 18 cycles and the solves share one multiplier. At W =
+16 a fit takes about 6 x (33 + 115) + 621 = 1,509 cycles. The chip-level
+testbench will print the measured figure as ``FIGURE fit_cycles N``
+(``test=workload``).
+
+Dump to update
+~~~~~~~~~~~~~~
+
+The worst case is every channel dumping on the same sample, which sample sync
+makes possible in test epochs. The first dump event comes about 13 cycles
+after the epoch end (three cycles to the dump registers, nine words and one to
+post the event), and the others follow nine cycles apart, long before their
+fits start. The fits then run back to back, each holding the engine for 4,389
++ 13 = 4,402 cycles with its store. For seven channels the last command is
+written after about
+
+13 + 6 x 4,402 + 4,389 = 30,814 cycles,
+
+against the limit of 32,000, which leaves about 1,190 cycles (4%). For seven
+channels a fit and its store may take at most (32,000 - 13) / 7 = 4,569
+cycles. For six channels the same sum gives 26,412 cycles. The same unit
+testbench run measured 24,404 cycles from the last dump event to its command
+with six channels dumping nine cycles apart. A separate run with the package
+set to seven channels measured 28,352 cycles. The ``FIT`` packet's
+dump-to-update field starts at the dump event, so it reads up to about 13 + 9
+x (``NUM_CHANNELS`` - 1) cycles less than this sum. Either bound is far below
+the shortest epoch (16,384 samples, 40,000 cycles), so the command reaches the
+channel before its next dump and ``fits_missed`` stays 0. The chip-level
+testbench will print the measured figure as ``FIGURE dump_update_cycles N``.
+
+The ring holds 28 slots, four epochs of seven channels. The fit engine reads a
+slot within 32,000 cycles of the dump, and a slot is written again only four
+epochs (at least 160,000 cycles) later.
+
+Outbound FIFO
+~~~~~~~~~~~~~
+
+A fit packet is 40 bytes (10 words) and a raw-tap packet 56 bytes (14 words).
+Seven channels with raw taps produce 7 x 96 = 672 bytes an epoch, which is
+0.67 MB/s against the link's 50 MB/s. The 512-word FIFO holds 2,048 bytes,
+so the host can stall for about three epochs before raw-tap packets are
+dropped.
+
+Scan chains
+~~~~~~~~~~~
+
+The planned count is about 8,200 flops, so a chain holds about 8,200 / 8 =
+1,025 flops. Each chain shifts on one edge in four, so loading a pattern takes
+about 4 x 1,025 = 4,100 ``test_clk`` cycles (82 us at 50 MHz). The scan
+stitching run will give the real chain lengths.
+
+Hold cells
+~~~~~~~~~~
+
+Hold buffers must stay under 8% of the cell area, which is 0.08 x 0.8 mm2 =
+64,000 um2 on the estimated area. The SRAM inputs get a line of their own.
+Their address and control pins need 0.8 to 0.9 ns of hold at the slow corner
+(kit Liberty), of which the clock lead covers 0.2 to 0.3 ns and the launching
+flop a little. We budget two ``sg13g2_dlygate4sd1_1`` (14.5 um2 each) on each
+timed SRAM input.
+
+The timed SRAM inputs are the address, data and three enables of the
+functional port and of the BIST port, plus ``A_BIST_EN``: 91 on each 1024x32
+(455 for five), 119 on the 256x48, 87 on the 256x32 and 89 on the 512x32,
+750 in all. ``A_BM`` and ``A_DLY`` are tied off.
+
+That is 750 x 2 x 14.5 = 21,800 um2, or 34% of the budget, which leaves
+about 42,000 um2 for the other functional and shift-mode hold fixes. Shift
+hold must be met in every group. The hold-area script, still to come, will
+measure the total on the routed design.
+
+Verification
+------------
+
+A bit-exact Python model comes before the RTL, with its unit tests in
+``model/test_channel.py`` and ``model/test_fit.py``. The self-checking
+top-level testbench is written from this specification and the interface
+specification and checks the RTL and the netlists against the model. Its runs
+are selected with ``test=NAME``: ``workload`` (every channel at the widest
+search with raw taps, which measures the bench figures and gives the activity
+for power), ``multipath``, ``sync_and_flip``, ``reconfigure``, one run for each
+functional domain's reset alone (``reset_core``, ``reset_host``,
+``reset_sample``), each followed by an access in the first cycle after it,
+``malformed``, ``host_stall``, ``refusals``, ``sample_gap`` and ``bist``,
+which also resets the TAP alone in the middle of a shift and reads IDCODE
+right after.
+
+The sign-off command checks equivalence, the crossings, timing in all three
+modes, the electrical rules, the power grid, DRC and LVS. The project's own
+scripts cover the scan shift simulation, the BIST simulation on the final
+netlist, a four-state reset simulation, clock insertion and skew, hold-cell
+area, shift IR drop per phase and the floorplan rules.
