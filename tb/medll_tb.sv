@@ -30,6 +30,9 @@ module medll_tb;
   localparam logic [31:0] IDCODE = 32'h14D11001;
   localparam logic [31:0] NOMINAL_CODE_FREQ = 32'd429077299;
   localparam logic [31:0] SLOW_CODE_FREQ = 32'd386169569;
+  localparam logic [3:0][31:0] MULTIPATH_CARRIER_FREQ = {32'h0, 32'h0001_1EB8, 32'h0, 32'hFFFD_70A4};
+  localparam logic [31:0] MULTIPATH_CODE_FREQ = 32'h1993_317F;
+  localparam logic [31:0] OVERLOAD_CODE_FREQ = 32'hD000_0000;
   localparam int FIT_CYCLE_LIMIT = 5000;
   localparam int DUMP_UPDATE_LIMIT = 32000;
   localparam int TRUNCATION_CYCLES = 4096;
@@ -113,10 +116,13 @@ module medll_tb;
   longint sample_stop_after = -1;
   bit file_start_pending = 1'b0;
 
+  // clk stops low while clk_run is clear
+  bit clk_run = 1'b1;
+
   initial begin
     real period_ns;
     if ($value$plusargs("period_ns=%f", period_ns)) clk_half_ns = period_ns / 2.0;
-    forever #(clk_half_ns) clk = ~clk;
+    forever #(clk_half_ns) if (clk_run || clk) clk = ~clk;
   end
 
   initial forever #(HOST_HALF_NS) host_clk = ~host_clk;
@@ -189,6 +195,14 @@ module medll_tb;
     sample_q <= word[3:2];
     sample_sync <= word[4];
   end
+
+  // One sample edge a fixed 2 ns after a clk edge, so that its strobe lands a fixed number of
+  // clk cycles later. Only for use while sample_clock_run is clear.
+  task automatic sample_pulse(int cycles);
+    repeat (cycles) @(posedge clk);
+    #2 sample_clk = 1'b1;
+    #4 sample_clk = 1'b0;
+  endtask
 
   task automatic wait_sample(longint index);
     while (sample_index < index) @(posedge clk);
@@ -796,6 +810,28 @@ module medll_tb;
     tap_step(1'b0, 1'b0, unused);
   endtask
 
+  // Data register shift with a stay in Pause-DR after bit `pause_after`
+  task automatic tap_shift_paused(logic [31:0] value, int length, int pause_after, int pause_cycles,
+                                  output logic [31:0] captured);
+    logic unused;
+    logic out_bit;
+    captured = '0;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int n = 0; n < length; n++) begin
+      tap_step(n == pause_after || n == length - 1, value[n], out_bit);
+      captured[n] = out_bit;
+      if (n == pause_after) begin
+        repeat (pause_cycles) tap_step(1'b0, 1'b0, unused);
+        tap_step(1'b1, 1'b0, unused);
+        tap_step(1'b0, 1'b0, unused);
+      end
+    end
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
   task automatic tap_instruction(logic [3:0] instruction);
     logic [31:0] captured;
     tap_shift(1'b1, 32'(instruction), 4, captured);
@@ -948,20 +984,76 @@ module medll_tb;
     load_expected_fits("tests/cases/multipath_fits.hex");
     if (error_count != 0) return;
     table_setup(1'b1, 320, 1023);
+    capture_mode_loads(528, 548);
+    global_config(1'b1, 1'b1);
     stop_samples();
-    configure_channel(0, 1'b1, 1'b0, 1'b1, 2, 7, 32'h0, NOMINAL_CODE_FREQ, 4);
-    configure_channel(1, 1'b1, 1'b0, 1'b1, 3, 7, 32'h0, NOMINAL_CODE_FREQ, 4);
-    configure_channel(2, 1'b1, 1'b0, 1'b1, 4, 7, 32'h0, NOMINAL_CODE_FREQ, 4);
+
+    // channel 0 at generation 5, the others at 1
+    repeat (4) configure_channel(0, 1'b0);
+    configure_channel(0, 1'b1, 1'b0, 1'b1, 1, 2, MULTIPATH_CARRIER_FREQ[0], MULTIPATH_CODE_FREQ, 2050);
+    configure_channel(1, 1'b1, 1'b0, 1'b1, 2, 7, 32'h0, NOMINAL_CODE_FREQ, 4);
+    configure_channel(2, 1'b1, 1'b0, 1'b1, 3, 7, MULTIPATH_CARRIER_FREQ[2], NOMINAL_CODE_FREQ, 4);
+    configure_channel(3, 1'b1, 1'b0, 1'b1, 4, 7, 32'h0, NOMINAL_CODE_FREQ, 4);
     wait_clk(2000);
     start_file_samples();
-    clear_flags(8'h07, 1'b0);
+    clear_flags(8'h0F, 1'b0);
     wait_sample(sample_offset + 3 * TEST_EPOCH + 50);
-    wait_us(120.0);
+    wait_us(200.0);
     if (taps_matched < expected_tap_count)
       fail($sformatf("multipath: %0d of %0d model dumps seen and equal", taps_matched, expected_tap_count));
     if (fits_matched < expected_fit_count)
       fail($sformatf("multipath: %0d of %0d model fits seen and equal", fits_matched, expected_fit_count));
+    check_batch_cycles("multipath", 0);
   endtask
+
+  // Reference loads taken in capture mode, where every macro clock stops, so the table must
+  // keep its entries. Each load would blank an entry near the direct path, which the model's
+  // fits would show. A core reset brings the chip in and out of test mode.
+  task automatic capture_mode_loads(int first, int last);
+    byte_queue payload;
+    #3 rst_n = 1'b0;
+    wait_us(0.5);
+    test_mode = 1'b1;
+    wait_us(0.5);
+    rst_n = 1'b1;
+    wait_us(1.0);
+    for (int index = first; index <= last; index++) begin
+      payload = {};
+      put16(payload, 16'(index));
+      for (int n = 0; n < 18; n++) payload.push_back(8'h00);
+      put16(payload, 16'hFFFF);
+      push_bytes(frame(REF_LOAD, payload));
+    end
+    wait_sent();
+    wait_us(1.0);
+    #3 rst_n = 1'b0;
+    wait_us(0.5);
+    test_mode = 1'b0;
+    wait_us(0.5);
+    rst_n = 1'b1;
+    wait_us(2.0);
+  endtask
+
+  // Every channel dumps on the same sample, so the fits of an epoch run back to back. The first
+  // one's dump-to-update count is its fit cycles plus 1, and each later one's is the last one's
+  // plus its own fit cycles plus 3. These offsets come from the fixed state store and dump
+  // event spacing and were read off the RTL, so a slip in the fit queue's cycle counter shows.
+  function automatic void check_batch_cycles(string label, int first_fit);
+    int previous_epoch;
+    int previous_update;
+    int expected;
+    previous_epoch = -1;
+    previous_update = 0;
+    for (int n = first_fit; n < fit_log.size(); n++) begin
+      if (int'(fit_log[n].epoch) != previous_epoch) expected = int'(fit_log[n].fit_cycles) + 1;
+      else expected = previous_update + int'(fit_log[n].fit_cycles) + 3;
+      if (int'(fit_log[n].dump_update_cycles) != expected)
+        fail($sformatf("%s: FIT channel %0d epoch %0d took %0d cycles from dump to update, expected %0d",
+                       label, fit_log[n].channel, fit_log[n].epoch, fit_log[n].dump_update_cycles, expected));
+      previous_epoch = int'(fit_log[n].epoch);
+      previous_update = int'(fit_log[n].dump_update_cycles);
+    end
+  endfunction
 
   // Core reset in mid-packet and mid-stream, then a packet in the first cycle after it.
   task automatic run_reset_core();
@@ -1246,7 +1338,7 @@ module medll_tb;
   task automatic run_refusals();
     logic [31:0] status;
     int first_fit;
-    watchdog_us = 2500.0;
+    watchdog_us = 4500.0;
     tap_reset();
     tracking_setup(0, 1'b0, 448, 576);
     sync_channels(sync_point);
@@ -1274,6 +1366,54 @@ module medll_tb;
     send_ref_entry(500);
     wait_sent();
     expect_status("load with channels off", 0, 2, 0, 0, 0, 0, 0);
+    fit_overload();
+  endtask
+
+  // Normal epochs of about 5,040 samples on every channel at W = 256 are shorter than four fits,
+  // so a dump still waiting is replaced and counted. Every dump gives a RAW_TAPS packet, so
+  // once the sample clock stops and the queue drains, the count is the dumps without a FIT.
+  task automatic fit_overload();
+    int first_fit;
+    int first_raw;
+    int missed;
+    int dumps;
+    int fits;
+    status_record status;
+    table_lo = 10'd192;
+    table_hi = 10'd832;
+    global_config(1'b1, 1'b1);
+    load_table(192, 447);
+    load_table(577, 832);
+    first_fit = fit_log.size();
+    first_raw = raw_log.size();
+
+    // Channel 0 goes one generation further, so that bit 2 of its generation differs from the
+    // others' while it waits in the queue behind their dumps.
+    configure_channel(0, 1'b0);
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      configure_channel(c, 1'b1, 1'b0, 1'b0, 4, 3 * c + 11, 32'(c * 32'h0003_1000), OVERLOAD_CODE_FREQ, 97 * c);
+    clear_flags(8'hFF, 1'b1);
+    wait_sample(sample_index + 8 * 5040);
+    sample_clock_run = 1'b0;
+    wait_us(250.0);
+    request_status(status);
+    missed = 0;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      dumps = 0;
+      fits = 0;
+      for (int n = first_raw; n < raw_log.size(); n++)
+        if (raw_log[n].channel == c && raw_log[n].generation == generation[c]) dumps++;
+      for (int n = first_fit; n < fit_log.size(); n++)
+        if (fit_log[n].channel == c && fit_log[n].generation == generation[c]) fits++;
+      note($sformatf("fit overload: channel %0d, %0d dumps, %0d fits", c, dumps, fits));
+      missed += dumps - fits;
+    end
+    note($sformatf("fit overload: %0d dumps without a FIT, STATUS says %0d fits missed", missed, status.fits_missed));
+    if (missed == 0) fail("fit overload: every dump got its fit");
+    if (int'(status.fits_missed) != missed) fail("fit overload: fits missed and counted differ");
+    if (status.raw_dropped != 0 || status.fits_dropped != 0)
+      fail($sformatf("fit overload: %0d raw and %0d fit packets dropped", status.raw_dropped, status.fits_dropped));
+    sample_clock_run = 1'b1;
   endtask
 
   // A stopped sample clock sets samples-lost. A sample_sync does not clear it, while CLEAR_FLAGS
@@ -1290,11 +1430,25 @@ module medll_tb;
     wait_sample(sync_at + 2000);
     expect_status("before gap", 0, 0, 0, 0, 0, 0, lost_mask);
 
+    // gap threshold, with samples placed on chosen clk edges
     sample_clock_run = 1'b0;
-    wait_clk(50);
+    #30;
+    repeat (4) sample_pulse(3);
+    sample_pulse(64);
+    repeat (4) sample_pulse(3);
     sample_clock_run = 1'b1;
     wait_us(3.0);
-    expect_status("after 50 cycles without samples", 0, 0, 0, 0, 0, 0, lost_mask);
+    expect_status("after 63 cycles without a sample", 0, 0, 0, 0, 0, 0, lost_mask);
+    sample_clock_run = 1'b0;
+    #30;
+    repeat (4) sample_pulse(3);
+    sample_pulse(65);
+    repeat (4) sample_pulse(3);
+    sample_clock_run = 1'b1;
+    wait_us(3.0);
+    expect_status("after 64 cycles without a sample", 0, 0, 0, 0, lost_mask, 0, lost_mask);
+    clear_flags(8'(lost_mask), 1'b0);
+    expect_status("gap flags cleared", 0, 0, 0, 0, 0, 0, lost_mask);
 
     sample_clock_run = 1'b0;
     wait_clk(200);
@@ -1450,6 +1604,11 @@ module medll_tb;
     tap_shift(1'b0, 32'h0000_FFFF, 32, captured);
     if (captured != 32'h0001_FFFE) fail($sformatf("unused instruction 5 is not BYPASS: %08x", captured));
 
+    // The bypass flop keeps its bit through Pause-DR, so the shift goes on one bit late.
+    tap_instruction(4'hF);
+    tap_shift_paused(32'h0000_8000, 32, 15, 4, captured);
+    if (captured != 32'h0001_0000) fail($sformatf("BYPASS through Pause-DR gave %08x, expected 00010000", captured));
+
     // trst_n in the middle of a BYPASS shift
     tap_instruction(4'hF);
     @(negedge tck);
@@ -1531,6 +1690,20 @@ module medll_tb;
     note($sformatf("BIST status %08x after a core reset in mid-run", status));
     if (status != 32'h0) fail($sformatf("BIST status %08x after a core reset, expected 0", status));
     expect_status("after a core reset in BIST", 0, 0, 0, 0, 0, 0, 0);
+
+    // In capture mode the core runs on test_clk, so it takes a GLOBAL_CONFIG with clk stopped.
+    // The macros stop in test mode, so nothing comes back on the host link.
+    #3 rst_n = 1'b0;
+    wait_us(0.5);
+    test_mode = 1'b1;
+    wait_us(0.5);
+    rst_n = 1'b1;
+    clk_run = 1'b0;
+    wait_us(1.0);
+    if (fe_enable !== 1'b0) fail("fe_enable set after the reset into capture mode");
+    global_config(1'b1, 1'b0);
+    wait_us(1.0);
+    if (fe_enable !== 1'b1) fail("capture mode with clk stopped: GLOBAL_CONFIG not taken on test_clk");
   endtask
 
   // main
