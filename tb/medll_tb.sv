@@ -843,7 +843,7 @@ module medll_tb;
     tap_shift(1'b0, 32'h0, 32, status);
   endtask
 
-  // reset helpers
+  // reset tasks
   task automatic release_all();
     #37;
     trst_n = 1'b1;
