@@ -1,4 +1,4 @@
-# Tarboro-MEDLL build: synthesis, floorplan and placement of medll_chip
+# Tarboro-MEDLL build: synthesis to the routed, filled GDS of medll_chip, and its checks
 #
 # BUILD may point elsewhere for a private run, for example make BUILD=/tmp/medll place.
 
@@ -20,12 +20,13 @@ comma := ,
 space := $(subst ,, )
 
 include tools/tools.mk
+include scripts/checks.mk
 
 export FLOW_THREADS := $(THREADS)
 export FLOW_SDC := $(SDC)
 export CORE_UTILIZATION PLACE_DENSITY
 
-.PHONY: ci all synth floorplan place report checks def power-sources equivalence early picture floorplan-check ci-flow clean FORCE
+.PHONY: ci all synth floorplan place cts route gds signoff clock-report hold-area report checks def power-sources equivalence early picture floorplan-check ci-flow clean FORCE
 all: place
 
 $(RESULTS) $(REPORTS):
@@ -73,13 +74,74 @@ $(RESULTS)/2_4_pdn.odb: $(RESULTS)/2_4_pdn.stamp
 
 floorplan: $(RESULTS)/2_4_pdn.odb
 
-# placement: global, repair, detailed
-$(RESULTS)/3_place.stamp: $(RESULTS)/2_4_pdn.odb flow/setup.tcl flow/place.tcl FORCE
+# placement stages: global, scan chains by location, repair and detailed
+$(RESULTS)/3_1_global.stamp: $(RESULTS)/2_4_pdn.odb flow/setup.tcl flow/global_place.tcl FORCE
 	$(call stamp,$(PLACE_DENSITY))
-$(RESULTS)/3_3_detailed.odb: $(RESULTS)/3_place.stamp
-	FLOW_INPUT=$(RESULTS)/2_4_pdn.odb FLOW_OUTPUT=$@ $(call layout,flow/place.tcl) > $(RESULTS)/3_place.log 2>&1
+$(RESULTS)/3_2_scan.stamp: $(RESULTS)/3_1_global.odb flow/setup.tcl flow/scan_stitch.tcl FORCE
+	$(call stamp)
+$(RESULTS)/3_3_detailed.stamp: $(RESULTS)/3_2_scan.odb flow/setup.tcl flow/place.tcl FORCE
+	$(call stamp)
+
+$(RESULTS)/3_1_global.odb: $(RESULTS)/3_1_global.stamp
+	FLOW_INPUT=$(RESULTS)/2_4_pdn.odb FLOW_OUTPUT=$@ $(call layout,flow/global_place.tcl) > $(RESULTS)/3_1_global.log 2>&1
+$(RESULTS)/3_2_scan.odb: $(RESULTS)/3_2_scan.stamp
+	FLOW_INPUT=$(RESULTS)/3_1_global.odb FLOW_OUTPUT=$@ $(call layout,flow/scan_stitch.tcl) > $(RESULTS)/3_2_scan.log 2>&1
+$(RESULTS)/scan_chains.txt: $(RESULTS)/3_2_scan.odb
+$(RESULTS)/3_3_detailed.odb: $(RESULTS)/3_3_detailed.stamp
+	FLOW_INPUT=$(RESULTS)/3_2_scan.odb FLOW_OUTPUT=$@ $(call layout,flow/place.tcl) > $(RESULTS)/3_3_detailed.log 2>&1
 
 place: $(RESULTS)/3_3_detailed.odb
+
+# Clock tree and routing are timed in all three modes at the slow and fast corners.
+LATE_CORNERS := slow fast
+
+# clock tree, with timing repair on it
+$(RESULTS)/4_cts.stamp: $(RESULTS)/3_3_detailed.odb flow/setup.tcl flow/modes.tcl flow/sram_lead.tcl flow/cts.tcl $(SDC_PARTS) constraints/shift.sdc constraints/capture.sdc FORCE
+	$(call stamp,$(LATE_CORNERS))
+$(RESULTS)/4_cts.odb: $(RESULTS)/4_cts.stamp | $(REPORTS)
+	FLOW_CORNERS="$(LATE_CORNERS)" FLOW_INPUT=$(RESULTS)/3_3_detailed.odb FLOW_OUTPUT=$@ $(call layout,flow/cts.tcl) > $(RESULTS)/4_cts.log 2>&1
+
+cts: $(RESULTS)/4_cts.odb
+
+# routing: global, repair, antennas, fill, detailed
+$(RESULTS)/5_route.stamp: $(RESULTS)/4_cts.odb flow/setup.tcl flow/modes.tcl flow/sram_lead.tcl flow/route.tcl FORCE
+	$(call stamp,$(LATE_CORNERS))
+$(RESULTS)/final.odb: $(RESULTS)/5_route.stamp | $(REPORTS)
+	FLOW_CORNERS="$(LATE_CORNERS)" FLOW_INPUT=$(RESULTS)/4_cts.odb FLOW_OUTPUT=$@ FLOW_REPORTS=$(REPORTS) \
+	    $(call layout,flow/route.tcl) > $(RESULTS)/5_route.log 2>&1
+$(RESULTS)/final.def: $(RESULTS)/final.odb
+
+route: $(RESULTS)/final.odb
+
+# GDS: the kit's layouts merged into the routed DEF, seal ring and fill
+KLAYOUT_ENV := KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2
+$(RESULTS)/final.gds: $(RESULTS)/final.def flow/gds.py
+	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r flow/gds.py -rd def_path=$< -rd gds_path=$@ > $(RESULTS)/6_gds.log 2>&1
+gds: $(RESULTS)/final.gds
+
+# The whole sign-off of the routed chip
+signoff: $(RESULTS)/final.gds
+	signoff run signoff/medll.toml -D build=$(BUILD) -j 8 --out $(RESULTS)/signoff
+
+# Hold cells' share of the cell area on the routed design, and once on the tree's
+# database with hold padded to 1.5 ns, which must fail.
+hold-area: $(RESULTS)/final.odb $(RESULTS)/4_cts.odb scripts/hold_area.tcl | $(REPORTS)
+	FLOW_INPUT=$< HOLD_AREA_REPORT=$(REPORTS)/hold_area.rpt $(call layout,scripts/hold_area.tcl) > $(RESULTS)/7_hold_area.log 2>&1
+	@if FLOW_INPUT=$(RESULTS)/4_cts.odb HOLD_AREA_PAD_MARGIN=1.5 HOLD_AREA_REPORT=$(REPORTS)/hold_area_padded.rpt \
+	    $(call layout,scripts/hold_area.tcl) > $(RESULTS)/7_hold_area_padded.log 2>&1; then \
+	    echo "the hold area check passed a layout padded for 1.5 ns of hold"; exit 1; fi
+	@grep -q "^FAIL hold cells" $(REPORTS)/hold_area_padded.rpt
+	@echo "hold area: the padded layout fails as it must"
+
+# Clock insertion and skew on the routed design, and once on the placed design before
+# its tree, which must fail.
+clock-report: $(RESULTS)/final.odb scripts/clock_report.tcl | $(REPORTS)
+	FLOW_INPUT=$< CLOCK_REPORT=$(REPORTS)/clock.rpt $(call layout,scripts/clock_report.tcl) > $(RESULTS)/7_clock.log 2>&1
+	@if FLOW_INPUT=$(RESULTS)/3_3_detailed.odb CLOCK_REPORT=$(REPORTS)/clock_untreed.rpt \
+	    $(call layout,scripts/clock_report.tcl) > $(RESULTS)/7_clock_untreed.log 2>&1; then \
+	    echo "the clock report passed a design with no tree"; exit 1; fi
+	@grep -q "^FAIL skew" $(REPORTS)/clock_untreed.rpt
+	@echo "clock report: the untreed placement fails as it must"
 
 # reports and checks on the placed design
 $(REPORTS)/slack.rpt: $(RESULTS)/3_3_detailed.odb flow/report.tcl | $(REPORTS)
@@ -103,7 +165,7 @@ power-sources: $(RESULTS)/3_3_detailed.odb flow/power_sources.tcl
 
 # placed netlist against the RTL
 $(RESULTS)/equivalence/equivalence.log: $(RESULTS)/placed.def
-	$(call equivalence,$(RESULTS)/equivalence,$(RESULTS)/placed.v,-f $(abspath $(RESULTS)/sources.f),$(RESULTS)/stages)
+	$(call equivalence,$(RESULTS)/equivalence,$(RESULTS)/placed_functional.v,$(abspath $(RESULTS)/sources.f),$(RESULTS)/stages)
 equivalence: $(RESULTS)/equivalence/equivalence.log
 
 # sign-off's early look at constraints and placement
@@ -112,11 +174,14 @@ early: $(RESULTS)/placed.def
 
 # layout picture for the documents
 picture: $(RESULTS)/placed.def
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< openroad -exit -no_init flow/picture.tcl > $(RESULTS)/6_picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=doc/images/placed.png openroad -exit -no_init flow/picture.tcl > $(RESULTS)/6_picture.log 2>&1
+
+routed-picture: $(RESULTS)/final.def
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=doc/images/routed.png openroad -exit -no_init flow/picture.tcl > $(RESULTS)/7_picture.log 2>&1
 
 # floorplan and scan targets on the placed design, and once on a bad input
 floorplan-check: $(RESULTS)/placed.def
-	python3 scripts/check_floorplan.py $< --netlist $(RESULTS)/synth.v --utilization $(CORE_UTILIZATION)
+	python3 scripts/check_floorplan.py $< --netlist $(RESULTS)/synth.v --chains $(RESULTS)/scan_chains.txt --utilization $(CORE_UTILIZATION)
 	@if python3 scripts/check_floorplan.py tests/cases/rotated_sram.def > $(RESULTS)/bad_floorplan.log 2>&1; then \
 	    echo "the floorplan check passed a rotated SRAM"; exit 1; fi
 	@grep -q "u_ref_mem2: turned by 90 degrees" $(RESULTS)/bad_floorplan.log
@@ -135,6 +200,8 @@ ci:
 	signoff run signoff/medll.toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff-function
 	$(MAKE) ci-flow
 	$(MAKE) early
+	$(MAKE) check-bist-netlist check-four-state check-bad-inputs
+	$(MAKE) check-scan-shift NETLIST=$(RESULTS)/placed.v
 
 clean:
 	rm -rf $(RESULTS)

@@ -43,13 +43,13 @@ set_clock_uncertainty -hold 0.05 [concat $core_clocks $sample_clocks $host_clock
 source [file join [file dirname [info script]] tap.tcl]
 
 # sample port, 11 ns after sample_clk
-set sample_edge [at_mean_arrival sample_group]
+set sample_edge [list -clock sample_group]
 set sample_inputs [get_ports {sample_i* sample_q* sample_sync}]
 set_input_delay {*}$sample_edge -max 11.0 $sample_inputs
 set_input_delay {*}$sample_edge -min 0.0 $sample_inputs
 
 # host port, inputs 10 ns with 2 ns hold, outputs 8 ns
-set host_edge [at_mean_arrival host_group]
+set host_edge [list -clock host_group]
 set host_inputs [get_ports {host_rx_data* host_rx_valid host_tx_ready}]
 set host_outputs [get_ports {host_tx_data* host_tx_valid host_rx_ready}]
 set_input_delay {*}$host_edge -max 10.0 $host_inputs
@@ -58,7 +58,7 @@ set_output_delay {*}$host_edge -max 8.0 $host_outputs
 set_output_delay {*}$host_edge -min 0.0 $host_outputs
 
 # scan ports, 30% of the core period
-set core_edge [at_mean_arrival clk_group0]
+set core_edge [list -clock clk_group0]
 set_input_delay {*}$core_edge -max 3.0 [get_ports scan_in*]
 set_input_delay {*}$core_edge -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$core_edge -max 3.0 [get_ports scan_out*]

@@ -5,7 +5,7 @@ set_clock_uncertainty -setup 3.0 [get_clocks tck]
 set_clock_uncertainty -hold 0.05 [get_clocks tck]
 
 # TAP pins, 30% of the tck period
-set tap_edge [at_mean_arrival tck]
+set tap_edge [list -clock tck]
 set_input_delay {*}$tap_edge -max 30.0 [get_ports {tms tdi}]
 set_input_delay {*}$tap_edge -min 0.0 [get_ports {tms tdi}]
 set_output_delay {*}$tap_edge -max 30.0 [get_ports tdo]

@@ -7,7 +7,7 @@ set_clock_uncertainty -hold 0.05 $test_clocks
 source [file join [file dirname [info script]] tap.tcl]
 
 # scan ports, 30% of the test_clk period
-set test_edge [at_mean_arrival test_clk]
+set test_edge [list -clock test_clk]
 set_input_delay {*}$test_edge -max 6.0 [get_ports scan_in*]
 set_input_delay {*}$test_edge -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$test_edge -max 6.0 [get_ports scan_out*]

@@ -22,3 +22,19 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 write_verilog -remove_cells $spacers [file rootname $::env(FLOW_OUTPUT)].v
+
+# The RTL ties scan_out low, while the stitched chains drive it here. The equivalence
+# check therefore reads a second netlist with the scan outputs tied low again, and the
+# chains are left to the scan shift simulation.
+set block [ord::get_db_block]
+set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] scan_out_tie]
+set low [odb::dbNet_create $block scan_out_low]
+[$tie findITerm L_LO] connect $low
+foreach inst [$block getInsts] {
+    if {[string match u_pad_scan_out_*.u_cell [$inst getName]]} {
+        set c2p [$inst findITerm c2p]
+        $c2p disconnect
+        $c2p connect $low
+    }
+}
+write_verilog -remove_cells $spacers [file rootname $::env(FLOW_OUTPUT)]_functional.v

@@ -148,4 +148,20 @@ place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} $pads
 remove_io_rows
 place_io_terminals [get_pins -of_objects [get_cells -filter "ref_name == bondpad_70x70" *] -filter "name == pad"]
 
+# The bond pads' metal runs from Metal2 to TopMetal2, and the ports landed on the top
+# metal. They go to Metal5 over the same square, since no signal may lie above Metal5.
+set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        set boxes [lmap box [$bpin getBoxes] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        set bpin [odb::dbBPin_create $bterm]
+        foreach box $boxes {
+            odb::dbBox_create $bpin $metal5 {*}$box
+        }
+        $bpin setPlacementStatus $status
+    }
+}
+
 write_db $::env(FLOW_OUTPUT)

@@ -1,4 +1,4 @@
-# Picture of the placed chip
+# Picture of the chip from a DEF
 
 set_thread_count $::env(FLOW_THREADS)
 
@@ -12,4 +12,4 @@ foreach kind {1024x32 256x48 256x32 512x32} {
 }
 read_def $::env(FLOW_DEF)
 
-save_image -width 1200 doc/images/placed.png
+save_image -width 600 $::env(FLOW_IMAGE)

@@ -1,12 +1,8 @@
-# Global placement, repair and detailed placement
+# Placement repair and detailed placement, after the scan chains are stitched
 
 source [file join [file dirname [info script]] setup.tcl]
 
-set results [file dirname $::env(FLOW_OUTPUT)]
 set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
-
-global_placement -density $::env(PLACE_DENSITY) -routability_driven -timing_driven
-write_db $results/3_1_global.odb
 
 # slew, capacitance and fanout, then setup, on placement wires
 estimate_parasitics -placement
@@ -15,7 +11,6 @@ repair_design
 # Setup repair sizes and buffers but keeps the logic and its pin order, since rebuilt
 # cones left the equivalence proof of the placed netlist undecided after 20 minutes.
 repair_timing -setup -skip_pin_swap
-write_db $results/3_2_repair.odb
 
 detailed_placement
 optimize_mirroring

@@ -1,11 +1,17 @@
-# Feed points of the core supplies for the drop analysis, one on each core supply pad.
-# Each lies on the pad's TopMetal1 pin that the core ring meets, 149 um in from the die edge.
+# Feed points of the core supplies for the drop analysis, one for each core supply pad.
+# The core ring meets the pad ring only through the top-metal straps on the east and
+# west sides, so every core current enters there. Each pad's point lies at the outer
+# end of the strap of its net nearest the pad, where sign-off finds it on the net's wires.
 
 source [file join [file dirname [info script]] setup.tcl]
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / $dbu}]
+set core_y0 [expr {[$core yMin] / $dbu}]
+set core_x1 [expr {[$core xMax] / $dbu}]
+set core_y1 [expr {[$core yMax] / $dbu}]
 set points {VDD {} VSS {}}
 foreach inst [$block getInsts] {
     switch [[$inst getMaster] getName] {
@@ -14,18 +20,40 @@ foreach inst [$block getInsts] {
         default { continue }
     }
     set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
-    if {[$box yMin] == [$die yMin] + 140 * $dbu} {
-        set y [expr {[$box yMin] / $dbu + 149}]
-    } elseif {[$box yMax] == [$die yMax] - 140 * $dbu} {
-        set y [expr {[$box yMax] / $dbu - 149}]
-    } elseif {[$box xMin] == [$die xMin] + 140 * $dbu} {
-        set x [expr {[$box xMin] / $dbu + 149}]
-    } else {
-        set x [expr {[$box xMax] / $dbu - 149}]
+    set pad_x [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    set pad_y [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
+    # the nearest strap that reaches out to the pad ring, at its outer end
+    set layer ""
+    set best 1e9
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia]} continue
+            set wire_layer [[$wire getTechLayer] getName]
+            if {$wire_layer ni {TopMetal1 TopMetal2}} continue
+            set x0 [expr {[$wire xMin] / $dbu}]
+            set y0 [expr {[$wire yMin] / $dbu}]
+            set x1 [expr {[$wire xMax] / $dbu}]
+            set y1 [expr {[$wire yMax] / $dbu}]
+            set middle_x [expr {($x0 + $x1) / 2}]
+            set middle_y [expr {($y0 + $y1) / 2}]
+            set ends {}
+            if {$x1 > $core_x1 + 40} { lappend ends [expr {$x1 - 1}] $middle_y }
+            if {$x0 < $core_x0 - 40} { lappend ends [expr {$x0 + 1}] $middle_y }
+            if {$y1 > $core_y1 + 40} { lappend ends $middle_x [expr {$y1 - 1}] }
+            if {$y0 < $core_y0 - 40} { lappend ends $middle_x [expr {$y0 + 1}] }
+            foreach {end_x end_y} $ends {
+                set distance [expr {hypot($end_x - $pad_x, $end_y - $pad_y)}]
+                if {$distance < $best} {
+                    set best $distance
+                    lassign [list $end_x $end_y $wire_layer] x y layer
+                }
+            }
+        }
     }
-    dict lappend points $net [format {["TopMetal1", %.3f, %.3f]} $x $y]
+    if {$layer eq ""} {
+        error "power_sources: no strap of $net reaches the pad ring"
+    }
+    dict lappend points $net [format {["%s", %.3f, %.3f]} $layer $x $y]
 }
 
 set out [open $::env(FLOW_OUTPUT) w]

@@ -18,8 +18,17 @@ if {$scan_en_core eq ""} {
     error "scan_swap: no pad found behind scan_en"
 }
 
-# The TAP runs on tck in every mode and is never scanned.
+# The TAP runs on tck in every mode and is never scanned. Nor is shift_phase, clocked
+# straight from the test_clk pad, which must count while the chains shift, since it
+# picks the shifting group.
 set unscanned [all_registers -clock tck -cells]
+set test_clk_pad [lindex [get_cells -of_objects [get_nets -of_objects [get_ports test_clk]] -filter "ref_name =~ sg13g2_IOPad*"] 0]
+foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $test_clk_pad -filter "name == p2c"]]] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $pin direction] eq "input" && [get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+        lappend unscanned $cell
+    }
+}
 
 set swapped 0
 foreach cell [all_registers -edge_triggered -cells] {
@@ -52,6 +61,6 @@ foreach cell [all_registers -edge_triggered -cells] {
     [$inst findITerm SCD] connect [[$inst findITerm Q] getNet]
     incr swapped
 }
-puts "scan_swap: $swapped flops swapped, [llength $unscanned] left on tck"
+puts "scan_swap: $swapped flops swapped, [llength $unscanned] left on tck and test_clk"
 
 write_db $::env(FLOW_OUTPUT)

@@ -6,11 +6,27 @@ set sram_kinds {1024x32 256x48 256x32 512x32}
 
 set_thread_count $::env(FLOW_THREADS)
 
-# slow corner, where placement is judged
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-foreach kind $sram_kinds {
-    read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${kind}_c2_bm_bist_slow_1p08V_125C.lib
+# Placement is judged at the slow corner alone. From the clock tree on, FLOW_CORNERS
+# adds the fast corner, where hold is repaired.
+set liberty_names {
+    slow {stdcell_slow_1p08V_125C io_slow_1p08V_3p0V_125C slow_1p08V_125C}
+    fast {stdcell_fast_1p32V_m40C io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+}
+set corners slow
+if {[info exists ::env(FLOW_CORNERS)]} {
+    set corners $::env(FLOW_CORNERS)
+}
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach corner $corners {
+    set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    lassign [dict get $liberty_names $corner] cells pads srams
+    read_liberty {*}$option $kit/sg13g2_stdcell/lib/sg13g2_$cells.lib
+    read_liberty {*}$option $kit/sg13g2_io/lib/sg13g2_$pads.lib
+    foreach kind $sram_kinds {
+        read_liberty {*}$option $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${kind}_c2_bm_bist_$srams.lib
+    }
 }
 
 # A stage starts from the netlist or from the database of the stage before it.

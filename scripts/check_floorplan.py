@@ -103,6 +103,7 @@ def main():
     parser.add_argument("--utilization", type=float, default=53.0)
     parser.add_argument("--halo", type=float, default=20.0)
     parser.add_argument("--flow", default="flow", help="folder of the layout scripts")
+    parser.add_argument("--chains", help="chain list written by the scan stitching stage")
     args = parser.parse_args()
 
     failures = []
@@ -226,20 +227,40 @@ def main():
             if layers != "Metal1-Metal5":
                 failures.append(f"routing: the scripts allow {layers}")
 
-    # scan: every flop but the TAP's is a scan flop; chains once stitched
+    # scan: every flop but the TAP's and the phase counter's is a scan flop
+    # The phase counter stays plain because a scan flop would hold it while scan_en is high.
     plain = [n for n, (m, _) in design["components"].items()
-             if re.match(r"sg13g2_dfrbp", m) and "u_tap_controller" not in n]
+             if re.match(r"sg13g2_dfrbp", m) and "u_tap_controller" not in n and "u_shift_phase" not in n]
     if plain:
         failures.append(f"scan: {len(plain)} flops outside the TAP have no scan twin, such as {plain[0]}")
     scan = {n for n, (m, _) in design["components"].items() if m.startswith("sg13g2_sdfrb")}
-    chains = [n for n, pins in design["nets"].items() if re.match(r"scan_in\[\d+\]$", n)
-              and any(pin == "SCD" for _, pin in pins)]
-    if chains:
-        notes.append(f"scan: {len(scan)} scan flops, {len(chains)} chains start at scan_in")
-        if len(chains) != 8:
-            failures.append(f"scan: {len(chains)} chains, the target is eight")
+
+    # chains: eight, balanced within 1%, every scan flop on one
+    if args.chains and os.path.exists(args.chains):
+        lengths = {}
+        members = []
+        for line in open(args.chains):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            header = re.match(r"CHAIN (\d+) length (\d+)$", line)
+            if header:
+                current = int(header.group(1))
+                lengths[current] = 0
+            else:
+                lengths[current] += 1
+                members.append(line.replace("\\", ""))
+        notes.append(f"scan: {len(scan)} scan flops, chains of {sorted(lengths.values())}")
+        if len(lengths) != 8:
+            failures.append(f"scan: {len(lengths)} chains, the target is eight")
+        elif max(lengths.values()) > 1.01 * min(lengths.values()):
+            failures.append(f"scan: chains from {min(lengths.values())} to {max(lengths.values())} long, over 1% apart")
+        unchained = scan - {name.replace("\\", "") for name in members}
+        unchained = {name for name in unchained if name.replace("\\", "") not in members}
+        if unchained:
+            failures.append(f"scan: {len(unchained)} scan flops on no chain, such as {sorted(unchained)[0]}")
     else:
-        notes.append(f"scan: {len(scan)} scan flops, chains not stitched yet, so their count and balance are not checked")
+        notes.append(f"scan: {len(scan)} scan flops, no chain list, so chains are not checked")
 
     for note in notes:
         print(f"note: {note}")

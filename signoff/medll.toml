@@ -111,7 +111,19 @@ reason = "scan flops replace plain ones after the floorplan, and the chains are 
 [power]
 workload = "test=workload"
 
+# The kit's extra rules run on one core and take over an hour on this die, so the
+# decks run as at a release. The run prints that it left them out.
+[decks]
+extra_rules = false
+
 # crossings between the asynchronous domains and from the reset pads
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_shift_phase.*"]
+modes = ["func"]
+reason = "the scan phase counter is reset straight from the pin and clocked by test_clk; in func mode every group gate is open whatever the phase, so its value reaches no functional register"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "sample_rst_n", "host_rst_n", "trst_n"]
@@ -120,7 +132,7 @@ reason = "each domain's reset pad, asserted asynchronously and released through 
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "sample_rst_n", "host_rst_n", "trst_n"]
+from = ["rst_n"]
 modes = ["shift", "capture"]
 reason = "in test mode the reset synchronizers are bypassed and the tester holds the resets inactive while it shifts and captures"
 
@@ -152,3 +164,10 @@ scheme = "qualified"
 from = ["u_core.u_bist_controller.tap_status"]
 to = ["u_core.u_tap_controller.status"]
 reason = "BIST status, held until the TAP acknowledges it and loaded on the synchronized toggle"
+
+# A scan chain that passes from a core group into the sample or host tree does so
+# through a lockup latch, which holds the last bit of the first tree for half a cycle.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between clock trees on the scan chains, transparent while the launching group's clock is low"
