@@ -12,45 +12,53 @@ SG13G2 as one flat level (`medll`) inside a ring of 68 pads, with a 100 MHz
 core clock, eight SRAMs, a JTAG TAP with memory BIST, and scan in four
 staggered groups.
 
-![placed layout](doc/images/placed.png)
+![routed layout](doc/images/routed.png)
 
-The picture is the placed chip (2,601 um die, 1,840 um core, SRAMs in the
-north and middle rows), from a flow run of the RTL of commit `c44eabd`.
+The picture is the routed chip (2,605 um die, 1,842 um core, SRAMs in the
+north and middle rows, channels and fit engine between them), from the
+layout of commit `88c002a`.
 
 ## Status
 
-The RTL, the testbench, the constraints and the flow through placement are
-in place; clock trees, routing, the GDS and the whole sign-off are not done
-yet, so the chip is **not signed off**. Figures below come from the runs and
-commits named in each row; `runs/` keeps the records.
+The chip is routed, filled and streamed to GDS, and the whole sign-off has
+run once in all three modes: 25 checks pass and it is **not signed off**.
+The open items are in `signoff/pending` and `tb/pending`. Unless a row says
+otherwise, figures come from the sign-off run on the layout of commit
+`88c002a` (`runs/routing.rst`); `runs/` keeps every record.
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| core clock | 100 MHz at the slow corner, 3% uncertainty, 5% OCV | placed setup slack +1.295 ns, TNS 0 (ideal clocks) | flow through placement, `8cb1477` (`runs/placement.rst`) |
-| hold | 50 ps, slow and fast corner, every mode | not met before the clock tree (-0.456 ns at placement) | flow through placement, `8cb1477` |
-| fit cycles | at most 5,000 a fit | 4,081 (bench workload), 4,389 worst at W = 256 (unit bench) | sign-off bench, `8cb1477`; fit unit bench (`runs/fit_area.rst`) |
-| dump to code-NCO update | at most 32,000 cycles, all channels at once | 16,286 (4 channels, bench); 28,352 for seven (unit bench) | sign-off bench, `8cb1477` |
-| fits missed | 0 | 0 | sign-off bench, `8cb1477` |
-| cells | about 33,000 (locked planned size 66,000) | 58,311 at four channels | synthesis, `8cb1477` (`runs/first_synthesis.rst`) |
-| utilization | 53% at the start | 52.9% | floorplan check, `8cb1477` |
-| clock insertion, skew | 3.5 ns, 0.6 ns | not built yet | |
-| hold buffers | under 8% of cell area | not built yet | |
-| static IR drop | 1.6% at the bench's peak, 2% in shift | not run yet | |
-| DRC, LVS, antennas, density | clean | not run yet | |
+| core clock | 100 MHz, slow corner, 3% uncertainty, 5% OCV | setup +0.272 ns (func, slow) | sign-off, `88c002a` |
+| hold | 50 ps, slow and fast, every mode | +0.015 ns worst (func, fast) | sign-off, `88c002a` |
+| shift and capture | 50 MHz test clock, four staggered groups | setup +2.842, hold +0.038 ns | sign-off, `88c002a` |
+| fit cycles | at most 5,000 a fit | 4,081 (bench workload), 4,389 worst at W = 256 | sign-off bench; fit unit bench (`runs/fit_area.rst`) |
+| dump to code-NCO update | at most 32,000 cycles, all channels at once | 16,286 (4 channels); 28,352 for seven | sign-off bench; fit unit bench |
+| fits missed | 0 | 0 | sign-off bench |
+| cells | about 33,000 (locked planned size 66,000) | 58,287 at four channels | sign-off size, `88c002a` (`runs/first_synthesis.rst`) |
+| utilization | 53% at the start | 52.9% | floorplan check |
+| clock insertion, skew | 3.5 ns, 0.6 ns | 2.553 ns, 0.562 ns | `make clock-report`, `88c002a` |
+| SRAM clock lead | 0.2 to 0.3 ns | 5 of 8 within (0.146 to 0.412 ns) | `make clock-report`, open |
+| hold buffers | under 8% of cell area | 1.07% (0.67% into SRAM pins) | `make hold-area`, `88c002a` |
+| static IR drop, func | 1.6% at the bench's peak workload | 0.27% (49.0 mW) | sign-off power and ir alone, `88c002a` |
+| static IR drop, shift | 2% in every phase | not measured yet | open |
+| scan | eight chains balanced within 1% | 8 x 1,096 flops, shift simulation passes | `make check-scan-shift` on the placed netlist |
+| BIST | passes on the netlist, fails on a stuck bit | both as required | `make check-bist-netlist` on the synthesized netlist |
+| DRC, LVS, antennas | clean | LVS, routing and antennas clean; 3 density rules fail | sign-off, `88c002a`, open |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 97.8%, 95.0%; 86.7%, 85.0% | sign-off, `88c002a` |
 
 ## Closed and open
 
-Closed: specification (`doc/plan.rst`, `doc/interface.rst`), review table
-(`doc/design_review.rst`), reference models (`model/`), full-size RTL, the
-top-level testbench with twelve runs passing on the RTL, constraints for the
-three modes, and the flow through placement with its checks, equivalence of
-the placed netlist with the RTL and the early sign-off.
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) and review
+table (`doc/design_review.rst`), the reference models, the full-size RTL,
+the top-level testbench with twelve runs passing on the RTL and both
+netlists, constraints for the three modes, and the flow from synthesis to a
+filled GDS with scan, clock trees and routing. The RTL is not frozen yet.
 
-Open, each listed in `signoff/pending` or `tb/pending` with its reason: the
-clock trees, routing, GDS and the whole sign-off; scan stitching; the own
-scripts for scan shift, BIST on the netlist, four-state reset, clock
-insertion and skew, hold-buffer area and shift-mode IR drop; cells over the
-plan's 33,000.
+Open, each in `signoff/pending` with its figure: three fill-density rules,
+the `tdo` pad's load, three SRAM clock leads, shift-mode IR drop per phase,
+the sign-off record, and cells over the plan's 33,000. Four channels were
+chosen to come nearest the planned size, so a receiver needs three chips,
+not two, for twelve satellites (`runs/first_synthesis.rst`).
 
 ## Building and testing
 
@@ -63,7 +71,9 @@ their generator, runs sign-off's lock, design, bench, coverage and mutants
 checks, then the flow through placement with its checks, the equivalence of
 the placed netlist with the RTL, the floorplan rule check and sign-off's
 early run on the placed design. Other targets: `make synth`, `make floorplan`,
-`make place`, `make report`, `make picture`.
+`make place`, `make cts`, `make route`, `make gds`, `make signoff` (the whole
+sign-off, about 33 minutes), `make clock-report`, `make hold-area`,
+`make picture`.
 
 The project needs the installed sign-off command `signoff` (its verdict is
 the sign-off), the IHP SG13G2 kit under `$PDK_ROOT`, OpenROAD and KLayout,
@@ -79,8 +89,8 @@ and the synthesis, layout, simulation and equivalence tools named in
 | `model/` | bit-exact Python models, case generator and unit tests |
 | `tests/cases/` | generated bench inputs and bad inputs for own checks |
 | `constraints/` | one SDC per mode and their shared parts |
-| `flow/` | floorplan, SRAM placement, scan swap, grid, placement and report scripts |
-| `scripts/` | own checks (floorplan rules) |
+| `flow/` | floorplan, SRAM placement, scan swap and stitching, grid, placement, clock tree, routing and GDS scripts |
+| `scripts/` | own checks: floorplan rules, clock report, hold-cell area, BIST, four-state and scan simulations |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, review table |
 | `runs/` | run table and records |
