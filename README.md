@@ -22,7 +22,7 @@ layout of commit `88c002a`.
 
 The chip is routed, filled and streamed to GDS, and the whole sign-off has
 run once in all three modes: 25 checks pass and it is **not signed off**.
-The open items are in `signoff/pending` and `tb/pending`. Unless a row says
+The open items are in `signoff/pending`. Unless a row says
 otherwise, figures come from the sign-off run on the layout of commit
 `88c002a` (`runs/routing.rst`); `runs/` keeps every record.
 
