@@ -21,17 +21,16 @@ UNMATCHED_CONSTRAINT := \[WARNING STA-036[3-9]\]|\[WARNING STA-0471\]|SDC-002
 
 # Equivalence of the placed netlist with the RTL. The checker refuses inputs in its
 # working folder and paths through links, so it runs in the real folder with its
-# inputs one level below. The RTL has no scan: the checker compares copies of the
-# netlist and of the chip top with the test pads' outputs held low and the scan flops'
-# SCE tied low (tools/hold_scan_enable.py), with the stages of synthesis as hints.
-# $(call equivalence,DIR,NETLIST,SOURCE_LIST,STAGES)
+# inputs one level below. The RTL has no scan: the checker compares a copy of the
+# netlist whose scan flops have SCE tied low (tools/hold_scan_enable.py), with the
+# stages of synthesis as hints. $(call equivalence,DIR,NETLIST,SOURCES,STAGES)
 EQUIV_CLOCKS := clk, sample_clk, host_clk, test_clk, tck
 define equivalence
-rm -rf $(1) && mkdir -p $(1)/in $(1)/rtl
-python3 tools/hold_scan_enable.py $(2) $(1)/in/placed.v $(3) $(abspath $(1))/rtl
+rm -rf $(1) && mkdir -p $(1)/in
+python3 tools/hold_scan_enable.py $(2) $(1)/in/placed.v
 cp -r $(4) $(1)/in/stages
 gatesyn ref --top medll_chip $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
-    --findings $(1)/in/ref.findings -o $(1)/in/ref.v -f $(abspath $(1))/rtl/sources.f > $(1)/ref.log 2>&1
+    --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1
 printf '%s\n' \
     "input_paths:" \
     "  - ['in/ref.v', 'in/ref.v.boxes']" \
