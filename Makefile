@@ -164,8 +164,13 @@ power-sources: $(RESULTS)/3_3_detailed.odb flow/power_sources.tcl
 	FLOW_INPUT=$< FLOW_OUTPUT=signoff/medll.power.toml $(call layout,flow/power_sources.tcl) > $(RESULTS)/5_power_sources.log 2>&1
 
 # placed netlist against the RTL
-$(RESULTS)/equivalence/equivalence.log: $(RESULTS)/placed.def
-	$(call equivalence,$(RESULTS)/equivalence,$(RESULTS)/placed_functional.v,$(abspath $(RESULTS)/sources.f),$(RESULTS)/stages)
+# Globally placed netlist against the RTL. It is the last netlist before the scan
+# stitching moves flops onto the four group gates, whose enables the RTL does not
+# share; the stitched and routed netlists are proved by sign-off's own equivalence.
+$(RESULTS)/global.def: $(RESULTS)/3_1_global.odb flow/export.tcl
+	FLOW_INPUT=$< FLOW_OUTPUT=$@ $(call layout,flow/export.tcl) > $(RESULTS)/3_1_export.log 2>&1
+$(RESULTS)/equivalence/equivalence.log: $(RESULTS)/global.def
+	$(call equivalence,$(RESULTS)/equivalence,$(RESULTS)/global_functional.v,-f $(abspath $(RESULTS)/sources.f),$(RESULTS)/stages)
 equivalence: $(RESULTS)/equivalence/equivalence.log
 
 # sign-off's early look at constraints and placement
