@@ -68,9 +68,11 @@ The test command, which CI runs, is
 
 It runs the models' unit tests, checks the committed bench cases against
 their generator, runs sign-off's lock, design, bench, coverage and mutants
-checks, then the flow through placement with its checks, the equivalence of
-the placed netlist with the RTL, the floorplan rule check and sign-off's
-early run on the placed design. Other targets: `make synth`, `make floorplan`,
+checks, then the flow through placement with its checks (unconstrained
+endpoints, unmatched constraints, legal macros, connected supplies), the
+proof that the globally placed netlist equals the RTL, the floorplan and
+scan rule check, sign-off's early run on the placed design, and the own
+BIST, four-state and scan shift simulations. Other targets: `make synth`, `make floorplan`,
 `make place`, `make cts`, `make route`, `make gds`, `make signoff` (the whole
 sign-off, about 33 minutes), `make clock-report`, `make hold-area`,
 `make picture`.
