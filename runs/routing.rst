@@ -81,3 +81,18 @@ keeps a 0.3 ns setup margin, and the figure above is after that change.
 Not run on this layout: shift-mode IR drop per phase, and the scan shift
 and BIST simulations on the routed netlist (they ran on the placed and
 synthesized netlists).
+
+Second whole run
+----------------
+
+The same layout was judged again with the crossing entries and feed points
+of commit ``e5cf7a2``, and ``--record`` wrote ``runs/signoff.csv``:
+
+``SIGNOFF FAIL medll (not signed off): 27 passed; failed: record; open: drc,
+electrical``
+
+Crossings and the drop (0.27%, 3.3 mV at 49.0 mW) now pass. The one
+failure was the pending row for the record itself, which asked to be
+removed once the figures were written; it is removed, so the open items
+are the three density rules and the ``tdo`` pad's load.
+``signoff_excerpt.txt`` holds the verdict lines of this run.

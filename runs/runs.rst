@@ -13,6 +13,7 @@ fit engine area rework       4cf36de   synthesis   +0.15   0      n/a     n/a   
 first synthesis, six ch.     (note 1)  synthesis   +0.27   0      n/a     n/a       n/a    n/a
 flow through placement       8cb1477   placement   +1.295  0      -0.456  n/a       n/a    1,056,342
 first routed chip, sign-off  88c002a   sign-off    +0.272  0      +0.015  0         3      1,110,984
+second whole sign-off        e5cf7a2   sign-off    +0.272  0      +0.015  0         3      1,110,984
 ===========================  ========  ==========  ======  =====  ======  ========  =====  =========
 
 Records: ``trial_synthesis.rst``, ``fit_area.rst``, ``first_synthesis.rst``,

@@ -21,7 +21,8 @@ layout of commit `88c002a`.
 ## Status
 
 The chip is routed, filled and streamed to GDS, and the whole sign-off has
-run once in all three modes: 25 checks pass and it is **not signed off**.
+run in all three modes: 27 checks pass, drc and electrical are open, and the
+chip is **not signed off**.
 The open items are in `signoff/pending`. Unless a row says
 otherwise, figures come from the sign-off run on the layout of commit
 `88c002a` (`runs/routing.rst`); `runs/` keeps every record.
@@ -39,7 +40,7 @@ otherwise, figures come from the sign-off run on the layout of commit
 | clock insertion, skew | 3.5 ns, 0.6 ns | 2.553 ns, 0.562 ns | `make clock-report`, `88c002a` |
 | SRAM clock lead | 0.2 to 0.3 ns | 5 of 8 within (0.146 to 0.412 ns) | `make clock-report`, open |
 | hold buffers | under 8% of cell area | 1.07% (0.67% into SRAM pins) | `make hold-area`, `88c002a` |
-| static IR drop, func | 1.6% at the bench's peak workload | 0.27% (49.0 mW) | sign-off power and ir alone, `88c002a` |
+| static IR drop, func | 1.6% at the bench's peak workload | 0.27% (49.0 mW), estimate until the north and south pads are strapped | sign-off, configuration of `e5cf7a2` |
 | static IR drop, shift | 2% in every phase | not measured yet | open |
 | scan | eight chains balanced within 1% | 8 x 1,096 flops, shift simulation passes | `make check-scan-shift` on the placed netlist |
 | BIST | passes on the netlist, fails on a stuck bit | both as required | `make check-bist-netlist` on the synthesized netlist |
@@ -55,8 +56,9 @@ netlists, constraints for the three modes, and the flow from synthesis to a
 filled GDS with scan, clock trees and routing. The RTL is not frozen yet.
 
 Open, each in `signoff/pending` with its figure: three fill-density rules,
-the `tdo` pad's load, three SRAM clock leads, shift-mode IR drop per phase,
-the sign-off record, and cells over the plan's 33,000. Four channels were
+the `tdo` pad's load, three SRAM clock leads, straps from the north and
+south supply pads, shift-mode IR drop per phase, the RTL freeze, and cells
+over the plan's 33,000. Four channels were
 chosen to come nearest the planned size, so a receiver needs three chips,
 not two, for twelve satellites (`runs/first_synthesis.rst`).
 
