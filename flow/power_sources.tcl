@@ -1,7 +1,8 @@
 # Feed points of the core supplies for the drop analysis, one for each core supply pad.
-# The core ring meets the pad ring only through the top-metal straps on the east and
-# west sides, so every core current enters there. Each pad's point lies at the outer
-# end of the strap of its net nearest the pad, where sign-off finds it on the net's wires.
+# The core ring meets the east and west pads through the generator's pad straps and
+# the north and south pads through the straps that the grid stage adds. Each pad's
+# point lies at the outer end of the strap of its net nearest the pad, where sign-off
+# finds it on the net's wires.
 
 source [file join [file dirname [info script]] setup.tcl]
 
