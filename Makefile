@@ -106,9 +106,16 @@ cts: $(RESULTS)/4_cts.odb
 # routing: global, repair, antennas, fill, detailed
 $(RESULTS)/5_route.stamp: $(RESULTS)/4_cts.odb flow/setup.tcl flow/modes.tcl flow/sram_lead.tcl flow/route.tcl FORCE
 	$(call stamp,$(LATE_CORNERS))
-$(RESULTS)/final.odb: $(RESULTS)/5_route.stamp | $(REPORTS)
+$(RESULTS)/5_3_route.odb: $(RESULTS)/5_route.stamp | $(REPORTS)
 	FLOW_CORNERS="$(LATE_CORNERS)" FLOW_INPUT=$(RESULTS)/4_cts.odb FLOW_OUTPUT=$@ FLOW_REPORTS=$(REPORTS) \
 	    $(call layout,flow/route.tcl) > $(RESULTS)/5_route.log 2>&1
+
+# ECO on the routed chip: SRAM clock leads on extracted wires
+$(RESULTS)/6_eco.stamp: $(RESULTS)/5_3_route.odb flow/setup.tcl flow/modes.tcl flow/sram_lead.tcl flow/eco.tcl FORCE
+	$(call stamp,$(LATE_CORNERS))
+$(RESULTS)/final.odb: $(RESULTS)/6_eco.stamp | $(REPORTS)
+	FLOW_CORNERS="$(LATE_CORNERS)" FLOW_INPUT=$(RESULTS)/5_3_route.odb FLOW_OUTPUT=$@ FLOW_REPORTS=$(REPORTS) \
+	    $(call layout,flow/eco.tcl) > $(RESULTS)/6_eco.log 2>&1
 $(RESULTS)/final.def: $(RESULTS)/final.odb
 
 route: $(RESULTS)/final.odb
@@ -116,7 +123,7 @@ route: $(RESULTS)/final.odb
 # GDS: the kit's layouts merged into the routed DEF, seal ring and fill
 KLAYOUT_ENV := KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2
 $(RESULTS)/final.gds: $(RESULTS)/final.def flow/gds.py
-	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r flow/gds.py -rd def_path=$< -rd gds_path=$@ > $(RESULTS)/6_gds.log 2>&1
+	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r flow/gds.py -rd def_path=$< -rd gds_path=$@ > $(RESULTS)/7_gds.log 2>&1
 gds: $(RESULTS)/final.gds
 
 # The whole sign-off of the routed chip

@@ -143,10 +143,10 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] modes.tcl]
 estimate_parasitics -placement
 
-# SRAM clocks ahead of their read registers, in steps of one strong buffer (0.1 to
-# 0.15 ns), so that the lead stays near the low end of its 0.2 to 0.3 ns window
+# SRAM clocks ahead of their read registers, moved a buffer at a time into the middle
+# of the 0.2 to 0.3 ns window
 source [file join [file dirname [info script]] sram_lead.tcl]
-lead_srams 0.21 {estimate_parasitics -placement}
+lead_srams 0.22 0.28 {estimate_parasitics -placement}
 detailed_placement
 estimate_parasitics -placement
 

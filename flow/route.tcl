@@ -24,7 +24,7 @@ write_db $results/5_1_global_route.odb
 estimate_parasitics -global_routing
 global_route -start_incremental
 source [file join [file dirname [info script]] sram_lead.tcl]
-lead_srams 0.2 {estimate_parasitics -global_routing}
+lead_srams 0.22 0.28 {estimate_parasitics -global_routing}
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin 0.3
 repair_timing -hold -hold_margin 0.1
@@ -44,15 +44,3 @@ global_connect
 
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 write_db $::env(FLOW_OUTPUT)
-write_def [file rootname $::env(FLOW_OUTPUT)].def
-
-# netlist without pad fillers, corners, bond pads and fill cells
-set spacers {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[$master getType] in {PAD_SPACER COVER CORE_SPACER} || [string match sg13g2_fill_* [$master getName]]} {
-            lappend spacers [$master getName]
-        }
-    }
-}
-write_verilog -remove_cells $spacers [file rootname $::env(FLOW_OUTPUT)].v

@@ -28,7 +28,11 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$routed} {
+    # Timing sees extracted wires only once they come back as SPEF.
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef [file rootname $::env(CLOCK_REPORT)].spef
+    write_spef $spef
+    read_spef $spef
 } else {
     estimate_parasitics -placement
 }

@@ -1,0 +1,82 @@
+# SRAM clock leads on the routed chip, with extracted wires
+#
+# Estimated and extracted leads differed by up to 0.1 ns, as much as the window is
+# wide, so the leads are measured again on the routed wires. An SRAM outside the window
+# gets buffers as in the tree stage, sized on estimates but offset to the extracted
+# figure, and the touched nets are routed again. At most three rounds.
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set results [file dirname $::env(FLOW_OUTPUT)]
+set reports $::env(FLOW_REPORTS)
+set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] modes.tcl]
+source [file join [file dirname [info script]] sram_lead.tcl]
+
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set least 0.2
+set most 0.3
+set guard 0.03
+
+for {set round 1} {$round <= 3} {incr round} {
+    # Timing sees extracted wires only once they come back as SPEF.
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $results/6_eco$round.spef
+    foreach corner $corners {
+        read_spef -corner $corner $results/6_eco$round.spef
+    }
+    set extracted {}
+    set misses 0
+    foreach {name sram_pins registers} [sram_clocking] {
+        set lead [sram_lead $sram_pins $registers]
+        dict set extracted $name $lead
+        puts [format "eco round %d: %s leads by %.3f ns extracted" $round $name $lead]
+        if {$lead < $least || $lead > $most} {
+            incr misses
+        }
+    }
+    if {!$misses} break
+
+    # offsets from the estimate to the extracted lead
+    estimate_parasitics -placement
+    set offsets {}
+    foreach {name sram_pins registers} [sram_clocking] {
+        dict set offsets $name [expr {[dict get $extracted $name] - [sram_lead $sram_pins $registers]}]
+    }
+
+    remove_fillers
+    global_route -start_incremental
+    set touched [lead_srams [expr {$least + $guard}] [expr {$most - $guard}] {estimate_parasitics -placement} $offsets]
+
+    # a later SRAM clock shortens the hold of the SRAM's inputs
+    repair_timing -hold -hold_margin 0.1
+    detailed_placement
+    foreach name $touched {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -congestion_report_file $reports/congestion_eco$round.rpt
+    detailed_route -output_drc $reports/eco_drc$round.rpt -verbose 1
+    filler_placement $fillers
+    global_connect
+}
+if {$misses} {
+    puts "eco: $misses SRAM leads still outside $least to $most ns after three rounds"
+}
+
+write_db $::env(FLOW_OUTPUT)
+write_def [file rootname $::env(FLOW_OUTPUT)].def
+
+# netlist without pad fillers, corners, bond pads and fill cells
+set spacers {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] in {PAD_SPACER COVER CORE_SPACER} || [string match sg13g2_fill_* [$master getName]]} {
+            lappend spacers [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $spacers [file rootname $::env(FLOW_OUTPUT)].v
