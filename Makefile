@@ -21,12 +21,13 @@ space := $(subst ,, )
 
 include tools/tools.mk
 include scripts/checks.mk
+include scripts/shift_ir.mk
 
 export FLOW_THREADS := $(THREADS)
 export FLOW_SDC := $(SDC)
 export CORE_UTILIZATION PLACE_DENSITY
 
-.PHONY: ci all synth floorplan place cts route gds signoff clock-report hold-area report checks def power-sources equivalence early picture floorplan-check ci-flow clean FORCE
+.PHONY: ci all synth floorplan place cts route gds signoff clock-report hold-area shift-hold report checks def power-sources equivalence early picture floorplan-check ci-flow clean FORCE
 all: place
 
 $(RESULTS) $(REPORTS):
@@ -139,6 +140,16 @@ hold-area: $(RESULTS)/final.odb $(RESULTS)/4_cts.odb scripts/hold_area.tcl | $(R
 	    echo "the hold area check passed a layout padded for 1.5 ns of hold"; exit 1; fi
 	@grep -q "^FAIL hold cells" $(REPORTS)/hold_area_padded.rpt
 	@echo "hold area: the padded layout fails as it must"
+
+# Shift-mode hold per scan group on the routed design, and once on the tree's database
+# before hold repair, which must fail.
+shift-hold: $(RESULTS)/final.odb $(RESULTS)/4_cts.odb scripts/shift_hold.tcl | $(REPORTS)
+	FLOW_INPUT=$< SHIFT_HOLD_REPORT=$(REPORTS)/shift_hold.rpt $(call layout,scripts/shift_hold.tcl) > $(RESULTS)/7_shift_hold.log 2>&1
+	@if FLOW_INPUT=$(RESULTS)/4_1_tree.odb SHIFT_HOLD_REPORT=$(REPORTS)/shift_hold_unrepaired.rpt \
+	    $(call layout,scripts/shift_hold.tcl) > $(RESULTS)/7_shift_hold_unrepaired.log 2>&1; then \
+	    echo "the shift hold check passed a tree with no hold repair"; exit 1; fi
+	@grep -q "^FAIL test_group" $(REPORTS)/shift_hold_unrepaired.rpt
+	@echo "shift hold: the unrepaired tree fails as it must"
 
 # Clock insertion and skew on the routed design, and once on the placed design before
 # its tree, which must fail.
