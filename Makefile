@@ -223,7 +223,7 @@ ci:
 	signoff run signoff/medll.toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff-function
 	$(MAKE) ci-flow
 	$(MAKE) early
-	$(MAKE) check-bist-netlist check-four-state check-bad-inputs
+	$(MAKE) check-bist-netlist check-four-state check-bad-inputs check-ref-lanes check-ref-lanes-bad
 	$(MAKE) check-scan-shift NETLIST=$(RESULTS)/placed.v
 
 clean:

@@ -763,7 +763,14 @@ functional domain's reset alone (``reset_core``, ``reset_host``,
 ``reset_sample``), each followed by an access in the first cycle after it,
 ``malformed``, ``host_stall``, ``refusals``, ``sample_gap`` and ``bist``,
 which also resets the TAP alone in the middle of a shift and reads IDCODE
-right after.
+right after. In ``refusals`` a reference load sent while a fit runs, with
+every channel already disabled, must be refused, and the next fit on the
+model's signal shows that only the load sent after the fit was written.
+That all five reference lanes take each entry in one cycle is not visible at
+the pins. An assertion bound into ``medll_core`` checks every write on the
+bench runs that load the table (``make check-ref-lanes``, in CI), since
+sign-off's bench may not reach inside the design, and it is seen to fail on
+writes that reach one lane a cycle late.
 
 The sign-off command checks equivalence, the crossings, timing in all three
 modes, the electrical rules, the power grid, DRC and LVS. The project's own

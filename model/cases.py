@@ -189,6 +189,24 @@ def reconfigure(table):
         fits += [line[:1] + '%x' % channel + line[2:] for line in channel_fits]
     write_taps('reconfigure_taps.hex', dumps, 'every channel, generation 2, epochs 0 and 1')
     write_fits('reconfigure_fits.hex', fits, 'every channel (W 16), table 192 to 832')
+    return samples
+
+
+def refused_load(table, samples):
+    """Channel 0 on the reconfigure signal after a refused and a written reference load.
+
+    The refusals run sends a blank entry 512 while a fit runs, which the chip must refuse, and a
+    blank entry 448 once the fit is over, which it writes. Only the second is in the model's
+    table. Either blank entry changes this fit, so its result shows which loads were written.
+    The run has configured channel 0 four times before, so the fit carries generation 5.
+    """
+    loaded = list(table)
+    loaded[448] = ([0] * reftable.TAPS, 0xFFFF)
+    config = ChannelConfig(prn=12, carrier_freq=0, code_freq=NOMINAL_CODE_FREQ,
+                           code_phase=channel_code_phase(0.0), test_epoch=True)
+    dumps, fits = closed_loop(samples, 0, config, 5, 0, fit_config(448, 576), loaded, 1)
+    write_taps('refused_load_taps.hex', dumps, 'channel 0, generation 5, epoch 0')
+    write_fits('refused_load_fits.hex', fits, 'channel 0 (W 16), table 448 to 576 with entry 448 blank')
 
 
 def malformed_stream():
@@ -227,7 +245,8 @@ def main():
     table = reference_table()
     multipath(table)
     flip(table)
-    reconfigure(table)
+    samples = reconfigure(table)
+    refused_load(table, samples)
     return 0
 
 

@@ -76,3 +76,23 @@ check-bad-inputs: $(NETLIST) | $(CHECKS)
 	    echo "the scan check passed a flop shifting on another group's phase"; exit 1; fi
 	grep -q 'chain 2 (group 1) changed on a phase 0 edge' $(CHECKS)/bad_scan_wrong_phase.log
 	@echo "bad_scan_wrong_phase: rejected as expected"
+
+# The reference lane checker bound into the RTL core for the bench runs that load the
+# table, and on writes that reach lane 3 a cycle late, which it must refuse.
+REF_LANE_RUNS := workload multipath refusals reconfigure
+REF_LANE_FILES := $(CHECK_RTL) $(CHECK_SRAMS) $(sort $(wildcard tb/*.sv)) tb/ref_lanes/ref_lanes_check.sv tb/ref_lanes/ref_lanes_bind.sv
+
+define ref_lanes_run
+printf '%s\n' $(REF_LANE_FILES) > $(CHECKS)/ref_lanes_$(1).f
+$(call simulate,$(CHECKS)/ref_lanes_$(1).f,medll_tb,$(CHECKS)/ref_lanes_$(1).log,+test=$(1)) || { tail -n 20 $(CHECKS)/ref_lanes_$(1).log; exit 1; }
+grep -q 'BENCH PASS' $(CHECKS)/ref_lanes_$(1).log
+grep 'reference lanes:' $(CHECKS)/ref_lanes_$(1).log
+
+endef
+
+.PHONY: check-ref-lanes check-ref-lanes-bad
+check-ref-lanes: | $(CHECKS)
+	$(foreach run,$(REF_LANE_RUNS),$(call ref_lanes_run,$(run)))
+
+check-ref-lanes-bad: | $(CHECKS)
+	$(call bench_rejects,bad_ref_lanes_late,ref_lanes_late_tb,,tb/ref_lanes/ref_lanes_late_tb.sv tb/ref_lanes/ref_lanes_check.sv,reference lanes written apart)

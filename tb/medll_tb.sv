@@ -36,6 +36,7 @@ module medll_tb;
   localparam int FIT_CYCLE_LIMIT = 5000;
   localparam int DUMP_UPDATE_LIMIT = 32000;
   localparam int TRUNCATION_CYCLES = 4096;
+  localparam logic [159:0] BLANK_ENTRY = {16'hFFFF, 144'h0};
 
   // pins
   logic clk = 1'b0;
@@ -407,11 +408,21 @@ module medll_tb;
     table_from_file = 1'b1;
   endtask
 
-  task automatic send_ref_entry(int index);
+  // Entry writes the chip must make, which the reference lane checker counts on the RTL.
+  // Loads sent while the chip must refuse them are not counted.
+  int ref_writes_expected = 0;
+  bit ref_lanes_report = 1'b0;
+
+  task automatic send_ref_word(int index, logic [159:0] word, bit written);
     byte_queue payload;
     put16(payload, 16'(index));
-    for (int n = 0; n < 20; n++) payload.push_back(table_mem[index][8*n +: 8]);
+    for (int n = 0; n < 20; n++) payload.push_back(word[8*n +: 8]);
     push_bytes(frame(REF_LOAD, payload));
+    if (written) ref_writes_expected++;
+  endtask
+
+  task automatic send_ref_entry(int index, bit written = 1'b1);
+    send_ref_word(index, table_mem[index], written);
   endtask
 
   task automatic load_table(int first, int last);
@@ -1010,20 +1021,16 @@ module medll_tb;
   // keep its entries. Each load would blank an entry near the direct path, which the model's
   // fits would show. A core reset brings the chip in and out of test mode.
   task automatic capture_mode_loads(int first, int last);
-    byte_queue payload;
+    // A packet commits a few cycles after the link takes its last nibble, so the reset waits
+    // for the caller's last load to be written.
+    wait_us(1.0);
     #3 rst_n = 1'b0;
     wait_us(0.5);
     test_mode = 1'b1;
     wait_us(0.5);
     rst_n = 1'b1;
     wait_us(1.0);
-    for (int index = first; index <= last; index++) begin
-      payload = {};
-      put16(payload, 16'(index));
-      for (int n = 0; n < 18; n++) payload.push_back(8'h00);
-      put16(payload, 16'hFFFF);
-      push_bytes(frame(REF_LOAD, payload));
-    end
+    for (int index = first; index <= last; index++) send_ref_word(index, BLANK_ENTRY, 1'b1);
     wait_sent();
     wait_us(1.0);
     #3 rst_n = 1'b0;
@@ -1338,13 +1345,13 @@ module medll_tb;
   task automatic run_refusals();
     logic [31:0] status;
     int first_fit;
-    watchdog_us = 4500.0;
+    watchdog_us = 5000.0;
     tap_reset();
     tracking_setup(0, 1'b0, 448, 576);
     sync_channels(sync_point);
     expect_status("tracking", 0, 0, 0, 0, 0, 0, (1 << NUM_CHANNELS) - 1);
-    send_ref_entry(500);
-    send_ref_entry(501);
+    send_ref_entry(500, 1'b0);
+    send_ref_entry(501, 1'b0);
     wait_sent();
     expect_status("load while tracking", 0, 2, 0, 0, 0, 0, (1 << NUM_CHANNELS) - 1);
 
@@ -1366,7 +1373,71 @@ module medll_tb;
     send_ref_entry(500);
     wait_sent();
     expect_status("load with channels off", 0, 2, 0, 0, 0, 0, 0);
+    load_while_fitting();
     fit_overload();
+  endtask
+
+  // With every channel disabled, a reference load is still refused while a fit runs, and the
+  // next one after the fit is written. The refused load would blank entry 512, where the next
+  // fit on the file's signal finds its direct path, and the written one blanks entry 448. The
+  // model's fit has only the second.
+  task automatic load_while_fitting();
+    int first_raw;
+    int first_fit;
+    int first_taps;
+    int first_fits;
+    realtime dump_seen;
+    global_config(1'b1, 1'b1);
+
+    // Channel 0 starts 23 chips before the code's end, so its first dump comes about 35 us
+    // after the configuration, and its fit at W = 256 on entries 448 to 576 takes about 18 us.
+    first_raw = raw_log.size();
+    first_fit = fit_log.size();
+    configure_channel(0, 1'b1, 1'b0, 1'b0, 4, 1, 32'h0, NOMINAL_CODE_FREQ, 4000);
+    while (count_raws(0, first_raw) == 0 && $realtime - config_time[0] < 100000.0) @(posedge host_clk);
+    if (count_raws(0, first_raw) == 0) begin
+      fail("load while fitting: no dump within 100 us");
+      return;
+    end
+    dump_seen = $realtime;
+    for (int c = 0; c < NUM_CHANNELS; c++) configure_channel(c, 1'b0);
+    send_ref_word(512, BLANK_ENTRY, 1'b0);
+    wait_sent();
+    note($sformatf("load while fitting: load taken %0.1f us after the RAW_TAPS packet", ($realtime - dump_seen) / 1000.0));
+    expect_status("load while a fit runs", 0, 3, 0, 0, -1, 0, 0);
+    wait_us(40.0);
+    for (int n = first_fit; n < fit_log.size(); n++)
+      if (fit_log[n].channel == 0) fail($sformatf("load while fitting: FIT of generation %0d after the disable", fit_log[n].generation));
+    send_ref_word(448, BLANK_ENTRY, 1'b1);
+    wait_sent();
+    expect_status("load after the fit", 0, 3, 0, 0, -1, 0, 0);
+
+    // the next fit, against the model
+    load_samples("tests/cases/reconfigure_samples.hex");
+    load_expected_taps("tests/cases/refused_load_taps.hex");
+    load_expected_fits("tests/cases/refused_load_fits.hex");
+    if (error_count != 0) return;
+    first_taps = taps_matched;
+    first_fits = fits_matched;
+    stop_samples();
+    configure_channel(0, 1'b1, 1'b0, 1'b1, 0, 12, 32'h0, NOMINAL_CODE_FREQ, 4);
+    wait_clk(2000);
+    start_file_samples();
+    clear_flags(8'hFF, 1'b0);
+    wait_sample(sample_offset + TEST_EPOCH + 50);
+    wait_us(40.0);
+    if (taps_matched != first_taps + expected_tap_count)
+      fail($sformatf("load while fitting: %0d of %0d model dumps seen and equal", taps_matched - first_taps, expected_tap_count));
+    if (fits_matched != first_fits + expected_fit_count)
+      fail($sformatf("load while fitting: %0d of %0d model fits seen and equal", fits_matched - first_fits, expected_fit_count));
+
+    // Entry 448 is restored for the overload, which runs on noise again.
+    for (int c = 0; c < NUM_CHANNELS; c++) configure_channel(c, 1'b0);
+    send_ref_entry(448);
+    wait_sent();
+    sample_length = 0;
+    clear_flags(8'hFF, 1'b0);
+    expect_status("entry 448 restored", 0, 3, 0, 0, 0, 0, 0);
   endtask
 
   // Normal epochs of about 5,040 samples on every channel at W = 256 are shorter than four fits,
@@ -1647,7 +1718,7 @@ module medll_tb;
       if (polls == 1) begin
         if (!status[0]) fail($sformatf("BIST not busy 20 us after the request: %08x", status));
         push_bytes(frame(STATUS_REQUEST, no_bytes));
-        send_ref_entry(500);
+        send_ref_entry(500, 1'b0);
       end
     end while (status[0] && polls < 100);
     note($sformatf("BIST status %08x after %0d polls", status, polls));
@@ -1735,6 +1806,9 @@ module medll_tb;
     wait_us(2.0);
     note($sformatf("received %0d FIT, %0d RAW_TAPS, %0d STATUS, %0d bytes; %0d clk cycles",
                    fit_log.size(), raw_log.size(), status_log.size(), bytes_received, clk_cycles));
+    note($sformatf("reference entry writes expected: %0d", ref_writes_expected));
+    ref_lanes_report = 1'b1;
+    #1;
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", error_count);
     $finish;
