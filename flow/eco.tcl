@@ -2,8 +2,10 @@
 #
 # Estimated and extracted leads differed by up to 0.1 ns, as much as the window is
 # wide, so the leads are measured again on the routed wires. An SRAM outside the window
-# gets buffers as in the tree stage, sized on estimates but offset to the extracted
-# figure, and the touched nets are routed again. At most three rounds.
+# gets buffers as in the tree stage, chosen on estimates, and the touched nets are
+# routed again. A buffer in front of registers moved the extracted lead 1.4 to 2 times
+# as far as the estimate said, so the estimate's change there is scaled: by 1.5 at
+# first, then by what the SRAM's last step on that side gave. At most four rounds.
 
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -19,7 +21,10 @@ set least 0.2
 set most 0.3
 set guard 0.03
 
-for {set round 1} {$round <= 3} {incr round} {
+set gains {}
+set last_changes {}
+set last_extracted {}
+for {set round 1} {$round <= 4} {incr round} {
     # Timing sees extracted wires only once they come back as SPEF.
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $results/6_eco$round.spef
@@ -38,16 +43,25 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     if {!$misses} break
 
-    # offsets from the estimate to the extracted lead
-    estimate_parasitics -placement
-    set offsets {}
-    foreach {name sram_pins registers} [sram_clocking] {
-        dict set offsets $name [expr {[dict get $extracted $name] - [sram_lead $sram_pins $registers]}]
+    # gain of the estimate for each SRAM whose registers the last round moved
+    dict for {name change} $last_changes {
+        lassign $change register_change sram_change
+        if {abs($register_change) > 0.02} {
+            set moved [expr {[dict get $extracted $name] - [dict get $last_extracted $name] - $sram_change}]
+            set gain [expr {$moved / $register_change}]
+            dict set gains $name [expr {min(max($gain, 0.7), 3.0)}]
+        }
+    }
+    set measured {}
+    dict for {name lead} $extracted {
+        dict set measured $name [list $lead [expr {[dict exists $gains $name] ? [dict get $gains $name] : 1.5}]]
     }
 
+    estimate_parasitics -placement
     remove_fillers
     global_route -start_incremental
-    set touched [lead_srams [expr {$least + $guard}] [expr {$most - $guard}] {estimate_parasitics -placement} $offsets]
+    lassign [lead_srams [expr {$least + $guard}] [expr {$most - $guard}] {estimate_parasitics -placement} $measured] touched last_changes
+    set last_extracted $extracted
 
     # a later SRAM clock shortens the hold of the SRAM's inputs
     repair_timing -hold -hold_margin 0.1
@@ -64,7 +78,7 @@ for {set round 1} {$round <= 3} {incr round} {
     global_connect
 }
 if {$misses} {
-    puts "eco: $misses SRAM leads still outside $least to $most ns after three rounds"
+    puts "eco: $misses SRAM leads still outside $least to $most ns after four rounds"
 }
 
 write_db $::env(FLOW_OUTPUT)

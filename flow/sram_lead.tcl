@@ -59,12 +59,12 @@ proc buffer_clock_pins {pins master} {
     return $buffers
 }
 
-# nets on the pins of some instances
-proc instance_nets {instances} {
+# nets on the pins of some instances, given by name
+proc instance_nets {names} {
     set nets {}
-    foreach inst $instances {
-        foreach iterm [[[ord::get_db_block] findInst [get_full_name $inst]] getITerms] {
-            if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial] && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+    foreach name $names {
+        foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
                 lappend nets [[$iterm getNet] getName]
             }
         }
@@ -72,41 +72,105 @@ proc instance_nets {instances} {
     return $nets
 }
 
+# buffers of earlier steps that drive some pins
+proc lead_buffers {pins} {
+    set buffers {}
+    foreach pin $pins {
+        foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set inst [get_cells -of_objects $driver]
+            if {[string match sram_lead* [get_full_name $inst]]} {
+                lappend buffers [get_full_name $inst]
+            }
+        }
+    }
+    return [lsort -unique $buffers]
+}
+
 # Moves each SRAM's lead towards the middle of least..most (ns) while it lies outside,
-# a buffer at a time. Each step tries every candidate cell on the parasitics that
-# estimate sets, takes it out again, and keeps the one that comes nearest the middle.
-# A short lead delays the registers, a long one the SRAM. offsets maps an SRAM to what is
-# to be added to the estimated lead, for leads measured on better parasitics than the
-# estimate. Returns the nets whose pins changed.
-proc lead_srams {least most estimate {offsets {}}} {
+# a step at a time. A step is a new buffer in front of the registers (for a short lead)
+# or of the SRAM's clock pins (for a long one), or another size for the buffers that
+# earlier steps put in front of the registers. Each is tried on the parasitics that
+# estimate sets and taken out again, and the one that comes nearest the middle is kept.
+# measured maps an SRAM to a lead measured on better parasitics than the estimate and a
+# gain for the register side: a change there is taken as gain times the estimate's.
+# Returns the nets whose pins changed and, for each SRAM, the estimated changes on the
+# register side and on the SRAM side.
+proc lead_srams {least most estimate {measured {}}} {
     set middle [expr {($least + $most) / 2}]
+    set masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1}
     set touched {}
+    set changes {}
     eval $estimate
     foreach {name sram_pins registers} [sram_clocking] {
-        set offset [expr {[dict exists $offsets $name] ? [dict get $offsets $name] : 0.0}]
-        set lead [expr {[sram_lead $sram_pins $registers] + $offset}]
+        set estimated [sram_lead $sram_pins $registers]
+        set lead $estimated
+        set gain 1.0
+        if {[dict exists $measured $name]} {
+            lassign [dict get $measured $name] lead gain
+        }
+        set register_change 0.0
+        set sram_change 0.0
         for {set step 0} {$step < 3 && ($lead < $least || $lead > $most)} {incr step} {
-            set pins [expr {$lead < $least ? $registers : $sram_pins}]
             set best ""
             set best_distance [expr {abs($lead - $middle)}]
-            foreach master {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1} {
+
+            # new buffers
+            if {$lead < $least} {
+                lassign [list $registers $gain] pins scale
+            } else {
+                lassign [list $sram_pins 1.0] pins scale
+            }
+            foreach master [lrange $masters 0 3] {
                 set buffers [buffer_clock_pins $pins $master]
                 eval $estimate
-                set trial [expr {[sram_lead $sram_pins $registers] + $offset}]
+                set change [expr {[sram_lead $sram_pins $registers] - $estimated}]
+                set trial [expr {$lead + $scale * $change}]
                 if {abs($trial - $middle) < $best_distance} {
-                    set best $master
+                    set best [list insert $pins $master $scale $change]
                     set best_distance [expr {abs($trial - $middle)}]
                 }
                 remove_buffers {*}$buffers
                 eval $estimate
             }
+
+            # other sizes for the register buffers of earlier steps
+            set group [lead_buffers $registers]
+            if {[llength $group]} {
+                set sizes [lmap inst $group { get_property [get_cells $inst] ref_name }]
+                foreach master $masters {
+                    if {[lsort -unique $sizes] eq [list $master]} continue
+                    foreach inst $group { replace_cell $inst $master }
+                    eval $estimate
+                    set change [expr {[sram_lead $sram_pins $registers] - $estimated}]
+                    set trial [expr {$lead + $gain * $change}]
+                    if {abs($trial - $middle) < $best_distance} {
+                        set best [list resize $group $master $gain $change]
+                        set best_distance [expr {abs($trial - $middle)}]
+                    }
+                    foreach inst $group size $sizes { replace_cell $inst $size }
+                }
+                eval $estimate
+            }
+
             if {$best eq ""} break
-            set buffers [buffer_clock_pins $pins $best]
-            lappend touched {*}[instance_nets $buffers]
+            lassign $best action objects master scale change
+            if {$action eq "insert"} {
+                lappend touched {*}[instance_nets [lmap buffer [buffer_clock_pins $objects $master] { get_full_name $buffer }]]
+            } else {
+                foreach inst $objects { replace_cell $inst $master }
+                lappend touched {*}[instance_nets $objects]
+            }
+            if {$objects ne $sram_pins} {
+                set register_change [expr {$register_change + $change}]
+            } else {
+                set sram_change [expr {$sram_change + $change}]
+            }
             eval $estimate
-            set lead [expr {[sram_lead $sram_pins $registers] + $offset}]
+            set estimated [sram_lead $sram_pins $registers]
+            set lead [expr {$lead + $scale * $change}]
         }
+        dict set changes $name [list $register_change $sram_change]
         puts [format "sram_lead: %s leads its registers by %.3f ns" $name $lead]
     }
-    return [lsort -unique $touched]
+    return [list [lsort -unique $touched] $changes]
 }
