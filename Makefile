@@ -27,7 +27,7 @@ export FLOW_THREADS := $(THREADS)
 export FLOW_SDC := $(SDC)
 export CORE_UTILIZATION PLACE_DENSITY
 
-.PHONY: ci all synth floorplan place cts route gds signoff clock-report hold-area shift-hold report checks def power-sources equivalence early picture floorplan-check ci-flow clean FORCE
+.PHONY: ci all synth floorplan place cts route gds signoff clock-report hold-area shift-hold own-checks netlist-checks report checks def power-sources equivalence early picture floorplan-check ci-flow clean FORCE
 all: place
 
 $(RESULTS) $(REPORTS):
@@ -127,9 +127,18 @@ $(RESULTS)/final.gds: $(RESULTS)/final.def flow/gds.py
 	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r flow/gds.py -rd def_path=$< -rd gds_path=$@ > $(RESULTS)/7_gds.log 2>&1
 gds: $(RESULTS)/final.gds
 
-# The whole sign-off of the routed chip
+# The whole sign-off of the routed chip, then the own checks on it. Both always run.
 signoff: $(RESULTS)/final.gds
-	signoff run signoff/medll.toml -D build=$(BUILD) -j 8 --out $(RESULTS)/signoff
+	status=0; \
+	signoff run signoff/medll.toml -D build=$(BUILD) -j 8 --out $(RESULTS)/signoff || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# own checks on the routed chip and its netlist
+own-checks: clock-report hold-area shift-hold shift-ir netlist-checks
+
+netlist-checks: $(RESULTS)/final.odb
+	$(MAKE) check-bist-netlist check-four-state check-scan-shift NETLIST=$(RESULTS)/final.v
 
 # Hold cells' share of the cell area on the routed design, and once on the tree's
 # database with hold padded to 1.5 ns, which must fail.
