@@ -126,10 +126,16 @@ foreach {pin clock} $srams {
 
 # every clk sink, SRAM pins included
 set every [concat $all $sram_values]
-set insertion [tcl::mathfunc::max {*}$every]
-set skew [expr {$insertion - [tcl::mathfunc::min {*}$every]}]
+set skew [expr {[tcl::mathfunc::max {*}$every] - [tcl::mathfunc::min {*}$every]}]
+
+# Insertion counts from the clk pad's outside pin. The latencies above also hold the
+# board's drive into the pad, which the board and not the chip sets.
+lassign [latency [get_pins u_pad_clk.u_cell/pad] clk] pad_mid pad_late
+set insertion [expr {[tcl::mathfunc::max {*}$every] - $pad_mid}]
+set worst_late [expr {$worst_late - $pad_late}]
 say ""
-say [format "insertion %.3f ns (late %.3f ns), limit %s ns" $insertion $worst_late $max_insertion]
+say [format "clk pad pin %.3f ns (late %.3f ns) after the board's clock edge" $pad_mid $pad_late]
+say [format "insertion %.3f ns (late %.3f ns) from the clk pad, limit %s ns" $insertion $worst_late $max_insertion]
 say [format "skew      %.3f ns over %d sinks, limit %s ns" $skew [llength $every] $max_skew]
 
 set failures $lead_misses
