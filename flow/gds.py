@@ -40,6 +40,7 @@ if missing:
     raise SystemExit(f"gds: no layout for {len(missing)} cells, for example {', '.join(missing[:5])}")
 
 um = 1000
+threads = int(globals().get("threads", 8))  # -rd threads=N
 
 
 def layer(number, datatype=0):
@@ -77,7 +78,7 @@ outlines.merge()
 
 def free_area(keepout):
     processor = pya.TilingProcessor()
-    processor.threads = 8
+    processor.threads = threads
     processor.tile_size(200.0, 200.0)
     processor.input("inside", inside)
     processor.input("keepout", keepout)
@@ -104,15 +105,91 @@ def fill(area, number, width, height, space, name):
     return count
 
 
-# Activ first, in large tiles, then GatPoly where Activ fill left room
+# Activ first, in large tiles
 # The seal ring draws Activ and GatPoly of its own, outside every cell.
 cells_clear = outlines.sized(round(1.5 * um))
 devices_clear = region(1, 0).sized(round(1.0 * um)) + region(5, 0).sized(round(1.1 * um)) + region(6, 0).sized(round(1.1 * um))
 activ_area = free_area(cells_clear + devices_clear + region(1, 23))
 fill(activ_area, 1, 4.6, 4.8, 1.6, "ACTIV_FILL")
 activ_fill = region(1, 22)
-poly_area = free_area(cells_clear + devices_clear + activ_fill.sized(round(1.1 * um)) + region(5, 23))
+
+# GatPoly where its own rules allow: 1.1 um from the device layers, wells and TRANS
+poly_keepout = cells_clear + region(5, 23)
+for number, datatype in [(1, 0), (5, 0), (6, 0), (7, 21), (14, 0), (26, 0), (28, 0), (31, 0), (32, 0)]:
+    poly_keepout += region(number, datatype).sized(round(1.1 * um))
+poly_legal = free_area(poly_keepout)
+
+# Each Activ tile gets a GatPoly cap 0.185 um larger all round, on the same grid, as the
+# kit's own fill lays poly over Activ fill (end cap 0.18 um). The caps keep 1.23 um
+# apart and stay under the 5 um maximum width. The cells alone leave the global GatPoly
+# density under its 15% minimum, and the bars below add little.
+cap = layout.create_cell("GATPOLY_CAP")
+cap.shapes(layer(5, 22)).insert(pya.Box(0, 0, round(4.97 * um), round(5.17 * um)))
+holder = layout.create_cell("GATPOLY_CAP_HOLDER")
+holder.fill_region(poly_legal, cap.cell_index(), pya.Box(0, 0, round(4.97 * um), round(5.17 * um)),
+                   pya.Vector(round(6.2 * um), 0), pya.Vector(0, round(6.4 * um)), pya.Point(-round(0.185 * um), -round(0.185 * um)))
+holder.flatten(True)
+print(f"gds: {holder.shapes(layer(5, 22)).size()} GatPoly caps on 5/22")
+top.shapes(layer(5, 22)).insert(holder.shapes(layer(5, 22)))
+layout.delete_cell(holder.cell_index())
+
+# then plain GatPoly bars clear of the Activ tiles that got no cap
+poly_area = free_area(poly_keepout + activ_fill.sized(round(1.1 * um)) + region(5, 22).sized(round(1.1 * um)))
 fill(poly_area, 5, 5.0, 1.4, 1.1, "GATPOLY_FILL")
+
+
+# Density of Metal1 to Metal5 with fill in the deck's 800 um windows, which step by
+# 400 um and add a last row and column flush with the die's top and right edges.
+# Each window is summed from four 400 um tiles of a grid whose origin is 0 or the
+# remainder of the last window's start.
+class TileAreas(pya.TileOutputReceiver):
+    def __init__(self):
+        self.areas = {}
+
+    def put(self, ix, iy, tile, area, dbu, clip):
+        self.areas[(ix, iy)] = area * dbu * dbu
+
+
+def window_starts(length):
+    count = max(1 + int((length - 800) // 400), 1)
+    starts = [400 * index for index in range(count)]
+    if length > 800 + 400 * (count - 1):
+        starts.append(length - 800)
+    return starts
+
+
+def window_densities(numbers):
+    width, height = die.width() / um, die.height() / um
+    xs, ys = window_starts(width), window_starts(height)
+    tiles = {}
+    for origin_x in sorted({x % 400 for x in xs}):
+        for origin_y in sorted({y % 400 for y in ys}):
+            processor = pya.TilingProcessor()
+            processor.threads = threads
+            processor.dbu = layout.dbu
+            processor.tile_size(400.0, 400.0)
+            processor.tile_origin(origin_x, origin_y)
+            processor.tiles(int((width - origin_x) // 400), int((height - origin_y) // 400))
+            receivers = {}
+            for number in numbers:
+                processor.input(f"m{number}", layout, top.cell_index(), layer(number, 0))
+                processor.input(f"f{number}", layout, top.cell_index(), layer(number, 22))
+                processor.input(f"s{number}", layout, top.cell_index(), layer(number, 24))
+                receivers[number] = TileAreas()
+                processor.output(f"a{number}", receivers[number])
+                processor.queue(f"_output(a{number}, (((m{number} + f{number}) - s{number}) & _tile).area)")
+            processor.execute("metal density")
+            for number in numbers:
+                for (ix, iy), area in receivers[number].areas.items():
+                    tiles[(number, origin_x + 400 * ix, origin_y + 400 * iy)] = area
+    densities = {}
+    for number in numbers:
+        for x in xs:
+            for y in ys:
+                area = sum(tiles[(number, x + dx, y + dy)] for dx in (0, 400) for dy in (0, 400))
+                densities[(number, x, y)] = area / 800.0 ** 2
+    return densities
+
 
 # Metal1 to Metal5: bars along the layer's direction, then 1 um squares between the
 # wires of the core, where the bars find no room and the 800 um windows need 25%.
@@ -122,10 +199,64 @@ for number, width, height in [(8, 2.0, 5.0), (10, 5.0, 2.0), (30, 2.0, 5.0), (50
     keepout += region(number, 22).sized(round(0.6 * um))
     fill(free_area(keepout), number, 1.0, 1.0, 0.6, f"METAL{number}_SMALL_FILL")
 
+# Windows under 28% (the rule asks 25%), mostly routed logic around the SRAMs, are
+# filled again at the rule's 0.42 um spacing, each array's origin taken from its
+# polygon. The free area is drawn 5 nm wider and snapped, so that every origin lands
+# on the grid. Arrays of two polygons that meet at a corner can come closer than the
+# spacing, so one shape of each such pair is dropped.
+target = 0.28
+densities = window_densities([8, 10, 30, 50, 67])
+bars = {8: (2.0, 5.0), 10: (5.0, 2.0), 30: (2.0, 5.0), 50: (5.0, 2.0), 67: (2.0, 5.0)}
+short = {}
+for number in bars:
+    zone = pya.Region()
+    for (layer_number, x, y), density in densities.items():
+        if layer_number == number and density < target:
+            short.setdefault(number, []).append((x, y))
+            zone.insert(pya.Box(round(x * um), round(y * um), round((x + 800) * um), round((y + 800) * um)))
+            print(f"gds: {number}/0 window ({x:.0f}, {y:.0f}) at {density:.1%} is filled again")
+    if zone.is_empty():
+        continue
+    zone.merge()
+    kept = region(number, 22).not_inside(zone)
+    top.shapes(layer(number, 22)).clear()
+    top.shapes(layer(number, 22)).insert(kept)
+    spacing = round(0.42 * um)
+    keepout = region(number, 0).sized(spacing + 5) + region(number, 23) + region(number, 24) + region(160, 0) + kept.sized(spacing + 5)
+    area = (free_area(keepout) & zone).merged().snapped(5, 5)
+    for width, height in [bars[number], (1.0, 1.0)]:
+        pattern = layout.create_cell(f"METAL{number}_DENSE_PATTERN")
+        box = pya.Box(0, 0, round(width * um), round(height * um))
+        pattern.shapes(layer(number, 22)).insert(box)
+        holder = layout.create_cell(f"METAL{number}_DENSE_HOLDER")
+        holder.fill_region_multi(area, pattern.cell_index(), box, pya.Vector(box.width() + spacing, 0),
+                                 pya.Vector(0, box.height() + spacing), pya.Vector(spacing, spacing), None, pya.Box())
+        holder.flatten(True)
+        placed = pya.Region(holder.shapes(layer(number, 22)))
+        close = placed.space_check(spacing)
+        placed = placed.not_interacting(close.second_edges())
+        print(f"gds: {placed.count()} dense fill shapes on {number}/22, {close.count()} dropped as too close")
+        top.shapes(layer(number, 22)).insert(placed)
+        layout.delete_cell(holder.cell_index())
+        area -= placed.sized(spacing)
+
+if short:
+    densities = window_densities(sorted(short))
+    for number, windows in short.items():
+        for x, y in windows:
+            print(f"gds: {number}/0 window ({x:.0f}, {y:.0f}) now at {densities[(number, x, y)]:.1%}")
+
 # the two top metals
 for number, width, height in [(126, 10.0, 5.0), (134, 5.0, 10.0)]:
     keepout = region(number, 0).sized(round(4.9 * um)) + region(number, 23) + region(number, 24) + region(160, 0)
     fill(free_area(keepout), number, width, height, 3.05, f"METAL{number}_FILL")
+
+# every fill shape on the 5 nm grid
+for number in [1, 5, 8, 10, 30, 50, 67, 126, 134]:
+    off = [shape.bbox() for shape in top.shapes(layer(number, 22)).each()
+           if any(value % 5 for value in (shape.bbox().left, shape.bbox().bottom, shape.bbox().right, shape.bbox().top))]
+    if off:
+        raise SystemExit(f"gds: {len(off)} fill shapes on {number}/22 lie off the 5 nm grid, for example {off[0]}")
 
 layout.write(gds_path)  # noqa: F821
 print(f"gds: {top.name} written to {gds_path} with {layout.cells()} cells")
