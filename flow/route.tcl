@@ -26,6 +26,20 @@ global_route -start_incremental
 source [file join [file dirname [info script]] sram_lead.tcl]
 lead_srams 0.22 0.28 {estimate_parasitics -global_routing}
 repair_design
+
+# The SRAM clock gates' enables are constant in every mode, so the timer sees no slew
+# on them and repair leaves them on whatever drives them. One weak buffer drove five
+# of them across the reference SRAMs with a 2.8 ns slew, over the gate's 2.5 ns limit.
+foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *u_clock_gate.u_cell] {
+    set net [get_nets -of_objects [get_pins [get_full_name $gate]/GATE]]
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    if {[string match sg13g2_buf_* [get_property $driver ref_name]]} {
+        replace_cell [get_full_name $driver] sg13g2_buf_8
+    } else {
+        insert_buffer -net [get_full_name $net] -buffer_cell sg13g2_buf_8 -buffer_name gate_enable -net_name gate_enable
+    }
+}
+
 repair_timing -setup -skip_pin_swap -setup_margin 0.3
 repair_timing -hold -hold_margin 0.1
 detailed_placement

@@ -86,6 +86,20 @@ proc lead_buffers {pins} {
     return [lsort -unique $buffers]
 }
 
+# worst slew at some clock pins, at the slow corner
+proc worst_clock_slew {pins} {
+    set worst 0.0
+    foreach pin $pins {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+# A step must leave every clock pin of the SRAM and its registers within this slew
+# (ns, slow corner). Sign-off holds clock pins to 150 ps at the typical corner, about
+# 0.25 ns at the slow one; a weak buffer before eight registers reached 0.28 ns.
+set ::sram_lead_max_slew 0.2
+
 # Moves each SRAM's lead towards the middle of least..most (ns) while it lies outside,
 # a step at a time. A step is a new buffer in front of the registers (for a short lead)
 # or of the SRAM's clock pins (for a long one), or another size for the buffers that
@@ -125,7 +139,8 @@ proc lead_srams {least most estimate {measured {}}} {
                 eval $estimate
                 set change [expr {[sram_lead $sram_pins $registers] - $estimated}]
                 set trial [expr {$lead + $scale * $change}]
-                if {abs($trial - $middle) < $best_distance} {
+                set slew [worst_clock_slew [concat $sram_pins $registers]]
+                if {abs($trial - $middle) < $best_distance && $slew <= $::sram_lead_max_slew} {
                     set best [list insert $pins $master $scale $change]
                     set best_distance [expr {abs($trial - $middle)}]
                 }
@@ -143,7 +158,8 @@ proc lead_srams {least most estimate {measured {}}} {
                     eval $estimate
                     set change [expr {[sram_lead $sram_pins $registers] - $estimated}]
                     set trial [expr {$lead + $gain * $change}]
-                    if {abs($trial - $middle) < $best_distance} {
+                    set slew [worst_clock_slew [concat $sram_pins $registers]]
+                    if {abs($trial - $middle) < $best_distance && $slew <= $::sram_lead_max_slew} {
                         set best [list resize $group $master $gain $change]
                         set best_distance [expr {abs($trial - $middle)}]
                     }
