@@ -152,7 +152,7 @@ hold-area: $(RESULTS)/final.odb $(RESULTS)/4_cts.odb scripts/hold_area.tcl | $(R
 
 # Shift-mode hold per scan group on the routed design, and once on the tree's database
 # before hold repair, which must fail.
-shift-hold: $(RESULTS)/final.odb $(RESULTS)/4_cts.odb scripts/shift_hold.tcl | $(REPORTS)
+shift-hold: $(RESULTS)/final.odb $(RESULTS)/4_cts.odb scripts/shift_hold.tcl scripts/parasitics.tcl | $(REPORTS)
 	FLOW_INPUT=$< SHIFT_HOLD_REPORT=$(REPORTS)/shift_hold.rpt $(call layout,scripts/shift_hold.tcl) > $(RESULTS)/7_shift_hold.log 2>&1
 	@if FLOW_INPUT=$(RESULTS)/4_1_tree.odb SHIFT_HOLD_REPORT=$(REPORTS)/shift_hold_unrepaired.rpt \
 	    $(call layout,scripts/shift_hold.tcl) > $(RESULTS)/7_shift_hold_unrepaired.log 2>&1; then \
@@ -162,7 +162,7 @@ shift-hold: $(RESULTS)/final.odb $(RESULTS)/4_cts.odb scripts/shift_hold.tcl | $
 
 # Clock insertion and skew on the routed design, and once on the placed design before
 # its tree, which must fail.
-clock-report: $(RESULTS)/final.odb scripts/clock_report.tcl | $(REPORTS)
+clock-report: $(RESULTS)/final.odb scripts/clock_report.tcl scripts/parasitics.tcl | $(REPORTS)
 	FLOW_INPUT=$< CLOCK_REPORT=$(REPORTS)/clock.rpt $(call layout,scripts/clock_report.tcl) > $(RESULTS)/7_clock.log 2>&1
 	@if FLOW_INPUT=$(RESULTS)/3_3_detailed.odb CLOCK_REPORT=$(REPORTS)/clock_untreed.rpt \
 	    $(call layout,scripts/clock_report.tcl) > $(RESULTS)/7_clock_untreed.log 2>&1; then \

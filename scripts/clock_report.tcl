@@ -19,23 +19,8 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# routed wires are extracted, placed ones estimated
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getWire] ne "NULL"} {
-        set routed 1
-        break
-    }
-}
-if {$routed} {
-    # Timing sees extracted wires only once they come back as SPEF.
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    set spef [file rootname $::env(CLOCK_REPORT)].spef
-    write_spef $spef
-    read_spef $spef
-} else {
-    estimate_parasitics -placement
-}
+source [file join [file dirname [info script]] parasitics.tcl]
+set routed [load_parasitics [file rootname $::env(CLOCK_REPORT)].spef]
 
 # Latency of the rising clk edge at a pin, midway between the early and late
 # arrival, so the 5% derates cancel and the figure is the tree's own.
