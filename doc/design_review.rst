@@ -7,8 +7,8 @@ plan and recomputed its budgets. A second review of the plan, after the
 decisions on ports, resets and channel behaviour, added cases 14 to 18. Every
 fix below is in the specification. Each row names the test or run that covers
 the case. The bench runs and model tests named here pass on the RTL of
-commit ``8cb1477``, and the synthesis and placement runs have records in
-``runs/``. Rows that name a script "to come" are not covered yet.
+commit ``8cb1477``, and the synthesis, placement, routing and closure runs
+have records in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -116,8 +116,8 @@ commit ``8cb1477``, and the synthesis and placement runs have records in
      - medium
      - The SRAM clock pins arrive 0.2 to 0.3 ns before their registers. The
        SRAM hold cells have their own line in the 8% budget.
-     - placed timing record, clock-tree script (to come), hold-area script
-       (to come)
+     - placed timing record, ``make clock-report`` (SRAM leads),
+       ``make hold-area``
    * - 12
      - A west column of macros covered 1,350 of the 1,791 um west edge, so
        every sample signal had to cross a macro.
@@ -131,7 +131,7 @@ commit ``8cb1477``, and the synthesis and placement runs have records in
      - low
      - Each SRAM takes its clock from the nearest group tree through the gate
        in its wrapper.
-     - clock-tree script (to come)
+     - ``make clock-report`` (SRAM pins counted as sinks)
    * - 14
      - Epochs counted from a common ``sample_sync`` do not line up with each
        satellite's code period, so a data bit that flips inside an epoch
@@ -171,4 +171,4 @@ commit ``8cb1477``, and the synthesis and placement runs have records in
      - medium
      - Shift IR drop is computed per phase with that phase's activity and the
        worst phase is held to 2%.
-     - shift IR script (to come)
+     - ``make shift-ir``

@@ -568,6 +568,27 @@ which are spread evenly. The south and east sides then have 6.6 um between
 pads and the west and north sides 73.2 um. The floorplan run will give the
 final die.
 
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit ``8cb1477``, the last commit that changed
+``rtl/``. The first full pass (routing, fill, the whole sign-off in all three
+modes and the own checks) called for no further RTL change. Its misses lie in
+the layout, the fill and the limits. From here on an RTL change needs a
+reason from a report, a review or a failing test.
+
+The floorplan sums the synthesized netlist with scan flops (897,212 um2 of
+cells) and the SRAMs (900,972 um2). At 53% that gives the frozen outline:
+
+========== ====================================== ================
+outline    corners (um)                           size (um)
+========== ====================================== ================
+die        (0, 0) to (2605, 2605)                 2,605 x 2,605
+core       (381.60, 381.78) to (2223.84, 2226.42) 1,842.24 x 1,844.64
+========== ====================================== ================
+
+The die is set by the core. The pads alone would need 2,515 um.
+
 SRAM read margin
 ~~~~~~~~~~~~~~~~
 
@@ -616,8 +637,14 @@ margin                                               0.6
 The skew budget has two parts. The flops of all four groups are held within
 0.3 ns of one another, and the SRAM clock pins arrive up to 0.3 ns earlier
 than their registers on purpose, so the spread over every sink stays within
-0.6 ns. The clock-tree script, still to come, will measure both figures on the
-routed design, with the SRAM clock pins counted as sinks.
+0.6 ns. ``make clock-report`` measures both figures on the routed design with
+extracted wires, with the SRAM clock pins counted as sinks. Insertion counts
+from the pad's outside pin, where the board's clock arrives about 2 ns after
+its edge at the slow corner, since the board's input model drives about 1.9 pF there.
+On the final layout the insertion is 2.809 ns, the skew 0.535 ns and every
+SRAM lead lies between 0.200 and 0.287 ns (``runs/closure.rst``). The leads
+are set by a stage after routing that measures them on extracted wires,
+because estimated and extracted leads differed by up to 0.1 ns.
 
 IR drop
 ~~~~~~~
@@ -627,7 +654,11 @@ peak functional power therefore becomes 2% / 1.25 = 1.6% at the peak power
 itself. That is the locked limit, checked with the activity of the
 testbench's peak workload (``test=workload``, with all channels tracking at
 the widest search and raw taps streaming). The design is flat, so the whole
-limit belongs to this level. The power grid run will give the measured drop.
+limit belongs to this level. Each of the eight core supply pads joins the
+core ring: the east and west ones through the grid generator's pad straps,
+the north and south ones through 10 um straps that the grid stage draws on
+TopMetal2 (VDD) and TopMetal1 (VSS), because a strap on either metal there
+would otherwise cross the pad ring's rail of the other net.
 
 Shift power is not spread over the core. Each shift phase clocks one vertical
 stripe, so a quarter of the flops switch in a quarter of the area while the
@@ -635,8 +666,15 @@ other three stripes are quiet. An average over the four phases would put a
 quarter of that current on every stripe and hide the drop of the stripe that
 is shifting. The shift IR drop is therefore computed once per phase, with that
 phase's activity from the shift simulation, and the worst phase is held to 2%.
-The shift IR script that runs this is still to come, and its record will give
-the four figures.
+``make shift-ir`` simulates a full scan load on the routed netlist, splits
+the toggles by the phase in which they happen and runs the static drop
+analysis once per phase and rail, fed only at the eight pads. The clocks are
+taken out of the power analysis for this, since it would otherwise derive
+each gated clock from its gate's enable, which is high in the phase before
+the group's own edge. The drop is 0.3% or less in every phase
+(``runs/closure.rst``). The static figure does not depend much on the
+staggering. Its purpose is the peak current of one edge, which this script
+does not measure.
 
 Accumulator width
 ~~~~~~~~~~~~~~~~~

@@ -22,8 +22,12 @@ The clock mux and the four group gates sit at the clock's centre of mass
 (1150, 1054 um), fed from the southwest pad by a trunk of six ``buf_16`` on
 double-width wires.
 
+The clock figures below came from a clock report that ran the extraction
+but never read it back, so they were taken without wire parasitics
+(``closure.rst`` has the figures with wires).
+
 =====================================  ==========  ======================
-figure (own script, extracted RC)      measured    target
+figure (own script)                    measured    target
 =====================================  ==========  ======================
 insertion from the clk pad             2.553 ns    at most 3.5 ns
 skew over 8,586 clk sinks              0.562 ns    at most 0.6 ns

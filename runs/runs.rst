@@ -14,10 +14,12 @@ first synthesis, six ch.     (note 1)  synthesis   +0.27   0      n/a     n/a   
 flow through placement       8cb1477   placement   +1.295  0      -0.456  n/a       n/a    1,056,342
 first routed chip, sign-off  88c002a   sign-off    +0.272  0      +0.015  0         3      1,110,984
 second whole sign-off        e5cf7a2   sign-off    +0.272  0      +0.015  0         3      1,110,984
+strapped layout, lead stage  ee808e0   sign-off    +0.086  0      +0.047  0         3      1,110,498
+final layout                 9930eff   sign-off    +0.180  0      +0.066  0         0      1,111,792
 ===========================  ========  ==========  ======  =====  ======  ========  =====  =========
 
 Records: ``trial_synthesis.rst``, ``fit_area.rst``, ``first_synthesis.rst``,
-``placement.rst``, ``routing.rst``. Synthesis slack is the synthesis tool's estimate of the
+``placement.rst``, ``routing.rst``, ``closure.rst``. Synthesis slack is the synthesis tool's estimate of the
 layout.
 
 (1) Run on the working RTL just before commit ``e087bfd``, with six
