@@ -82,7 +82,8 @@ have records in ``runs/``.
      - medium
      - Loads are refused and counted while any channel is enabled or a fit
        is pending. Each entry is written to all five lanes in one cycle.
-     - ``test=refusals``, an assertion on the five lane writes
+     - ``test=refusals``, ``make check-ref-lanes`` (assertion on the five
+       lane writes)
    * - 8
      - A 1 us sample reset loses about 50 samples, every code phase slips
        1.25 chips, and the two chips of a receiver fall out of step with
