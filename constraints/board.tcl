@@ -3,6 +3,8 @@
 # board drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
+# tdo's tri-state pad is characterized to 10 pF on its pad pin, bond pad included
+set_load 9.5 [get_ports tdo]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

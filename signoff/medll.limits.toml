@@ -1,7 +1,8 @@
 # Tarboro-MEDLL: the specification's limits for the chip level
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 66000
+# planned size corrected after the first synthesis: 58,287 cells at four channels, so twice that
+cells = 116000
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -74,6 +75,12 @@ name = ["host_tx_data*", "host_tx_valid", "host_rx_ready"]
 modes = ["func"]
 output_ns = [0.0, 8.0]
 
+# tdo: the kit's tri-state pads are characterized to 10 pF on the pad pin, bond pad included,
+# so the board may load tdo with at most 9.5 pF
+[[timing.port]]
+name = ["tdo"]
+load_ff = 9500.0
+
 # TAP and every other port timed in a mode: 30% of its clock's period
 [[timing.port]]
 name = ["*"]
@@ -81,7 +88,7 @@ modes = ["func", "shift", "capture"]
 input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 
-# board: every input driven by a mid-size buffer, every output loaded with 10 pF
+# board: every input driven by a mid-size buffer, every other output loaded with 10 pF
 [[timing.port]]
 name = ["*"]
 driver = "sg13g2_buf_4"
@@ -98,3 +105,8 @@ max = 32000
 [[goal]]
 figure = "bench_max_fits_missed"
 max = 0
+
+# outline fixed at RTL freeze: a 2,605 um square die from 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6786025

@@ -83,12 +83,13 @@ modes = ["capture"]
 period_ns = 20.0
 uncertainty_ns = [0.05, 0.6]
 
-# The output pads' own Liberty limits (1.2 ns, 0.7 to 2.6 pF) lie below the board's
-# 10 pF, though their tables reach 30 pF.
+# The output pads' own Liberty limits (1.2 ns, 0.7 to 2.6 pF) lie below the board's load.
+# Their tables reach 15 pF (16 mA), 30 pF (30 mA) and 10 pF (every tri-state and
+# bidirectional pad), and the board loads tdo with 9.5 pF and every other output with 10 pF.
 [[timing.macro_pin]]
 name = ["u_pad_tdo.u_cell/pad", "u_pad_fe_enable.u_cell/pad", "u_pad_host_rx_ready.u_cell/pad",
         "u_pad_host_tx_valid.u_cell/pad", "u_pad_host_tx_data_*.u_cell/pad", "u_pad_scan_out_*.u_cell/pad"]
-reason = "an output pad drives the board's 10 pF, beyond its Liberty limits and within its tables"
+reason = "an output pad drives the board's load (9.5 pF on tdo, 10 pF elsewhere), beyond its Liberty limits and within its tables"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
