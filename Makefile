@@ -7,12 +7,18 @@ RESULTS := $(BUILD)/medll
 REPORTS := $(RESULTS)/reports
 THREADS ?= 4
 
+# NUM_CHANNELS=N synthesizes a copy of the RTL with that channel count
+NUM_CHANNELS ?=
 RTL := rtl/medll_pkg.sv $(filter-out rtl/medll_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 EXTRA_RTL ?=
 SDC := constraints/func.sdc
 SDC_PARTS := $(sort $(wildcard constraints/*.tcl))
 
-# floorplan and placement settings
+# floorplan and placement settings: the outline frozen with the RTL, and the
+# utilization that it gave at the start
+DIE_SIDE ?= 2605
+CORE_WIDTH ?= 1842.24
+CORE_HEIGHT ?= 1844.64
 CORE_UTILIZATION ?= 53
 PLACE_DENSITY ?= 0.65
 
@@ -22,10 +28,11 @@ space := $(subst ,, )
 include tools/tools.mk
 include scripts/checks.mk
 include scripts/shift_ir.mk
+include scripts/shift_hold.mk
 
 export FLOW_THREADS := $(THREADS)
 export FLOW_SDC := $(SDC)
-export CORE_UTILIZATION PLACE_DENSITY
+export DIE_SIDE CORE_WIDTH CORE_HEIGHT PLACE_DENSITY
 
 .PHONY: ci all synth floorplan place cts route gds signoff clock-report hold-area shift-hold own-checks netlist-checks report checks def power-sources equivalence early picture floorplan-check ci-flow clean FORCE
 all: place
@@ -42,13 +49,15 @@ endef
 
 # synthesis
 $(RESULTS)/synth.stamp: $(RTL) $(EXTRA_RTL) $(SDC) $(SDC_PARTS) tools/synth.tcl tools/tools.mk FORCE | $(RESULTS)
-	$(call stamp)
+	$(call stamp,$(NUM_CHANNELS))
 
 # Synthesis and the equivalence reference read a copy of the RTL, so that both see
 # the same text while the sources are being edited.
 $(RESULTS)/synth.v: $(RESULTS)/synth.stamp
 	rm -rf $(RESULTS)/rtl && mkdir -p $(RESULTS)/rtl
 	cp $(RTL) $(EXTRA_RTL) $(RESULTS)/rtl/
+	$(if $(NUM_CHANNELS),sed -i -E 's/(localparam int NUM_CHANNELS = )[0-9]+;/\1$(NUM_CHANNELS);/' $(RESULTS)/rtl/medll_pkg.sv)
+	$(if $(NUM_CHANNELS),grep -q 'NUM_CHANNELS = $(NUM_CHANNELS);' $(RESULTS)/rtl/medll_pkg.sv)
 	printf '%s\n' $(addprefix $(RESULTS)/rtl/,$(notdir $(RTL) $(EXTRA_RTL))) > $(RESULTS)/sources.f
 	$(call synthesize,$(RESULTS),$(RESULTS)/sources.f,$(SDC),$(RESULTS)/1_synth.log)
 
@@ -56,7 +65,7 @@ synth: $(RESULTS)/synth.v
 
 # floorplan stages: die and pads, SRAMs, scan flops, power grid
 $(RESULTS)/2_1_floorplan.stamp: $(RESULTS)/synth.v flow/setup.tcl flow/floorplan.tcl FORCE
-	$(call stamp,$(CORE_UTILIZATION))
+	$(call stamp,$(DIE_SIDE) $(CORE_WIDTH) $(CORE_HEIGHT))
 $(RESULTS)/2_2_macros.stamp: $(RESULTS)/2_1_floorplan.odb flow/setup.tcl flow/macros.tcl FORCE
 	$(call stamp)
 $(RESULTS)/2_3_scan.stamp: $(RESULTS)/2_2_macros.odb flow/setup.tcl flow/scan_swap.tcl FORCE
@@ -128,7 +137,10 @@ $(RESULTS)/final.gds: $(RESULTS)/final.def flow/gds.py
 gds: $(RESULTS)/final.gds
 
 # The whole sign-off of the routed chip, then the own checks on it. Both always run.
+# The drop analysis' feed points are written from this layout first, so that no run
+# reads another layout's points.
 signoff: $(RESULTS)/final.gds
+	$(MAKE) power-sources
 	status=0; \
 	signoff run signoff/medll.toml -D build=$(BUILD) -j 8 --out $(RESULTS)/signoff || status=1; \
 	$(MAKE) own-checks || status=1; \
@@ -149,16 +161,6 @@ hold-area: $(RESULTS)/final.odb $(RESULTS)/4_cts.odb scripts/hold_area.tcl | $(R
 	    echo "the hold area check passed a layout padded for 1.5 ns of hold"; exit 1; fi
 	@grep -q "^FAIL hold cells" $(REPORTS)/hold_area_padded.rpt
 	@echo "hold area: the padded layout fails as it must"
-
-# Shift-mode hold per scan group on the routed design, and once on the tree's database
-# before hold repair, which must fail.
-shift-hold: $(RESULTS)/final.odb $(RESULTS)/4_cts.odb scripts/shift_hold.tcl scripts/parasitics.tcl | $(REPORTS)
-	FLOW_INPUT=$< SHIFT_HOLD_REPORT=$(REPORTS)/shift_hold.rpt $(call layout,scripts/shift_hold.tcl) > $(RESULTS)/7_shift_hold.log 2>&1
-	@if FLOW_INPUT=$(RESULTS)/4_1_tree.odb SHIFT_HOLD_REPORT=$(REPORTS)/shift_hold_unrepaired.rpt \
-	    $(call layout,scripts/shift_hold.tcl) > $(RESULTS)/7_shift_hold_unrepaired.log 2>&1; then \
-	    echo "the shift hold check passed a tree with no hold repair"; exit 1; fi
-	@grep -q "^FAIL test_group" $(REPORTS)/shift_hold_unrepaired.rpt
-	@echo "shift hold: the unrepaired tree fails as it must"
 
 # Clock insertion and skew on the routed design, and once on the placed design before
 # its tree, which must fail.
@@ -186,9 +188,9 @@ $(RESULTS)/placed.def: $(RESULTS)/3_3_detailed.odb flow/export.tcl
 	FLOW_INPUT=$< FLOW_OUTPUT=$@ $(call layout,flow/export.tcl) > $(RESULTS)/5_export.log 2>&1
 def: $(RESULTS)/placed.def
 
-# drop analysis feed points, committed beside the sign-off configuration
-power-sources: $(RESULTS)/3_3_detailed.odb flow/power_sources.tcl
-	FLOW_INPUT=$< FLOW_OUTPUT=signoff/medll.power.toml $(call layout,flow/power_sources.tcl) > $(RESULTS)/5_power_sources.log 2>&1
+# drop analysis feed points of the routed chip, committed beside the sign-off configuration
+power-sources: $(RESULTS)/final.odb flow/power_sources.tcl
+	FLOW_INPUT=$< FLOW_OUTPUT=signoff/medll.power.toml $(call layout,flow/power_sources.tcl) > $(RESULTS)/7_power_sources.log 2>&1
 
 # placed netlist against the RTL
 # Globally placed netlist against the RTL. It is the last netlist before the scan

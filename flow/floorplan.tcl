@@ -5,7 +5,18 @@ source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# core from the synthesized cell and macro area
+# The die and core are frozen with the RTL. The starting utilization is measured
+# against them.
+set die_side $::env(DIE_SIDE)
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+set site_width 0.48
+set row_height 3.78
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6
+    || abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+    error "floorplan: a core of $core_width x $core_height um is off the site and row grid"
+}
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -17,16 +28,9 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization $::env(CORE_UTILIZATION)
-set site_width 0.48
-set row_height 3.78
-set core_side [expr {sqrt(($cell_area + $macro_area) / ($utilization / 100.0))}]
-set core_sites [expr {int(ceil($core_side / $site_width))}]
-set core_rows [expr {int(ceil($core_side / $row_height))}]
-set core_width [expr {$core_sites * $site_width}]
-set core_height [expr {$core_rows * $row_height}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um at %s%%" \
-    $cell_area $macro_area $core_width $core_height $utilization]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Pad order along each side, south and north from west to east, west and east from
 # south to north. Supply pads go by their kind, with the core pair mid-side.
@@ -46,8 +50,7 @@ set pad_order {
 
 # Ring from the die edge inwards: seal ring and bond pads (140 um), pads (180 um),
 # then at least 60 um for the core ring. The longest side must also hold its pads
-# 80 um wide with 5 um of filler between them, and where that asks for a larger die
-# the core stays at its size in the middle.
+# 80 um wide with 5 um of filler between them.
 set io_offset 140.0
 set pad_depth 180.0
 set ring_space 60.0
@@ -57,10 +60,12 @@ set most_pads [tcl::mathfunc::max {*}[lmap {row names} $pad_order { llength $nam
 set margin [expr {$io_offset + $pad_depth + $ring_space}]
 set core_limited [expr {ceil(max($core_width, $core_height) + 2 * $margin)}]
 set pad_limited [expr {ceil(2 * ($io_offset + $pad_depth) + $most_pads * $pad_width + ($most_pads + 1) * $pad_space)}]
-set die_side [expr {max($core_limited, $pad_limited)}]
+if {$die_side < max($core_limited, $pad_limited)} {
+    error "floorplan: a die of $die_side um is below the $core_limited um that the core needs or the $pad_limited um of the pads"
+}
 set core_x [expr {round(($die_side - $core_width) / 2 / $site_width) * $site_width}]
 set core_y [expr {round(($die_side - $core_height) / 2 / $row_height) * $row_height}]
-puts [format "floorplan: die %.0f um a side (%.0f from the core, %.0f from the pads)" $die_side $core_limited $pad_limited]
+puts [format "floorplan: die %.0f um a side (%.0f needed by the core, %.0f by the pads)" $die_side $core_limited $pad_limited]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_side $die_side] \
     -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
