@@ -3,15 +3,46 @@
 BUILD ?= build
 RESULTS ?= $(BUILD)/medll
 REPORTS ?= $(RESULTS)/reports
+SHIFT_HOLD_CORNERS := slow fast
+
+# One corner on one database: $(call shift_hold,CORNER,DATABASE,NAME)
+# The report is $(REPORTS)/NAME.rpt and the log $(RESULTS)/7_NAME.log.
+shift_hold = FLOW_INPUT=$(2) SHIFT_HOLD_CORNER=$(1) SHIFT_HOLD_REPORT=$(REPORTS)/$(3).rpt \
+    $(call layout,scripts/shift_hold.tcl) > $(RESULTS)/7_$(3).log 2>&1
 
 .PHONY: shift-hold
-# Shift-mode hold per scan group on the routed design, and once on the tree's database
-# before hold repair, which must fail.
-shift-hold: $(RESULTS)/final.odb $(RESULTS)/4_cts.odb scripts/shift_hold.tcl scripts/parasitics.tcl | $(REPORTS)
-	FLOW_INPUT=$< SHIFT_HOLD_REPORT=$(REPORTS)/shift_hold.rpt $(call layout,scripts/shift_hold.tcl) > $(RESULTS)/7_shift_hold.log 2>&1
-	@if FLOW_INPUT=$(RESULTS)/4_1_tree.odb SHIFT_HOLD_REPORT=$(REPORTS)/shift_hold_unrepaired.rpt \
-	    $(call layout,scripts/shift_hold.tcl) > $(RESULTS)/7_shift_hold_unrepaired.log 2>&1; then \
-	    echo "the shift hold check passed a tree with no hold repair"; exit 1; fi
-	@grep -q "^FAIL test_group" $(REPORTS)/shift_hold_unrepaired.rpt
-	@echo "shift hold: the unrepaired tree fails as it must"
-
+# Each corner on the routed design, then on the tree's database before hold repair. Hold
+# is repaired at the fast corner, so the unrepaired tree must fail there. It meets hold at
+# the slow corner, so the slow check is also run on the placed design before its tree,
+# whose unbalanced clocks must fail. The bad inputs run even when the real check fails.
+shift-hold: $(RESULTS)/final.odb $(RESULTS)/4_1_tree.odb $(RESULTS)/3_3_detailed.odb scripts/shift_hold.tcl scripts/parasitics.tcl flow/setup.tcl | $(REPORTS)
+	rm -f $(REPORTS)/shift_hold_*.rpt $(RESULTS)/7_shift_hold_*.log
+	@status=0; \
+	for corner in $(SHIFT_HOLD_CORNERS); do \
+	    echo "shift hold, $$corner corner, $<"; \
+	    $(call shift_hold,$$corner,$<,shift_hold_$$corner) || status=1; \
+	    cat $(REPORTS)/shift_hold_$$corner.rpt || status=1; \
+	    grep -q "^shift_hold: PASS at the $$corner corner" $(RESULTS)/7_shift_hold_$$corner.log || status=1; \
+	done; \
+	for corner in $(SHIFT_HOLD_CORNERS); do \
+	    echo "shift hold, $$corner corner, unrepaired $(RESULTS)/4_1_tree.odb"; \
+	    $(call shift_hold,$$corner,$(RESULTS)/4_1_tree.odb,shift_hold_unrepaired_$$corner); \
+	    cat $(REPORTS)/shift_hold_unrepaired_$$corner.rpt || exit 1; \
+	    grep -q "^shift_hold: PASS" $(RESULTS)/7_shift_hold_unrepaired_$$corner.log \
+	        || grep -q "^FAIL test_group" $(REPORTS)/shift_hold_unrepaired_$$corner.rpt \
+	        || { echo "$(RESULTS)/7_shift_hold_unrepaired_$$corner.log: ended without a verdict"; exit 1; }; \
+	done; \
+	if grep -q "^shift_hold: PASS" $(RESULTS)/7_shift_hold_unrepaired_fast.log; then \
+	    echo "the shift hold check passed a tree with no hold repair at the fast corner"; exit 1; fi; \
+	grep -q "^FAIL test_group" $(REPORTS)/shift_hold_unrepaired_fast.rpt \
+	    || { echo "$(REPORTS)/shift_hold_unrepaired_fast.rpt: failed without a group missing hold"; exit 1; }; \
+	echo "shift hold: the unrepaired tree fails at the fast corner as it must"; \
+	echo "shift hold, slow corner, untreed $(RESULTS)/3_3_detailed.odb"; \
+	if $(call shift_hold,slow,$(RESULTS)/3_3_detailed.odb,shift_hold_untreed_slow); then \
+	    echo "the shift hold check passed a placement with no clock tree at the slow corner"; exit 1; fi; \
+	cat $(REPORTS)/shift_hold_untreed_slow.rpt || exit 1; \
+	grep -q "^FAIL test_group" $(REPORTS)/shift_hold_untreed_slow.rpt \
+	    || { echo "$(REPORTS)/shift_hold_untreed_slow.rpt: failed without a group missing hold"; exit 1; }; \
+	echo "shift hold: the untreed placement fails at the slow corner as it must"; \
+	if [ $$status != 0 ]; then echo "shift hold: FAIL on $<"; fi; \
+	exit $$status

@@ -1,10 +1,16 @@
-# Shift-mode hold per scan group at the fast corner, between registers
+# Shift-mode hold per scan group at one corner, between registers
 #
-# Inputs by environment: FLOW_INPUT (database) and SHIFT_HOLD_REPORT (report file).
-# Routed wires are extracted, placed ones estimated. Every group must meet hold. Port
-# paths are left to sign-off's timing, which holds them to the board's figures.
+# Inputs by environment: FLOW_INPUT (database), SHIFT_HOLD_CORNER (slow or fast) and
+# SHIFT_HOLD_REPORT (report file). Routed wires are extracted, placed ones estimated.
+# Every group must meet hold. Port paths are left to sign-off's timing, which holds them
+# to the board's figures.
 
-set ::env(FLOW_CORNERS) fast
+# One corner a session, because a session with both corners loaded mixes their latencies.
+if {![info exists ::env(SHIFT_HOLD_CORNER)] || $::env(SHIFT_HOLD_CORNER) ni {slow fast}} {
+    error "shift_hold: SHIFT_HOLD_CORNER must be slow or fast"
+}
+set corner $::env(SHIFT_HOLD_CORNER)
+set ::env(FLOW_CORNERS) $corner
 set ::env(FLOW_SDC) [file join [file dirname [info script]] .. constraints shift.sdc]
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
@@ -20,7 +26,7 @@ proc say {text} {
     puts $::out $text
     puts $text
 }
-say "Shift-mode hold by capturing group, fast corner, [expr {$routed ? "extracted" : "placement"}] parasitics"
+say "Shift-mode hold by capturing group, $corner corner, [expr {$routed ? "extracted" : "placement"}] parasitics, [file tail $::env(FLOW_INPUT)]"
 say [format "%-18s %10s %12s  %s" clock endpoints "worst ns" endpoint]
 
 # the sample and host flops shift with groups 0 and 3 through gates of their own
@@ -48,6 +54,6 @@ foreach failure $failures {
 }
 close $out
 if {[llength $failures]} {
-    error "shift_hold: [llength $failures] groups miss hold"
+    error "shift_hold: [llength $failures] groups miss hold at the $corner corner"
 }
-puts "shift_hold: PASS"
+puts "shift_hold: PASS at the $corner corner"

@@ -10,20 +10,23 @@ SHIFT_IR_BAD_SCALE ?= 16
 SHIFT_IR_PHASES := phase0 phase1 phase2 phase3
 SHIFT_IR_SRAMS = $(SIM_SRAM_CORE) $(foreach kind,1024x32 256x48 256x32 512x32,$(call SIM_SRAM_MODEL,$(kind)))
 
-# The check on a set of activity files: $(call shift_ir_check,NAME,RUNS)
+SHIFT_IR_CORNERS := typical slow
+
+# The check on a set of activity files at a corner: $(call shift_ir_check,NAME,RUNS,CORNER)
 # The report is $(SHIFT_IR)/NAME.rpt, the feed points and pin voltages are in $(SHIFT_IR)/NAME.
 shift_ir_check = SHIFT_IR_DB=$(SHIFT_IR)/in/final.odb SHIFT_IR_ACTIVITY=$(SHIFT_IR)/activity \
-    SHIFT_IR_WORK=$(SHIFT_IR)/$(1) SHIFT_IR_RUNS="$(2)" SHIFT_IR_REPORT=$(SHIFT_IR)/$(1).rpt \
+    SHIFT_IR_WORK=$(SHIFT_IR)/$(1) SHIFT_IR_RUNS="$(2)" SHIFT_IR_CORNER=$(3) SHIFT_IR_REPORT=$(SHIFT_IR)/$(1).rpt \
     $(call layout,scripts/shift_ir.tcl) > $(SHIFT_IR)/$(1).log 2>&1
 
 .PHONY: shift-ir
 shift-ir: SIM_THREADS = $(THREADS)
 
 # The inputs are copied first, because a new layout may replace them during the run.
-# The check is then run again with every toggle count SHIFT_IR_BAD_SCALE times, and must
-# fail on the drop. That run goes ahead even when the real one fails. The activity folder
-# also holds all_groups.saif, every group shifting on every edge as if the shift were
-# not staggered, which the check reads with SHIFT_IR_RUNS=all_groups.
+# The check runs at each corner in a session of its own, then again with every toggle
+# count SHIFT_IR_BAD_SCALE times, and must fail on the drop. The bad input runs even when
+# the real check fails. The activity folder also holds all_groups.saif, every group
+# shifting on every edge as if the shift were not staggered, which the check reads with
+# SHIFT_IR_RUNS=all_groups.
 shift-ir: $(SHIFT_IR_INPUT)/final.odb scripts/shift_ir.tcl scripts/shift_activity.py scripts/sim/shift_power_tb.sv scripts/scan_chains.py
 	rm -rf $(SHIFT_IR) && mkdir -p $(SHIFT_IR)/in
 	cp $(addprefix $(SHIFT_IR_INPUT)/,final.odb final.v scan_chains.txt) $(SHIFT_IR)/in/
@@ -42,13 +45,19 @@ shift-ir: $(SHIFT_IR_INPUT)/final.odb scripts/shift_ir.tcl scripts/shift_activit
 	cat $(SHIFT_IR)/3_activity.log
 
 	status=0; \
-	$(call shift_ir_check,shift_ir,$(SHIFT_IR_PHASES)) || status=1; \
-	cat $(SHIFT_IR)/shift_ir.rpt || status=1; \
-	if [ $$status = 0 ] && ! tail -n 1 $(SHIFT_IR)/shift_ir.rpt | grep -q '^PASS shift IR'; then \
-	    echo "$(SHIFT_IR)/shift_ir.rpt: no pass line"; status=1; fi; \
-	if $(call shift_ir_check,bad_scaled,$(addsuffix _x$(SHIFT_IR_BAD_SCALE),$(SHIFT_IR_PHASES))); then \
-	    echo "the shift IR check passed the shift activity times $(SHIFT_IR_BAD_SCALE)"; exit 1; fi; \
-	grep '^FAIL drop ' $(SHIFT_IR)/bad_scaled.rpt || { echo "$(SHIFT_IR)/bad_scaled.rpt: failed without a drop over the limit"; exit 1; }; \
-	tail -n 1 $(SHIFT_IR)/bad_scaled.rpt | grep -q '^FAIL shift IR' || { echo "$(SHIFT_IR)/bad_scaled.rpt: no FAIL line at the end"; exit 1; }; \
-	echo "shift IR: the activity times $(SHIFT_IR_BAD_SCALE) fails on the drop as it must"; \
+	for corner in $(SHIFT_IR_CORNERS); do \
+	    $(call shift_ir_check,shift_ir_$$corner,$(SHIFT_IR_PHASES),$$corner) || status=1; \
+	    cat $(SHIFT_IR)/shift_ir_$$corner.rpt || status=1; \
+	    tail -n 1 $(SHIFT_IR)/shift_ir_$$corner.rpt | grep -q "^PASS shift IR" \
+	        || { echo "$(SHIFT_IR)/shift_ir_$$corner.rpt: no pass line"; status=1; }; \
+	done; \
+	for corner in $(SHIFT_IR_CORNERS); do \
+	    if $(call shift_ir_check,bad_scaled_$$corner,$(addsuffix _x$(SHIFT_IR_BAD_SCALE),$(SHIFT_IR_PHASES)),$$corner); then \
+	        echo "the shift IR check passed the shift activity times $(SHIFT_IR_BAD_SCALE) at the $$corner corner"; exit 1; fi; \
+	    grep '^FAIL drop ' $(SHIFT_IR)/bad_scaled_$$corner.rpt \
+	        || { echo "$(SHIFT_IR)/bad_scaled_$$corner.rpt: failed without a drop over the limit"; exit 1; }; \
+	    tail -n 1 $(SHIFT_IR)/bad_scaled_$$corner.rpt | grep -q '^FAIL shift IR' \
+	        || { echo "$(SHIFT_IR)/bad_scaled_$$corner.rpt: no FAIL line at the end"; exit 1; }; \
+	    echo "shift IR: the activity times $(SHIFT_IR_BAD_SCALE) fails on the drop at the $$corner corner as it must"; \
+	done; \
 	exit $$status

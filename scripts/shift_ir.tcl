@@ -12,8 +12,17 @@ set activity $::env(SHIFT_IR_ACTIVITY)
 set work $::env(SHIFT_IR_WORK)
 set runs [setting SHIFT_IR_RUNS {phase0 phase1 phase2 phase3}]
 set limit_pct [setting SHIFT_IR_LIMIT_PCT 2.0]
-# nominal core supply, that of the typical corner
-set supply [setting SHIFT_IR_SUPPLY 1.2]
+
+# corner: Liberty suffixes of the cells, pads and SRAMs, and the core supply
+set corners {
+    typical {typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C 1.2}
+    slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C 1.08}
+}
+set corner [setting SHIFT_IR_CORNER typical]
+if {![dict exists $corners $corner]} {
+    error "shift_ir: SHIFT_IR_CORNER is $corner, not one of [dict keys $corners]"
+}
+lassign [dict get $corners $corner] cell_corner pad_corner sram_corner supply
 file mkdir $work
 
 set report [open $::env(SHIFT_IR_REPORT) w]
@@ -49,14 +58,14 @@ if {![regexp {(\d+) pins annotated} $summary -> expected_pins]} {
     stop "$summary_file gives no pin count"
 }
 
-# typical corner, shift mode
+# one corner, shift mode
 set_thread_count [setting FLOW_THREADS 4]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+read_liberty $kit/sg13g2_io/lib/sg13g2_io_$pad_corner.lib
 foreach kind {1024x32 256x48 256x32 512x32} {
-    read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${kind}_c2_bm_bist_typ_1p20V_25C.lib
+    read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${kind}_c2_bm_bist_$sram_corner.lib
 }
 read_db $::env(SHIFT_IR_DB)
 read_sdc [file join [file dirname [info script]] .. constraints shift.sdc]
@@ -82,7 +91,7 @@ if {!$routed} {
     stop "[$block getName] has no routed wires"
 }
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-say "Shift IR drop of [$block getName] from $::env(SHIFT_IR_DB), typical corner, supply $supply V, limit $limit_pct% per rail"
+say "Shift IR drop of [$block getName] from $::env(SHIFT_IR_DB), $corner corner, supply $supply V, limit $limit_pct% per rail"
 
 # Pad ring cells, whose own current stays out of the core grid, and fill cells, which
 # draw none, are left out of the worst pin.
@@ -394,9 +403,9 @@ foreach run $runs {
 
 say ""
 if {[llength $failures]} {
-    say [format "FAIL shift IR: %d faults, worst drop %.3f%% (%s), limit %s%%" [llength $failures] $worst_pct $worst_run $limit_pct]
+    say [format "FAIL shift IR: %d faults, worst drop %.3f%% (%s), limit %s%%, %s corner" [llength $failures] $worst_pct $worst_run $limit_pct $corner]
     close $report
     error "shift_ir: [llength $failures] faults"
 }
-say [format "PASS shift IR: worst drop %.3f%% (%s), limit %s%%" $worst_pct $worst_run $limit_pct]
+say [format "PASS shift IR: worst drop %.3f%% (%s), limit %s%%, %s corner" $worst_pct $worst_run $limit_pct $corner]
 close $report
