@@ -16,6 +16,7 @@ first routed chip, sign-off  88c002a   sign-off    +0.272  0      +0.015  0     
 second whole sign-off        e5cf7a2   sign-off    +0.272  0      +0.015  0         3      1,110,984
 strapped layout, lead stage  ee808e0   sign-off    +0.086  0      +0.047  0         3      1,110,498
 final layout                 9930eff   sign-off    +0.180  0      +0.066  0         0      1,111,792
+channel count, four ch.      2bafc9c   synthesis   -0.29   n/a    n/a     n/a       n/a    896,831
 ===========================  ========  ==========  ======  =====  ======  ========  =====  =========
 
 Records: ``trial_synthesis.rst``, ``fit_area.rst``, ``first_synthesis.rst``,
