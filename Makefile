@@ -29,6 +29,8 @@ include tools/tools.mk
 include scripts/checks.mk
 include scripts/shift_ir.mk
 include scripts/shift_hold.mk
+include scripts/reports.mk
+include flow/views.mk
 
 export FLOW_THREADS := $(THREADS)
 export FLOW_SDC := $(SDC)
@@ -206,19 +208,33 @@ equivalence: $(RESULTS)/equivalence/equivalence.log
 early: $(RESULTS)/placed.def
 	signoff run signoff/medll.toml --early $< -j $(THREADS) --out $(RESULTS)/signoff-early
 
-# layout picture for the documents
-picture: $(RESULTS)/placed.def
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=doc/images/placed.png openroad -exit -no_init flow/picture.tcl > $(RESULTS)/6_picture.log 2>&1
+# Layout pictures for the documents. Each PNG is a generated file, drawn by its rule
+# from the build that BUILD names and committed with the script that draws it. The
+# layout viewer only warns when it cannot write an image, so the log is searched.
+picture: $(RESULTS)/placed.def flow/picture.tcl
+	rm -f doc/images/placed.png
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=doc/images/placed.png openroad -gui -exit -no_init flow/picture.tcl > $(RESULTS)/6_picture.log 2>&1
+	@! grep "Failed to write image" $(RESULTS)/6_picture.log && test -s doc/images/placed.png
 
-routed-picture: $(RESULTS)/final.def
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=doc/images/routed.png openroad -exit -no_init flow/picture.tcl > $(RESULTS)/7_picture.log 2>&1
+routed-picture: $(RESULTS)/final.def flow/picture.tcl
+	rm -f doc/images/routed.png
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=doc/images/routed.png openroad -gui -exit -no_init flow/picture.tcl > $(RESULTS)/7_picture.log 2>&1
+	@! grep "Failed to write image" $(RESULTS)/7_picture.log && test -s doc/images/routed.png
 
-# floorplan and scan targets on the placed design, and once on a bad input
+# placed cells coloured by unit
+units-picture: $(RESULTS)/placed.def flow/picture_units.py
+	rm -f doc/images/placed_units.png
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/picture_units.py -rd def_path=$< -rd image_path=doc/images/placed_units.png > $(RESULTS)/6_units_picture.log 2>&1
+	@test -s doc/images/placed_units.png
+
+# Floorplan and scan targets and the units' places on the placed design, and once on
+# a bad input. That input holds no standard cells, so every unit must be reported empty.
 floorplan-check: $(RESULTS)/placed.def
 	python3 scripts/check_floorplan.py $< --netlist $(RESULTS)/synth.v --chains $(RESULTS)/scan_chains.txt --utilization $(CORE_UTILIZATION)
 	@if python3 scripts/check_floorplan.py tests/cases/rotated_sram.def > $(RESULTS)/bad_floorplan.log 2>&1; then \
 	    echo "the floorplan check passed a rotated SRAM"; exit 1; fi
 	@grep -q "u_ref_mem2: turned by 90 degrees" $(RESULTS)/bad_floorplan.log
+	@grep -q "FAIL units: u_core.u_fit_engine has no placed cells" $(RESULTS)/bad_floorplan.log
 
 ci-flow: checks equivalence floorplan-check
 

@@ -1,4 +1,4 @@
-# Picture of the chip from a DEF
+# Picture of the chip from a DEF, with the supply grid hidden and the SRAMs named
 
 set_thread_count $::env(FLOW_THREADS)
 
@@ -12,4 +12,29 @@ foreach kind {1024x32 256x48 256x32 512x32} {
 }
 read_def $::env(FLOW_DEF)
 
-save_image -width 600 $::env(FLOW_IMAGE)
+# The top metals carry only the ring and straps, and the supply nets hold the
+# Metal5 straps over the SRAMs and the Metal1 rails, which would cover the signals.
+gui::set_display_controls "Layers/TopMetal1" visible false
+gui::set_display_controls "Layers/TopMetal2" visible false
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Misc/Instances/Names" visible false
+
+# SRAMs by their wrapper's instance name
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    add_label -position [list $x $y] -anchor center -color black -size 16 [lindex [split [$inst getName] .] end-1]
+}
+
+# Without -area the offscreen window has no size yet and the image is not written.
+set die [$block getDieArea]
+gui::fit
+save_image -area [lmap edge [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {$edge / double($dbu)} }] \
+    -width 1000 $::env(FLOW_IMAGE)

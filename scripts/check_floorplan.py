@@ -36,6 +36,28 @@ SRAMS = {
 TURNED = {"E", "W", "FE", "FW"}
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 
+# Units by instance path, and the SRAMs whose pins each one drives or reads directly.
+# The flow places them without regions, so the check only reports where they landed.
+REFERENCE = ["u_ref_mem0", "u_ref_mem1", "u_ref_mem2", "u_ref_mem3", "u_ref_mem4"]
+UNITS = {f"u_core.g_channel[{index}].u_channel": [] for index in range(4)}
+UNITS.update({
+    "u_core.u_fit_engine": REFERENCE + ["u_state_mem", "u_dump_mem"],
+    "u_core.u_packet_parser": REFERENCE,
+    "u_core.u_packet_builder": ["u_dump_mem", "u_out_mem"],
+    "u_core.u_host_rx": [],
+    "u_core.u_host_tx": [],
+    "u_core.u_dump_writer": ["u_dump_mem"],
+    "u_core.u_ring_arbiter": ["u_dump_mem"],
+    "u_core.u_sample_port": [],
+    "u_core.u_bist_controller": [],
+    "u_core.u_tap_controller": [],
+    "u_core.u_shift_phase": [],
+})
+for memory, collar in zip(REFERENCE + ["u_dump_mem", "u_state_mem", "u_out_mem"],
+                          ["ref0", "ref1", "ref2", "ref3", "ref4", "dump", "state", "out"]):
+    UNITS[f"u_core.u_bist_collar_{collar}"] = [memory]
+    UNITS[f"u_core.{memory}"] = [memory]
+
 
 def read_sizes():
     sizes, classes = {}, {}
@@ -94,6 +116,43 @@ def side_of(x, y, die):
 
 def port_pattern(name):
     return re.compile("^" + re.escape(name).replace(r"\[\*\]", r"\[\d+\]") + "$")
+
+
+def pin_edge_distance(point, macro):
+    # signal pins on the south edge for N, on the north edge for FS
+    x0, y0, x1, y1, orient = macro
+    edge_y = y1 if orient == "FS" else y0
+    dx = max(x0 - point[0], 0.0, point[0] - x1)
+    return (dx * dx + (point[1] - edge_y) ** 2) ** 0.5
+
+
+def units_table(design, sizes, classes, macros):
+    places = {unit: [] for unit in UNITS}
+    outside = 0
+    for name, (master, location) in design["components"].items():
+        if classes.get(master) != "CORE" or location is None:
+            continue
+        width, height = sizes[master]
+        unit = next((u for u in UNITS if name.startswith(u + ".")), None)
+        if unit is None:
+            outside += 1
+        else:
+            places[unit].append((location[0], location[1], width, height))
+    lines = [f"{'unit':32} {'cells':>6}  {'bounding box (um)':31}  {'centroid (um)':15}  SRAM pin edges from the centroid (um)"]
+    empty = []
+    for unit, cells in places.items():
+        if not cells:
+            empty.append(unit)
+            lines.append(f"{unit:32} {0:6}  no placed cells")
+            continue
+        box = (min(c[0] for c in cells), min(c[1] for c in cells),
+               max(c[0] + c[2] for c in cells), max(c[1] + c[3] for c in cells))
+        centroid = (sum(c[0] + c[2] / 2 for c in cells) / len(cells), sum(c[1] + c[3] / 2 for c in cells) / len(cells))
+        reach = ", ".join(f"{m} {pin_edge_distance(centroid, macros[m]):.0f}" if m in macros else f"{m} missing"
+                          for m in UNITS[unit])
+        lines.append(f"{unit:32} {len(cells):6}  ({box[0]:6.0f} {box[1]:6.0f}) ({box[2]:6.0f} {box[3]:6.0f})  "
+                     f"({centroid[0]:6.0f} {centroid[1]:6.0f})  {reach}")
+    return lines, empty, outside
 
 
 def main():
@@ -262,6 +321,14 @@ def main():
     else:
         notes.append(f"scan: {len(scan)} scan flops, no chain list, so chains are not checked")
 
+    # units: where each one landed
+    lines, empty, outside = units_table(design, sizes, classes, macros)
+    for unit in empty:
+        failures.append(f"units: {unit} has no placed cells, so its name matches nothing")
+    notes.append(f"units: {outside} placed cells belong to no unit (repair buffers, scan buffers, top-level logic)")
+
+    for line in lines:
+        print(line)
     for note in notes:
         print(f"note: {note}")
     for failure in failures:
