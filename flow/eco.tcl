@@ -1,11 +1,13 @@
-# SRAM clock leads on the routed chip, with extracted wires
+# SRAM clock leads, then slew and capacitance, on the routed chip with extracted wires
 #
 # Estimated and extracted leads differed by up to 0.1 ns, as much as the window is
 # wide, so the leads are measured again on the routed wires. An SRAM outside the window
 # gets buffers as in the tree stage, chosen on estimates, and the touched nets are
 # routed again. A buffer in front of registers moved the extracted lead 1.4 to 2 times
 # as far as the estimate said, so the estimate's change there is scaled: by 1.5 at
-# first, then by what the SRAM's last step on that side gave. At most four rounds.
+# first, then by what the SRAM's last step on that side gave. Once every lead is in
+# its window, slew and capacitance are repaired on the extracted wires, and the leads
+# are measured again after any change. At most four rounds.
 
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -15,22 +17,33 @@ set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] modes.tcl]
 source [file join [file dirname [info script]] sram_lead.tcl]
+source [file join [file dirname [info script]] extraction.tcl]
 
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set least 0.2
 set most 0.3
 set guard 0.03
 
+# instance, master, place and orientation of every pin of each signal net
+proc pin_places {} {
+    set places {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+        }
+        dict set places [$net getName] $pins
+    }
+    return $places
+}
+
 set gains {}
 set last_changes {}
 set last_extracted {}
 for {set round 1} {$round <= 4} {incr round} {
-    # Timing sees extracted wires only once they come back as SPEF.
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $results/6_eco$round.spef
-    foreach corner $corners {
-        read_spef -corner $corner $results/6_eco$round.spef
-    }
+    read_extracted $results/6_eco$round.spef
     set extracted {}
     set misses 0
     foreach {name sram_pins registers} [sram_clocking] {
@@ -41,7 +54,38 @@ for {set round 1} {$round <= 4} {incr round} {
             incr misses
         }
     }
-    if {!$misses} break
+    if {!$misses} {
+        # Slew and capacitance: the nets whose pins changed or moved are routed again.
+        set before [pin_places]
+        remove_fillers
+        global_route -start_incremental
+        repair_design -slew_margin 5 -cap_margin 5
+        detailed_placement
+        set after [pin_places]
+        set touched 0
+        dict for {name pins} $after {
+            if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+                set net [[ord::get_db_block] findNet $name]
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+                incr touched
+            }
+        }
+        puts "eco round $round: slew and capacitance repair touched $touched nets"
+        global_route -end_incremental -congestion_report_file $reports/congestion_eco$round.rpt
+        if {!$touched} {
+            filler_placement $fillers
+            global_connect
+            break
+        }
+        detailed_route -output_drc $reports/eco_drc$round.rpt -verbose 1
+        filler_placement $fillers
+        global_connect
+        set last_changes {}
+        set last_extracted $extracted
+        continue
+    }
 
     # gain of the estimate for each SRAM whose registers the last round moved
     dict for {name change} $last_changes {
@@ -79,6 +123,9 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 if {$misses} {
     puts "eco: $misses SRAM leads still outside $least to $most ns after four rounds"
+}
+if {$round > 4} {
+    puts "eco: the last round's changes were routed but not measured again"
 }
 
 write_db $::env(FLOW_OUTPUT)

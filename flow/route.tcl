@@ -25,7 +25,10 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 source [file join [file dirname [info script]] sram_lead.tcl]
 lead_srams 0.22 0.28 {estimate_parasitics -global_routing}
-repair_design
+
+# Sign-off's slow corner reads the extracted capacitance times 1.12, so slew and
+# capacitance are repaired with that much room.
+repair_design -slew_margin 15 -cap_margin 15
 
 # The SRAM clock gates' enables are constant in every mode, so the timer sees no slew
 # on them and repair leaves them on whatever drives them. One weak buffer drove five

@@ -48,4 +48,25 @@ if {[file extension $flow_input] eq ".v"} {
 }
 
 read_sdc $::env(FLOW_SDC)
+
+# The platform's RC settings give the cut layers a tenth of the technology LEF's
+# resistance. Sign-off extracts with the LEF's values, so every stage does too.
 source $platform/setRC.tcl
+set tech_lef [open $platform/lef/sg13g2_tech.lef]
+set layer ""
+set type ""
+set cuts 0
+foreach line [split [read $tech_lef] \n] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
+        set type ""
+    }
+    regexp {^\s*TYPE\s+(\S+)\s*;} $line -> type
+    if {$type eq "CUT" && [regexp {^\s*RESISTANCE\s+(\S+)\s*;} $line -> ohms]} {
+        set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+        incr cuts
+    }
+}
+close $tech_lef
+if {$cuts < 7} {
+    error "setup: $cuts cut resistances found in the technology LEF"
+}

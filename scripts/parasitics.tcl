@@ -1,6 +1,7 @@
 # Parasitics for the own timing scripts: routed wires are extracted, placed ones estimated.
-# Returns 1 for a routed design. The extraction goes through a SPEF file, since the
-# timer sees extracted wires only once they come back that way.
+# Returns 1 for a routed design.
+source [file join [file dirname [info script]] .. flow extraction.tcl]
+
 proc load_parasitics {spef} {
     set routed 0
     foreach net [[ord::get_db_block] getNets] {
@@ -10,9 +11,7 @@ proc load_parasitics {spef} {
         }
     }
     if {$routed} {
-        extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-        write_spef $spef
-        read_spef $spef
+        read_extracted $spef
     } else {
         estimate_parasitics -placement
     }
