@@ -107,12 +107,11 @@ synthesis total                58,311  63,101  67,499  71,674
 
 Every run has the same eight SRAMs and 68 pads. At four channels synthesis
 keeps each channel as a module of its own, and from five on it keeps one
-channel module placed N times. ``tools/cell_counts.py`` adds up each module
-once, whatever its number of copies, so its ``cells_by_unit.txt`` gives the
-channel row as one copy (about 3,860 cells) and a total of 47,665 to 48,586
-for five to seven channels. The channel row above is that copy times the
-count, and the totals then match synthesis's own. The script is right at
-four channels only.
+channel module placed N times. ``tools/cell_counts.py`` then added up that
+module once, whatever its number of copies, and gave the channel row as one
+copy (about 3,860 cells) and totals of 47,665 to 48,586 for five to seven
+channels. It now counts each module once a copy, as the top lists them, and
+gives the rows and totals above (checked on all four folders).
 
 The layout estimate misses the 10 ns clock at every count. At four channels
 its worst path is the reset from the ``rst_n`` pad into a TAP register that
