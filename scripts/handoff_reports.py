@@ -191,18 +191,269 @@ def shift_ir(args):
     write(args.out, "Shift IR drop of medll_chip", args.header, "\n".join(out) + "\n")
 
 
+def fail(message):
+    sys.exit(f"handoff_reports: excerpt: {message}")
+
+
+def read(path):
+    if not path.is_file():
+        fail(f"{path} is missing")
+    return path.read_text()
+
+
+def number(text, where):
+    try:
+        return float(text.replace(",", ""))
+    except ValueError:
+        fail(f"{where}: '{text}' is not a number")
+
+
+def literal(name):
+    return f"``{name}``"
+
+
+def simple_table(header, body, caption=None):
+    if not body:
+        fail(f"table '{caption or header[0]}' would be empty")
+    widths = [max(len(cell) for cell in column) for column in zip(header, *body)]
+    border = "  ".join("=" * width for width in widths)
+    line = lambda cells: "  ".join(cell.ljust(width) for cell, width in zip(cells, widths)).rstrip()
+    table = [border, line(header), border] + [line(cells) for cells in body] + [border]
+    if caption is None:
+        return table + [""]
+    return [f".. table:: {caption}", ""] + ["   " + row for row in table] + [""]
+
+
+def report_header(path):
+    head = read(path).splitlines()[:6]
+    layout = [re.fullmatch(r"Layout: (\S+) \(sha256 ([0-9a-f]{64})\)", line) for line in head]
+    commit = [re.fullmatch(r"Commit: ([0-9a-f]{40}), working tree (clean|dirty)( \(changed: .*\))?", line) for line in head]
+    layout, commit = [match for match in layout if match], [match for match in commit if match]
+    if len(layout) != 1 or len(commit) != 1:
+        fail(f"{path} has no Layout and Commit lines in its header")
+    return layout[0].groups(), commit[0].groups()[:2]
+
+
+def timing_tables(folder, mode, corner):
+    table = folder / f"timing_{mode}_{corner}.tsv"
+    paths, worst = {"setup": [], "hold": []}, {}
+    for line_number, line in enumerate(read(table).splitlines(), 1):
+        fields = line.split("\t")
+        where = f"{table}:{line_number}"
+        if fields[0] == "path" and len(fields) == 9 and fields[1:3] == [mode, corner] and fields[3] in paths:
+            paths[fields[3]].append((fields[4], fields[5], fields[6], fields[7], number(fields[8], where)))
+        elif fields[0] == "worst" and len(fields) == 7 and fields[1:3] == [mode, corner] and fields[3] in paths:
+            worst[fields[3]] = (number(fields[4], where), fields[5])
+        elif fields[0] != "electrical":
+            fail(f"{where} is not a line of a timing table: {line!r}")
+    for side, found in paths.items():
+        if not found or [rank for rank, *_ in found] != [str(rank) for rank in range(1, len(found) + 1)]:
+            fail(f"{table} has no ranked {side} paths")
+        if side not in worst or (found[0][4], found[0][3]) != worst[side]:
+            fail(f"{table}: the worst {side} line does not match the first {side} path")
+
+    # TNS from the session's own table of path groups
+    report = table.with_suffix(".rpt")
+    block = re.search(r"^Slack by path group .*\n\s*group\s+setup\s+TNS\s+failing\s+timed\s+hold\s+TNS\s+failing\s+timed\n"
+                      r"((?:.+\n)+)", read(report), re.M)
+    if not block:
+        fail(f"{report} has no slack table by path group")
+    setup, hold = [], []
+    for line in block.group(1).splitlines():
+        fields = line.split()
+        if len(fields) < 9:
+            fail(f"{report}: cannot read the path group line {line!r}")
+        for values, side in ((fields[-8:-4], setup), (fields[-4:], hold)):
+            if values != ["-"] * 4:
+                side.append((number(values[0], report), number(values[1], report)))
+    for side, groups in (("setup", setup), ("hold", hold)):
+        if not groups or abs(min(slack for slack, _ in groups) - worst[side][0]) > 1.5e-4:
+            fail(f"{report}: the worst {side} slack of its path groups is not that of {table}")
+    summary = (worst["setup"], sum(tns for _, tns in setup), worst["hold"], sum(tns for _, tns in hold))
+    return paths, summary
+
+
+def exception_tables(folder):
+    covers, totals, timed = {}, {}, {}
+    for mode in MODES:
+        table = folder / f"exceptions_{mode}.tsv"
+        for line_number, line in enumerate(read(table).splitlines(), 1):
+            fields = line.split("\t")
+            where = f"{table}:{line_number}"
+            if len(fields) < 2 or fields[1] != mode:
+                fail(f"{where} is not a line of the {mode} exception table: {line!r}")
+            if fields[0] == "covers" and len(fields) == 6:
+                covers.setdefault((fields[3], fields[2], fields[4]), {})[mode] = int(number(fields[5], where))
+            elif fields[0] == "covers_total" and len(fields) == 3 and mode not in totals:
+                totals[mode] = int(number(fields[2], where))
+            elif fields[0] == "timed" and len(fields) == 3 and mode not in timed:
+                timed[mode] = int(number(fields[2], where))
+            elif fields[0] not in ("class", "case", "tied", "other"):
+                fail(f"{where} is not a line of the {mode} exception table: {line!r}")
+        if mode not in totals or mode not in timed:
+            fail(f"{table} lacks its covers_total or timed line")
+        if sum(counts.get(mode, 0) for counts in covers.values()) != totals[mode]:
+            fail(f"{table}: the constraints' counts do not add up to covers_total")
+    return covers, totals, timed
+
+
+def excerpt(args):
+    folder = Path(args.folder)
+    reports = [folder / f"timing_{mode}_{corner}.rpt" for mode in MODES for corner in CORNERS]
+    reports += [folder / f"exceptions_{mode}.rpt" for mode in MODES]
+    reports += [folder / name for name in ("exceptions.rpt", "ir.rpt", "shift_ir.rpt")]
+    headers = {path: report_header(path) for path in reports}
+    layouts = {layout for layout, _ in headers.values()}
+    if len(layouts) != 1:
+        fail("the reports name different layouts: " + ", ".join(f"{path} ({digest[:12]})" for path, digest in sorted(layouts)))
+    (layout, layout_sum), = layouts
+    commits = sorted({commit for _, commit in headers.values()})
+    commit_text = " and ".join(f"``{commit[:12]}`` (working tree {state})" for commit, state in commits)
+
+    out = [".. Generated by make reports (scripts/handoff_reports.py excerpt). Edits are lost on the next run.", "",
+           "Timing, exceptions and supply drop at handoff",
+           "==============================================", "",
+           "Generated by ``make reports`` (``scripts/handoff_reports.py``) from the handoff reports in",
+           f"``{folder}``. They were made on the layout ``{layout}``",
+           f"(sha256 ``{layout_sum}``) at commit {commit_text}.", ""]
+
+    # worst paths
+    out += ["Worst paths", "-----------", "",
+            "The worst three setup and hold paths of each mode and corner, each to a different endpoint.",
+            "Setup includes the recovery checks of the asynchronous group.", ""]
+    summaries = {}
+    for mode in MODES:
+        for corner in CORNERS:
+            paths, summaries[mode, corner] = timing_tables(folder, mode, corner)
+            body = [[side, rank, literal(start), literal(end), group, f"{slack:.4f}"]
+                    for side in ("setup", "hold") for rank, start, end, group, slack in paths[side]]
+            out += simple_table(["check", "rank", "startpoint", "endpoint", "path group", "slack (ns)"], body,
+                                f"{mode} mode, {corner} corner")
+
+    # slack summary
+    out += ["Slack by mode and corner", "------------------------", "",
+            "TNS sums the slack of the failing endpoints over every path group.", ""]
+    body = []
+    for (mode, corner), ((setup, setup_group), setup_tns, (hold, hold_group), hold_tns) in summaries.items():
+        body.append([mode, corner, f"{setup:.4f}", setup_group, f"{setup_tns:.4f}", f"{hold:.4f}", hold_group, f"{hold_tns:.4f}"])
+    out += simple_table(["mode", "corner", "setup (ns)", "setup group", "setup TNS", "hold (ns)", "hold group", "hold TNS"], body)
+
+    # excepted endpoints
+    covers, totals, timed = exception_tables(folder)
+    out += ["Excepted endpoints", "------------------", "",
+            "Endpoints matched by each path exception, at the slow corner, counted as sign-off counts them.",
+            "An endpoint under two exceptions counts once for each. A dash means that the mode",
+            "does not have the constraint.", ""]
+
+    def line_key(item):
+        file, _, line = item[0][0].rpartition(":")
+        return file, int(line) if line.isdigit() else 0
+
+    body = []
+    for (site, command, side), counts in sorted(covers.items(), key=line_key):
+        body.append([literal(site), command, side] + [str(counts[mode]) if mode in counts else "\\-" for mode in MODES]
+                    + [str(sum(counts.values()))])
+    body.append(["total", "", ""] + [str(totals[mode]) for mode in MODES] + [str(sum(totals.values()))])
+    out += simple_table(["SDC line", "constraint", "side"] + MODES + ["all modes"], body)
+
+    rollup = folder / "exceptions.rpt"
+    text = read(rollup)
+    excepted = re.search(r"^Excepted endpoints, all modes: ([\d,]+)\.", text, re.M)
+    timed_line = re.search(r"all modes \(sign-off's timed endpoints\): ([\d,]+)\.", text)
+    if not excepted or not timed_line:
+        fail(f"{rollup} has no totals of all modes")
+    grand, all_timed = sum(totals.values()), sum(timed.values())
+    if (number(excepted.group(1), rollup), number(timed_line.group(1), rollup)) != (grand, all_timed):
+        fail(f"{rollup} does not match the exceptions_MODE.tsv tables")
+    recorded = re.search(r"^Sign-off's run \((\S+)\) recorded ([\d,]+) excepted and ([\d,]+) timed endpoints\.$", text, re.M)
+    if recorded:
+        theirs = [int(number(recorded.group(index), rollup)) for index in (2, 3)]
+        out += [f"The totals against sign-off's ``{recorded.group(1)}``:", ""]
+        body = [[name, f"{ours:,}", f"{sign_off:,}", f"{ours - sign_off:+,}"]
+                for name, ours, sign_off in (("excepted endpoints", grand, theirs[0]), ("timed endpoints", all_timed, theirs[1]))]
+        out += simple_table(["figure", "here", "sign-off", "difference"], body)
+        changed = re.findall(r"^  (constraints/\S+): changed since sign-off read it$", text, re.M)
+        if changed:
+            out += ["These top constraint files changed after sign-off read them: "
+                    + ", ".join(literal(name) for name in changed) + ".", ""]
+    elif re.search(r"^There is no sign-off report at \S+, so the figures were not compared\.$", text, re.M):
+        out += [f"Excepted endpoints, all modes: {grand:,}. Timed endpoints: {all_timed:,}.",
+                "There was no sign-off report, so these totals were not compared with sign-off's.", ""]
+    else:
+        fail(f"{rollup} has no line on sign-off's figures")
+
+    # functional drop
+    drop = folder / "ir.rpt"
+    text = read(drop)
+    status = re.search(r"^Check status: (\w+)$", text, re.M)
+    items = re.findall(r"^  drop/(\S+): (\w+), ([\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV at (\S+) \(([^)]*)\)$", text, re.M)
+    if not status or not items:
+        fail(f"{drop} has no check status or drop lines")
+    out += ["Supply drop", "-----------", "",
+            f"Static drop of the functional workload from sign-off's ir check, which reports {status.group(1)}.", ""]
+    body = []
+    for net, state, percent, limit, millivolts, instance, location in items:
+        block = re.search(rf"^Analysis log of {re.escape(net)} \(.*\)\n((?:.+\n)+)", text, re.M)
+        figures = {}
+        for name in ("Total power", "Average IR drop"):
+            found = block and re.search(rf"^{name}\s*:\s*(\S+) [WV]$", block.group(1), re.M)
+            if not found:
+                fail(f"{drop} has no '{name}' line for {net}")
+            figures[name] = number(found.group(1), drop)
+        body.append([net, state, millivolts, percent, limit, f"{figures['Average IR drop'] * 1000:.2f}",
+                     f"{figures['Total power'] * 1000:.1f}", f"{literal(instance)} ({location})"])
+    out += simple_table(["rail", "status", "worst (mV)", "worst (%)", "limit (%)", "average (mV)", "power (mW)",
+                         "worst instance at (um)"], body)
+
+    # shift drop
+    shift = folder / "shift_ir.rpt"
+    text = read(shift)
+    if re.search(r"^MISSING:", text, re.M):
+        fail(f"{shift} has no shift IR report in it (make shift-ir)")
+    sections = text.split("\n==== ")
+    source = re.search(r"^(It read .*|Its copy of the layout .*)$", sections[0], re.M)
+    if not source:
+        fail(f"{shift} does not say which layout make shift-ir read")
+    out += ["The drop of each scan shift phase comes from ``make shift-ir``. " + source.group(1), ""]
+    tables = 0
+    for section in sections[1:]:
+        name = section.split()[0]
+        verdict = re.search(r"^(PASS|FAIL) shift IR: (.*)$", section, re.M)
+        title = re.search(r"^Shift IR drop of \S+ from \S+, (\w+) corner, supply ([\d.]+) V, limit ([\d.]+)% per rail$", section, re.M)
+        if not verdict or not title:
+            fail(f"{shift}: the section {name} has no title or verdict line")
+        if name.startswith("bad"):
+            out += [f"The check on ``{name}``, with the activity scaled up on purpose, gives: {verdict.group(0)}", ""]
+            continue
+        rows = re.findall(r"^(\S+)\s+(\S+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+(\S+) \(([^)]*)\)$", section, re.M)
+        body = [[phase, rail, power, millivolts, percent, f"{literal(pin)} ({location})"]
+                for phase, rail, power, millivolts, percent, pin, location in rows]
+        corner, supply, limit = title.groups()
+        out += simple_table(["phase", "rail", "power (mW)", "drop (mV)", "drop (%)", "worst pin at (um)"], body,
+                            f"{name}, {corner} corner, supply {supply} V, limit {limit}% per rail")
+        out += [f"Verdict: {verdict.group(0)}", ""]
+        tables += 1
+    if not tables:
+        fail(f"{shift} has no shift IR table")
+    Path(args.out).write_text("\n".join(out).rstrip() + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("kind", choices=["summary", "exceptions", "ir", "shift-ir"])
+    parser.add_argument("kind", choices=["summary", "exceptions", "ir", "shift-ir", "excerpt"])
     parser.add_argument("--folder", help="handoff folder with the sessions' tables")
     parser.add_argument("--signoff", help="sign-off's output folder")
     parser.add_argument("--shift-ir", help="folder of make shift-ir")
     parser.add_argument("--layout", help="layout of this handoff")
     parser.add_argument("--constraints", default="constraints", help="constraints folder that the sessions read")
-    parser.add_argument("--header", required=True)
+    parser.add_argument("--header", help="header lines of the report (every kind but excerpt)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
-    {"summary": summary, "exceptions": exceptions, "ir": ir, "shift-ir": shift_ir}[args.kind](args)
+    if args.kind != "excerpt" and not args.header:
+        parser.error(f"{args.kind} needs --header")
+    if args.kind in ("summary", "exceptions", "excerpt") and not args.folder:
+        parser.error(f"{args.kind} needs --folder")
+    {"summary": summary, "exceptions": exceptions, "ir": ir, "shift-ir": shift_ir, "excerpt": excerpt}[args.kind](args)
 
 
 if __name__ == "__main__":

@@ -12,7 +12,7 @@ REPORT_SESSION := scripts/report_session.tcl scripts/report_header.sh scripts/pa
 report_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C)
 
 .PHONY: reports
-reports: $(HANDOFF)/summary.txt $(HANDOFF)/exceptions.rpt $(HANDOFF)/ir.rpt $(HANDOFF)/shift_ir.rpt
+reports: $(HANDOFF)/summary.txt $(HANDOFF)/exceptions.rpt $(HANDOFF)/ir.rpt $(HANDOFF)/shift_ir.rpt $(HANDOFF)/excerpt.rst
 
 $(HANDOFF) $(HANDOFF)/logs:
 	mkdir -p $@
@@ -29,6 +29,8 @@ report_environment = FLOW_INPUT=$(RESULTS)/final.odb REPORT_LIBERTY=$(REPORT_LIB
     REPORT_SPEF=$(SIGNOFF_OUT)/parasitics/$(call report_corner,$(3)).spef
 
 # timing of each mode at each corner, in a session of its own
+# Each session writes its .tsv table beside its report. The table's rule has an empty recipe,
+# so that make looks at the table's time again after the session and remakes what reads it.
 define timing_session
 $(HANDOFF)/timing_$(1)_$(2).rpt: $(HANDOFF)/layout.sha256 $(wildcard $(SIGNOFF_OUT)/parasitics/$(call report_corner,$(2)).spef) \
         scripts/timing_report.tcl $(REPORT_SESSION) | $(HANDOFF)/logs
@@ -36,7 +38,7 @@ $(HANDOFF)/timing_$(1)_$(2).rpt: $(HANDOFF)/layout.sha256 $(wildcard $(SIGNOFF_O
 	$(call report_environment,timing_$(1)_$(2),$(1),$(2)) TIMING_REPORT=$$@ \
 	    $(call layout,scripts/timing_report.tcl) > $(HANDOFF)/logs/timing_$(1)_$(2).log 2>&1 \
 	    || { tail -n 20 $(HANDOFF)/logs/timing_$(1)_$(2).log; rm -f $$@; exit 1; }
-$(HANDOFF)/timing_$(1)_$(2).tsv: $(HANDOFF)/timing_$(1)_$(2).rpt
+$(HANDOFF)/timing_$(1)_$(2).tsv: $(HANDOFF)/timing_$(1)_$(2).rpt ;
 endef
 $(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),$(eval $(call timing_session,$(mode),$(corner)))))
 
@@ -48,7 +50,7 @@ $(HANDOFF)/exceptions_$(1).rpt: $(HANDOFF)/layout.sha256 $(wildcard $(SIGNOFF_OU
 	$(call report_environment,exceptions_$(1),$(1),slow) EXCEPTION_REPORT=$$@ \
 	    $(call layout,scripts/exception_report.tcl) > $(HANDOFF)/logs/exceptions_$(1).log 2>&1 \
 	    || { tail -n 20 $(HANDOFF)/logs/exceptions_$(1).log; rm -f $$@; exit 1; }
-$(HANDOFF)/exceptions_$(1).tsv: $(HANDOFF)/exceptions_$(1).rpt
+$(HANDOFF)/exceptions_$(1).tsv: $(HANDOFF)/exceptions_$(1).rpt ;
 endef
 $(foreach mode,$(REPORT_MODES),$(eval $(call exception_session,$(mode))))
 
@@ -76,3 +78,10 @@ $(HANDOFF)/shift_ir.rpt: $(HANDOFF)/layout.sha256 scripts/handoff_reports.py FOR
 	scripts/report_header.sh $(RESULTS)/final.odb > $(HANDOFF)/logs/shift_ir.header
 	python3 scripts/handoff_reports.py shift-ir --shift-ir $(RESULTS)/shift_ir --layout $(RESULTS)/final.odb \
 	    --header $(HANDOFF)/logs/shift_ir.header --out $@
+
+# The excerpt for the run records. An older excerpt is removed first, so that a failed
+# run never leaves one behind.
+$(HANDOFF)/excerpt.rst: $(TIMING_TABLES) $(TIMING_TABLES:.tsv=.rpt) $(EXCEPTION_TABLES) $(EXCEPTION_TABLES:.tsv=.rpt) \
+        $(HANDOFF)/exceptions.rpt $(HANDOFF)/ir.rpt $(HANDOFF)/shift_ir.rpt scripts/handoff_reports.py
+	rm -f $@
+	python3 scripts/handoff_reports.py excerpt --folder $(HANDOFF) --out $@
