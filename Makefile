@@ -123,7 +123,7 @@ $(RESULTS)/5_3_route.odb: $(RESULTS)/5_route.stamp | $(REPORTS)
 	    $(call layout,flow/route.tcl) > $(RESULTS)/5_route.log 2>&1
 
 # ECO on the routed chip: SRAM clock leads on extracted wires
-$(RESULTS)/6_eco.stamp: $(RESULTS)/5_3_route.odb flow/setup.tcl flow/modes.tcl flow/sram_lead.tcl flow/eco.tcl FORCE
+$(RESULTS)/6_eco.stamp: $(RESULTS)/5_3_route.odb flow/setup.tcl flow/modes.tcl flow/sram_lead.tcl flow/extraction.tcl flow/lead_measure.tcl flow/eco.tcl FORCE
 	$(call stamp,$(LATE_CORNERS))
 $(RESULTS)/final.odb: $(RESULTS)/6_eco.stamp | $(REPORTS)
 	FLOW_CORNERS="$(LATE_CORNERS)" FLOW_INPUT=$(RESULTS)/5_3_route.odb FLOW_OUTPUT=$@ FLOW_REPORTS=$(REPORTS) \

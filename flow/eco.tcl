@@ -9,7 +9,8 @@
 # its window, slew and capacitance are repaired on the extracted wires, and the leads
 # are measured again after any change. At most four rounds.
 
-source [file join [file dirname [info script]] setup.tcl]
+set flow_dir [file dirname [info script]]
+source [file join $flow_dir setup.tcl]
 
 set results [file dirname $::env(FLOW_OUTPUT)]
 set reports $::env(FLOW_REPORTS)
@@ -43,11 +44,31 @@ set gains {}
 set last_changes {}
 set last_extracted {}
 for {set round 1} {$round <= 4} {incr round} {
-    read_extracted $results/6_eco$round.spef
+    # leads measured in a session with the slow corner alone
+    write_db $results/6_eco${round}_measure.odb
+    set ::env(FLOW_INPUT) $results/6_eco${round}_measure.odb
+    set ::env(LEAD_SPEF) $results/6_eco${round}_measure.spef
+    set ::env(LEAD_REPORT) $results/6_eco${round}_leads.txt
+    exec [info nameofexecutable] -exit [file join $flow_dir lead_measure.tcl] \
+        >& $results/6_eco${round}_measure.log
+    file delete $results/6_eco${round}_measure.odb
+    set leads {}
+    set in [open $::env(LEAD_REPORT) r]
+    foreach line [split [string trim [read $in]] \n] {
+        if {[llength $line] != 2} {
+            error "eco: unread line in $::env(LEAD_REPORT): $line"
+        }
+        dict set leads {*}$line
+    }
+    close $in
+
     set extracted {}
     set misses 0
     foreach {name sram_pins registers} [sram_clocking] {
-        set lead [sram_lead $sram_pins $registers]
+        if {![dict exists $leads $name]} {
+            error "eco: no lead measured for $name"
+        }
+        set lead [dict get $leads $name]
         dict set extracted $name $lead
         puts [format "eco round %d: %s leads by %.3f ns extracted" $round $name $lead]
         if {$lead < $least || $lead > $most} {
@@ -56,6 +77,7 @@ for {set round 1} {$round <= 4} {incr round} {
     }
     if {!$misses} {
         # Slew and capacitance: the nets whose pins changed or moved are routed again.
+        read_extracted $results/6_eco$round.spef
         set before [pin_places]
         remove_fillers
         global_route -start_incremental

@@ -1,0 +1,37 @@
+# SRAM clock leads on extracted wires, with the slow corner alone
+#
+# With both corners loaded, a group's generated clock takes latency from both, and a
+# lead read that way was 0.1 ns off the one-corner figure that the clock report and
+# sign-off's timing see. The ECO stage therefore measures each round in a session of
+# its own. Inputs by environment: FLOW_INPUT (database), LEAD_SPEF (extraction file)
+# and LEAD_REPORT (one line a SRAM: instance and lead in ns).
+
+set ::env(FLOW_CORNERS) slow
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] extraction.tcl]
+source [file join [file dirname [info script]] sram_lead.tcl]
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+read_extracted $::env(LEAD_SPEF)
+
+# latency of the rising core clock, midway between early and late
+proc latency {pin} {
+    with_output_to_variable text [list report_arrival -digits 4 $pin]
+    if {![regexp {\(clk_group\d \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "lead_measure: no rising core clock at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
+set out [open $::env(LEAD_REPORT) w]
+foreach {name sram_pins registers} [sram_clocking] {
+    set sum 0.0
+    foreach pin $registers {
+        set sum [expr {$sum + [latency $pin]}]
+    }
+    set lead [expr {$sum / [llength $registers] - [latency [lindex $sram_pins 0]]}]
+    puts $out [format "%s %.4f" $name $lead]
+}
+close $out
