@@ -14,7 +14,8 @@ include tools/sim.mk
 
 CHECK_RTL := rtl/medll_pkg.sv $(filter-out rtl/medll_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CHECK_SRAMS := $(SIM_SRAM_CORE) $(foreach kind,1024x32 256x48 256x32 512x32,$(call SIM_SRAM_MODEL,$(kind)))
-FAULTY_SRAMS := $(filter-out %_512x32_c2_bm_bist.v,$(CHECK_SRAMS)) scripts/sim/faulty_sram_512x32.v
+# The kit's models with one kind swapped for its stuck-bit model: $(call faulty_srams,KIND)
+faulty_srams = $(filter-out %_$(1)_c2_bm_bist.v,$(CHECK_SRAMS)) scripts/sim/faulty_sram_$(1).v
 
 # Run a bench and require its pass line: $(call bench,NAME,TOP,PLUSARGS,FILES...)
 # The file list and log are $(CHECKS)/NAME.f and $(CHECKS)/NAME.log.
@@ -34,23 +35,36 @@ grep -q '$(5)' $(CHECKS)/$(1).log || { echo "$(CHECKS)/$(1).log: failed without 
 @echo "$(1): rejected as expected ($(5))"
 endef
 
-# Trace the chains, then shift through them: $(call scan_shift,NAME,NETLIST,CHAIN_LIST,CHAIN_NUMBERS)
+# Trace the chains, then shift through them: $(call scan_shift,NAME,NETLIST,CHAIN_LIST,CHAIN_NUMBERS,PLUSARGS)
 scan_shift = python3 scripts/scan_chains.py $(2) --chains $(4) $(if $(3),--list $(3)) \
         --out $(CHECKS)/$(1).chains --plusargs $(CHECKS)/$(1).args > $(CHECKS)/$(1).trace.log \
     && printf '%s\n' scripts/sim/scan_shift_tb.sv $(2) $(CHECK_SRAMS) > $(CHECKS)/$(1).f \
-    && $(call simulate,$(CHECKS)/$(1).f,scan_shift_tb,$(CHECKS)/$(1).log,$$(cat $(CHECKS)/$(1).args)) \
+    && $(call simulate,$(CHECKS)/$(1).f,scan_shift_tb,$(CHECKS)/$(1).log,$$(cat $(CHECKS)/$(1).args) $(5)) \
     && grep -q 'SCAN SHIFT PASS' $(CHECKS)/$(1).log
+
+# The two-chain netlist or a broken copy of it, which must fail with a given line in its
+# trace or bench log: $(call scan_rejects,NAME,NETLIST,PLUSARGS,LOG,LINE)
+define scan_rejects
+if $(call scan_shift,$(1),$(2),tests/cases/scan_pair_chains.txt,0$(comma)2,$(3)); then \
+    echo "$(CHECKS)/$(1): the scan check passed a bad input"; exit 1; fi
+grep -qF '$(5)' $(CHECKS)/$(1).$(4) || { echo "$(CHECKS)/$(1).$(4): failed without '$(5)'"; exit 1; }
+@echo "$(1): rejected as expected ($(5))"
+endef
 
 .PHONY: check-bist-netlist check-four-state check-scan-shift check-bad-inputs
 
 $(CHECKS):
 	mkdir -p $@
 
-# March C- through the TAP, once on the kit's SRAM models and once with a stuck bit in
-# u_out_mem, which must read back as memory 7, address 0x1A5.
+# March C- through the TAP, once on the kit's SRAM models and then with a stuck bit in one
+# memory of each kind, which must read back as that memory's number and the word's address:
+# u_ref_mem3 (3, 0x2C7), u_dump_mem (5, 0x3C), u_state_mem (6, 0xFF) and u_out_mem (7, 0x1A5).
 check-bist-netlist: $(NETLIST) | $(CHECKS)
 	$(call bench,bist_pass,bist_tb,,scripts/sim/bist_tb.sv $(NETLIST) $(CHECK_SRAMS))
-	$(call bench,bist_stuck_bit,bist_tb,+fail_memory=7 +fail_address=1A5,scripts/sim/bist_tb.sv $(NETLIST) $(FAULTY_SRAMS))
+	$(call bench,bist_stuck_ref,bist_tb,+fail_memory=3 +fail_address=2C7,scripts/sim/bist_tb.sv $(NETLIST) $(call faulty_srams,1024x32))
+	$(call bench,bist_stuck_dump,bist_tb,+fail_memory=5 +fail_address=3C,scripts/sim/bist_tb.sv $(NETLIST) $(call faulty_srams,256x48))
+	$(call bench,bist_stuck_state,bist_tb,+fail_memory=6 +fail_address=FF,scripts/sim/bist_tb.sv $(NETLIST) $(call faulty_srams,256x32))
+	$(call bench,bist_stuck_bit,bist_tb,+fail_memory=7 +fail_address=1A5,scripts/sim/bist_tb.sv $(NETLIST) $(call faulty_srams,512x32))
 
 check-four-state: $(NETLIST) | $(CHECKS)
 	$(call bench,four_state_netlist,four_state_tb,,scripts/sim/four_state_tb.sv $(NETLIST) $(CHECK_SRAMS))
@@ -60,22 +74,26 @@ check-scan-shift: $(NETLIST) | $(CHECKS)
 	$(call scan_shift,scan_shift,$(NETLIST),$(SCAN_CHAINS),$(SCAN_CHAIN_NUMBERS)) \
 	    || { cat $(CHECKS)/scan_shift.trace.log; tail -n 20 $(CHECKS)/scan_shift.log 2>/dev/null; exit 1; }
 	cat $(CHECKS)/scan_shift.trace.log
+	grep '^scan_en' $(CHECKS)/scan_shift.log
 	grep -A9 '^chain group' $(CHECKS)/scan_shift.log
 
-# Each check on a bad input, and the scan check on a good two-chain netlist as well.
+# Each check on a bad input, and the scan check on a good two-chain netlist as well. The BIST
+# pass case meets each stuck-bit model, and a stuck-bit case whose memory it does not name.
 check-bad-inputs: $(NETLIST) | $(CHECKS)
-	$(call bench_rejects,bad_bist_stuck_bit,bist_tb,,scripts/sim/bist_tb.sv $(NETLIST) $(FAULTY_SRAMS),status 0x0000d2f6$(comma) expected 0x00000002)
+	$(call bench_rejects,bad_bist_stuck_ref,bist_tb,,scripts/sim/bist_tb.sv $(NETLIST) $(call faulty_srams,1024x32),status 0x000163b6$(comma) expected 0x00000002)
+	$(call bench_rejects,bad_bist_stuck_dump,bist_tb,,scripts/sim/bist_tb.sv $(NETLIST) $(call faulty_srams,256x48),status 0x00001e56$(comma) expected 0x00000002)
+	$(call bench_rejects,bad_bist_stuck_state,bist_tb,,scripts/sim/bist_tb.sv $(NETLIST) $(call faulty_srams,256x32),status 0x00007fe6$(comma) expected 0x00000002)
+	$(call bench_rejects,bad_bist_stuck_bit,bist_tb,,scripts/sim/bist_tb.sv $(NETLIST) $(call faulty_srams,512x32),status 0x0000d2f6$(comma) expected 0x00000002)
+	$(call bench_rejects,bad_bist_wrong_memory,bist_tb,+fail_memory=0 +fail_address=2C7,scripts/sim/bist_tb.sv $(NETLIST) $(call faulty_srams,1024x32),status 0x000163b6$(comma) expected 0x00016386)
 	$(call bench_rejects,bad_four_state,four_state_tb,,scripts/sim/four_state_tb.sv tests/cases/four_state_unreset.v,host_rx_ready is x)
 	$(call scan_shift,scan_pair,tests/cases/scan_pair.v,tests/cases/scan_pair_chains.txt,0$(comma)2)
 	@echo "scan_pair: two chains traced and shifted"
-	if $(call scan_shift,bad_scan_broken,tests/cases/scan_broken.v,tests/cases/scan_pair_chains.txt,0$(comma)2); then \
-	    echo "the scan check passed a broken chain"; exit 1; fi
-	grep -q 'chain 2: stops after u_chain2_1' $(CHECKS)/bad_scan_broken.trace.log
-	@echo "bad_scan_broken: rejected as expected"
-	if $(call scan_shift,bad_scan_wrong_phase,tests/cases/scan_wrong_phase.v,tests/cases/scan_pair_chains.txt,0$(comma)2); then \
-	    echo "the scan check passed a flop shifting on another group's phase"; exit 1; fi
-	grep -q 'chain 2 (group 1) changed on a phase 0 edge' $(CHECKS)/bad_scan_wrong_phase.log
-	@echo "bad_scan_wrong_phase: rejected as expected"
+	$(call scan_rejects,bad_scan_broken,tests/cases/scan_broken.v,,trace.log,chain 2: stops after u_chain2_1)
+	$(call scan_rejects,bad_scan_wrong_phase,tests/cases/scan_wrong_phase.v,,log,chain 2 (group 1) changed on a phase 0 edge)
+	$(call scan_rejects,bad_scan_en_settle,tests/cases/scan_pair.v,+scan_en_settle=1,log,16.0 ns after scan_en changed)
+	$(call scan_rejects,bad_scan_en_edge_before,tests/cases/scan_pair.v,+scan_en_settle=0,log,4.0 ns before scan_en changed)
+	$(call scan_rejects,bad_scan_en_late,tests/cases/scan_pair.v,+scan_en_offset=8,log,changed 8.0 ns into its tester cycle)
+	$(call scan_rejects,bad_scan_en_phase,tests/cases/scan_pair.v,+extra_load_edges=1,log,shift phase is 1 when scan_en changes)
 
 # The reference lane checker bound into the RTL core for the bench runs that load the
 # table, and on writes that reach lane 3 a cycle late, which it must refuse.

@@ -172,3 +172,8 @@ reason = "BIST status, held until the TAP acknowledges it and loaded on the sync
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches between clock trees on the scan chains, transparent while the launching group's clock is low"
+
+# A stuck bit in the state memory, which the top-level bench must see through BIST
+[[fault]]
+patch = "tests/faults/state_mem_stuck_bit.patch"
+fails = "bench:run/test=bist"

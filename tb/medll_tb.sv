@@ -37,6 +37,10 @@ module medll_tb;
   localparam int DUMP_UPDATE_LIMIT = 32000;
   localparam int TRUNCATION_CYCLES = 4096;
   localparam logic [159:0] BLANK_ENTRY = {16'hFFFF, 144'h0};
+  // A STATUS asked for during a BIST run leaves when the run ends. From the edge that leaves
+  // Update-DR to its last byte that is the run's 10,276 cycles and 500 ns of request crossing,
+  // status crossing and packet, read off the RTL, so a change of two core cycles shows.
+  localparam longint BIST_ANSWER_NS = 103260;
 
   // pins
   logic clk = 1'b0;
@@ -279,8 +283,19 @@ module medll_tb;
     end
   end
 
+  // In shift mode the host domain runs on test_clk and takes a nibble only on the edges where
+  // group 3 is clocked, which the bench finds with its own copy of the phase counter. Both
+  // clocks toggle at the same instants, so this block sees the phase before the edge.
+  bit shift_link = 1'b0;
+  logic [1:0] shift_phase_model = 2'd0;
+
+  always @(posedge test_clk or negedge rst_n) begin
+    if (!rst_n) shift_phase_model <= 2'd0;
+    else if (scan_en) shift_phase_model <= shift_phase_model + 2'd1;
+  end
+
   always @(posedge host_clk) begin
-    if (host_rx_valid && host_rx_ready) begin
+    if (host_rx_valid && host_rx_ready && (!shift_link || shift_phase_model == 2'd3)) begin
       if (nibble_queue.size() != 0) void'(nibble_queue.pop_front());
       nibbles_taken++;
     end
@@ -1660,6 +1675,9 @@ module medll_tb;
     logic [31:0] again;
     int polls;
     int status_before;
+    realtime start_edge;
+    longint answer_ns;
+    int offered;
     watchdog_us = 3000.0;
     tap_reset();
     tap_shift(1'b0, 32'h0, 32, captured);
@@ -1706,6 +1724,7 @@ module medll_tb;
     expect_status("before BIST", 0, 0, 0, 0, 0, 0, 0);
     tap_instruction(4'h8);
     tap_shift(1'b0, 32'h1, 32, captured);
+    start_edge = $realtime;
     status_before = status_log.size();
     polls = 0;
     do begin
@@ -1724,12 +1743,19 @@ module medll_tb;
     note($sformatf("BIST status %08x after %0d polls", status, polls));
     if (status[0]) fail("BIST still busy after 2 ms");
     if (!status[1]) fail("BIST not done");
-    if (status[2]) fail($sformatf("BIST failed: memory %0d address %0d", status[6:4], status[16:7]));
+    if (status[2]) fail($sformatf("BIST failed: memory %0d address 0x%03x", status[6:4], status[16:7]));
     if (status[3]) fail("BIST refused with every channel disabled");
     if (status[31:17] != 0) fail("BIST status upper bits set");
     if (polls < 2) fail("BIST run shorter than two polls (40 us)");
     wait_us(10.0);
-    if (status_log.size() != status_before + 1) fail("STATUS requested during the BIST run was not answered after it");
+    if (status_log.size() != status_before + 1) begin
+      fail("STATUS requested during the BIST run was not answered after it");
+    end else begin
+      answer_ns = longint'(status_log[status_before].stamp) - longint'(start_edge);
+      note($sformatf("STATUS answered %0d ns after the start left Update-DR", answer_ns));
+      if (answer_ns != BIST_ANSWER_NS)
+        fail($sformatf("STATUS answered %0d ns after the start, expected %0d", answer_ns, BIST_ANSWER_NS));
+    end
     wait_us(20.0);
     tap_shift(1'b0, 32'h0, 32, again);
     if (again != status) fail($sformatf("BIST status moved from %08x to %08x", status, again));
@@ -1775,6 +1801,60 @@ module medll_tb;
     global_config(1'b1, 1'b0);
     wait_us(1.0);
     if (fe_enable !== 1'b1) fail("capture mode with clk stopped: GLOBAL_CONFIG not taken on test_clk");
+
+    // The sample port runs on test_clk too, so channel 0 dumps with sample_clk stopped as well.
+    // Its packets carry the stopped out memory's stale words, so only their bytes are counted.
+    monitor_on = 1'b0;
+    sample_clock_run = 1'b0;
+    global_config(1'b1, 1'b1);
+    configure_channel(0, 1'b1, 1'b0, 1'b0, 0, 1, 32'h0, 32'hFFFF_FFFF, 4000);
+    offered = 0;
+    repeat (5000) begin
+      @(posedge host_clk);
+      if (host_tx_valid === 1'b1) offered++;
+    end
+    note($sformatf("capture mode: host_tx_valid high on %0d host_clk edges with sample_clk stopped", offered));
+    if (offered == 0) fail("capture mode: no outbound byte from a channel fed on test_clk");
+
+    // In shift mode each group takes one test_clk edge in four. On the RTL the registers keep
+    // their function, so a GLOBAL_CONFIG with a 160 us gap after its tenth byte must still be
+    // taken: 2,000 core cycles, inside the 4,096 of the truncation rule. A scan netlist shifts its
+    // chains instead, which shows as scan_in's ones on every scan_out, and then fe_enable is
+    // left alone. The nibbles are not waited for, because a shifting chip takes none.
+    #3 rst_n = 1'b0;
+    wait_us(0.5);
+    scan_en = 1'b1;
+    scan_in = 8'hFF;
+    wait_us(0.5);
+    rst_n = 1'b1;
+    shift_link = 1'b1;
+    wait_us(2.0);
+    begin
+      byte_queue payload;
+      byte_queue packet;
+      byte_queue part;
+      payload = {8'h01, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00,
+                 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+      packet = frame(GLOBAL_CONFIG, payload);
+      part = packet[0:9];
+      push_bytes(part);
+      wait_us(4.0);
+      nibble_queue.delete();
+      wait_us(160.0);
+      part = packet[10:$];
+      push_bytes(part);
+      wait_us(4.0);
+      nibble_queue.delete();
+    end
+    note($sformatf("shift mode: fe_enable %b, scan_out %02x after a GLOBAL_CONFIG with a 160 us gap",
+                   fe_enable, scan_out));
+    if (scan_out === 8'hFF) note("shift mode: the chains shift, so fe_enable is not checked");
+    else if (fe_enable !== 1'b1) fail("shift mode: GLOBAL_CONFIG with a 2,000-cycle gap was not taken");
+    #3 rst_n = 1'b0;
+    wait_us(0.5);
+    scan_en = 1'b0;
+    scan_in = 8'h00;
+    shift_link = 1'b0;
   endtask
 
   // main
