@@ -7,7 +7,8 @@
 # as far as the estimate said, so the estimate's change there is scaled: by 1.5 at
 # first, then by what the SRAM's last step on that side gave. Once every lead is in
 # its window, slew and capacitance are repaired on the extracted wires, and the leads
-# are measured again after any change. At most four rounds.
+# are measured again after any change. A skew near its limit then trims the lead of the
+# SRAM whose registers are latest. At most six rounds.
 
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir setup.tcl]
@@ -40,10 +41,50 @@ proc pin_places {} {
     return $places
 }
 
+# Resizes the buffers that drive an SRAM's read registers so that its lead, measured
+# now, comes nearest the target without falling below the window. The change is the
+# estimate's times the SRAM's gain. Returns the nets to route again.
+proc trim_lead {name lead gain target} {
+    global least
+    foreach {sram sram_pins registers} [sram_clocking] {
+        if {$sram eq $name} break
+    }
+    set group [lead_buffers $registers]
+    if {![llength $group]} {
+        puts "eco: $name has no lead buffers to resize"
+        return {}
+    }
+    set sizes [lmap inst $group { get_property [get_cells $inst] ref_name }]
+    estimate_parasitics -placement
+    set estimated [sram_lead $sram_pins $registers]
+    set best ""
+    set best_distance [expr {abs($lead - $target)}]
+    foreach master {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+        foreach inst $group { replace_cell $inst $master }
+        estimate_parasitics -placement
+        set trial [expr {$lead + $gain * ([sram_lead $sram_pins $registers] - $estimated)}]
+        set slew [worst_clock_slew [concat $sram_pins $registers]]
+        if {$trial >= $least + 0.01 && abs($trial - $target) < $best_distance && $slew <= $::sram_lead_max_slew} {
+            set best $master
+            set best_distance [expr {abs($trial - $target)}]
+        }
+        foreach inst $group size $sizes { replace_cell $inst $size }
+    }
+    if {$best eq ""} {
+        puts "eco: no size of the lead buffers of $name brings its lead nearer [format %.3f $target] ns"
+        return {}
+    }
+    foreach inst $group { replace_cell $inst $best }
+    detailed_placement
+    return [instance_nets $group]
+}
+
+set max_skew 0.6
+set skew_guard 0.03
 set gains {}
 set last_changes {}
 set last_extracted {}
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
     # leads measured in a session with the slow corner alone
     write_db $results/6_eco${round}_measure.odb
     set ::env(FLOW_INPUT) $results/6_eco${round}_measure.odb
@@ -53,14 +94,24 @@ for {set round 1} {$round <= 4} {incr round} {
         >& $results/6_eco${round}_measure.log
     file delete $results/6_eco${round}_measure.odb
     set leads {}
+    set register_latency {}
+    set skew ""
     set in [open $::env(LEAD_REPORT) r]
     foreach line [split [string trim [read $in]] \n] {
-        if {[llength $line] != 2} {
+        if {[lindex $line 0] eq "skew" && [llength $line] == 4} {
+            set skew [lindex $line 1]
+        } elseif {[llength $line] == 3} {
+            dict set leads [lindex $line 0] [lindex $line 1]
+            dict set register_latency [lindex $line 0] [lindex $line 2]
+        } else {
             error "eco: unread line in $::env(LEAD_REPORT): $line"
         }
-        dict set leads {*}$line
     }
     close $in
+    if {$skew eq ""} {
+        error "eco: no clock skew in $::env(LEAD_REPORT)"
+    }
+    puts [format "eco round %d: clock skew %.3f ns" $round $skew]
 
     set extracted {}
     set misses 0
@@ -95,6 +146,23 @@ for {set round 1} {$round <= 4} {incr round} {
             }
         }
         puts "eco round $round: slew and capacitance repair touched $touched nets"
+
+        # A skew near its limit comes from the registers of an SRAM whose clock is late,
+        # which its lead pushes later still. Their lead buffers get the size that brings
+        # the lead nearest the window's low edge.
+        if {!$touched && $skew > $max_skew - $skew_guard} {
+            set latest [lindex [lsort -real -stride 2 -index 1 -decreasing $register_latency] 0]
+            set skew_nets [trim_lead $latest [dict get $extracted $latest] \
+                [expr {[dict exists $gains $latest] ? [dict get $gains $latest] : 1.5}] [expr {$least + $guard}]]
+            foreach name $skew_nets {
+                set net [[ord::get_db_block] findNet $name]
+                if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+            set touched [llength $skew_nets]
+            puts "eco round $round: lead buffers of $latest resized for skew, $touched nets"
+        }
         global_route -end_incremental -congestion_report_file $reports/congestion_eco$round.rpt
         if {!$touched} {
             filler_placement $fillers
@@ -144,9 +212,9 @@ for {set round 1} {$round <= 4} {incr round} {
     global_connect
 }
 if {$misses} {
-    puts "eco: $misses SRAM leads still outside $least to $most ns after four rounds"
+    puts "eco: $misses SRAM leads still outside $least to $most ns after six rounds"
 }
-if {$round > 4} {
+if {$round > 6} {
     puts "eco: the last round's changes were routed but not measured again"
 }
 

@@ -4,7 +4,8 @@
 # lead read that way was 0.1 ns off the one-corner figure that the clock report and
 # sign-off's timing see. The ECO stage therefore measures each round in a session of
 # its own. Inputs by environment: FLOW_INPUT (database), LEAD_SPEF (extraction file)
-# and LEAD_REPORT (one line a SRAM: instance and lead in ns).
+# and LEAD_REPORT. The report has one line a SRAM (instance, lead and its registers'
+# mean latency in ns) and a last line with the spread over every core clock sink.
 
 set ::env(FLOW_CORNERS) slow
 source [file join [file dirname [info script]] setup.tcl]
@@ -31,7 +32,17 @@ foreach {name sram_pins registers} [sram_clocking] {
     foreach pin $registers {
         set sum [expr {$sum + [latency $pin]}]
     }
-    set lead [expr {$sum / [llength $registers] - [latency [lindex $sram_pins 0]]}]
-    puts $out [format "%s %.4f" $name $lead]
+    set mean [expr {$sum / [llength $registers]}]
+    puts $out [format "%s %.4f %.4f" $name [expr {$mean - [latency [lindex $sram_pins 0]]}] $mean]
 }
+
+# every register on the four core groups and every SRAM clock pin
+set sinks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*" *] -filter "name =~ A*_CLK"]
+foreach clock {clk_group0 clk_group1 clk_group2 clk_group3} {
+    lappend sinks {*}[all_registers -edge_triggered -clock_pins -clock [get_clocks $clock]]
+}
+set latencies [lmap pin $sinks { latency $pin }]
+set least [tcl::mathfunc::min {*}$latencies]
+set most [tcl::mathfunc::max {*}$latencies]
+puts $out [format "skew %.4f %.4f %.4f" [expr {$most - $least}] $least $most]
 close $out
