@@ -41,42 +41,107 @@ proc pin_places {} {
     return $places
 }
 
-# Resizes the buffers that drive an SRAM's read registers so that its lead, measured
-# now, comes nearest the target without falling below the window. The change is the
-# estimate's times the SRAM's gain. Returns the nets to route again.
+# Resizes one level of the buffers that earlier steps put in front of an SRAM's read
+# registers, so that its lead, measured now, comes nearest the target without falling
+# below the window. The change is the estimate's times the SRAM's gain. The last
+# level alone often cannot help, since a larger buffer there loads the one before it.
+# Returns the nets to route again.
 proc trim_lead {name lead gain target} {
     global least
     foreach {sram sram_pins registers} [sram_clocking] {
         if {$sram eq $name} break
     }
-    set group [lead_buffers $registers]
-    if {![llength $group]} {
+    set levels {}
+    set pins $registers
+    while {[llength [set level [lead_buffers $pins]]]} {
+        lappend levels $level
+        set pins [lmap inst $level { get_pins $inst/A }]
+    }
+    if {![llength $levels]} {
         puts "eco: $name has no lead buffers to resize"
         return {}
     }
-    set sizes [lmap inst $group { get_property [get_cells $inst] ref_name }]
     estimate_parasitics -placement
     set estimated [sram_lead $sram_pins $registers]
     set best ""
     set best_distance [expr {abs($lead - $target)}]
-    foreach master {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
-        foreach inst $group { replace_cell $inst $master }
-        estimate_parasitics -placement
-        set trial [expr {$lead + $gain * ([sram_lead $sram_pins $registers] - $estimated)}]
-        set slew [worst_clock_slew [concat $sram_pins $registers]]
-        if {$trial >= $least + 0.01 && abs($trial - $target) < $best_distance && $slew <= $::sram_lead_max_slew} {
-            set best $master
-            set best_distance [expr {abs($trial - $target)}]
+    foreach group $levels {
+        set sizes [lmap inst $group { get_property [get_cells $inst] ref_name }]
+        foreach master {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+            if {[lsort -unique $sizes] eq [list $master]} continue
+            foreach inst $group { replace_cell $inst $master }
+            estimate_parasitics -placement
+            set trial [expr {$lead + $gain * ([sram_lead $sram_pins $registers] - $estimated)}]
+            set slew [worst_clock_slew [concat $sram_pins $registers]]
+            puts [format "eco: %s with %d lead buffers as %s: lead %.3f ns, slew %.3f ns" $name [llength $group] $master $trial $slew]
+            if {$trial >= $least + 0.01 && abs($trial - $target) < $best_distance && $slew <= $::sram_lead_max_slew} {
+                set best [list $group $master]
+                set best_distance [expr {abs($trial - $target)}]
+            }
+            foreach inst $group size $sizes { replace_cell $inst $size }
         }
-        foreach inst $group size $sizes { replace_cell $inst $size }
     }
     if {$best eq ""} {
         puts "eco: no size of the lead buffers of $name brings its lead nearer [format %.3f $target] ns"
         return {}
     }
-    foreach inst $group { replace_cell $inst $best }
+    lassign $best group master
+    foreach inst $group { replace_cell $inst $master }
     detailed_placement
     return [instance_nets $group]
+}
+
+# Makes the clock buffers that drive the earliest sinks smaller, so that those sinks
+# come no earlier than floor, while none of their sinks passes ceiling and the slew
+# stays within the lead steps' limit. Each buffer keeps its kind (buffer or inverter).
+# The change is the estimate's. Returns the nets to route again.
+proc delay_earliest {early_sinks floor ceiling} {
+    set by_driver {}
+    dict for {pin time} $early_sinks {
+        if {$time >= $floor} continue
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]]
+        set master [get_property $driver ref_name]
+        if {![regexp {^sg13g2_(buf|inv)_(\d+)$} $master]} {
+            puts "eco: [get_full_name $driver] ($master) drives an early sink and is no buffer"
+            continue
+        }
+        dict lappend by_driver [get_full_name $driver] $time
+    }
+    set resized {}
+    estimate_parasitics -placement
+    dict for {driver times} $by_driver {
+        set master [get_property [get_cells $driver] ref_name]
+        regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind size
+        set sinks [get_pins -of_objects [get_nets -of_objects [get_pins $driver/[expr {$kind eq "inv" ? "Y" : "X"}]]] -filter "direction == input"]
+        set before [lmap pin $sinks { clock_latency $pin }]
+        set earliest [tcl::mathfunc::min {*}$times]
+        set choice ""
+        foreach smaller {8 4 2 1} {
+            if {$smaller >= $size} continue
+            replace_cell $driver sg13g2_${kind}_$smaller
+            estimate_parasitics -placement
+            set after [lmap pin $sinks { clock_latency $pin }]
+            set delay [expr {[tcl::mathfunc::min {*}[lmap a $after b $before { expr {$a - $b} }]]}]
+            set latest [tcl::mathfunc::max {*}[lmap a $after b $before { expr {$a - $b} }]]
+            set slew [worst_clock_slew $sinks]
+            replace_cell $driver $master
+            if {$slew > $::sram_lead_max_slew || [tcl::mathfunc::max {*}$times] + $latest > $ceiling} break
+            set choice sg13g2_${kind}_$smaller
+            puts [format "eco: %s as %s: earliest sink %.3f ns later" $driver $choice $delay]
+            if {$earliest + $delay >= $floor} break
+        }
+        estimate_parasitics -placement
+        if {$choice ne ""} {
+            replace_cell $driver $choice
+            lappend resized $driver
+        }
+    }
+    if {![llength $resized]} {
+        puts "eco: no clock buffer of the earliest sinks could be made smaller"
+        return {}
+    }
+    detailed_placement
+    return [instance_nets $resized]
 }
 
 set max_skew 0.6
@@ -95,11 +160,14 @@ for {set round 1} {$round <= 6} {incr round} {
     file delete $results/6_eco${round}_measure.odb
     set leads {}
     set register_latency {}
+    set early_sinks {}
     set skew ""
     set in [open $::env(LEAD_REPORT) r]
     foreach line [split [string trim [read $in]] \n] {
         if {[lindex $line 0] eq "skew" && [llength $line] == 4} {
-            set skew [lindex $line 1]
+            lassign $line - skew earliest_sink latest_sink
+        } elseif {[lindex $line 0] eq "early" && [llength $line] == 3} {
+            dict set early_sinks [lindex $line 1] [lindex $line 2]
         } elseif {[llength $line] == 3} {
             dict set leads [lindex $line 0] [lindex $line 1]
             dict set register_latency [lindex $line 0] [lindex $line 2]
@@ -151,9 +219,12 @@ for {set round 1} {$round <= 6} {incr round} {
         # which its lead pushes later still. Their lead buffers get the size that brings
         # the lead nearest the window's low edge.
         if {!$touched && $skew > $max_skew - $skew_guard} {
-            set latest [lindex [lsort -real -stride 2 -index 1 -decreasing $register_latency] 0]
-            set skew_nets [trim_lead $latest [dict get $extracted $latest] \
-                [expr {[dict exists $gains $latest] ? [dict get $gains $latest] : 1.5}] [expr {$least + $guard}]]
+            set latest_sram [lindex [lsort -real -stride 2 -index 1 -decreasing $register_latency] 0]
+            set skew_nets [trim_lead $latest_sram [dict get $extracted $latest_sram] \
+                [expr {[dict exists $gains $latest_sram] ? [dict get $gains $latest_sram] : 1.5}] [expr {$least + $guard}]]
+            if {![llength $skew_nets]} {
+                set skew_nets [delay_earliest $early_sinks [expr {$latest_sink - $max_skew + $skew_guard}] [expr {$latest_sink - 0.02}]]
+            }
             foreach name $skew_nets {
                 set net [[ord::get_db_block] findNet $name]
                 if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -161,7 +232,7 @@ for {set round 1} {$round <= 6} {incr round} {
                 }
             }
             set touched [llength $skew_nets]
-            puts "eco round $round: lead buffers of $latest resized for skew, $touched nets"
+            puts "eco round $round: clock buffers resized for skew, $touched nets"
         }
         global_route -end_incremental -congestion_report_file $reports/congestion_eco$round.rpt
         if {!$touched} {

@@ -5,7 +5,8 @@
 # sign-off's timing see. The ECO stage therefore measures each round in a session of
 # its own. Inputs by environment: FLOW_INPUT (database), LEAD_SPEF (extraction file)
 # and LEAD_REPORT. The report has one line a SRAM (instance, lead and its registers'
-# mean latency in ns) and a last line with the spread over every core clock sink.
+# mean latency in ns), the core clock sinks within 0.04 ns of the earliest, and a last
+# line with the spread over every core clock sink.
 
 set ::env(FLOW_CORNERS) slow
 source [file join [file dirname [info script]] setup.tcl]
@@ -44,5 +45,10 @@ foreach clock {clk_group0 clk_group1 clk_group2 clk_group3} {
 set latencies [lmap pin $sinks { latency $pin }]
 set least [tcl::mathfunc::min {*}$latencies]
 set most [tcl::mathfunc::max {*}$latencies]
+foreach pin $sinks time $latencies {
+    if {$time < $least + 0.04} {
+        puts $out [format "early %s %.4f" [get_full_name $pin] $time]
+    }
+}
 puts $out [format "skew %.4f %.4f %.4f" [expr {$most - $least}] $least $most]
 close $out
