@@ -140,11 +140,13 @@ gds: $(RESULTS)/final.gds
 
 # The whole sign-off of the routed chip, then the own checks on it. Both always run.
 # The drop analysis' feed points are written from this layout first, so that no run
-# reads another layout's points.
+# reads another layout's points, and the views are built for sign-off to hold the
+# committed ones to. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: $(RESULTS)/final.gds
-	$(MAKE) power-sources
+	$(MAKE) power-sources views
 	status=0; \
-	signoff run signoff/medll.toml -D build=$(BUILD) -j 8 --out $(RESULTS)/signoff || status=1; \
+	signoff run signoff/medll.toml -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(RESULTS)/signoff || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -173,6 +173,35 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches between clock trees on the scan chains, transparent while the launching group's clock is low"
 
+# Views of the signed-off chip, built by make views and copied by make views-commit
+[[rebuilt]]
+committed = "views/medll_chip.lef"
+built = "$build/medll/views/medll_chip.lef"
+
+[[rebuilt]]
+committed = "views/medll_chip_slow_1p08V_125C.lib"
+built = "$build/medll/views/medll_chip_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/medll_chip_typ_1p20V_25C.lib"
+built = "$build/medll/views/medll_chip_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "views/medll_chip_fast_1p32V_m40C.lib"
+built = "$build/medll/views/medll_chip_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "views/medll_chip_func.sdc"
+built = "$build/medll/views/medll_chip_func.sdc"
+
+[[rebuilt]]
+committed = "views/medll_chip_shift.sdc"
+built = "$build/medll/views/medll_chip_shift.sdc"
+
+[[rebuilt]]
+committed = "views/medll_chip_capture.sdc"
+built = "$build/medll/views/medll_chip_capture.sdc"
+
 # A stuck bit in the state memory, which the top-level bench must see through BIST
 [[fault]]
 patch = "tests/faults/state_mem_stuck_bit.patch"
