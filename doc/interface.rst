@@ -23,15 +23,17 @@ the west and east sides from south to north. ``clk`` is therefore the south
 pad nearest the southwest corner.
 
 The budgets hold at the slow and fast corners with 5% OCV. Input and output
-delays are counted from the rising edge of the port's clock as it arrives, on
-average, at the registers of its domain, so the clock insertion is not part
-of them. Every input is driven by the equivalent of ``sg13g2_buf_4`` and every
-output drives 10 pF. The TAP and scan pins get 30% of their clock's period.
+delays are counted from the rising edge of the port's clock at its own pad,
+so the chip's clock insertion lies inside the board's share of the period. Every input is driven by the equivalent of ``sg13g2_buf_4``. Every
+output drives 10 pF of board load, except ``tdo``, which may see at most
+9.5 pF. Its tri-state pad is characterized to 10 pF on the pad pin, and the
+bond pad takes the rest. The TAP and scan pins get 30% of their clock's period.
 Each reset pad is asynchronous, and its path to its synchronizer is bounded
 to 10 ns without a hold check.
-``test_mode`` and ``scan_en`` are static in each mode: both low in ``func``,
-both high in ``shift``, and ``test_mode`` high with ``scan_en`` low in
-``capture``.
+``test_mode`` is static: low in ``func`` and high in ``shift`` and
+``capture``. ``scan_en`` is low in ``func``. In test mode the tester moves it
+between shift and capture as the scan protocol below says, and ``capture``
+mode times it against that protocol.
 
 South side
 ~~~~~~~~~~
@@ -43,12 +45,12 @@ pad               dir    clock        timing
 ``rst_n``         in     async        10 ns to its synchronizer
 ``test_clk``      in     (clock)      20 ns
 ``test_mode``     in     static
-``scan_en``       in     static
+``scan_en``       in     ``test_clk`` two idle periods (scan protocol)
 ``tck``           in     (clock)      100 ns
 ``tms``           in     ``tck``      0 to 30 ns
 ``tdi``           in     ``tck``      0 to 30 ns
 VDD, VSS          supply core
-``tdo``           out    ``tck``      launched on the falling edge, 30 ns
+``tdo``           out    ``tck``      falling edge, 30 ns, 9.5 pF
 ``trst_n``        in     async        10 ns to its synchronizer
 ``scan_out[0:3]`` out    ``test_clk`` 6 ns
 IOVDD, IOVSS      supply I/O
@@ -123,6 +125,38 @@ pads, and the hold fixes add buffers there if needed. The host inputs have
 
 ``scan_out`` carries the last flop of each chain. In functional mode its
 value has no meaning.
+
+Scan protocol
+~~~~~~~~~~~~~
+
+The tester works in 20 ns cycles. In a cycle with a clock pulse, ``test_clk``
+rises at the start of the cycle, and the tester drives ``scan_in`` and the
+functional inputs up to 6 ns later. The four core groups shift one at a time.
+With ``scan_en`` high, ``shift_phase`` counts the ``test_clk`` rises, and the
+group whose number it holds takes the next edge, so one bit of every chain
+moves in four edges. A load or unload therefore takes four edges a bit, and
+ends with ``shift_phase`` back at 0. With ``scan_en`` low every group takes
+every edge and ``shift_phase`` holds.
+
+``scan_en`` changes only in a cycle without a ``test_clk`` pulse, at most 6 ns
+into it, and the next cycle has no pulse either. The first shift or capture
+edge therefore comes two periods after the cycle of the change, which gives
+``scan_en`` 34 ns to reach the 8,768 scan-enable pins and the four group-gate
+enables, and the last edge before the change comes at least a period ahead
+of it. ``capture`` mode times exactly this, with a two-cycle multicycle from
+``scan_en``, and the scan shift simulation gives this spacing and fails on any
+other.
+
+========================= =========== =============== ===================
+step                      ``scan_en`` ``shift_phase`` ``test_clk`` pulses
+========================= =========== =============== ===================
+after reset               0           0               none needed
+raise ``scan_en``         0 to 1      0               none for 2 cycles
+load, 4 edges a bit       1           0, 1, 2, 3, ... one a cycle
+lower ``scan_en``         1 to 0      0               none for 2 cycles
+capture                   0           0 (held)        one or more
+raise ``scan_en``, unload 0 to 1      0               none for 2 cycles
+========================= =========== =============== ===================
 
 Sample port
 -----------

@@ -415,33 +415,73 @@ core supply pair and one I/O supply pair.
 No SRAM is rotated by 90 degrees. Their signal pins lie along one long edge
 on Metal2 and their supply pins are vertical Metal4 stripes, which the
 horizontal Metal5 straps must cross. Each macro is placed R0 or mirrored so
-that its pin edge faces the logic that uses it most.
+that its pin edge faces the logic that uses it most, except ``u_out_mem``,
+whose pins face south while the packet builder lands about 650 um away.
 
 ==================== ============================================ ==========================================
-region               contents                                     reason
+row                  SRAMs                                        reason
 ==================== ============================================ ==========================================
 north row, flush     ``u_ref_mem0..3``, pins facing south         128 of the 160 reference bits a cycle
-with the top edge                                                 face the multipliers directly
-fit band, about      fit engine, multipliers nearest the          shortest path from the reference pins
-420 um tall          reference pins
-middle row           ``u_ref_mem4`` at the centre and             the fifth lane and the state memory face
-                     ``u_state_mem`` east of it, both mirrored    the fit band from below. The fit engine
-                     with pins north. ``u_dump_mem`` at the west  reads only nine ring words a fit.
-                     end, pins south
-centre and south     the channels, one region each, side by side  the sample broadcast and the NCO commands
-                                                                  reach all of them
-west, below the      ``sample_port`` and its FIFO                 faces the sample pads
-middle row
-east, south half     ``u_out_mem``, host shells, parser, builder  beside the host pads
-south centre         TAP, BIST controller, ``shift_phase``, test  beside the test pads
-                     clock muxes and gates
+with the top edge                                                 face the fit engine below them
+middle row, 420 um   ``u_ref_mem4`` at the centre and             the fifth lane and the state memory face
+below the north row  ``u_state_mem`` east of it, both mirrored    the band between the rows from below. The
+                     with pins north. ``u_dump_mem`` at the west  fit engine reads only nine ring words a
+                     end, pins south                              fit.
+east, south half     ``u_out_mem``, flush with the east edge,     beside the host pads
+                     pins south
 ==================== ============================================ ==========================================
 
-A BIST collar sits beside each SRAM. The north row is 4 x 416.64 = 1,666.56 um
-wide and 336.46 um tall, the fit band takes the next 420 um, and the middle
-row (596.48 + 416.64 + 416.64 = 1,429.76 um wide) ends about 1,093 um below
-the top edge. That leaves about 700 um of full-width rows for the channels and
-the south-side logic.
+Each SRAM has a 20 um halo with no rows in it. The north row is 4 x 416.64 =
+1,666.56 um wide and 336.46 um tall, the band below it is 420 um tall, and
+the middle row (596.48 + 416.64 + 416.64 = 1,429.76 um wide) ends about
+1,093 um below the top edge. That leaves about 700 um of full-width rows in
+the south.
+
+The flow builds no unit regions, fences or groups. Only the SRAMs are placed
+by script. Every standard cell is placed by one timing- and routability-driven
+global placement at a target density of 0.65, so each unit lands where its
+nets to the SRAMs, the pads and the other units pull it. The scan chains are
+then stitched by location, and repair and detailed placement move cells only
+locally.
+
+``make floorplan-check`` reports where each unit landed: its cells, their
+bounding box, the centroid of the cell centres, and the distance from the
+centroid to the pin edge of each SRAM that the unit drives or reads directly.
+It fails only when a unit matches no cell. ``make units-picture`` draws the
+placed cells coloured by unit. On the placed design of the layout of commit
+``9930eff`` (um from the die origin):
+
+=============== ========== ========================= ============ ===================================================================
+unit            cells      bounding box              centroid     SRAM pin edge from the centroid
+=============== ========== ========================= ============ ===================================================================
+channel 0       3,610      (445, 446) (1423, 1678)   (648, 829)
+channel 1       3,604      (382, 420) (1482, 1739)   (1034, 809)
+channel 2       3,624      (409, 427) (1451, 1758)   (834, 819)
+channel 3       3,599      (458, 446) (1750, 1709)   (1247, 823)
+fit engine      29,603     (488, 843) (2214, 1864)   (1483, 1531) ``u_ref_mem4`` 61, ``u_state_mem`` 91, ``u_ref_mem0..3`` 359 to 773
+packet parser   2,082      (465, 907) (1644, 1864)   (909, 1373)  ``u_ref_mem4`` 209, ``u_ref_mem0..3`` 516 to 1,036
+packet builder  3,323      (643, 650) (2150, 1629)   (1209, 1014) ``u_dump_mem`` 409, ``u_out_mem`` 655
+host rx         446        (1578, 665) (2221, 1051)  (1708, 928)
+host tx         711        (1800, 699) (2063, 1111)  (1959, 1038)
+dump writer     551        (618, 461) (1460, 1017)   (1080, 764)  ``u_dump_mem`` 596
+sample port     400        (1164, 782) (1689, 892)   (1574, 834)
+BIST controller 302        (1364, 1108) (2156, 1705) (1945, 1360)
+TAP             278        (1547, 888) (1866, 1225)  (1784, 1180)
+BIST collars    211 to 228                                        own SRAM 107 to 1,189
+=============== ========== ========================= ============ ===================================================================
+
+The channels land side by side in the south, west to east in the order 0,
+2, 1, 3, each as a block about 250 um wide. Part of each channel's cells
+lies in a mixed strip along the west edge beside ``u_dump_mem``, which is
+why the bounding boxes overlap. The fit engine's centroid lies in the band
+between the SRAM rows, but it also fills the area east of ``u_state_mem``
+below the middle row. The sample port lands east of the centre, not beside
+the sample pads in the west, and the TAP lands in the east centre, not beside
+the test pads. The collars of ``u_ref_mem3`` and ``u_state_mem`` sit within
+about 140 um of their SRAMs, but those of ``u_ref_mem0`` and ``u_ref_mem1``
+gather in the northeast with the BIST controller, 1,189 and 798 um from their
+SRAMs. About 9,800 repair and scan buffers and top-level cells belong to no
+unit.
 
 The ``clk`` pad is at the southwest corner, but the clock's sinks are centred
 on the middle of the core. A trunk on wide wires carries the clock from the
@@ -459,8 +499,7 @@ The NCO phase adds and the accumulator adds are loops that must close in
 one cycle. Because strobes are at least two cycles apart, each NCO adds its
 low 16 bits on the strobe cycle and its high 16 bits with the carry on the
 next, and each tap's single adder serves Q on one cycle and I on the next.
-The accumulators and dump registers run on clocks gated by the strobe, and
-each channel's logic is kept inside its own region.
+The accumulators and dump registers run on clocks gated by the strobe.
 
 Power
 -----
@@ -589,6 +628,25 @@ core       (381.60, 381.78) to (2223.84, 2226.42) 1,842.24 x 1,844.64
 
 The die is set by the core. The pads alone would need 2,515 um.
 
+Since the freeze the floorplan stage no longer sizes the core from the cell
+area. It takes this die and core as fixed settings (``DIE_SIDE``,
+``CORE_WIDTH`` and ``CORE_HEIGHT`` in the Makefile), stops if the pads or
+the core ring would not fit, and reports the starting utilization against
+them (52.9% of cells and SRAMs). The specification holds the die to at most
+6,786,025 um2, which is this 2,605 um square.
+
+Planned size
+~~~~~~~~~~~~
+
+We planned about 33,000 cells at six channels. The first synthesis gave
+58,287 cells at four channels (``make synth``, ``runs/first_synthesis.rst``),
+so the planned size was corrected to about 58,300 at four channels, and the
+specification's cell limit is twice that, 116,000. The cause is the fit
+engine. It synthesizes to about 29,700 cells against the 12,500 planned, and
+its correlator's 18 multipliers alone take about 10,700, a size the plan
+fixes (``runs/fit_area.rst``). Each channel also came to about 3,800 cells
+instead of 2,800.
+
 SRAM read margin
 ~~~~~~~~~~~~~~~~
 
@@ -653,8 +711,11 @@ Static drop is proportional to current. The limit of 2% at 1.25 times the
 peak functional power therefore becomes 2% / 1.25 = 1.6% at the peak power
 itself. That is the locked limit, checked with the activity of the
 testbench's peak workload (``test=workload``, with all channels tracking at
-the widest search and raw taps streaming). The design is flat, so the whole
-limit belongs to this level. Each of the eight core supply pads joins the
+the widest search and raw taps streaming). The design is flat, so inside the
+chip the whole limit belongs to this level. The drops of the package and the
+board add to the chip's, so the 2% is shared with them: the chip's grid keeps
+0.5% and leaves 1.5% to the package and board (Tarboro-MEDLL integration,
+Supplies). Each of the eight core supply pads joins the
 core ring: the east and west ones through the grid generator's pad straps,
 the north and south ones through 10 um straps that the grid stage draws on
 TopMetal2 (VDD) and TopMetal1 (VSS), because a strap on either metal there
