@@ -18,6 +18,10 @@ CODE_PERIOD = 40960
 MAX_EPOCH = 43008
 NOMINAL_CODE_FREQ = 429077299
 SLOW_CODE_FREQ = 386169569
+NEAR_TIE_LOW = 506
+NEAR_TIE_HIGH = 517
+NEAR_TIE_NORM = 0xC000
+NEAR_TIE_FLOOR = 0xA000
 
 
 def write_lines(name, lines, comment=''):
@@ -70,10 +74,11 @@ def write_fits(name, lines, comment):
     write_lines(name, ['%096x' % len(lines)] + lines, comment)
 
 
-def fit_config(table_lo, table_hi):
+def fit_config(table_lo, table_hi, norm_floor=1024):
     """The testbench's GLOBAL_CONFIG: the fit model's usual values, its own table range and a
     direct-path threshold of 4096, above the noise paths of these signals."""
-    return fit.Config(table_lo=table_lo, table_hi=table_hi, amp_threshold=4096)
+    return fit.Config(table_lo=table_lo, table_hi=table_hi, norm_floor=norm_floor,
+                      amp_threshold=4096)
 
 
 def closed_loop(samples, channel, config, generation, window_code, settings, table, epochs):
@@ -209,6 +214,78 @@ def refused_load(table, samples):
     write_fits('refused_load_fits.hex', fits, 'channel 0 (W 16), table 448 to 576 with entry 448 blank')
 
 
+def tie_scores(top, m_i, m_q):
+    """Score of 12-bit reference values, and the score with 2 taken off the I product of tap 6
+    where that product has bit 1 set."""
+    c_i = sum(t * m for t, m in zip(top, m_i))
+    c_q = sum(t * m for t, m in zip(top, m_q))
+    lowered = c_i - 2 if (top[6] * m_i[6]) & 2 else c_i
+    return fit.score(c_i, c_q), fit.score(lowered, c_q)
+
+
+def near_tie_references(m_i, m_q):
+    """Reference values for the near tie, found by walking taps 0 and 8 of a scaled copy of the
+    I mantissas."""
+    offsets = sorted(((j, k) for j in range(-64, 65) for k in range(-64, 65)),
+                     key=lambda pair: (abs(pair[0]) + abs(pair[1]), pair))
+    base = [round(1.4 * m) for m in m_i]
+
+    # higher entry: one score above its lowered score
+    for j, k in offsets:
+        high = list(base)
+        high[0] += j
+        high[8] += k
+        score, lowered = tie_scores(high, m_i, m_q)
+        if lowered != score:
+            break
+    else:
+        raise RuntimeError('no reference value puts the I sum next to a score step')
+
+    # lower entry: the lowered score, with bit 1 of its own tap 6 product clear
+    low = list(high)
+    low[6] += next(step for step in (1, -1, 2, -2) if not ((high[6] + step) * m_i[6]) & 2)
+    for j, k in offsets:
+        trial = list(low)
+        trial[0] += j
+        trial[8] += k
+        if tie_scores(trial, m_i, m_q) == (lowered, lowered):
+            return high, trial
+    raise RuntimeError('no reference value gives the lower entry the lowered score')
+
+
+def near_tie(table, samples):
+    """Channel 0 on the reconfigure signal, choosing between two loaded entries one score apart.
+
+    The scorer drops the low 8 bits of each correlator sum, so a slip of a few units in the I
+    sum shows only at a near tie. With a norm floor of 0xA000 only the loaded entries 506 and
+    517 (norm 0xC000) are candidates, so paths 1 and 2 keep their starting delays and path 0
+    sees the bare taps in both passes. Entry 517 scores one above entry 506, and its I sum lies
+    just above a multiple of 256 with bit 1 of the tap 6 product set, so losing that bit ties
+    the two and entry 506 wins as the lower delay. The fit's delay then tells the two apart.
+    The run has configured channel 0 six times before, so the fit carries generation 7.
+    """
+    config = ChannelConfig(prn=12, carrier_freq=0, code_freq=NOMINAL_CODE_FREQ,
+                           code_phase=channel_code_phase(0.0), test_epoch=True)
+    dump = run_channel(samples[:TEST_EPOCH + 2000], config, {}, 7)[0]
+    m_i, m_q, _ = fit.block_scale([tap[0] for tap in dump.taps], [tap[1] for tap in dump.taps])
+    high, low = near_tie_references(m_i, m_q)
+
+    loaded = list(table)
+    loaded[NEAR_TIE_HIGH] = ([v << 4 for v in high], NEAR_TIE_NORM)
+    loaded[NEAR_TIE_LOW] = ([v << 4 for v in low], NEAR_TIE_NORM)
+    lines = ['%08x' % 2]
+    lines += ['%04x%040x' % (d, reftable.entry_word(loaded[d])) for d in (NEAR_TIE_LOW, NEAR_TIE_HIGH)]
+    write_lines('near_tie_entries.hex', lines, 'count, then {entry, word} for the near tie')
+
+    dumps, fits = closed_loop(samples, 0, config, 7, 0, fit_config(448, 576, NEAR_TIE_FLOOR),
+                              loaded, 1)
+    delay = (int(fits[0], 16) >> 304) & 0x3FF
+    assert delay == NEAR_TIE_HIGH, 'near tie: path 0 took entry %d' % delay
+    write_taps('near_tie_taps.hex', dumps, 'channel 0, generation 7, epoch 0')
+    write_fits('near_tie_fits.hex', fits,
+               'channel 0 (W 16), table 448 to 576, entries 506 and 517 loaded, norm floor 0xA000')
+
+
 def malformed_stream():
     """Good and bad packets from the host model, so that its CRC and the chip's must agree.
 
@@ -247,6 +324,7 @@ def main():
     flip(table)
     samples = reconfigure(table)
     refused_load(table, samples)
+    near_tie(table, samples)
     return 0
 
 

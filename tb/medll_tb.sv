@@ -1389,6 +1389,7 @@ module medll_tb;
     wait_sent();
     expect_status("load with channels off", 0, 2, 0, 0, 0, 0, 0);
     load_while_fitting();
+    near_tie_fit();
     fit_overload();
   endtask
 
@@ -1453,6 +1454,54 @@ module medll_tb;
     sample_length = 0;
     clear_flags(8'hFF, 1'b0);
     expect_status("entry 448 restored", 0, 3, 0, 0, 0, 0, 0);
+  endtask
+
+  // Two loaded entries, 506 and 517, are the only ones above a norm floor of 0xA000, and 517
+  // scores one above 506. Its I sum lies just above a multiple of 256, so a correlator sum a few
+  // units low ties the two, and the fit then takes 506. The scorer drops the low 8 bits of each
+  // sum, so elsewhere such a slip does not reach the pins.
+  task automatic near_tie_fit();
+    logic [175:0] entries [0:7];
+    int count;
+    int first_taps;
+    int first_fits;
+    load_samples("tests/cases/reconfigure_samples.hex");
+    load_expected_taps("tests/cases/near_tie_taps.hex");
+    load_expected_fits("tests/cases/near_tie_fits.hex");
+    if (!file_exists("tests/cases/near_tie_entries.hex"))
+      fail("case file tests/cases/near_tie_entries.hex is missing; run model/cases.py");
+    if (error_count != 0) return;
+    $readmemh("tests/cases/near_tie_entries.hex", entries);
+    count = int'(entries[0][31:0]);
+
+    // loaded entries and a raised norm floor
+    global_config(1'b1, 1'b1, 16'hA000);
+    for (int n = 1; n <= count; n++) send_ref_word(int'(entries[n][175:160]), entries[n][159:0], 1'b1);
+    wait_sent();
+
+    // one fit on the file, against the model
+    first_taps = taps_matched;
+    first_fits = fits_matched;
+    stop_samples();
+    configure_channel(0, 1'b1, 1'b0, 1'b1, 0, 12, 32'h0, NOMINAL_CODE_FREQ, 4);
+    wait_clk(2000);
+    start_file_samples();
+    clear_flags(8'hFF, 1'b0);
+    wait_sample(sample_offset + TEST_EPOCH + 50);
+    wait_us(40.0);
+    if (taps_matched != first_taps + expected_tap_count)
+      fail($sformatf("near tie: %0d of %0d model dumps seen and equal", taps_matched - first_taps, expected_tap_count));
+    if (fits_matched != first_fits + expected_fit_count)
+      fail($sformatf("near tie: %0d of %0d model fits seen and equal", fits_matched - first_fits, expected_fit_count));
+
+    // table and floor restored
+    configure_channel(0, 1'b0);
+    for (int n = 1; n <= count; n++) send_ref_entry(int'(entries[n][175:160]));
+    wait_sent();
+    global_config(1'b1, 1'b1);
+    sample_length = 0;
+    clear_flags(8'hFF, 1'b0);
+    expect_status("near tie end", 0, 3, 0, 0, 0, 0, 0);
   endtask
 
   // Normal epochs of about 5,040 samples on every channel at W = 256 are shorter than four fits,
