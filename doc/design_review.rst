@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before design work started, by reading it against the
 requirements and the kit data. The review worked concrete cases through the
 plan and recomputed its budgets. A second review of the plan, after the
-decisions on ports, resets and channel behaviour, added cases 14 to 18. Every
-fix below is in the specification. Each row names the test or run that covers
+decisions on ports, resets and channel behaviour, added cases 14 to 18.
+Cases 19 to 30 came from a review of the first full pass before hand-off, and
+from the closure runs that followed it. Every fix below is in the
+specification or the flow. Each row names the test or run that covers
 the case. The bench runs and model tests named here pass on the RTL of
 commit ``8cb1477``, and the synthesis, placement, routing and closure runs
 have records in ``runs/``.
@@ -173,3 +175,112 @@ have records in ``runs/``.
      - Shift IR drop is computed per phase with that phase's activity and the
        worst phase is held to 2%.
      - ``make shift-ir``
+   * - 19
+     - The drop analysis' feed points were written by hand from the placed
+       database, so the last whole run read the first layout's points (0.256%
+       in the whole run against 0.194% with the final straps).
+     - medium
+     - ``make signoff`` writes ``signoff/medll.power.toml`` from the final
+       layout before the sign-off command.
+     - ``make signoff``; the record of the closure runs
+   * - 20
+     - ``scan_en`` was held by case analysis in every mode, yet it changes
+       twice a pattern and drives 8,768 scan-enable pins and the four group-
+       gate enables, so no path from it was timed.
+     - high
+     - The tester protocol (Tarboro-MEDLL ports, packets and registers, Scan
+       protocol) changes ``scan_en`` in a cycle without a ``test_clk`` pulse,
+       two periods before the next edge, with ``shift_phase`` at 0.
+       ``capture`` mode times it with a two-cycle multicycle.
+     - sign-off's timing in ``capture`` mode; ``make check-scan-shift``,
+       which asserts the spacing and the phase; the four ``bad_scan_en_*``
+       inputs of ``make check-bad-inputs``
+   * - 21
+     - Shift-mode hold and shift IR drop were checked at one corner only.
+     - medium
+     - Shift hold runs per group at the slow and fast corners, each in a
+       session of its own, and the shift drop per phase at the typical and
+       slow corners, each against its own supply.
+     - ``make shift-hold``, ``make shift-ir``
+   * - 22
+     - BIST was shown to fail on one memory only, and no run of the top-level
+       bench could see a BIST fail.
+     - medium
+     - A stuck-bit case for each SRAM kind checks the memory and address that
+       the TAP reports. A ``[[fault]]`` entry plants a stuck bit in the state
+       memory, and the bench's ``bist`` run fails on it.
+     - ``make check-bist-netlist``, ``make check-bad-inputs``; sign-off's
+       faults check
+   * - 23
+     - Seven mutants survived the bench.
+     - medium
+     - Better tests: a packet in shift mode (group gate enable), a dump in
+       capture mode with the sample clock stopped (sample bypass select), the
+       STATUS answer's timing during a BIST run (settle count), and a near
+       tie in the fit scan (correlator product bit). Three remain, each with
+       its reason below (rows 24 to 26).
+     - sign-off's mutants check, ``test=bist``, ``test=refusals``
+   * - 24
+     - Mutant: ``A_REN`` of ``u_out_mem`` held high, so a write also loads
+       its word into the macro's output.
+     - low
+     - None, because no pin can see it. A read is issued on an edge with no
+       write pending, the wrapper's register holds the word an edge later,
+       and ``out_word`` takes it on the next edge, the same edge on which an
+       earlier write's word would reach the wrapper. BIST reads use
+       ``A_BIST_REN``.
+     - equivalent by inspection; stays a survivor of the mutants check
+   * - 25
+     - Mutant: the scorer's ``delay_1_q`` loads during a clear (a BIST run)
+       instead of holding.
+     - low
+     - None, because no pin can see it. The clear zeroes the keep, last and
+       merge bits, which stay low for two edges after it, so the registers
+       are reloaded with the same values before anything reads them.
+     - equivalent by inspection; stays a survivor of the mutants check
+   * - 26
+     - Mutant: the dump collar's mismatch tied low, so BIST passes a faulty
+       ``u_dump_mem``.
+     - medium
+     - None in the design. It shows only with a faulty SRAM, which the sign-
+       off bench, on the kit's healthy models, cannot have. The netlist BIST
+       check's dump case catches it.
+     - ``make check-bist-netlist`` (``bist_stuck_dump``); stays a survivor of
+       the mutants check
+   * - 27
+     - Timing figures were quoted without their paths, and 31,615 of 76,630
+       endpoints were excepted with no record of by what.
+     - medium
+     - ``make reports`` writes the worst three setup and hold paths of each
+       mode at both corners, the slack by path group, the slew, capacitance
+       and fanout checks, and the excepted endpoints by constraint line, and
+       an excerpt of them goes to ``runs/``.
+     - ``make reports``; the record of the closure runs
+   * - 28
+     - The plan's unit regions existed only in the plan.
+     - low
+     - The plan now says what the flow does (one global placement, no
+       regions), the floorplan check reports where each unit landed, and
+       ``make units-picture`` draws the cells by unit.
+     - ``make floorplan-check``, ``make units-picture``
+   * - 29
+     - The README's picture showed only the top-metal grid, and the channel
+       count had measured figures at four channels only.
+     - low
+     - The routed picture hides TopMetal1, TopMetal2 and the supply wiring
+       and labels the SRAMs. Synthesis at four to seven channels (``make
+       synth NUM_CHANNELS=N``) is recorded, and four channels stay.
+     - ``make routed-picture``; ``runs/first_synthesis.rst``
+   * - 30
+     - The flow timed its wires unlike sign-off: the cut layers at a tenth of
+       the technology LEF's resistance, the slow corner's capacitance without
+       sign-off's factor of 1.12, and the ECO's SRAM leads with both corners
+       loaded (0.1 ns off the one-corner figure). The clean rebuild then
+       missed one slew, one capacitance and the clock skew (0.721 ns).
+     - high
+     - Every stage takes the LEF's cut resistances, extracted wires are read
+       at each corner with sign-off's factors, global-route repair keeps 15%
+       in hand, and the ECO stage measures leads and skew with the slow
+       corner alone, repairs slew and capacitance on extracted wires, and
+       trims the skew.
+     - the closure record; sign-off's electrical check; ``make clock-report``
