@@ -448,27 +448,27 @@ locally.
 bounding box, the centroid of the cell centres, and the distance from the
 centroid to the pin edge of each SRAM that the unit drives or reads directly.
 It fails only when a unit matches no cell. ``make units-picture`` draws the
-placed cells coloured by unit. On the placed design of the layout of commit
-``9930eff`` (um from the die origin):
+placed cells coloured by unit. On the placed design of the release layout,
+the clean rebuild of commit ``596be00`` (um from the die origin):
 
-=============== ========== ========================= ============ ===================================================================
-unit            cells      bounding box              centroid     SRAM pin edge from the centroid
-=============== ========== ========================= ============ ===================================================================
-channel 0       3,610      (445, 446) (1423, 1678)   (648, 829)
-channel 1       3,604      (382, 420) (1482, 1739)   (1034, 809)
-channel 2       3,624      (409, 427) (1451, 1758)   (834, 819)
-channel 3       3,599      (458, 446) (1750, 1709)   (1247, 823)
-fit engine      29,603     (488, 843) (2214, 1864)   (1483, 1531) ``u_ref_mem4`` 61, ``u_state_mem`` 91, ``u_ref_mem0..3`` 359 to 773
-packet parser   2,082      (465, 907) (1644, 1864)   (909, 1373)  ``u_ref_mem4`` 209, ``u_ref_mem0..3`` 516 to 1,036
-packet builder  3,323      (643, 650) (2150, 1629)   (1209, 1014) ``u_dump_mem`` 409, ``u_out_mem`` 655
-host rx         446        (1578, 665) (2221, 1051)  (1708, 928)
-host tx         711        (1800, 699) (2063, 1111)  (1959, 1038)
-dump writer     551        (618, 461) (1460, 1017)   (1080, 764)  ``u_dump_mem`` 596
-sample port     400        (1164, 782) (1689, 892)   (1574, 834)
-BIST controller 302        (1364, 1108) (2156, 1705) (1945, 1360)
-TAP             278        (1547, 888) (1866, 1225)  (1784, 1180)
-BIST collars    211 to 228                                        own SRAM 107 to 1,189
-=============== ========== ========================= ============ ===================================================================
+=============== =============== ========================= ============ ===================================================================
+unit            cells           bounding box              centroid     SRAM pin edge from the centroid
+=============== =============== ========================= ============ ===================================================================
+channel 0       3,610           (446, 442) (1430, 1675)   (649, 830)
+channel 1       3,603           (406, 420) (1419, 1743)   (1034, 810)
+channel 2       3,624           (407, 423) (1445, 1761)   (833, 822)
+channel 3       3,601           (460, 442) (1742, 1709)   (1244, 822)
+fit engine      29,669          (483, 854) (2216, 1867)   (1486, 1530) ``u_ref_mem4`` 60, ``u_state_mem`` 88, ``u_ref_mem0..3`` 360 to 777
+packet parser   2,083           (462, 930) (1647, 1867)   (911, 1371)  ``u_ref_mem4`` 208, ``u_ref_mem0..3`` 519 to 1,035
+packet builder  3,327           (652, 650) (2135, 1652)   (1211, 1015) ``u_dump_mem`` 409, ``u_out_mem`` 653
+host rx         446             (1572, 866) (1872, 1047)  (1712, 929)
+host tx         712             (1791, 699) (2068, 1108)  (1956, 1035)
+dump writer     552             (619, 457) (2029, 1300)   (1080, 766)  ``u_dump_mem`` 594
+sample port     399             (1157, 782) (1685, 892)   (1579, 833)
+BIST controller 302             (1685, 1168) (2147, 1712) (1942, 1358)
+TAP             278             (1522, 843) (1864, 1225)  (1784, 1179)
+BIST collars    211 to 228 each                                        own SRAM 110 to 1,189
+=============== =============== ========================= ============ ===================================================================
 
 The channels land side by side in the south, west to east in the order 0,
 2, 1, 3, each as a block about 250 um wide. Part of each channel's cells
@@ -479,8 +479,8 @@ below the middle row. The sample port lands east of the centre, not beside
 the sample pads in the west, and the TAP lands in the east centre, not beside
 the test pads. The collars of ``u_ref_mem3`` and ``u_state_mem`` sit within
 about 140 um of their SRAMs, but those of ``u_ref_mem0`` and ``u_ref_mem1``
-gather in the northeast with the BIST controller, 1,189 and 798 um from their
-SRAMs. About 9,800 repair and scan buffers and top-level cells belong to no
+gather in the northeast with the BIST controller, 1,189 and 795 um from their
+SRAMs. About 9,900 repair and scan buffers and top-level cells belong to no
 unit.
 
 The ``clk`` pad is at the southwest corner, but the clock's sinks are centred
