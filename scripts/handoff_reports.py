@@ -244,6 +244,8 @@ def timing_tables(folder, mode, corner):
             paths[fields[3]].append((fields[4], fields[5], fields[6], fields[7], number(fields[8], where)))
         elif fields[0] == "worst" and len(fields) == 7 and fields[1:3] == [mode, corner] and fields[3] in paths:
             worst[fields[3]] = (number(fields[4], where), fields[5])
+        elif fields[0] == "scan_en" and len(fields) == 7 and fields[1:3] == [mode, corner] and fields[3] in paths:
+            number(fields[5], where)
         elif fields[0] != "electrical":
             fail(f"{where} is not a line of a timing table: {line!r}")
     for side, found in paths.items():
@@ -337,6 +339,21 @@ def excerpt(args):
     for (mode, corner), ((setup, setup_group), setup_tns, (hold, hold_group), hold_tns) in summaries.items():
         body.append([mode, corner, f"{setup:.4f}", setup_group, f"{setup_tns:.4f}", f"{hold:.4f}", hold_group, f"{hold_tns:.4f}"])
     out += simple_table(["mode", "corner", "setup (ns)", "setup group", "setup TNS", "hold (ns)", "hold group", "hold TNS"], body)
+
+    # scan_en in capture mode
+    body = []
+    for corner in CORNERS:
+        table = folder / f"timing_capture_{corner}.tsv"
+        found = {fields[3]: fields for fields in (line.split("\t") for line in read(table).splitlines())
+                 if fields[0] == "scan_en"}
+        if set(found) != {"setup", "hold"}:
+            fail(f"{table} lacks the setup or hold line of the paths from scan_en")
+        for side in ("setup", "hold"):
+            fields = found[side]
+            body.append([corner, side, fields[4], f"{number(fields[5], table):.4f}", literal(fields[6])])
+    out += ["Paths from ``scan_en``", "----------------------", "",
+            "In ``capture`` mode ``scan_en`` is timed against the scan protocol's two-cycle multicycle.", ""]
+    out += simple_table(["corner", "check", "endpoints", "worst (ns)", "endpoint"], body)
 
     # excepted endpoints
     covers, totals, timed = exception_tables(folder)

@@ -85,6 +85,21 @@ foreach {side word} {max setup min hold} {
         [get_full_name [get_property [lindex $worst 1] endpoint]]] \t]
 }
 
+# scan_en in capture mode, against the scan protocol's two-cycle multicycle
+if {$mode eq "capture"} {
+    append_text $report "\nPaths from scan_en (two test_clk periods by the scan protocol)"
+    foreach {side word} {max setup min hold} {
+        set ends [find_timing_paths -from [get_ports scan_en] -path_delay $side -group_path_count 100000000 -endpoint_path_count 1]
+        if {![llength $ends]} {
+            error "timing_report: no $word path from scan_en in capture mode at $corner"
+        }
+        lassign [lindex [lsort -real -index 0 [lmap end $ends { list [get_property $end slack] $end }]] 0] slack end
+        set finish [get_full_name [get_property $end endpoint]]
+        append_text $report [format "%-6s %6d endpoints, worst %.4f ns at %s" $word [llength $ends] $slack $finish]
+        puts $out [join [list scan_en $mode $corner $word [llength $ends] [format %.4f $slack] $finish] \t]
+    }
+}
+
 # slew, capacitance and fanout: every violator, then the worst pin of each
 append_text $report "\nSlew, capacitance and fanout limits"
 set counts [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
