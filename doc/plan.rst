@@ -540,6 +540,14 @@ passes from one group's tree to another does so through a lockup latch
 (``sg13g2_dllrq_1``). Functional clock gates take ``scan_en`` on their test
 enable. The TAP is not scanned.
 
+``scan_en`` drives 8,768 scan-enable pins, the four group-gate enables and
+``shift_phase``, and it changes twice a pattern. The tester changes it in a
+cycle without a ``test_clk`` pulse, with ``shift_phase`` at 0, and gives the
+next edge two periods later (Tarboro-MEDLL ports, packets and registers,
+Scan protocol). ``capture`` mode times its paths against that spacing with a
+two-cycle multicycle, whose proof is the scan shift simulation's assertion
+on every change.
+
 In the RTL every core flop is clocked by group 0's gate output. The flow
 assigns flops to groups 1 to 3 by location after placement. All four gates
 pass every edge in functional mode, so the assignment does not change the
@@ -699,10 +707,15 @@ than their registers on purpose, so the spread over every sink stays within
 extracted wires, with the SRAM clock pins counted as sinks. Insertion counts
 from the pad's outside pin, where the board's clock arrives about 2 ns after
 its edge at the slow corner, since the board's input model drives about 1.9 pF there.
-On the final layout the insertion is 2.809 ns, the skew 0.535 ns and every
-SRAM lead lies between 0.200 and 0.287 ns (``runs/closure.rst``). The leads
-are set by a stage after routing that measures them on extracted wires,
-because estimated and extracted leads differed by up to 0.1 ns.
+On the release layout the insertion is 2.995 ns, the skew 0.595 ns and every
+SRAM lead lies between 0.233 and 0.293 ns (``runs/handoff_closure.rst``).
+The leads are set by a stage after routing that measures them on extracted
+wires with the slow corner alone, because estimated and extracted leads
+differed by up to 0.1 ns, and so did leads measured with both corners
+loaded. The same stage holds the skew: the SRAM clock of ``u_ref_mem4``
+arrives late on its branch and its registers follow it by the lead, so the
+stage makes the clock buffers of the earliest sinks smaller until the spread
+is back within the budget.
 
 IR drop
 ~~~~~~~
@@ -732,8 +745,9 @@ the toggles by the phase in which they happen and runs the static drop
 analysis once per phase and rail, fed only at the eight pads. The clocks are
 taken out of the power analysis for this, since it would otherwise derive
 each gated clock from its gate's enable, which is high in the phase before
-the group's own edge. The drop is 0.3% or less in every phase
-(``runs/closure.rst``). The static figure does not depend much on the
+the group's own edge. The check runs at the typical corner, as sign-off's
+drop does, and at the slow corner against 1.08 V. On the release layout the
+drop is 0.21% or less in every phase at both (``runs/handoff_closure.rst``). The static figure does not depend much on the
 staggering. Its purpose is the peak current of one edge, which this script
 does not measure.
 
@@ -845,8 +859,10 @@ functional port and of the BIST port, plus ``A_BIST_EN``: 91 on each 1024x32
 
 That is 750 x 2 x 14.5 = 21,800 um2, or 34% of the budget, which leaves
 about 42,000 um2 for the other functional and shift-mode hold fixes. Shift
-hold must be met in every group. The hold-area script, still to come, will
-measure the total on the routed design.
+hold must be met in every group, at the slow and the fast corner. On the
+release layout ``make hold-area`` measures 1.25% of the cell area in hold
+cells (0.68% into SRAM pins), and ``make shift-hold`` +0.331 ns (slow) and
++0.091 ns (fast) in the worst group.
 
 Verification
 ------------
@@ -862,14 +878,21 @@ functional domain's reset alone (``reset_core``, ``reset_host``,
 ``reset_sample``), each followed by an access in the first cycle after it,
 ``malformed``, ``host_stall``, ``refusals``, ``sample_gap`` and ``bist``,
 which also resets the TAP alone in the middle of a shift and reads IDCODE
-right after. In ``refusals`` a reference load sent while a fit runs, with
+right after. ``bist`` also sends a packet in shift mode and takes a dump in
+capture mode with ``sample_clk`` stopped, so that a group gate or a clock
+mux select stuck in the wrong state is seen at the pins, and it times the
+answer to a STATUS request made during a BIST run. In ``refusals`` a
+reference load sent while a fit runs, with
 every channel already disabled, must be refused, and the next fit on the
 model's signal shows that only the load sent after the fit was written.
 That all five reference lanes take each entry in one cycle is not visible at
 the pins. An assertion bound into ``medll_core`` checks every write on the
 bench runs that load the table (``make check-ref-lanes``, in CI), since
 sign-off's bench may not reach inside the design, and it is seen to fail on
-writes that reach one lane a cycle late.
+writes that reach one lane a cycle late. ``refusals`` also fits a near tie
+that the low bits of one correlator product decide (``model.cases``). A
+stuck bit planted in the state memory (``tests/faults``) must make the
+``bist`` run fail, which sign-off's faults check confirms.
 
 The sign-off command checks equivalence, the crossings, timing in all three
 modes, the electrical rules, the power grid, DRC and LVS. The project's own

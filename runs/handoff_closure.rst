@@ -70,3 +70,53 @@ layout passed electrical, with setup +0.381 ns and hold +0.053 ns.
 What stays weak: the skew has 5 ps of margin, set by ``u_ref_mem4``'s late
 SRAM clock. A tree that gave that SRAM an earlier branch would remove the
 cause, and was not tried.
+
+Release layout
+--------------
+
+The release layout is a clean rebuild of commit ``596be00`` in an empty
+build folder. It came out equal to the layout above, stage by stage: the
+same ECO rounds, leads and skew. ``make signoff SIGNOFF_FLAGS=--record``
+(commit ``d1317d5``) wrote the feed points and the views from it, and the
+whole sign-off ended::
+
+    PASS  slack        57 of 57 items passed, 250 s
+    PASS  electrical   28 of 28 items passed, 246 s
+    PASS  ir           2 of 2 items passed, 1152 s
+    PASS  drc          3 of 3 items passed, 1646 s
+    PASS  lvs          27 of 27 items passed, 2158 s
+    PASS  mutants      2 of 2 items passed, 2355 s
+    PASS  faults       1 of 1 items passed, 40 s
+    SIGNOFF PASS medll: 30 passed; not applicable: lock, frozen, levels, record
+
+Lock was not applicable in that clone, which has no lock beside it. The own
+checks then stopped on a bad input that had stopped being bad: the tree
+before hold repair met shift hold at the fast corner (+0.022 ns worst), so
+it could no longer show the check failing. From commit ``5bc56ed`` that tree
+is reported only, and the placement before its tree, which misses by 4.1 to
+32.3 ns, is the bad input at both corners. ``make own-checks`` at that commit
+passed:
+
+======================== ======================================================
+own check                release layout
+======================== ======================================================
+clock report             insertion 2.995 ns, skew 0.595 ns, leads 0.233 to
+                         0.293 ns; the placement before its tree fails
+hold-cell area           1.25% (0.68% into SRAM pins); the padded tree fails
+shift hold, slow         +0.331 ns worst (``test_group1``)
+shift hold, fast         +0.091 ns worst (``test_host_group``)
+shift IR, typical        0.206% worst (phase 1, VSS); 16 times the activity fails
+shift IR, slow           0.209% worst (phase 1, VSS); 16 times the activity fails
+BIST, routed netlist     passes; a stuck bit in each SRAM kind reads back its
+                         memory and address
+four-state               passes on the routed netlist and the RTL
+scan shift               8 chains of 1,096, four ``scan_en`` changes with the
+                         protocol's spacing and ``shift_phase`` 0
+======================== ======================================================
+
+``make reports`` on the same layout gives the worst paths of each mode and
+corner, the paths from ``scan_en`` (setup +25.27 ns, hold +18.44 ns over
+8,792 endpoints) and the excepted endpoints by constraint line
+(``handoff_timing.rst``). Capture mode's two ``scan_en`` multicycles account
+for 17,584 of the 49,199 excepted endpoints, which sign-off counts the same
+way.

@@ -17,11 +17,21 @@ second whole sign-off        e5cf7a2   sign-off    +0.272  0      +0.015  0     
 strapped layout, lead stage  ee808e0   sign-off    +0.086  0      +0.047  0         3      1,110,498
 final layout                 9930eff   sign-off    +0.180  0      +0.066  0         0      1,111,792
 channel count, four ch.      2bafc9c   synthesis   -0.29   n/a    n/a     n/a       n/a    896,831
+clean rebuild, timing only   2bafc9c   sign-off    +0.207  0      +0.066  0         n/a    n/a
+wires as sign-off, ECO       c52b5df   ECO         n/a     n/a    n/a     0         n/a    n/a
+one-corner lead measure      487cd0a   ECO         n/a     n/a    n/a     0         n/a    n/a
+skew step, timing only       596be00   sign-off    +0.381  0      +0.053  0         n/a    1,106,583
+release layout, whole run    d1317d5   sign-off    +0.381  0      +0.053  0         0      1,106,583
 ===========================  ========  ==========  ======  =====  ======  ========  =====  =========
 
 Records: ``trial_synthesis.rst``, ``fit_area.rst``, ``first_synthesis.rst``,
-``placement.rst``, ``routing.rst``, ``closure.rst``. Synthesis slack is the synthesis tool's estimate of the
-layout.
+``placement.rst``, ``routing.rst``, ``closure.rst``, ``handoff_closure.rst``,
+``handoff_timing.rst``. Synthesis slack is the synthesis tool's estimate of the
+layout. The rows from ``2bafc9c`` on are clean rebuilds; the ECO rows were
+judged by the clock report (skew 0.721 ns, then 0.601 ns, then 0.595 ns).
+The release layout's build was started at ``596be00``; the whole run and the
+release run were made at the later commits named in the README, which change
+no stage's inputs.
 
 (1) Run on the working RTL just before commit ``e087bfd``, with six
 channels and the fit engine as first written; not repeatable from a commit.
