@@ -120,3 +120,8 @@ corner, the paths from ``scan_en`` (setup +25.27 ns, hold +18.44 ns over
 (``handoff_timing.rst``). Capture mode's two ``scan_en`` multicycles account
 for 17,584 of the 49,199 excepted endpoints, which sign-off counts the same
 way.
+
+The release run, ``signoff run signoff/medll.toml --release`` from the
+repository at commit ``5bc56ed`` on the same layout, compared the lock and
+the record as well and ended ``SIGNOFF PASS medll: 32 passed; not
+applicable: frozen, levels`` (``signoff_excerpt.txt``).
