@@ -119,8 +119,8 @@ endpoints, unmatched constraints, legal macros, connected supplies), the
 proof that the globally placed netlist equals the RTL, the floorplan, unit
 and scan rule check, sign-off's early run on the placed design, the own BIST,
 four-state and scan shift simulations with their bad inputs, and the
-reference lane assertion with its bad input. It took 30 minutes with eight
-threads in a clean clone of commit `dee1250`, on a loaded machine.
+reference lane assertion with its bad input. It passed in 12 minutes with
+eight threads in a clean clone of commit `52c91e6`, with an empty `HOME`.
 
 `make signoff` builds the chip to GDS (about 30 minutes with eight threads),
 writes the drop analysis' feed points and the views from that layout, runs
