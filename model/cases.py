@@ -23,6 +23,10 @@ NEAR_TIE_HIGH = 517
 NEAR_TIE_NORM = 0xC000
 NEAR_TIE_FLOOR = 0xA000
 
+# The RTL takes 4 to 7 channels (fit_sequencer.sv refuses more), and one set of case files
+# serves every channel count, so records that every channel gets are written for seven.
+MAX_CHANNELS = 7
+
 
 def write_lines(name, lines, comment=''):
     path = CASES / name
@@ -113,8 +117,10 @@ def multipath(table):
     700 Hz. Channel 3 finds the far echo near entry 750, so its next windows run past entry 957
     into the table's end, where the norm floor must skip every candidate. Channel 0 runs PRN 2
     on the same samples at generation 5, with a Doppler of -1,600 Hz on both NCOs, so that the
-    carries between their halves are exercised. The workload run plays the same file on every
-    channel.
+    carries between their halves are exercised. Channels 4 to 6, where the chip has them, track
+    the signal at W = 16, 32 and 64 from code phases one, two and three quarter chips past the
+    signal's, so that each loads its code generator's quarter steps; the run matches the records
+    of its own channels. The workload run plays the same file on every channel (see workload()).
     """
     spec = SignalSpec(prn=7, code_phase=0.0, doppler=0.0,
                       paths=[Path(0.0, 1.0, 0.0), Path(0.3, 0.5, 1.0), Path(1.0, 0.4, 2.0)],
@@ -134,6 +140,10 @@ def multipath(table):
                                         test_epoch=True)),
                 (3, 1, 4, ChannelConfig(prn=7, carrier_freq=0, code_freq=NOMINAL_CODE_FREQ,
                                         code_phase=on_signal, test_epoch=True)))
+    channels += tuple((channel, 1, channel - 4,
+                       ChannelConfig(prn=7, carrier_freq=0, code_freq=NOMINAL_CODE_FREQ,
+                                     code_phase=on_signal + channel - 3, test_epoch=True))
+                      for channel in range(4, MAX_CHANNELS))
     dumps = []
     fits = []
     for channel, generation, window_code, config in channels:
@@ -141,9 +151,38 @@ def multipath(table):
                                                   generation, window_code, settings, table, 3)
         dumps += channel_dumps
         fits += channel_fits
-    write_taps('multipath_taps.hex', dumps, 'channels 0 (generation 5) and 1 to 3 (generation 1), epochs 0 to 2')
+    write_taps('multipath_taps.hex', dumps,
+               'channels 0 (generation 5) and 1 to 6 (generation 1), epochs 0 to 2')
     write_fits('multipath_fits.hex', fits,
-               'channels 0 (W 32), 1 (W 64), 2 (W 128) and 3 (W 256), table 320 to 1023')
+               'channels 0 (W 32), 1 (W 64), 2 (W 128), 3 (W 256) and 4 to 6 (W 16 to 64), '
+               'table 320 to 1023')
+    return samples
+
+
+def workload(table, samples):
+    """Every channel on the multipath file at once, as the workload run sets them up.
+
+    Each channel tracks PRN 7 at W = 256 with table 192 to 832, a carrier offset of 5,243 times
+    its number and sync_enable set, all taking the file's first sample first, so all of them
+    dump on the same sample and the fit queue runs a batch of every channel each epoch. The
+    records cover MAX_CHANNELS channels, so that one file serves every channel count; the run
+    matches those of its own channels. Each channel is configured once, so at generation 1.
+    """
+    settings = fit_config(192, 832)
+    dumps = []
+    fits = []
+    for channel in range(MAX_CHANNELS):
+        config = ChannelConfig(prn=7, carrier_freq=channel * 5243, code_freq=NOMINAL_CODE_FREQ,
+                               code_phase=channel_code_phase(0.0), sync_enable=True,
+                               test_epoch=True)
+        channel_dumps, channel_fits = closed_loop(samples[:4 * TEST_EPOCH + 2000], channel, config,
+                                                  1, 4, settings, table, 4)
+        dumps += channel_dumps
+        fits += channel_fits
+    write_taps('workload_taps.hex', dumps,
+               'channels 0 to %d, generation 1, epochs 0 to 3' % (MAX_CHANNELS - 1))
+    write_fits('workload_fits.hex', fits,
+               'channels 0 to %d (W 256), table 192 to 832' % (MAX_CHANNELS - 1))
 
 
 def flip(table):
@@ -179,7 +218,7 @@ def reconfigure(table):
     """Any channel reconfigured to generation 2 from its first sample.
 
     The run picks the channel whose fit runs and the one whose fit waits at the moment of the
-    reconfiguration, so every channel gets the same records.
+    reconfiguration, so every channel up to MAX_CHANNELS gets the same records.
     """
     spec = SignalSpec(prn=12, code_phase=0.0, doppler=0.0, paths=[Path()], noise=0.5, seed=12)
     samples = generate(spec, 2 * TEST_EPOCH + 2000)
@@ -189,7 +228,7 @@ def reconfigure(table):
     channel_dumps, channel_fits = closed_loop(samples, 0, config, 2, 0, fit_config(192, 832), table, 2)
     dumps = []
     fits = []
-    for channel in range(num_channels()):
+    for channel in range(MAX_CHANNELS):
         dumps += [(generation, channel, epoch, taps) for generation, _, epoch, taps in channel_dumps]
         fits += [line[:1] + '%x' % channel + line[2:] for line in channel_fits]
     write_taps('reconfigure_taps.hex', dumps, 'every channel, generation 2, epochs 0 and 1')
@@ -307,20 +346,12 @@ def malformed_stream():
                 'length, malformed count, enabled channels, then the stream')
 
 
-def num_channels():
-    text = (CASES.parent.parent / 'rtl' / 'medll_pkg.sv').read_text()
-    for line in text.splitlines():
-        if 'NUM_CHANNELS' in line and '=' in line:
-            return int(line.split('=')[1].strip(' ;'))
-    raise RuntimeError('NUM_CHANNELS not found in rtl/medll_pkg.sv')
-
-
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     assert code_word(0.0) == NOMINAL_CODE_FREQ
     malformed_stream()
     table = reference_table()
-    multipath(table)
+    workload(table, multipath(table))
     flip(table)
     samples = reconfigure(table)
     refused_load(table, samples)

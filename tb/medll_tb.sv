@@ -981,8 +981,11 @@ module medll_tb;
     int first_fit;
     int first_raw;
     status_record status;
+    int batch;
     watchdog_us = 4000.0;
     load_samples("tests/cases/multipath_samples.hex");
+    load_expected_taps("tests/cases/workload_taps.hex");
+    load_expected_fits("tests/cases/workload_fits.hex");
     table_setup(1'b1, 192, 832);
     file_tracking(4);
     sync_at = sample_offset;
@@ -995,6 +998,20 @@ module medll_tb;
       if (count_raws(c, first_raw) < 4) fail($sformatf("workload: channel %0d gave %0d raw packets in 4 epochs", c, count_raws(c, first_raw)));
       if (epoch_gaps(1'b1, c, first_fit) != 0) fail($sformatf("workload: channel %0d fit epochs have gaps", c));
     end
+
+    // The figures hold for every channel dumping at once, so each epoch's fits must be one a
+    // channel, run back to back, and every channel's dumps and fits must equal the model's. The
+    // case files hold records for more channels than the chip may have; only its own can match.
+    for (int epoch = 0; epoch < 4; epoch++) begin
+      batch = 0;
+      for (int n = first_fit; n < fit_log.size(); n++) if (int'(fit_log[n].epoch) == epoch) batch++;
+      if (batch != NUM_CHANNELS) fail($sformatf("workload: %0d fits in epoch %0d, expected one a channel (%0d)", batch, epoch, NUM_CHANNELS));
+    end
+    check_batch_cycles("workload", first_fit);
+    if (taps_matched != 4 * NUM_CHANNELS)
+      fail($sformatf("workload: %0d of %0d model dumps seen and equal", taps_matched, 4 * NUM_CHANNELS));
+    if (fits_matched != 4 * NUM_CHANNELS)
+      fail($sformatf("workload: %0d of %0d model fits seen and equal", fits_matched, 4 * NUM_CHANNELS));
     request_status(status);
     $display("FIGURE fit_cycles %0d", max_fit_cycles);
     $display("FIGURE dump_update_cycles %0d", max_dump_update_cycles);
@@ -1002,7 +1019,7 @@ module medll_tb;
     expect_status("workload end", 0, 0, 0, 0, -1, 0);
   endtask
 
-  // Fits and raw taps of three multipath channels against the channel and fit models.
+  // Fits and raw taps of the multipath channels against the channel and fit models.
   task automatic run_multipath();
     watchdog_us = 3000.0;
     load_samples("tests/cases/multipath_samples.hex");
@@ -1020,15 +1037,22 @@ module medll_tb;
     configure_channel(1, 1'b1, 1'b0, 1'b1, 2, 7, 32'h0, NOMINAL_CODE_FREQ, 4);
     configure_channel(2, 1'b1, 1'b0, 1'b1, 3, 7, MULTIPATH_CARRIER_FREQ[2], NOMINAL_CODE_FREQ, 4);
     configure_channel(3, 1'b1, 1'b0, 1'b1, 4, 7, 32'h0, NOMINAL_CODE_FREQ, 4);
+
+    // Channels from 4 on, where the chip has them, start one, two and three quarter chips past
+    // the signal, so that their code generators take quarter steps after a load.
+    for (int c = 4; c < NUM_CHANNELS; c++)
+      configure_channel(c, 1'b1, 1'b0, 1'b1, c - 4, 7, 32'h0, NOMINAL_CODE_FREQ, c + 1);
     wait_clk(2000);
     start_file_samples();
-    clear_flags(8'h0F, 1'b0);
+    clear_flags(8'((1 << NUM_CHANNELS) - 1), 1'b0);
     wait_sample(sample_offset + 3 * TEST_EPOCH + 50);
     wait_us(200.0);
-    if (taps_matched < expected_tap_count)
-      fail($sformatf("multipath: %0d of %0d model dumps seen and equal", taps_matched, expected_tap_count));
-    if (fits_matched < expected_fit_count)
-      fail($sformatf("multipath: %0d of %0d model fits seen and equal", fits_matched, expected_fit_count));
+
+    // The case files hold three epochs of seven channels; the chip's own are expected.
+    if (taps_matched != 3 * NUM_CHANNELS)
+      fail($sformatf("multipath: %0d of %0d model dumps seen and equal", taps_matched, 3 * NUM_CHANNELS));
+    if (fits_matched != 3 * NUM_CHANNELS)
+      fail($sformatf("multipath: %0d of %0d model fits seen and equal", fits_matched, 3 * NUM_CHANNELS));
     check_batch_cycles("multipath", 0);
   endtask
 
@@ -1107,7 +1131,10 @@ module medll_tb;
     sync_channels(sync_point);
     first_fit = fit_log.size();
     wait_sample(sync_point + 2 * TEST_EPOCH);
-    wait_us(60.0);
+
+    // The second epoch's fits run back to back at W = 16, about 1,400 cycles and a FIT packet
+    // each, so the wait allows 15 us a channel.
+    wait_us(15.0 * NUM_CHANNELS);
     for (int c = 0; c < NUM_CHANNELS; c++)
       if (count_fits(c, first_fit) < 2) fail($sformatf("core reset: channel %0d gave %0d fits afterwards", c, count_fits(c, first_fit)));
     expect_status("core reset end", 0, 0, 0, 0, -1, 0, (1 << NUM_CHANNELS) - 1);
@@ -1183,7 +1210,9 @@ module medll_tb;
       if (count_raws(c, first_raw) != 0) fail($sformatf("sample reset: channel %0d dumped inside the restarted epoch", c));
     if (count_raws(NUM_CHANNELS - 1, first_raw) != 1)
       fail("sample reset: the channel without sync_enable left its own epochs");
-    wait_sample(sync_sample + TEST_EPOCH + 200);
+    // The channels dump together and their RAW_TAPS packets leave one after another, 56 bytes
+    // or about 46 samples each, so the wait allows 50 samples a channel.
+    wait_sample(sync_sample + TEST_EPOCH + 50 * NUM_CHANNELS);
     for (int c = 0; c < NUM_CHANNELS - 1; c++) begin
       if (count_raws(c, first_raw) != 1) begin
         fail($sformatf("sample reset: channel %0d gave %0d dumps at the end of the restarted epoch", c, count_raws(c, first_raw)));
