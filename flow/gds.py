@@ -74,6 +74,17 @@ outlines = pya.Region()
 for instance in top.each_inst():
     outlines.insert(instance.bbox())
 outlines.merge()
+cells_clear = outlines.sized(round(1.5 * um))
+
+# A device shape sized by 1.1 um reaches at most 1.56 um from itself, so one lying
+# 2 um or more inside the cells' keep-out cannot move its edge. Only the shapes that
+# touch the rest of the die are read and sized, since the SRAMs' arrays alone hold
+# millions and take minutes to size.
+edge_band = pya.Region(die) - cells_clear.sized(-round(2.0 * um))
+
+
+def near_free(number, datatype=0):
+    return pya.Region(pya.RecursiveShapeIterator(layout, top, layer(number, datatype), edge_band, False))
 
 
 def free_area(keepout):
@@ -86,6 +97,46 @@ def free_area(keepout):
     processor.output("free", result)
     processor.queue("_output(free, (inside & _tile) - keepout)")
     processor.execute("fill area")
+    return result
+
+
+# Metal keep-outs are sized tile by tile from the layout, on all threads. The 2 um
+# border holds every wire that the largest spacing can reach into the tile.
+def tiling():
+    processor = pya.TilingProcessor()
+    processor.threads = threads
+    processor.dbu = layout.dbu
+    processor.tile_size(200.0, 200.0)
+    processor.tile_border(2.0, 2.0)
+    return processor
+
+
+def free_metal(number, spacing, zone=None):
+    processor = tiling()
+    # The processor holds no reference to a region input: keep the clipped one
+    # in a name until execute returns, or its shapes are freed under the threads.
+    area = inside if zone is None else inside & zone
+    processor.input("inside", area)
+    for name, datatype in [("wires", 0), ("nofill", 23), ("slits", 24)]:
+        processor.input(name, layout, top.cell_index(), layer(number, datatype))
+    processor.input("blocked", layout, top.cell_index(), layer(160, 0))
+    processor.var("spacing", spacing)
+    result = pya.Region()
+    processor.output("free", result)
+    processor.queue("_output(free, (inside & _tile) - (wires.sized(spacing) + nofill + slits + blocked))")
+    processor.execute("metal fill area")
+    return result
+
+
+def clear_of(area, number, spacing):
+    processor = tiling()
+    processor.input("area", area)
+    processor.input("fill", layout, top.cell_index(), layer(number, 22))
+    processor.var("spacing", spacing)
+    result = pya.Region()
+    processor.output("free", result)
+    processor.queue("_output(free, (area & _tile) - fill.sized(spacing))")
+    processor.execute("metal fill area")
     return result
 
 
@@ -107,8 +158,7 @@ def fill(area, number, width, height, space, name):
 
 # Activ first, in large tiles
 # The seal ring draws Activ and GatPoly of its own, outside every cell.
-cells_clear = outlines.sized(round(1.5 * um))
-devices_clear = region(1, 0).sized(round(1.0 * um)) + region(5, 0).sized(round(1.1 * um)) + region(6, 0).sized(round(1.1 * um))
+devices_clear = near_free(1).sized(round(1.0 * um)) + near_free(5).sized(round(1.1 * um)) + near_free(6).sized(round(1.1 * um))
 activ_area = free_area(cells_clear + devices_clear + region(1, 23))
 fill(activ_area, 1, 4.6, 4.8, 1.6, "ACTIV_FILL")
 activ_fill = region(1, 22)
@@ -116,7 +166,7 @@ activ_fill = region(1, 22)
 # GatPoly where its own rules allow: 1.1 um from the device layers, wells and TRANS
 poly_keepout = cells_clear + region(5, 23)
 for number, datatype in [(1, 0), (5, 0), (6, 0), (7, 21), (14, 0), (26, 0), (28, 0), (31, 0), (32, 0)]:
-    poly_keepout += region(number, datatype).sized(round(1.1 * um))
+    poly_keepout += near_free(number, datatype).sized(round(1.1 * um))
 poly_legal = free_area(poly_keepout)
 
 # Each Activ tile gets a GatPoly cap 0.185 um larger all round, on the same grid, as the
@@ -140,14 +190,14 @@ fill(poly_area, 5, 5.0, 1.4, 1.1, "GATPOLY_FILL")
 
 # Density of Metal1 to Metal5 with fill in the deck's 800 um windows, which step by
 # 400 um and add a last row and column flush with the die's top and right edges.
-# Each window is summed from four 400 um tiles of a grid whose origin is 0 or the
-# remainder of the last window's start.
+# One pass of 400 um tiles from the origin gives the areas of each tile's pieces,
+# cut where the last window starts, and every window sums the pieces it covers.
 class TileAreas(pya.TileOutputReceiver):
     def __init__(self):
         self.areas = {}
 
-    def put(self, ix, iy, tile, area, dbu, clip):
-        self.areas[(ix, iy)] = area * dbu * dbu
+    def put(self, ix, iy, tile, areas, dbu, clip):
+        self.areas[(ix, iy)] = areas
 
 
 def window_starts(length):
@@ -161,43 +211,52 @@ def window_starts(length):
 def window_densities(numbers):
     width, height = die.width() / um, die.height() / um
     xs, ys = window_starts(width), window_starts(height)
-    tiles = {}
-    for origin_x in sorted({x % 400 for x in xs}):
-        for origin_y in sorted({y % 400 for y in ys}):
-            processor = pya.TilingProcessor()
-            processor.threads = threads
-            processor.dbu = layout.dbu
-            processor.tile_size(400.0, 400.0)
-            processor.tile_origin(origin_x, origin_y)
-            processor.tiles(int((width - origin_x) // 400), int((height - origin_y) // 400))
-            receivers = {}
-            for number in numbers:
-                processor.input(f"m{number}", layout, top.cell_index(), layer(number, 0))
-                processor.input(f"f{number}", layout, top.cell_index(), layer(number, 22))
-                processor.input(f"s{number}", layout, top.cell_index(), layer(number, 24))
-                receivers[number] = TileAreas()
-                processor.output(f"a{number}", receivers[number])
-                processor.queue(f"_output(a{number}, (((m{number} + f{number}) - s{number}) & _tile).area)")
-            processor.execute("metal density")
-            for number in numbers:
-                for (ix, iy), area in receivers[number].areas.items():
-                    tiles[(number, origin_x + 400 * ix, origin_y + 400 * iy)] = area
+    step = 400 * um
+    cuts_x = sorted({round(x * um) % step for x in xs} | {0, step})
+    cuts_y = sorted({round(y * um) % step for y in ys} | {0, step})
+    pieces = [(left, bottom, right, upper) for left, right in zip(cuts_x, cuts_x[1:])
+              for bottom, upper in zip(cuts_y, cuts_y[1:])]
+    boxes = ", ".join(f"(r & Region.new(Box.new(x + {left}, y + {bottom}, x + {right}, y + {upper}))).area"
+                      for left, bottom, right, upper in pieces)
+    processor = pya.TilingProcessor()
+    processor.threads = threads
+    processor.dbu = layout.dbu
+    processor.tile_size(400.0, 400.0)
+    processor.tile_origin(0, 0)
+    columns, rows = -(-die.width() // step), -(-die.height() // step)
+    processor.tiles(columns, rows)
+    receivers = {}
+    for number in numbers:
+        processor.input(f"m{number}", layout, top.cell_index(), layer(number, 0))
+        processor.input(f"f{number}", layout, top.cell_index(), layer(number, 22))
+        processor.input(f"s{number}", layout, top.cell_index(), layer(number, 24))
+        receivers[number] = TileAreas()
+        processor.output(f"a{number}", receivers[number])
+        processor.queue(f"var r = (m{number} + f{number}) - s{number}; var x = _tile.bbox.left; var y = _tile.bbox.bottom; "
+                        f"_output(a{number}, [{boxes}])")
+    processor.execute("metal density")
     densities = {}
     for number in numbers:
+        if len(receivers[number].areas) != columns * rows:
+            raise SystemExit(f"gds: {len(receivers[number].areas)} of {columns * rows} density tiles came back on {number}/0")
+        areas = {}
+        for (ix, iy), values in receivers[number].areas.items():
+            for (left, bottom, _, _), area in zip(pieces, values):
+                areas[(ix * step + left, iy * step + bottom)] = area
         for x in xs:
             for y in ys:
-                area = sum(tiles[(number, x + dx, y + dy)] for dx in (0, 400) for dy in (0, 400))
-                densities[(number, x, y)] = area / 800.0 ** 2
+                x0, y0 = round(x * um), round(y * um)
+                area = sum(value for (px, py), value in areas.items() if x0 <= px < x0 + 2 * step and y0 <= py < y0 + 2 * step)
+                densities[(number, x, y)] = area * layout.dbu ** 2 / 800.0 ** 2
     return densities
 
 
 # Metal1 to Metal5: bars along the layer's direction, then 1 um squares between the
 # wires of the core, where the bars find no room and the 800 um windows need 25%.
 for number, width, height in [(8, 2.0, 5.0), (10, 5.0, 2.0), (30, 2.0, 5.0), (50, 5.0, 2.0), (67, 2.0, 5.0)]:
-    keepout = region(number, 0).sized(round(0.42 * um)) + region(number, 23) + region(number, 24) + region(160, 0)
-    fill(free_area(keepout), number, width, height, 1.2, f"METAL{number}_FILL")
-    keepout += region(number, 22).sized(round(0.6 * um))
-    fill(free_area(keepout), number, 1.0, 1.0, 0.6, f"METAL{number}_SMALL_FILL")
+    area = free_metal(number, round(0.42 * um))
+    fill(area, number, width, height, 1.2, f"METAL{number}_FILL")
+    fill(clear_of(area, number, round(0.6 * um)), number, 1.0, 1.0, 0.6, f"METAL{number}_SMALL_FILL")
 
 # Windows under 28% (the rule asks 25%), mostly routed logic around the SRAMs, are
 # filled again at the rule's 0.42 um spacing, each array's origin taken from its
@@ -222,8 +281,7 @@ for number in bars:
     top.shapes(layer(number, 22)).clear()
     top.shapes(layer(number, 22)).insert(kept)
     spacing = round(0.42 * um)
-    keepout = region(number, 0).sized(spacing + 5) + region(number, 23) + region(number, 24) + region(160, 0) + kept.sized(spacing + 5)
-    area = (free_area(keepout) & zone).merged().snapped(5, 5)
+    area = clear_of(free_metal(number, spacing + 5, zone), number, spacing + 5).merged().snapped(5, 5)
     for width, height in [bars[number], (1.0, 1.0)]:
         pattern = layout.create_cell(f"METAL{number}_DENSE_PATTERN")
         box = pya.Box(0, 0, round(width * um), round(height * um))
