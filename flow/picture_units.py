@@ -15,12 +15,11 @@ LEFS = [
     "sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef",
 ]
 
-# legend entries: name, colour, instance-path patterns
+# channel colours in channel order, kept apart from the other groups' colours
+CHANNEL_COLOURS = ["#d62728", "#ff7f0e", "#e6c200", "#8c564b", "#bcbd22", "#ff9896"]
+
+# legend entries after the channels: name, colour, instance-path patterns
 GROUPS = [
-    ("channel 0", "#d62728", [r"u_core\.g_channel\[0\]\."]),
-    ("channel 1", "#ff7f0e", [r"u_core\.g_channel\[1\]\."]),
-    ("channel 2", "#e6c200", [r"u_core\.g_channel\[2\]\."]),
-    ("channel 3", "#8c564b", [r"u_core\.g_channel\[3\]\."]),
     ("fit engine", "#1f77b4", [r"u_core\.u_fit_engine\."]),
     ("host interface (parser, builder, rx, tx)", "#2ca02c",
      [r"u_core\.u_packet_(parser|builder)\.", r"u_core\.u_host_(rx|tx)\."]),
@@ -50,6 +49,15 @@ with open(def_path) as text:
 units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", data).group(1))
 die = [int(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", data).groups()]
 components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", data, re.M | re.S).group(1)
+
+# one legend entry for each channel that the DEF holds
+channels = sorted({int(index) for index in re.findall(r"^\s*- u_core\.g_channel\\?\[(\d+)\\?\]\.u_channel\.", components, re.M)})
+if not channels:
+    raise RuntimeError(f"units picture: {def_path} has no channel cells (u_core.g_channel[N].u_channel)")
+if len(channels) > len(CHANNEL_COLOURS):
+    raise RuntimeError(f"units picture: {len(channels)} channels, but colours for only {len(CHANNEL_COLOURS)}")
+GROUPS = [(f"channel {index}", colour, [rf"u_core\.g_channel\[{index}\]\."])
+          for index, colour in zip(channels, CHANNEL_COLOURS)] + GROUPS
 
 layout = pya.Layout()
 layout.dbu = 0.01

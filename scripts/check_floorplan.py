@@ -37,10 +37,11 @@ TURNED = {"E", "W", "FE", "FW"}
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 
 # Units by instance path, and the SRAMs whose pins each one drives or reads directly.
-# The flow places them without regions, so the check only reports where they landed.
+# The check only reports where they landed. The channels, which read no SRAM, come first,
+# as many as the DEF and the netlist hold.
 REFERENCE = ["u_ref_mem0", "u_ref_mem1", "u_ref_mem2", "u_ref_mem3", "u_ref_mem4"]
-UNITS = {f"u_core.g_channel[{index}].u_channel": [] for index in range(4)}
-UNITS.update({
+CHANNEL = re.compile(r"u_core\.g_channel\[(\d+)\]\.u_channel\.")
+UNITS = {
     "u_core.u_fit_engine": REFERENCE + ["u_state_mem", "u_dump_mem"],
     "u_core.u_packet_parser": REFERENCE,
     "u_core.u_packet_builder": ["u_dump_mem", "u_out_mem"],
@@ -52,7 +53,7 @@ UNITS.update({
     "u_core.u_bist_controller": [],
     "u_core.u_tap_controller": [],
     "u_core.u_shift_phase": [],
-})
+}
 for memory, collar in zip(REFERENCE + ["u_dump_mem", "u_state_mem", "u_out_mem"],
                           ["ref0", "ref1", "ref2", "ref3", "ref4", "dump", "state", "out"]):
     UNITS[f"u_core.u_bist_collar_{collar}"] = [memory]
@@ -126,14 +127,14 @@ def pin_edge_distance(point, macro):
     return (dx * dx + (point[1] - edge_y) ** 2) ** 0.5
 
 
-def units_table(design, sizes, classes, macros):
-    places = {unit: [] for unit in UNITS}
+def units_table(design, sizes, classes, macros, units):
+    places = {unit: [] for unit in units}
     outside = 0
     for name, (master, location) in design["components"].items():
         if classes.get(master) != "CORE" or location is None:
             continue
         width, height = sizes[master]
-        unit = next((u for u in UNITS if name.startswith(u + ".")), None)
+        unit = next((u for u in units if name.startswith(u + ".")), None)
         if unit is None:
             outside += 1
         else:
@@ -149,7 +150,7 @@ def units_table(design, sizes, classes, macros):
                max(c[0] + c[2] for c in cells), max(c[1] + c[3] for c in cells))
         centroid = (sum(c[0] + c[2] / 2 for c in cells) / len(cells), sum(c[1] + c[3] / 2 for c in cells) / len(cells))
         reach = ", ".join(f"{m} {pin_edge_distance(centroid, macros[m]):.0f}" if m in macros else f"{m} missing"
-                          for m in UNITS[unit])
+                          for m in units[unit])
         lines.append(f"{unit:32} {len(cells):6}  ({box[0]:6.0f} {box[1]:6.0f}) ({box[2]:6.0f} {box[3]:6.0f})  "
                      f"({centroid[0]:6.0f} {centroid[1]:6.0f})  {reach}")
     return lines, empty, outside
@@ -183,17 +184,22 @@ def main():
         failures.append("rows: the DEF has none")
 
     # starting utilization from the synthesized netlist
+    netlist_channels = set()
     if not args.netlist:
         failures.append("utilization: no synthesized netlist given, so the starting figure can't be checked")
     else:
         area = 0.0
         with open(args.netlist) as netlist:
-            for master in re.findall(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s", netlist.read(), re.M):
-                if master not in sizes:
-                    failures.append(f"utilization: {master} has no LEF size")
-                    continue
-                if classes.get(master) in ("CORE", "BLOCK"):
-                    area += sizes[master][0] * sizes[master][1]
+            instances = re.findall(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+\\?(\S+)", netlist.read(), re.M)
+        for master, name in instances:
+            match = CHANNEL.match(name)
+            if match:
+                netlist_channels.add(int(match.group(1)))
+            if master not in sizes:
+                failures.append(f"utilization: {master} has no LEF size")
+                continue
+            if classes.get(master) in ("CORE", "BLOCK"):
+                area += sizes[master][0] * sizes[master][1]
         start = 100.0 * area / core_area
         if abs(start - args.utilization) > 0.5:
             failures.append(f"utilization: {start:.1f}% at the start, the target is {args.utilization:.0f}%")
@@ -321,8 +327,13 @@ def main():
     else:
         notes.append(f"scan: {len(scan)} scan flops, no chain list, so chains are not checked")
 
-    # units: where each one landed
-    lines, empty, outside = units_table(design, sizes, classes, macros)
+    # units: where each one landed, with every channel of the DEF or the netlist
+    channels = netlist_channels | {int(match.group(1)) for match in map(CHANNEL.match, design["components"]) if match}
+    if not channels:
+        failures.append("units: no cell of the DEF or the netlist is in a channel (u_core.g_channel[N].u_channel)")
+    units = {f"u_core.g_channel[{index}].u_channel": [] for index in sorted(channels)}
+    units.update(UNITS)
+    lines, empty, outside = units_table(design, sizes, classes, macros, units)
     for unit in empty:
         failures.append(f"units: {unit} has no placed cells, so its name matches nothing")
     notes.append(f"units: {outside} placed cells belong to no unit (repair buffers, scan buffers, top-level logic)")

@@ -13,6 +13,7 @@ from pathlib import Path
 MODES = ["func", "shift", "capture"]
 CORNERS = ["slow", "fast"]
 PASSIVE = re.compile(r"(FILLER|TAP|PHY|DECAP)_", re.I)
+ROOT = Path(__file__).resolve().parent.parent
 
 
 def sha256(path):
@@ -21,6 +22,16 @@ def sha256(path):
         for block in iter(lambda: stream.read(1 << 20), b""):
             digest.update(block)
     return digest.hexdigest()
+
+
+# Reports name a file from the build folder or the repository, so that they read the same
+# on every machine.
+def relative(path, build):
+    full = Path(path).resolve()
+    for base in (Path(build).resolve(), ROOT):
+        if full.is_relative_to(base):
+            return str(full.relative_to(base))
+    sys.exit(f"handoff_reports: {path} is in neither the build folder {build} nor the repository")
 
 
 def rows(path, kind):
@@ -87,7 +98,7 @@ def exceptions(args):
         recorded = json.loads(report.read_text())
         figures = recorded.get("figures", {})
         theirs = figures.get("excepted_endpoints"), figures.get("timed_endpoints")
-        out.append(f"Sign-off's run ({report}) recorded {theirs[0]:,} excepted and {theirs[1]:,} timed endpoints.")
+        out.append(f"Sign-off's run ({relative(report, args.build)}) recorded {theirs[0]:,} excepted and {theirs[1]:,} timed endpoints.")
         if theirs == (grand, all_timed):
             out.append("Both figures match.")
         else:
@@ -99,7 +110,7 @@ def exceptions(args):
                 out.append(f"  {name}: {'the same' if same else 'changed since sign-off read it'}")
             out.append("  (sign-off records only the top SDC of each mode, not the files that they source)")
     else:
-        out.append(f"There is no sign-off report at {report}, so the figures were not compared.")
+        out.append(f"There is no sign-off report at {relative(report, args.build)}, so the figures were not compared.")
 
     out += ["", "Endpoints and register inputs by class, each counted once (slow corner)", ""]
     names = sorted({name for mode in MODES for name in classes[mode]})
@@ -128,7 +139,7 @@ def ir(args):
     check = json.loads(report.read_text())["checks"].get("ir")
     if not check:
         sys.exit(f"handoff_reports: {report} has no ir check")
-    out = [f"Static drop of the functional workload, copied from sign-off's run ({report})", "",
+    out = [f"Static drop of the functional workload, copied from sign-off's run ({relative(report, args.build)})", "",
            f"Check status: {check['status']}"]
     out += [f"  {item['name']}: {item['status']}, {item['text']}" for item in check["items"]]
     out += [f"  {name}: {figure['value']:.4f}" for name, figure in check.get("figures", {}).items()]
@@ -142,11 +153,11 @@ def ir(args):
         block = re.search(r"#+ IR report #+\n(.*?)\n#+", text, re.S)
         if not block:
             sys.exit(f"handoff_reports: {log} has no IR report block")
-        out += ["", f"Analysis log of {net} ({log})", block.group(1)]
+        out += ["", f"Analysis log of {net} ({relative(log, args.build)})", block.group(1)]
         supply = re.search(r"Supply voltage\s*:\s*(\S+)", block.group(1))
         voltages = folder / "ir" / f"{net}.voltage.csv"
         if not supply or not voltages.exists():
-            out.append(f"No instance voltages for {net} ({voltages} or the supply line is missing).")
+            out.append(f"No instance voltages for {net} ({relative(voltages, args.build)} or the supply line is missing).")
             continue
         supply = float(supply.group(1))
         ground = abs(supply) < 1e-9 or net.upper().endswith("SS")
@@ -173,18 +184,18 @@ def shift_ir(args):
     folder = Path(args.shift_ir)
     found = sorted(folder.glob("*.rpt"), key=lambda path: (path.name.startswith("bad"), path.name))
     if not found:
-        body = (f"MISSING: there is no shift IR report in {folder}, so the drop of the scan shift phases\n"
+        body = (f"MISSING: there is no shift IR report in {relative(folder, args.build)}, so the drop of the scan shift phases\n"
                 "is not part of this handoff. It comes from make shift-ir.\n")
         write(args.out, "Shift IR drop of medll_chip", args.header, body)
         return
-    out = [f"Copied from {folder}, which make shift-ir writes."]
+    out = [f"Copied from {relative(folder, args.build)}, which make shift-ir writes."]
     layout = folder / "in" / "final.odb"
     if layout.exists():
         same = sha256(layout) == sha256(args.layout)
-        out.append(f"It read {layout} (sha256 {sha256(layout)}), "
+        out.append(f"It read {relative(layout, args.build)} (sha256 {sha256(layout)}), "
                    f"{'the same layout as this handoff' if same else 'NOT the layout of this handoff'}.")
     else:
-        out.append(f"Its copy of the layout ({layout}) is gone, so it is not known which layout it read.")
+        out.append(f"Its copy of the layout ({relative(layout, args.build)}) is gone, so it is not known which layout it read.")
     for report in found:
         out += ["", f"==== {report.name}" + (" (activity scaled up on purpose, which the check must fail)" if report.name.startswith("bad") else ""),
                 report.read_text().rstrip()]
@@ -206,6 +217,13 @@ def number(text, where):
         return float(text.replace(",", ""))
     except ValueError:
         fail(f"{where}: '{text}' is not a number")
+
+
+def portable(name, where):
+    if Path(name).is_absolute():
+        fail(f"{where}: {name} is an absolute path, as the reports wrote before they named files "
+             "from the build folder; run make reports again")
+    return name
 
 
 def literal(name):
@@ -309,6 +327,7 @@ def excerpt(args):
     if len(layouts) != 1:
         fail("the reports name different layouts: " + ", ".join(f"{path} ({digest[:12]})" for path, digest in sorted(layouts)))
     (layout, layout_sum), = layouts
+    portable(layout, "the reports' headers")
     commits = sorted({commit for _, commit in headers.values()})
     commit_text = " and ".join(f"``{commit[:12]}`` (working tree {state})" for commit, state in commits)
 
@@ -316,7 +335,7 @@ def excerpt(args):
            "Timing, exceptions and supply drop at handoff",
            "==============================================", "",
            "Generated by ``make reports`` (``scripts/handoff_reports.py``) from the handoff reports in",
-           f"``{folder}``. They were made on the layout ``{layout}``",
+           f"``{relative(folder, args.build)}``. They were made on the layout ``{layout}``",
            f"(sha256 ``{layout_sum}``) at commit {commit_text}.", ""]
 
     # worst paths
@@ -385,7 +404,7 @@ def excerpt(args):
     recorded = re.search(r"^Sign-off's run \((\S+)\) recorded ([\d,]+) excepted and ([\d,]+) timed endpoints\.$", text, re.M)
     if recorded:
         theirs = [int(number(recorded.group(index), rollup)) for index in (2, 3)]
-        out += [f"The totals against sign-off's ``{recorded.group(1)}``:", ""]
+        out += [f"The totals against sign-off's ``{portable(recorded.group(1), rollup)}``:", ""]
         body = [[name, f"{ours:,}", f"{sign_off:,}", f"{ours - sign_off:+,}"]
                 for name, ours, sign_off in (("excepted endpoints", grand, theirs[0]), ("timed endpoints", all_timed, theirs[1]))]
         out += simple_table(["figure", "here", "sign-off", "difference"], body)
@@ -428,9 +447,10 @@ def excerpt(args):
     if re.search(r"^MISSING:", text, re.M):
         fail(f"{shift} has no shift IR report in it (make shift-ir)")
     sections = text.split("\n==== ")
-    source = re.search(r"^(It read .*|Its copy of the layout .*)$", sections[0], re.M)
+    source = re.search(r"^(It read (\S+) .*|Its copy of the layout \((\S+)\) .*)$", sections[0], re.M)
     if not source:
         fail(f"{shift} does not say which layout make shift-ir read")
+    portable(source.group(2) or source.group(3), shift)
     out += ["The drop of each scan shift phase comes from ``make shift-ir``. " + source.group(1), ""]
     tables = 0
     for section in sections[1:]:
@@ -464,6 +484,7 @@ def main():
     parser.add_argument("--layout", help="layout of this handoff")
     parser.add_argument("--constraints", default="constraints", help="constraints folder that the sessions read")
     parser.add_argument("--header", help="header lines of the report (every kind but excerpt)")
+    parser.add_argument("--build", required=True, help="build folder, from which the reports name their files")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     if args.kind != "excerpt" and not args.header:

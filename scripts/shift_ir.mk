@@ -1,7 +1,7 @@
 # Static drop of each scan shift phase on the routed chip
 
 BUILD ?= build
-RESULTS ?= $(BUILD)/medll
+RESULTS ?= $(BUILD)/$(or $(CHIP),medll)
 # routed layout to read: final.odb, final.v and scan_chains.txt
 SHIFT_IR_INPUT ?= $(RESULTS)
 SHIFT_IR := $(RESULTS)/shift_ir
@@ -14,7 +14,7 @@ SHIFT_IR_CORNERS := typical slow
 
 # The check on a set of activity files at a corner: $(call shift_ir_check,NAME,RUNS,CORNER)
 # The report is $(SHIFT_IR)/NAME.rpt, the feed points and pin voltages are in $(SHIFT_IR)/NAME.
-shift_ir_check = SHIFT_IR_DB=$(SHIFT_IR)/in/final.odb SHIFT_IR_ACTIVITY=$(SHIFT_IR)/activity \
+shift_ir_check = SHIFT_IR_DB=$(SHIFT_IR)/in/final.odb SHIFT_IR_LAYOUT=$(notdir $(RESULTS))/shift_ir/in/final.odb SHIFT_IR_ACTIVITY=$(SHIFT_IR)/activity \
     SHIFT_IR_WORK=$(SHIFT_IR)/$(1) SHIFT_IR_RUNS="$(2)" SHIFT_IR_CORNER=$(3) SHIFT_IR_REPORT=$(SHIFT_IR)/$(1).rpt \
     $(call layout,scripts/shift_ir.tcl) > $(SHIFT_IR)/$(1).log 2>&1
 

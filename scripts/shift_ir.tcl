@@ -3,7 +3,7 @@
 proc setting {name default} {
     expr {[info exists ::env($name)] ? $::env($name) : $default}
 }
-foreach name {SHIFT_IR_DB SHIFT_IR_ACTIVITY SHIFT_IR_WORK SHIFT_IR_REPORT} {
+foreach name {SHIFT_IR_DB SHIFT_IR_LAYOUT SHIFT_IR_ACTIVITY SHIFT_IR_WORK SHIFT_IR_REPORT} {
     if {![info exists ::env($name)]} {
         error "shift_ir: $name is not set"
     }
@@ -91,7 +91,7 @@ if {!$routed} {
     stop "[$block getName] has no routed wires"
 }
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-say "Shift IR drop of [$block getName] from $::env(SHIFT_IR_DB), $corner corner, supply $supply V, limit $limit_pct% per rail"
+say "Shift IR drop of [$block getName] from $::env(SHIFT_IR_LAYOUT), $corner corner, supply $supply V, limit $limit_pct% per rail"
 
 # Pad ring cells, whose own current stays out of the core grid, and fill cells, which
 # draw none, are left out of the worst pin.
