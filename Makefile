@@ -3,22 +3,49 @@
 # BUILD may point elsewhere for a private run, for example make BUILD=/tmp/medll place.
 
 BUILD ?= build
-RESULTS := $(BUILD)/medll
-REPORTS := $(RESULTS)/reports
 THREADS ?= 4
 
+# CHIP names the part: medll, release 1.0 at four channels, or medll6, the six-channel
+# derivative in its own outline. Each builds into $(BUILD)/$(CHIP) and is judged by
+# signoff/$(CHIP).toml.
+CHIP ?= medll
+ifeq ($(CHIP),medll)
 # NUM_CHANNELS=N synthesizes a copy of the RTL with that channel count
 NUM_CHANNELS ?=
+# the outline frozen with the RTL, and the utilization that it gave at the start
+DIE_SIDE ?= 2605
+CORE_WIDTH ?= 1842.24
+CORE_HEIGHT ?= 1844.64
+# placement without unit regions; SRAM read registers in the group of their stripe,
+# SRAM clocks from the nearest tree branch
+UNIT_REGIONS ?= none
+SRAM_READ_REGISTERS ?= stripe
+SRAM_CLOCK_BRANCH ?= tree
+COMMITTED_VIEWS_DIR := views
+else ifeq ($(CHIP),medll6)
+override NUM_CHANNELS := 6
+# 53% starting utilization of the six-channel cells and the SRAMs (doc/plan.rst,
+# "Six-channel derivative"): 4,035 sites by 512 rows inside the same pad margins
+DIE_SIDE ?= 2700
+CORE_WIDTH ?= 1936.80
+CORE_HEIGHT ?= 1935.36
+# units placed by the data flow, SRAM read registers in the group of their SRAM's
+# clock gate, and every SRAM clock fed from an early branch
+UNIT_REGIONS ?= dataflow
+SRAM_READ_REGISTERS ?= gate
+SRAM_CLOCK_BRANCH ?= early
+COMMITTED_VIEWS_DIR := views/medll6
+else
+$(error CHIP is medll or medll6)
+endif
+RESULTS := $(BUILD)/$(CHIP)
+REPORTS := $(RESULTS)/reports
+
 RTL := rtl/medll_pkg.sv $(filter-out rtl/medll_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 EXTRA_RTL ?=
 SDC := constraints/func.sdc
 SDC_PARTS := $(sort $(wildcard constraints/*.tcl))
 
-# floorplan and placement settings: the outline frozen with the RTL, and the
-# utilization that it gave at the start
-DIE_SIDE ?= 2605
-CORE_WIDTH ?= 1842.24
-CORE_HEIGHT ?= 1844.64
 CORE_UTILIZATION ?= 53
 PLACE_DENSITY ?= 0.65
 
@@ -34,9 +61,9 @@ include flow/views.mk
 
 export FLOW_THREADS := $(THREADS)
 export FLOW_SDC := $(SDC)
-export DIE_SIDE CORE_WIDTH CORE_HEIGHT PLACE_DENSITY
+export DIE_SIDE CORE_WIDTH CORE_HEIGHT PLACE_DENSITY UNIT_REGIONS SRAM_READ_REGISTERS SRAM_CLOCK_BRANCH
 
-.PHONY: ci all synth floorplan place cts route gds signoff clock-report hold-area shift-hold own-checks netlist-checks report checks def power-sources equivalence early picture floorplan-check ci-flow clean FORCE
+.PHONY: ci ci-derivative all synth floorplan place cts route gds signoff clock-report hold-area shift-hold own-checks netlist-checks report checks def power-sources equivalence early picture floorplan-check ci-flow clean FORCE
 all: place
 
 $(RESULTS) $(REPORTS):
@@ -87,10 +114,10 @@ $(RESULTS)/2_4_pdn.odb: $(RESULTS)/2_4_pdn.stamp
 floorplan: $(RESULTS)/2_4_pdn.odb
 
 # placement stages: global, scan chains by location, repair and detailed
-$(RESULTS)/3_1_global.stamp: $(RESULTS)/2_4_pdn.odb flow/setup.tcl flow/global_place.tcl FORCE
-	$(call stamp,$(PLACE_DENSITY))
+$(RESULTS)/3_1_global.stamp: $(RESULTS)/2_4_pdn.odb flow/setup.tcl flow/global_place.tcl flow/regions.tcl FORCE
+	$(call stamp,$(PLACE_DENSITY) $(UNIT_REGIONS))
 $(RESULTS)/3_2_scan.stamp: $(RESULTS)/3_1_global.odb flow/setup.tcl flow/scan_stitch.tcl FORCE
-	$(call stamp)
+	$(call stamp,$(SRAM_READ_REGISTERS))
 $(RESULTS)/3_3_detailed.stamp: $(RESULTS)/3_2_scan.odb flow/setup.tcl flow/place.tcl FORCE
 	$(call stamp)
 
@@ -109,7 +136,7 @@ LATE_CORNERS := slow fast
 
 # clock tree, with timing repair on it
 $(RESULTS)/4_cts.stamp: $(RESULTS)/3_3_detailed.odb flow/setup.tcl flow/modes.tcl flow/sram_lead.tcl flow/cts.tcl $(SDC_PARTS) constraints/shift.sdc constraints/capture.sdc FORCE
-	$(call stamp,$(LATE_CORNERS))
+	$(call stamp,$(LATE_CORNERS) $(SRAM_CLOCK_BRANCH))
 $(RESULTS)/4_cts.odb: $(RESULTS)/4_cts.stamp | $(REPORTS)
 	FLOW_CORNERS="$(LATE_CORNERS)" FLOW_INPUT=$(RESULTS)/3_3_detailed.odb FLOW_OUTPUT=$@ $(call layout,flow/cts.tcl) > $(RESULTS)/4_cts.log 2>&1
 
@@ -146,7 +173,7 @@ SIGNOFF_FLAGS ?=
 signoff: $(RESULTS)/final.gds
 	$(MAKE) power-sources views
 	status=0; \
-	signoff run signoff/medll.toml -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(RESULTS)/signoff || status=1; \
+	signoff run signoff/$(CHIP).toml -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(RESULTS)/signoff || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
@@ -194,7 +221,7 @@ def: $(RESULTS)/placed.def
 
 # drop analysis feed points of the routed chip, committed beside the sign-off configuration
 power-sources: $(RESULTS)/final.odb flow/power_sources.tcl
-	FLOW_INPUT=$< FLOW_OUTPUT=signoff/medll.power.toml $(call layout,flow/power_sources.tcl) > $(RESULTS)/7_power_sources.log 2>&1
+	FLOW_INPUT=$< FLOW_OUTPUT=signoff/$(CHIP).power.toml $(call layout,flow/power_sources.tcl) > $(RESULTS)/7_power_sources.log 2>&1
 
 # placed netlist against the RTL
 # Globally placed netlist against the RTL. It is the last netlist before the scan
@@ -208,7 +235,7 @@ equivalence: $(RESULTS)/equivalence/equivalence.log
 
 # sign-off's early look at constraints and placement
 early: $(RESULTS)/placed.def
-	signoff run signoff/medll.toml --early $< -j $(THREADS) --out $(RESULTS)/signoff-early
+	signoff run signoff/$(CHIP).toml --early $< -j $(THREADS) --out $(RESULTS)/signoff-early
 
 # Layout pictures for the documents. Each PNG is a generated file, drawn by its rule
 # from the build that BUILD names and committed with the script that draws it. The
@@ -254,6 +281,17 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-bist-netlist check-four-state check-bad-inputs check-ref-lanes check-ref-lanes-bad
 	$(MAKE) check-scan-shift NETLIST=$(RESULTS)/placed.v
+	$(MAKE) ci-derivative
+
+# The derivative in CI: its generated design files against their generator, its lock,
+# design and bench checks, and sign-off's early look at its synthesized netlist.
+ci-derivative:
+	python3 scripts/derive_design.py medll6 6
+	git diff --exit-code --stat designs
+	@test -z "$$(git status --porcelain designs)" || { git status --porcelain designs; exit 1; }
+	signoff run signoff/medll6.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff-function6
+	$(MAKE) CHIP=medll6 synth
+	signoff run signoff/medll6.toml --early $(BUILD)/medll6/synth.v -j $(THREADS) --out $(BUILD)/medll6/signoff-early
 
 clean:
 	rm -rf $(RESULTS)

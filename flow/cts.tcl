@@ -143,10 +143,223 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] modes.tcl]
 estimate_parasitics -placement
 
-# SRAM clocks ahead of their read registers, moved a buffer at a time into the middle
-# of the 0.2 to 0.3 ns window
 source [file join [file dirname [info script]] sram_lead.tcl]
-lead_srams 0.22 0.28 {estimate_parasitics -placement}
+
+# Early SRAM branches: each SRAM's clock gate leaves its leaf net for a tap higher up
+# its group's tree, so that the SRAM leads its registers without buffers in front of
+# them that would stretch the skew. The taps tried are the tree's nets whose driver
+# lies within 300 um of the gate, then 600 um, nearest first in latency to the one
+# that would give a lead of 0.35 ns. The first that gives 0.25 to 0.45 ns is kept, else the one
+# nearest 0.35 ns within the window. A buffer, or an inverter where the tap carries
+# the clock inverted, joins the tap to the gate, with repeaters every 250 um. The lead
+# is then brought into its window on the SRAM's side alone.
+proc is_tree_cell {inst} {
+    regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]
+}
+
+# nets of the tree below a root net, each with its inversion from the root. The root
+# itself is left out: its driver is the group's clock gate, a weak cell that the
+# tree's first buffer alone should load, and a join there slowed a whole group.
+proc tree_nets {root} {
+    set found {}
+    set queue [list [list $root 0]]
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item net inverted
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![is_tree_cell $inst] || [string match sram_branch* [$inst getName]]} continue
+            set child_inverted [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? !$inverted : $inverted}]
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found [list [$output getNet] $child_inverted]
+                    lappend queue [list [$output getNet] $child_inverted]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# root of the group tree that drives a pin, and the pin's inversion from it
+proc tree_root {iterm} {
+    set net [$iterm getNet]
+    set inverted 0
+    while 1 {
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "" || ![is_tree_cell $driver]} break
+        if {[string match sg13g2_inv_* [[$driver getMaster] getName]]} {
+            set inverted [expr {!$inverted}]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    list $net $inverted
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "cts: no driver on [$net getName]"
+}
+
+# clock arrival at a pin at the slow corner in func mode, either edge, midway
+proc any_latency {iterm} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    with_output_to_variable text [list report_arrival -scene func_slow -digits 4 $pin]
+    if {![regexp {\(clk_group\d \^\) r (\S+):(\S+) f (\S+):(\S+)} $text -> rise_early rise_late fall_early fall_late]} {
+        return ""
+    }
+    if {[string is double -strict $rise_early] && [string is double -strict $rise_late]} {
+        return [expr {($rise_early + $rise_late) / 2}]
+    }
+    if {[string is double -strict $fall_early] && [string is double -strict $fall_late]} {
+        return [expr {($fall_early + $fall_late) / 2}]
+    }
+    return ""
+}
+
+proc early_branch {gate_pin net inverted name} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [centre [[net_driver $net] getInst]] x0 y0
+    lassign [centre [$gate_pin getInst]] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set count [expr {max(1, int(ceil($length / (250.0 * $dbu))))}]
+    set original [$gate_pin getNet]
+    set from $net
+    set buffers {}
+    for {set index 1} {$index <= $count} {incr index} {
+        set share [expr {double($index) / $count}]
+        set master [expr {$index == $count && $inverted ? "sg13g2_inv_8" : "sg13g2_buf_8"}]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_$index]
+        put $buffer [expr {int($x0 + $share * ($x1 - $x0))}] [expr {int($y0 + $share * ($y1 - $y0))}]
+        [$buffer findITerm A] connect $from
+        set from [odb::dbNet_create $block ${name}_$index]
+        [$buffer findITerm [expr {$master eq "sg13g2_inv_8" ? "Y" : "X"}]] connect $from
+        lappend buffers $buffer
+    }
+    $gate_pin disconnect
+    $gate_pin connect $from
+    return [list $original $buffers]
+}
+
+proc undo_branch {gate_pin original buffers} {
+    $gate_pin disconnect
+    $gate_pin connect $original
+    foreach buffer $buffers {
+        set output [$buffer findITerm X]
+        if {$output eq "NULL"} {
+            set output [$buffer findITerm Y]
+        }
+        set net [$output getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+}
+
+proc early_sram_branches {} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set index 0
+    foreach {name sram_pins registers} [sram_clocking] {
+        set wrapper [string range $name 0 [string last . $name]-1]
+        set gate [inst $wrapper.u_clock_gate.u_cell]
+        set gate_pin [$gate findITerm CLK]
+        lassign [tree_root $gate_pin] root gate_inverted
+        lassign [centre $gate] gate_x gate_y
+        estimate_parasitics -placement
+        set before [sram_lead $sram_pins $registers]
+        set gate_latency [any_latency [net_driver [$gate_pin getNet]]]
+        if {$gate_latency eq ""} {
+            error "cts: no clock arrival on the leaf net of $name"
+        }
+        set wanted [expr {$gate_latency - (0.35 - $before) - 0.1}]
+
+        set kept ""
+        set best ""
+        set best_distance ""
+        set tried {}
+        foreach radius {300 600} {
+            set candidates {}
+            foreach item [tree_nets $root] {
+                lassign $item net inverted
+                if {$net eq [$gate_pin getNet] || [$net getName] in $tried} continue
+                set driver [net_driver $net]
+                lassign [centre [$driver getInst]] x y
+                if {abs($x - $gate_x) + abs($y - $gate_y) > $radius * $dbu} continue
+                set latency [any_latency $driver]
+                if {$latency eq "" || $latency > $wanted + 0.15} continue
+                lappend candidates [list [expr {abs($latency - $wanted)}] $net [expr {$inverted != $gate_inverted}]]
+            }
+            foreach candidate [lrange [lsort -real -index 0 $candidates] 0 5] {
+                lassign $candidate - net inverted
+                lappend tried [$net getName]
+                lassign [early_branch $gate_pin $net $inverted sram_branch${index}] original buffers
+                estimate_parasitics -placement
+                set lead [sram_lead $sram_pins $registers]
+                puts [format "cts: %s from %s on %d cells, lead %.3f ns" $name [$net getName] [llength $buffers] $lead]
+                undo_branch $gate_pin $original $buffers
+                if {$lead >= 0.3 && $lead <= 0.42} {
+                    set kept [list $net $inverted]
+                    break
+                }
+                if {$best eq "" || abs($lead - 0.35) < $best_distance} {
+                    set best [list $net $inverted]
+                    set best_distance [expr {abs($lead - 0.35)}]
+                }
+            }
+            if {$kept ne ""} break
+        }
+        # An SRAM far from its group's tree gets too little lead from any tap. It keeps
+        # the tap nearest the target if that beats its leaf, and its registers may then
+        # take buffers as in release 1.0.
+        if {$kept eq "" && $best ne "" && $best_distance < abs($before - 0.35)} {
+            set kept $best
+        }
+        if {$kept eq ""} {
+            lappend ::sram_lead_register_srams $name
+            puts [format "cts: %s stays on its leaf, lead %.3f ns" $name $before]
+            incr index
+            continue
+        }
+        lassign $kept net inverted
+        lassign [early_branch $gate_pin $net $inverted sram_branch${index}] original buffers
+        estimate_parasitics -placement
+        set lead [sram_lead $sram_pins $registers]
+        if {$lead < 0.22} {
+            lappend ::sram_lead_register_srams $name
+        }
+        puts [format "cts: %s clocked from %s, lead %.3f ns (%.3f ns on its leaf)" \
+            $name [$net getName] $lead $before]
+        incr index
+    }
+    detailed_placement
+}
+
+if {$::env(SRAM_CLOCK_BRANCH) eq "early"} {
+    set ::sram_lead_register_side 0
+    set ::sram_lead_register_srams {}
+    early_sram_branches
+    puts "cts: SRAMs whose registers may take lead buffers: [llength $::sram_lead_register_srams]"
+} elseif {$::env(SRAM_CLOCK_BRANCH) ne "tree"} {
+    error "cts: SRAM_CLOCK_BRANCH is tree or early"
+}
+
+# SRAM clocks ahead of their read registers, moved a buffer at a time into the middle
+# of the 0.2 to 0.3 ns window, or of 0.28 to 0.42 ns with early branches
+if {$::env(SRAM_CLOCK_BRANCH) eq "early"} {
+    lead_srams 0.28 0.42 {estimate_parasitics -placement}
+} else {
+    lead_srams 0.22 0.28 {estimate_parasitics -placement}
+}
 detailed_placement
 estimate_parasitics -placement
 

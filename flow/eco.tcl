@@ -8,7 +8,8 @@
 # first, then by what the SRAM's last step on that side gave. Once every lead is in
 # its window, slew and capacitance are repaired on the extracted wires, and the leads
 # are measured again after any change. A skew near its limit then trims the lead of the
-# SRAM whose registers are latest. At most six rounds.
+# SRAM whose registers are latest. A lead that no step can move does not hold up the
+# rest. At most six rounds.
 
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir setup.tcl]
@@ -149,6 +150,7 @@ set skew_guard 0.03
 set gains {}
 set last_changes {}
 set last_extracted {}
+set leads_stuck 0
 for {set round 1} {$round <= 6} {incr round} {
     # leads measured in a session with the slow corner alone
     write_db $results/6_eco${round}_measure.odb
@@ -194,7 +196,7 @@ for {set round 1} {$round <= 6} {incr round} {
             incr misses
         }
     }
-    if {!$misses} {
+    if {!$misses || $leads_stuck} {
         # Slew and capacitance: the nets whose pins changed or moved are routed again.
         read_extracted $results/6_eco$round.spef
         set before [pin_places]
@@ -267,6 +269,12 @@ for {set round 1} {$round <= 6} {incr round} {
     global_route -start_incremental
     lassign [lead_srams [expr {$least + $guard}] [expr {$most - $guard}] {estimate_parasitics -placement} $measured] touched last_changes
     set last_extracted $extracted
+
+    # A lead that no step can move leaves the later rounds to slew, capacitance and skew.
+    if {![llength $touched]} {
+        puts "eco round $round: no lead step found, the leads stay as they are"
+        set leads_stuck 1
+    }
 
     # a later SRAM clock shortens the hold of the SRAM's inputs
     repair_timing -hold -hold_margin 0.1

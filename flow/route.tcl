@@ -24,7 +24,11 @@ write_db $results/5_1_global_route.odb
 estimate_parasitics -global_routing
 global_route -start_incremental
 source [file join [file dirname [info script]] sram_lead.tcl]
-lead_srams 0.22 0.28 {estimate_parasitics -global_routing}
+if {$::env(SRAM_CLOCK_BRANCH) eq "early"} {
+    lead_srams 0.24 0.36 {estimate_parasitics -global_routing}
+} else {
+    lead_srams 0.22 0.28 {estimate_parasitics -global_routing}
+}
 
 # Sign-off's slow corner reads the extracted capacitance times 1.12, so slew and
 # capacitance are repaired with that much room.

@@ -117,10 +117,11 @@ proc stripe {x} {
     return $group
 }
 
-# Gated units go to the stripe of their flops' centre. Single flops then fill
-# each group up to its target in x order, so the stripes stay exact in count.
-set group_of {}
-set gated_count {0 0 0 0}
+# Gated units go to the stripe of their flops' centre, west to east. A unit that would
+# overfill its stripe's group goes to the nearest group with room, since a gate's flops
+# stay together. Single flops then fill each group up to its target in x order, so the
+# stripes stay exact in count.
+set gated {}
 set singles {}
 foreach unit $units {
     lassign $unit head flops
@@ -129,12 +130,73 @@ foreach unit $units {
         foreach flop $flops {
             incr sum [lindex [centre $flop] 0]
         }
-        set group [stripe [expr {$sum / [llength $flops]}]]
-        dict set group_of $head $group
-        lset gated_count $group [expr {[lindex $gated_count $group] + [llength $flops]}]
+        lappend gated [list [expr {$sum / [llength $flops]}] $head [llength $flops]]
     } else {
         lappend singles [list [lindex [centre $head] 0] $head]
     }
+}
+set group_of {}
+set gated_count {0 0 0 0}
+set displaced 0
+
+# SRAM_READ_REGISTERS=gate puts each SRAM's read registers on the group of the SRAM's
+# clock gate, so that the gate and the registers hang on one tree.
+if {$::env(SRAM_READ_REGISTERS) eq "gate"} {
+    set sram_groups {}
+    foreach group {0 1 2 3} net $group_nets {
+        foreach iterm [$net getITerms] {
+            set name [[$iterm getInst] getName]
+            if {[string match *.u_clock_gate.u_cell $name]} {
+                dict set sram_groups [string range $name 0 end-20] $group
+            }
+        }
+    }
+    set kept {}
+    set pinned 0
+    foreach single $singles {
+        set name [[lindex $single 1] getName]
+        set group ""
+        dict for {wrapper sram_group} $sram_groups {
+            if {[string first $wrapper.read_data $name] == 0} {
+                set group $sram_group
+            }
+        }
+        if {$group eq ""} {
+            lappend kept $single
+            continue
+        }
+        dict set group_of [lindex $single 1] $group
+        lset gated_count $group [expr {[lindex $gated_count $group] + 1}]
+        incr pinned
+    }
+    set singles $kept
+    puts "scan_stitch: $pinned SRAM read registers on their SRAM's group, [dict size $sram_groups] SRAMs"
+} elseif {$::env(SRAM_READ_REGISTERS) ne "stripe"} {
+    error "scan_stitch: SRAM_READ_REGISTERS is stripe or gate"
+}
+foreach item [lsort -integer -index 0 $gated] {
+    lassign $item x head size
+    set home [stripe $x]
+    set chosen ""
+    foreach distance {0 1 2 3} {
+        foreach group [list [expr {$home - $distance}] [expr {$home + $distance}]] {
+            if {$chosen eq "" && $group >= 0 && $group <= 3 &&
+                [lindex $gated_count $group] + $size <= [lindex $core_targets $group]} {
+                set chosen $group
+            }
+        }
+    }
+    if {$chosen eq ""} {
+        error "scan_stitch: no group has room for the $size flops behind [$head getName]"
+    }
+    if {$chosen != $home} {
+        incr displaced $size
+    }
+    dict set group_of $head $chosen
+    lset gated_count $chosen [expr {[lindex $gated_count $chosen] + $size}]
+}
+if {$displaced} {
+    puts "scan_stitch: $displaced gated flops placed in a group beside their stripe's"
 }
 set singles [lsort -integer -index 0 $singles]
 set start 0

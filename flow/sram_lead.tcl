@@ -100,6 +100,16 @@ proc worst_clock_slew {pins} {
 # 0.25 ns at the slow one; a weak buffer before eight registers reached 0.28 ns.
 set ::sram_lead_max_slew 0.2
 
+# The tree stage with early SRAM branches clears this, and lists the SRAMs whose
+# registers may still take lead buffers. Later stages may buffer any SRAM's registers
+# whose lead falls short.
+if {![info exists ::sram_lead_register_side]} {
+    set ::sram_lead_register_side 1
+}
+if {![info exists ::sram_lead_register_srams]} {
+    set ::sram_lead_register_srams {}
+}
+
 # Moves each SRAM's lead towards the middle of least..most (ns) while it lies outside,
 # a step at a time. A step is a new buffer in front of the registers (for a short lead)
 # or of the SRAM's clock pins (for a long one), or another size for the buffers that
@@ -129,6 +139,10 @@ proc lead_srams {least most estimate {measured {}}} {
             set best_distance [expr {abs($lead - $middle)}]
 
             # new buffers
+            if {$lead < $least && !$::sram_lead_register_side && $name ni $::sram_lead_register_srams} {
+                puts [format "sram_lead: %s leads by %.3f ns, short, and its registers stay as built" $name $lead]
+                break
+            }
             if {$lead < $least} {
                 lassign [list $registers $gain] pins scale
             } else {

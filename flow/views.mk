@@ -40,7 +40,7 @@ $(VIEWS)/medll_chip_%.sdc: $(RESULTS)/8_views.stamp constraints/%.sdc $(SDC_PART
 
 views: $(addprefix $(VIEWS)/,$(ALL_VIEWS))
 
-# the small views, committed under views/
+# the small views, committed under views/ (release 1.0) or views/medll6/ (the derivative)
 views-commit: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))
-	mkdir -p views
-	cp $^ views/
+	mkdir -p $(COMMITTED_VIEWS_DIR)
+	cp $^ $(COMMITTED_VIEWS_DIR)/

@@ -4,15 +4,18 @@
 # each check once on an input it must reject.
 
 BUILD ?= build
-NETLIST ?= $(BUILD)/medll/synth.v
-SCAN_CHAINS ?= $(BUILD)/medll/scan_chains.txt
+RESULTS ?= $(BUILD)/medll
+NETLIST ?= $(RESULTS)/synth.v
+SCAN_CHAINS ?= $(RESULTS)/scan_chains.txt
 SCAN_CHAIN_NUMBERS ?= 0,1,2,3,4,5,6,7
-CHECKS := $(BUILD)/checks
+CHECKS := $(RESULTS)/checks
 comma := ,
 
 include tools/sim.mk
 
-CHECK_RTL := rtl/medll_pkg.sv $(filter-out rtl/medll_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# the RTL at the part's channel count: the derivative's package is generated (designs/)
+CHECK_PACKAGE := $(if $(filter medll6,$(CHIP)),designs/medll6/medll_pkg.sv,rtl/medll_pkg.sv)
+CHECK_RTL := $(CHECK_PACKAGE) $(filter-out rtl/medll_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CHECK_SRAMS := $(SIM_SRAM_CORE) $(foreach kind,1024x32 256x48 256x32 512x32,$(call SIM_SRAM_MODEL,$(kind)))
 # The kit's models with one kind swapped for its stuck-bit model: $(call faulty_srams,KIND)
 faulty_srams = $(filter-out %_$(1)_c2_bm_bist.v,$(CHECK_SRAMS)) scripts/sim/faulty_sram_$(1).v

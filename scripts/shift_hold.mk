@@ -1,7 +1,7 @@
 # Shift-mode hold per scan group on the routed chip
 
 BUILD ?= build
-RESULTS ?= $(BUILD)/medll
+RESULTS ?= $(BUILD)/$(or $(CHIP),medll)
 REPORTS ?= $(RESULTS)/reports
 SHIFT_HOLD_CORNERS := slow fast
 
