@@ -6,7 +6,10 @@ requirements and the kit data. The review worked concrete cases through the
 plan and recomputed its budgets. A second review of the plan, after the
 decisions on ports, resets and channel behaviour, added cases 14 to 18.
 Cases 19 to 30 came from a review of the first full pass before hand-off, and
-from the closure runs that followed it. Every fix below is in the
+from the closure runs that followed it. Cases 31 to 46 came from a review of
+the plan's section on the six-channel derivative before its layout, which
+read only the requirements, the plan and the interface specification, and
+case 47 from the derivative's mutants check. Every fix below is in the
 specification or the flow. Each row names the test or run that covers
 the case. The bench runs and model tests named here pass on the RTL of
 commit ``8cb1477``, and the synthesis, placement, routing and closure runs
@@ -284,3 +287,167 @@ have records in ``runs/``.
        corner alone, repairs slew and capacitance on extracted wires, and
        trims the skew.
      - the closure record; sign-off's electrical check; ``make clock-report``
+   * - 31
+     - The ``host_tx`` region ran up the east edge to the
+       ``host_tx_data[7]`` pad, across the east end of the fit band and
+       beside the north row, so two regions claimed the same area.
+     - high
+     - ``host_tx`` now ends below the halo of ``u_state_mem``, under the
+       band. The regions script stops on any two regions that overlap
+       and on a region that reaches into an SRAM or its halo.
+     - the derivative's global placement log; ``runs/derivative.rst``
+   * - 32
+     - The supply current per pad divided the core current by all eight
+       core supply pads, where it enters through four and returns
+       through four (6 mA for 12 mA).
+     - medium
+     - Corrected to 12 to 16 mA a pad at the peak and up to 21 mA at
+       1.25 times the peak and 1.08 V, in the plan and the integration
+       notes.
+     - sign-off's power of the derivative
+   * - 33
+     - The derivative's drop figures were set against the locked 1.6%
+       only, although the plan gives the chip's grid a share of 0.5% of
+       the 2%.
+     - medium
+     - Each drop figure is now set against both, with its margin.
+     - sign-off's IR drop; ``make shift-ir CHIP=medll6``
+   * - 34
+     - A tap kept at an estimated lead of 0.25 ns can read 0.15 ns on
+       routed wires, and buffers in front of the SRAM's clock can only
+       shorten a lead. The plan said nothing of an SRAM with no suitable
+       tap.
+     - high
+     - Taps up to 600 and 1,200 um away are tried in turn. An SRAM whose
+       best tap is short, and any lead that falls short after routing,
+       gets buffers in front of its read registers as in release 1.0,
+       and the plan says so.
+     - the tree stage's log; ``make clock-report CHIP=medll6``, which
+       fails on any lead outside 0.2 to 0.3 ns
+   * - 35
+     - Peak power was scaled by the cell count (57 mW). The workload's
+       fit engine is busy 66% of each test epoch at six channels against
+       44% at four, and the SRAM reads grow with it, so the peak may be
+       up to 74 mW.
+     - medium
+     - The plan gives 57 to 74 mW and the drop for both. Sign-off
+       measures the power at the six-channel peak workload.
+     - sign-off's power and IR drop of the derivative
+   * - 36
+     - The skew claim (the tree's spread plus the lead) ignores the load
+       that a join adds to the tapped net, and the larger groups make a
+       0.3 ns spread harder to hold.
+     - medium
+     - The plan states the budget as 0.3 ns of spread and 0.2 to 0.3 ns
+       of lead, and the clock report prints each group's latencies, each
+       SRAM's lead and the skew.
+     - ``make clock-report CHIP=medll6``
+   * - 37
+     - The shift drop's normalization was not stated. Averaged over the
+       whole load, a phase's current would read a quarter of the truth.
+     - medium
+     - The plan states that each phase's toggles are averaged over that
+       phase's own cycles, which is what the activity script does, and
+       that the charge of one edge is not analysed.
+     - ``make shift-ir CHIP=medll6``
+   * - 38
+     - Clock insertion was not estimated again for the larger core, and
+       a fifth tree level could bring it to 3.4 ns against 3.5 ns.
+     - medium
+     - The plan gives the derivative's estimate (about 3.1 ns, 3.4 ns
+       with a fifth level).
+     - ``make clock-report CHIP=medll6``
+   * - 39
+     - An SRAM's lead is held against its read registers only, and the
+       stripes cut through several SRAMs' read registers, so one lead
+       was measured against two group trees (``u_ref_mem4``,
+       ``u_state_mem`` and three others). The launching registers of the
+       address and data lie in other units, and the lead is set at the
+       slow corner.
+     - high
+     - In the derivative the scan stitching puts each SRAM's read
+       registers on the group of the SRAM's clock gate, so the gate and
+       its registers hang on one tree. The SRAM inputs are timed by
+       sign-off in every mode at the slow and fast corners, and hold
+       repair runs at both corners in every mode.
+     - the derivative's scan stitching log; ``make clock-report
+       CHIP=medll6``; sign-off's timing
+   * - 40
+     - A join to an inverted tap without an inverter would clock the
+       SRAM on the falling edge, and a long join loads the tapped net
+       and slows the SRAM's clock slew.
+     - medium
+     - The tree script tracks the inversion of every tree net and joins
+       an inverted tap through an inverter, with repeaters every 250 um.
+       The clock report reads each SRAM clock pin on the rising edge of
+       the core clock and stops if it finds none.
+     - ``make clock-report CHIP=medll6``; sign-off's clock slew and
+       timing
+   * - 41
+     - The plan said every path of release 1.0 exists with the same
+       cells, so its margins hold. Several paths grow with the channel
+       count, and the +0.98 ns was taken on global-route wires.
+     - low
+     - The timing paragraph now names the paths that grow and leaves the
+       figures to the routed sign-off.
+     - sign-off's timing of the derivative
+   * - 42
+     - The shift phase counter sits in the south strip, about 900 um
+       from the four group gates whose enables it drives.
+     - low
+     - Kept beside the TAP and the test pads, where its inputs enter.
+       Its paths to the gate enables are timed in shift mode against the
+       20 ns ``test_clk`` at both corners, with clock-gating checks.
+     - sign-off's timing in shift mode; ``make shift-hold CHIP=medll6``
+   * - 43
+     - Shift hold in the larger groups, and a chain that crosses from
+       one group into the next, which would lose a bit each step.
+     - medium
+     - Every chain stays inside its group apart from the sample and host
+       flops, which shift on their group's phase, and the plan says so.
+       Shift hold is measured per group at both corners.
+     - ``make shift-hold CHIP=medll6``; ``make check-scan-shift`` on the
+       routed netlist
+   * - 44
+     - The bench figures missed the ring's hold-off when six channels
+       dump at once, called the measured 4,389 cycles a bound, and said
+       the shortest epoch is 16,384 samples, which holds for test epochs
+       only.
+     - low
+     - The plan adds the hold-off (about 4,434 cycles a fit, 26,457 for
+       six), calls 4,389 measured, and states when no fit is missed.
+     - the derivative's bench run ``test=workload``
+   * - 45
+     - The plan said the core grows by 95 um both ways and used one
+       margin for all four sides of the pad ring.
+     - low
+     - The plan gives the four margins of the frozen pad ring and the
+       starting utilization of 52.7% that the 2,700 um die allows.
+     - the derivative's floorplan log
+   * - 46
+     - The interface gave the ``RAW_TAPS`` threshold at six channels
+       (438) as if for release 1.0, and the scan-enable pin count at
+       four channels only. The sample port's strip does not reach the
+       ``sample_sync`` and ``sample_rst_n`` pads.
+     - low
+     - The interface gives both parts' figures. The plan explains that
+       those two pads lie beside ``u_dump_mem`` and feed synchronizers.
+     - reading of the interface specification
+   * - 47
+     - At six channels the mutants check draws another set. Mutant 94
+       (the collar of ``u_ref_mem3`` sets ``sram_bist_men`` without
+       ``bist_enable``) survives. ``men`` is set only on
+       ``element_start``, which the BIST controller sends only while the
+       collars' ``bist_enable`` is high, and the controller lowers
+       ``bist_enable`` only once every enabled collar reports done with
+       ``men`` low, so in every reachable state ``men`` is already low
+       whenever ``bist_enable`` is. The mutant differs only in a state
+       loaded by scan. Mutant 100 (channel 5's ``load_quarters`` never
+       loaded) survived the first run.
+     - low
+     - None for 94, which is equivalent in every reachable state. The
+       multipath run now starts channels 4 and up a quarter chip or more
+       off the signal and checks their taps and fits against the model,
+       which kills 100. The other survivors of the six-channel draw are
+       those of rows 24 to 26.
+     - sign-off's mutants check of ``medll6``: 29 of 30 and 17 of 20

@@ -141,9 +141,9 @@ every edge and ``shift_phase`` holds.
 ``scan_en`` changes only in a cycle without a ``test_clk`` pulse, at most 6 ns
 into it, and the next cycle has no pulse either. The first shift or capture
 edge therefore comes two periods after the cycle of the change, which gives
-``scan_en`` 34 ns to reach the 8,768 scan-enable pins and the four group-gate
-enables, and the last edge before the change comes at least a period ahead
-of it. ``capture`` mode times exactly this, with a two-cycle multicycle from
+``scan_en`` 34 ns to reach the scan-enable pins (8,768 at four channels and
+11,092 at six) and the four group-gate enables, and the last edge before the
+change comes at least a period ahead of it. ``capture`` mode times exactly this, with a two-cycle multicycle from
 ``scan_en``, and the scan shift simulation gives this spacing and fails on any
 other.
 
@@ -423,13 +423,14 @@ goes first, then a ``STATUS``, then ``RAW_TAPS`` in dump order. The builder
 holds one fit result, and dumps for raw-tap packets wait in a queue of eight.
 A packet is placed only if the outbound SRAM has room for it:
 
-=============== ========================================== =====================
-packet          placed while the words in use are at most   otherwise
-=============== ========================================== =====================
-``RAW_TAPS``    512 - 14 - 10 x ``NUM_CHANNELS`` (438)      dropped and counted
-``FIT``         512 - 10 = 502                              dropped and counted
-``STATUS``      512 - 4 = 508                               waits for room
-=============== ========================================== =====================
+=============== ============================================= =====================
+packet          placed while the words in use are at most      otherwise
+=============== ============================================= =====================
+``RAW_TAPS``    512 - 14 - 10 x ``NUM_CHANNELS`` (458 at four  dropped and counted
+                channels, 438 at six)
+``FIT``         512 - 10 = 502                                 dropped and counted
+``STATUS``      512 - 4 = 508                                  waits for room
+=============== ============================================= =====================
 
 A stalled host therefore loses raw taps first, while the last
 ``NUM_CHANNELS`` fits still find room. Tracking never waits for the host. A

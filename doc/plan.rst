@@ -899,3 +899,212 @@ modes, the electrical rules, the power grid, DRC and LVS. The project's own
 scripts cover the scan shift simulation, the BIST simulation on the final
 netlist, a four-state reset simulation, clock insertion and skew, hold-cell
 area, shift IR drop per phase and the floorplan rules.
+
+Six-channel derivative
+----------------------
+
+Release 1.0 has four channels, so a receiver that tracks twelve satellites
+needs three chips. The derivative ``medll6`` has six, so two chips serve. It
+is the frozen RTL with ``NUM_CHANNELS`` set to 6 by the build (``make
+CHIP=medll6``), in an outline of its own. Its top, pads, pinout, SRAMs,
+clocks, modes, ports, board loads and constraints are those of release 1.0.
+No constraint names a channel, so the same SDC files serve both parts.
+
+Outline
+~~~~~~~
+
+The floorplan stage sums the six-channel netlist with scan flops (1,073,457
+um2 of cells) and the SRAMs (900,972 um2), 1.974 mm2 in all. At 53% the core
+needs 3.725 mm2, 1,930 um a side. The pad ring keeps release 1.0's margins
+so the die follows from the core:
+
+========== ====================================== ================
+outline    corners (um)                           size (um)
+========== ====================================== ================
+die        (0, 0) to (2700, 2700)                 2,700 x 2,700
+core       (381.60, 381.78) to (2318.40, 2317.14) 1,936.80 x 1,935.36
+========== ====================================== ================
+
+The core is 4,035 sites by 512 rows, and the starting utilization is 52.7%,
+since the die is held to 2,700 um. With the margins of the frozen pad ring
+(381.6 um west, 381.78 um south, 381.16 um east and 378.58 um north), the
+floorplan stage reports that the core alone needs a die of 2,697 um and the
+pads 2,515 um. The specification allows a die of at most 2,700 um
+square (7,290,000 um2), which this outline meets exactly. The pads keep their
+order on each side and are spread evenly over the longer rows, so none
+changes side.
+
+Placement along the data flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs are placed by the same script as in release 1.0, which places them
+from the core's edges, so they keep their rows: the four reference lanes
+along the north edge, the band for the fit engine 420 um tall below them,
+the middle row with ``u_dump_mem`` in the west, ``u_ref_mem4`` in the centre
+and ``u_state_mem`` east of it, and ``u_out_mem`` on the east edge in the
+south half.
+
+In release 1.0 every standard cell was placed freely, and several units
+landed far from the pads and SRAMs that they serve (`Floorplan and
+clocking`_). The derivative gives global placement five regions, drawn by
+``flow/regions.tcl`` from the positions of the pads and SRAMs that it finds
+by name:
+
+================= ================================================ =====================================
+region            area                                             cells
+================= ================================================ =====================================
+``fit_band``      the band between the north row and the middle    the fit engine, the wrappers and BIST
+                  row, full core width, less the SRAM halos        collars of ``u_ref_mem0..4`` and
+                                                                   ``u_state_mem`` (33,838 cells)
+``sample_port``   a 120 um strip on the west edge, from the        the sample port (403)
+                  ``sample_clk`` pad to the ``sample_q[1]`` pad
+``test_access``   an 80 um strip on the south edge, from the       the TAP controller and the shift
+                  ``tck`` pad to the ``trst_n`` pad                phase counter (306)
+``host``          a 120 um strip on the east edge, from the        the host receiver (463)
+                  ``host_clk`` pad to below ``u_out_mem``'s halo
+``host_tx``       the same strip from above ``u_out_mem``'s halo   the host transmitter (746)
+                  to the halo of ``u_state_mem``, below the band
+================= ================================================ =====================================
+
+The regions script stops if two regions overlap, or if a region reaches into
+an SRAM or its halo.
+
+The fit band holds 437,000 um2 of cells at the start, 60% of its area. The
+sample port's strip ends at the ``sample_q[1]`` pad, because ``u_dump_mem``
+and its halo lie beside the ``sample_sync`` and ``sample_rst_n`` pads. Those
+two inputs go to a synchronizer and a reset synchronizer, whose paths are
+short of nothing at 24.4 ns. The
+regions steer global placement only. The stage removes them before it writes
+its database, so that repair buffers, the clock tree and hold cells may be
+placed beside any unit, and legalization moves cells only locally. The six
+channels are not given regions. They read samples from the west and write
+their dumps into ``u_dump_mem`` in the west end of the middle row, and
+placement puts them in the south half between the sample port and the
+outbound FIFO. ``make floorplan-check`` reports where every unit landed and
+``make units-picture CHIP=medll6`` draws it.
+
+The regions were judged at placement against a free placement of the same
+netlist (``runs/derivative.rst``, "Unit regions"). With the regions the
+total wire length at global route was 4.4% longer and 16% more gcell edges
+were over their adjusted capacity, all with free tracks, but the worst setup
+slack on global-route wires was +0.98 ns against +0.15 ns.
+
+Clock tree
+~~~~~~~~~~
+
+The trunk, the root, the group gates and the tree builder's settings are
+those of release 1.0. The SRAM clocks differ. In release 1.0 each SRAM's
+clock gate hung on the nearest leaf of its group tree, and where that leaf
+was late, buffers were put in front of the SRAM's read registers to keep the
+lead of 0.2 to 0.3 ns, which pushed those registers later still. That set the
+skew to 0.595 ns against 0.6 ns.
+
+In release 1.0 the stripe edges also cut through the read registers of five
+SRAMs, so a lead was measured against registers on two group trees. In the
+derivative the scan stitching puts every SRAM's read registers on the group
+of the SRAM's clock gate, which the RTL fixes. After the tree is built, every
+SRAM's clock gate is moved from its leaf to a net higher up that group's
+tree. The taps tried are the tree's nets whose driver lies within 300 um of
+the gate, in order of how near their latency comes to the one that gives a
+lead of 0.35 ns. A buffer (or an inverter, where the tap carries the clock
+inverted) joins the tap to the gate, and the first tap whose lead is 0.3 to
+0.42 ns is kept. If no tap within 300 um gives that, taps up to 600 and then
+1,200 um away are tried. Extracted wires give a join up to 0.1 ns less lead
+than the estimate, and buffers in front of the SRAM's clock pins can only
+shorten a lead, so the tree and routing stages hold the leads at 0.28 to
+0.42 ns and 0.24 to 0.36 ns, and the stage after routing trims them into 0.2
+to 0.3 ns on extracted wires. An SRAM
+whose best tap gives less than 0.22 ns, because its group's tree has no net
+near it that is early enough, and any SRAM whose lead falls short on
+routed wires, get buffers in front of their read registers as in release
+1.0. The registers of every other SRAM keep the clocks that the tree gave
+them.
+
+The skew over all ``clk`` sinks is then at least the registers' own spread
+plus the largest lead, and the joins add load to the tapped nets. The
+budget is 0.3 ns of spread and 0.2 to 0.3 ns of lead. ``make clock-report
+CHIP=medll6`` prints the latencies of each group, the lead of each SRAM and
+the skew, and fails on any lead outside 0.2 to 0.3 ns or a skew over 0.6 ns.
+It reads the SRAM clock pins' arrival on the rising edge of the core clock,
+so an SRAM joined to an inverted tap fails it. The tap, joins and trims of
+each SRAM are printed in the tree stage's log.
+
+Power
+~~~~~
+
+The grid script is the same, and its straps follow the core's size. Release
+1.0 drew 49.03 mW in the bench's peak workload (sign-off's power, typical
+corner) with a drop of 0.185%. The channels are 26% of the cells at four
+channels and 34% at six. If power follows the cell count, the derivative
+draws about 49 x 67,475 / 58,287 = 57 mW. In the workload every channel
+dumps on the same sample, and the fit engine is busy for 66% of each test
+epoch at six channels against 44% at four, so if power follows the activity
+it may draw up to 49 x 1.5 = 74 mW. The drop on a grid of the same pitch is
+then 0.21% to 0.28%. The locked limit is 1.6% at peak power. The chip's own
+share of the 2% (`IR drop`_) is 0.5% at 1.25 times the peak, 0.4% at the
+peak, which leaves a margin of 1.4 to 1.9 times. The core current is 47 to
+62 mA at 1.2 V. It enters through the four VDD pads and returns through the
+four VSS pads, so each carries 12 to 16 mA, and up to 21 mA at 1.25 times
+the peak and 1.08 V. The whole sign-off gives the measured power and drop at
+the six-channel peak.
+
+Scan chains and shift power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The six-channel netlist has 11,166 registers, of which 11,092 are scan
+flops. The chains are stitched as in release 1.0: eight chains in four
+groups by location, balanced within 1%. The placed trial gave chains of
+1,386 and 1,387 flops (a spread of 0.07%), so loading a pattern takes about
+4 x 1,387 = 5,550 ``test_clk`` cycles (111 us at 50 MHz). The channels'
+gated accumulators are wide units that must stay in one group, and at six
+channels those west of the first stripe edge held 188 flops more than group
+0 takes. The stitching script now gives such a unit to the nearest group
+with room.
+
+A shift phase clocks about a quarter of the flops, 2,773 against 2,192 in
+release 1.0, which is 1.27 times as many. Release 1.0's worst phase dropped
+0.206% (typical) and 0.209% (slow), so the derivative is expected at about
+0.27%, against the limit of 2% and the chip's share of 0.5%. Each phase's
+toggles are averaged over that phase's own cycles, not over the whole load,
+and the shift simulation loads random data. ``make shift-ir CHIP=medll6``
+gives the drop of each phase at the typical and slow corners. As in release
+1.0, the charge of one shift edge is not analysed.
+
+Each chain stays inside one group, apart from the sample flops that start
+group 0's chains and the host flops that end group 3's, which shift on the
+same phase as their group. The scan shift simulation on the routed netlist
+shifts a pattern through every chain.
+
+Timing
+~~~~~~
+
+The SRAM read margins of `SRAM read margin`_ hold, since the capture
+registers sit at the macro pins. Other paths grow with the channel count:
+the dump writer selects among six channels' dumps, the fit engine writes
+commands to six channels, and ``sample_strobe`` reaches 108 accumulator
+clock gates. The core is 95 um wider and 91 um taller. The trunk from the
+``clk`` pad to the root grows by about 90 um and the tree reaches about
+90 um farther, each worth about 0.05 ns at the trunk's rate. From release
+1.0's insertion of 2.995 ns that gives about 3.1 ns, or 3.4 ns if the tree
+builder adds a level, against 3.5 ns. The hold and setup repairs run at the
+slow and fast corners in all three modes as in release 1.0. The routed
+slack of each mode and corner, and the insertion, are measured by sign-off
+and ``make clock-report CHIP=medll6``.
+
+Bench figures
+~~~~~~~~~~~~~
+
+The bench's sustained workload (``test=workload``) enables every channel at
+the widest search with raw taps, and all channels dump on the same sample.
+The fit engine's unit testbench measured 24,404 cycles from the last dump to
+its command for six channels, and the sum of `Dump to update`_ gives 26,412,
+against 32,000. The longest fit measured is 4,389 cycles against 5,000. When
+six channels dump at once, the dump writer holds the ring for about 45
+cycles while the first fit loads, which can lengthen that fit to about
+4,434 cycles and the sum to about 26,457. No fit is missed as long as an
+epoch lasts longer than one round of fits, 26,425 cycles with the last
+store. Test epochs last 40,000 cycles. A tracking epoch ends at the code's
+rollover, 40,960 samples or 100,000 cycles at the nominal code rate, and
+would fall below 26,425 cycles only at almost four times the nominal rate,
+far outside any loop's range. The bench at six channels prints the measured figures, which
+the README gives with the run.
