@@ -22,6 +22,7 @@ UNIT_REGIONS ?= none
 SRAM_READ_REGISTERS ?= stripe
 SRAM_CLOCK_BRANCH ?= tree
 COMMITTED_VIEWS_DIR := views
+IMAGES := doc/images/
 else ifeq ($(CHIP),medll6)
 override NUM_CHANNELS := 6
 # 53% starting utilization of the six-channel cells and the SRAMs (doc/plan.rst,
@@ -29,12 +30,14 @@ override NUM_CHANNELS := 6
 DIE_SIDE ?= 2700
 CORE_WIDTH ?= 1936.80
 CORE_HEIGHT ?= 1935.36
-# units placed by the data flow, SRAM read registers in the group of their SRAM's
-# clock gate, and every SRAM clock fed from an early branch
+# units placed by the data flow, and SRAM read registers in the group of their SRAM's
+# clock gate. Early SRAM branches (SRAM_CLOCK_BRANCH=early) were tried and left the
+# skew at 0.78 ns, against 0.52 ns from the leaves (runs/derivative.rst).
 UNIT_REGIONS ?= dataflow
 SRAM_READ_REGISTERS ?= gate
-SRAM_CLOCK_BRANCH ?= early
+SRAM_CLOCK_BRANCH ?= tree
 COMMITTED_VIEWS_DIR := views/medll6
+IMAGES := doc/images/medll6_
 else
 $(error CHIP is medll or medll6)
 endif
@@ -241,20 +244,20 @@ early: $(RESULTS)/placed.def
 # from the build that BUILD names and committed with the script that draws it. The
 # layout viewer only warns when it cannot write an image, so the log is searched.
 picture: $(RESULTS)/placed.def flow/picture.tcl
-	rm -f doc/images/placed.png
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=doc/images/placed.png openroad -gui -exit -no_init flow/picture.tcl > $(RESULTS)/6_picture.log 2>&1
-	@! grep "Failed to write image" $(RESULTS)/6_picture.log && test -s doc/images/placed.png
+	rm -f $(IMAGES)placed.png
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$(IMAGES)placed.png openroad -gui -exit -no_init flow/picture.tcl > $(RESULTS)/6_picture.log 2>&1
+	@! grep "Failed to write image" $(RESULTS)/6_picture.log && test -s $(IMAGES)placed.png
 
 routed-picture: $(RESULTS)/final.def flow/picture.tcl
-	rm -f doc/images/routed.png
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=doc/images/routed.png openroad -gui -exit -no_init flow/picture.tcl > $(RESULTS)/7_picture.log 2>&1
-	@! grep "Failed to write image" $(RESULTS)/7_picture.log && test -s doc/images/routed.png
+	rm -f $(IMAGES)routed.png
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$(IMAGES)routed.png openroad -gui -exit -no_init flow/picture.tcl > $(RESULTS)/7_picture.log 2>&1
+	@! grep "Failed to write image" $(RESULTS)/7_picture.log && test -s $(IMAGES)routed.png
 
 # placed cells coloured by unit
 units-picture: $(RESULTS)/placed.def flow/picture_units.py
-	rm -f doc/images/placed_units.png
-	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/picture_units.py -rd def_path=$< -rd image_path=doc/images/placed_units.png > $(RESULTS)/6_units_picture.log 2>&1
-	@test -s doc/images/placed_units.png
+	rm -f $(IMAGES)placed_units.png
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/picture_units.py -rd def_path=$< -rd image_path=$(IMAGES)placed_units.png > $(RESULTS)/6_units_picture.log 2>&1
+	@test -s $(IMAGES)placed_units.png
 
 # Floorplan and scan targets and the units' places on the placed design, and once on
 # a bad input. That input holds no standard cells, so every unit must be reported empty.
