@@ -318,12 +318,14 @@ have records in ``runs/``.
        shorten a lead. The plan said nothing of an SRAM with no suitable
        tap.
      - high
-     - Taps up to 600 and 1,200 um away are tried in turn. An SRAM whose
-       best tap is short, and any lead that falls short after routing,
-       gets buffers in front of its read registers as in release 1.0,
-       and the plan says so.
-     - the tree stage's log; ``make clock-report CHIP=medll6``, which
-       fails on any lead outside 0.2 to 0.3 ns
+     - The early-branch scheme was built with taps up to 600 um away and
+       register buffers as a fallback, and measured: on this tree only
+       one SRAM found a useful tap and the skew was 0.763 ns. The
+       derivative takes its SRAM clocks from the leaves, with each
+       SRAM's read registers on its gate's group, and the leads are
+       trimmed both ways on extracted wires as in release 1.0.
+     - ``runs/derivative.rst``, SRAM clocks; ``make clock-report
+       CHIP=medll6``, which fails on any lead outside 0.2 to 0.3 ns
    * - 35
      - Peak power was scaled by the cell count (57 mW). The workload's
        fit engine is busy 66% of each test epoch at six channels against
@@ -377,12 +379,14 @@ have records in ``runs/``.
        SRAM on the falling edge, and a long join loads the tapped net
        and slows the SRAM's clock slew.
      - medium
-     - The tree script tracks the inversion of every tree net and joins
-       an inverted tap through an inverter, with repeaters every 250 um.
-       The clock report reads each SRAM clock pin on the rising edge of
-       the core clock and stops if it finds none.
-     - ``make clock-report CHIP=medll6``; sign-off's clock slew and
-       timing
+     - The early-branch option tracks the inversion of every tree net
+       and joins an inverted tap through an inverter. A join at a
+       group's root slowed the whole group, so the root is left out. The
+       derivative does not use the option. The clock report reads each
+       SRAM clock pin on the rising edge of the core clock and stops if
+       it finds none.
+     - ``runs/derivative.rst``; ``make clock-report CHIP=medll6``; sign-
+       off's clock slew and timing
    * - 41
      - The plan said every path of release 1.0 exists with the same
        cells, so its margins hold. Several paths grow with the channel

@@ -142,7 +142,7 @@ every edge and ``shift_phase`` holds.
 into it, and the next cycle has no pulse either. The first shift or capture
 edge therefore comes two periods after the cycle of the change, which gives
 ``scan_en`` 34 ns to reach the scan-enable pins (8,768 at four channels and
-11,092 at six) and the four group-gate enables, and the last edge before the
+11,090 at six) and the four group-gate enables, and the last edge before the
 change comes at least a period ahead of it. ``capture`` mode times exactly this, with a two-cycle multicycle from
 ``scan_en``, and the scan shift simulation gives this spacing and fails on any
 other.

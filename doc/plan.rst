@@ -999,35 +999,35 @@ was late, buffers were put in front of the SRAM's read registers to keep the
 lead of 0.2 to 0.3 ns, which pushed those registers later still. That set the
 skew to 0.595 ns against 0.6 ns.
 
-In release 1.0 the stripe edges also cut through the read registers of five
-SRAMs, so a lead was measured against registers on two group trees. In the
-derivative the scan stitching puts every SRAM's read registers on the group
-of the SRAM's clock gate, which the RTL fixes. After the tree is built, every
-SRAM's clock gate is moved from its leaf to a net higher up that group's
-tree. The taps tried are the tree's nets whose driver lies within 300 um of
-the gate, in order of how near their latency comes to the one that gives a
-lead of 0.35 ns. A buffer (or an inverter, where the tap carries the clock
-inverted) joins the tap to the gate, and the first tap whose lead is 0.3 to
-0.42 ns is kept. If no tap within 300 um gives that, taps up to 600 and then
-1,200 um away are tried. Extracted wires give a join up to 0.1 ns less lead
-than the estimate, and buffers in front of the SRAM's clock pins can only
-shorten a lead, so the tree and routing stages hold the leads at 0.28 to
-0.42 ns and 0.24 to 0.36 ns, and the stage after routing trims them into 0.2
-to 0.3 ns on extracted wires. An SRAM
-whose best tap gives less than 0.22 ns, because its group's tree has no net
-near it that is early enough, and any SRAM whose lead falls short on
-routed wires, get buffers in front of their read registers as in release
-1.0. The registers of every other SRAM keep the clocks that the tree gave
-them.
+The stripe edges can also cut through an SRAM's read registers (five of the
+eight in the six-channel placement), so a lead was measured against
+registers on two group trees, and the buffers that gave it pushed some of
+them later than any other sink. In the
+derivative the scan stitching puts every SRAM's read registers (272 in all)
+on the group of the SRAM's clock gate, which the RTL fixes, so the gate and
+its registers hang on one tree. The lead is then set as in release 1.0: the
+tree and routing stages move each lead into 0.2 to 0.3 ns a buffer at a
+time, in front of the registers for a short lead and of the SRAM for a long
+one, and the stage after routing measures the leads on extracted wires and
+trims them again.
 
-The skew over all ``clk`` sinks is then at least the registers' own spread
-plus the largest lead, and the joins add load to the tapped nets. The
-budget is 0.3 ns of spread and 0.2 to 0.3 ns of lead. ``make clock-report
-CHIP=medll6`` prints the latencies of each group, the lead of each SRAM and
-the skew, and fails on any lead outside 0.2 to 0.3 ns or a skew over 0.6 ns.
-It reads the SRAM clock pins' arrival on the rising edge of the core clock,
-so an SRAM joined to an inverted tap fails it. The tap, joins and trims of
-each SRAM are printed in the tree stage's log.
+We also tried feeding every SRAM's clock gate from an earlier net of its
+group's tree, joined through a buffer and repeaters every 250 um
+(``SRAM_CLOCK_BRANCH=early``). A repeater stage took 0.15 to 0.27 ns on
+estimated wires, so a join from far up the tree reached an SRAM 600 um or
+more away no earlier than the tree's own leaves, and a join at a group's
+root, which the group's clock gate drives, slowed that whole group by about
+0.3 ns. Only ``u_dump_mem`` found a useful tap, and the skew came out at
+0.763 ns against 0.519 ns from the leaves (``runs/derivative.rst``, "SRAM
+clocks"). The derivative therefore takes its SRAM clocks from the leaves.
+
+The skew over all ``clk`` sinks is the registers' spread plus whatever the
+leads add below the earliest register. The budget is 0.3 ns of spread and
+0.2 to 0.3 ns of lead. ``make clock-report CHIP=medll6`` prints the
+latencies of each group, the lead of each SRAM and the skew, and fails on
+any lead outside 0.2 to 0.3 ns or a skew over 0.6 ns. It reads the SRAM
+clock pins' arrival on the rising edge of the core clock, so an SRAM clocked
+on the wrong edge stops it.
 
 Power
 ~~~~~
@@ -1051,7 +1051,7 @@ the six-channel peak.
 Scan chains and shift power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The six-channel netlist has 11,166 registers, of which 11,092 are scan
+The six-channel netlist has 11,166 registers, of which 11,090 are scan
 flops. The chains are stitched as in release 1.0: eight chains in four
 groups by location, balanced within 1%. The placed trial gave chains of
 1,386 and 1,387 flops (a spread of 0.07%), so loading a pattern takes about
