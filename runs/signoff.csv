@@ -16,3 +16,20 @@ medll,setup_slack_ns,0.380697
 medll,synth_cells,58287
 medll,timed_endpoints,85420
 medll,wire_length_um,3.94249e+06
+medll6,bench_dump_update_cycles,24431
+medll6,bench_fit_cycles,4099
+medll6,bench_fits_missed,0
+medll6,cell_area_um2,1.3398e+06
+medll6,core_area_um2,3.74841e+06
+medll6,die_area_um2,7.29e+06
+medll6,excepted_endpoints,63147
+medll6,exceptions,31
+medll6,hold_slack_ns,0.021408
+medll6,max_delays_ns,10
+medll6,multicycles,4
+medll6,period_ns,10
+medll6,power_mw,62.6353
+medll6,setup_slack_ns,0.028005
+medll6,synth_cells,67475
+medll6,timed_endpoints,108672
+medll6,wire_length_um,4.88358e+06
