@@ -9,9 +9,10 @@ and Q samples and their clock from the RF front end, runs its core on a
 bytes out. A tester reaches it through eight scan chains and an IEEE 1149.1
 TAP, which also starts the memory BIST. Packets and registers are given in
 Tarboro-MEDLL ports, packets and registers, and the design in Tarboro-MEDLL
-specification. This is release 1.0: the whole sign-off of the release
-layout, a clean rebuild of commit ``596be00``, ended ``SIGNOFF PASS``, and
-every own check passed on it.
+specification. This is release 1.1, which holds release 1.0 unchanged and
+adds the six-channel derivative ``medll6`` (`Six-channel derivative`_). For
+each part the whole sign-off of a clean build ended ``SIGNOFF PASS``, and
+every own check passed on the same layout.
 
 Pads
 ----
@@ -354,10 +355,57 @@ excerpt is ``runs/handoff_timing.rst``. The Liberty models time the chip at
 its pins with the flow's extraction of the routed wires, whose capacitance
 lies within a few percent of sign-off's.
 
+Six-channel derivative
+----------------------
+
+``medll6`` is the same RTL with six channels, so two chips serve a
+twelve-satellite receiver. Everything the board and the tester see is the
+same as in release 1.0 except the figures below: the top ``medll_chip``, the
+68 pads and their order on each side, the pad cells, the board loads, the
+clocks, resets, modes, scan protocol, TAP instructions, BIST memory numbers
+and the SDC files. A host can tell the parts apart by a ``CHANNEL_CONFIG`` for
+channel 4 or 5, which release 1.0 drops and counts as malformed and the
+derivative accepts. The derivative's figures come from its release layout (``README.md``).
+
+================================== ===================== =====================
+item                               ``medll``             ``medll6``
+================================== ===================== =====================
+channels                           4                     6
+die                                2,605 x 2,605 um      2,700 x 2,700 um
+core                               1,842.24 x 1,844.64   1,936.80 x 1,935.36
+                                   um                    um
+pad pitch, south and east sides    89 um                 93 um
+pad pitch, west and north sides    157 um                165 um
+scan flops, chain length           8,768, 1,096          11,090, 1,386 and
+                                                         1,387
+pattern load                       4,384 ``test_clk``    5,548 ``test_clk``
+                                   cycles                cycles
+functional power, peak workload    49.03 mW              62.64 mW
+worst static drop, grid            0.185%                0.256% (3.08 mV, VDD)
+shift power, worst phase (typical) 15.69 mW (phase 2)    18.69 mW (phase 2)
+shift drop, worst phase            0.206%                0.348% (phase 2, VDD)
+``RAW_TAPS`` room threshold        458 words             438 words
+views                              ``views/``            ``views/medll6/``
+================================== ===================== =====================
+
+The pads keep their side and order, but every pad centre moves, since the
+pads are spread evenly along the longer rows of the 2,700 um die. The
+derivative's LEF abstract (``views/medll6/medll_chip.lef``) gives their
+positions. The supply budget of `Supplies and power`_ scales with the
+power. At 1.25 times the derivative's peak, 78.3 mW, each rail carries
+65.2 mA, or 16.3 mA a pad. The grid drops 0.256% x 1.25 = 0.32% there,
+within its 0.5% share, and the 18 mV left to the package and the board
+allow 18 / 16.3 = 1.10 ohm for each supply pad path, against 1.41 ohm for
+release 1.0. At the peak itself the paths carry 13.0 mA a pad.
+
 Open items and limits
 ---------------------
 
-* Nothing is open in sign-off. The items below are limits of this release.
+* Nothing is open in sign-off for either part. The items below are limits
+  of this release.
+* The derivative's setup slack is +0.028 ns and its hold slack +0.021 ns
+  (func mode, fast corner), both thinner than release 1.0's. Its clock skew
+  is 0.519 ns against 0.6 ns.
 * The clock skew has 5 ps of margin (0.595 ns against 0.6 ns), set by the
   late SRAM clock branch of ``u_ref_mem4``. The worst hold slack is
   +0.053 ns at the fast corner, on ``sample_q[1]`` in shift and capture mode,
@@ -367,9 +415,9 @@ Open items and limits
   staggering is meant to limit, has not been measured.
 * No order or ramp of the core and I/O supplies and no minimum reset pulse
   are specified.
-* The chip has four channels, not six, because the fit engine and the
+* Release 1.0 has four channels, not six, because the fit engine and the
   channels came out larger than planned (58,287 cells), so a receiver needs
-  three chips for twelve satellites, not two.
+  three of it for twelve satellites. The derivative has six (67,475 cells).
 * A fit takes up to 4,389 cycles at W = 256 (limit 5,000, design target
   4,000).
 * The Liberty models are built from the functional constraints without the

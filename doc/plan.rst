@@ -861,8 +861,8 @@ That is 750 x 2 x 14.5 = 21,800 um2, or 34% of the budget, which leaves
 about 42,000 um2 for the other functional and shift-mode hold fixes. Shift
 hold must be met in every group, at the slow and the fast corner. On the
 release layout ``make hold-area`` measures 1.25% of the cell area in hold
-cells (0.68% into SRAM pins), and ``make shift-hold`` +0.331 ns (slow) and
-+0.091 ns (fast) in the worst group.
+cells (0.68% into SRAM pins), and ``make shift-hold`` +0.303 ns (slow) and
++0.091 ns (fast) in the worst group, both in the host group.
 
 Verification
 ------------
@@ -982,6 +982,25 @@ their dumps into ``u_dump_mem`` in the west end of the middle row, and
 placement puts them in the south half between the sample port and the
 outbound FIFO. ``make floorplan-check`` reports where every unit landed and
 ``make units-picture CHIP=medll6`` draws it.
+
+On the derivative's release layout ``make floorplan-check CHIP=medll6``
+reports these centroids of the placed cells (um from the die origin):
+
+=============== ====== ============ =========================================
+unit            cells  centroid     note
+=============== ====== ============ =========================================
+fit engine      30,063 (1312, 1785) in the band, 196 to 621 um from the north
+                                    row's pin edges
+sample port     399    (444, 963)   in its strip beside the sample pads
+TAP             281    (1183, 424)  in its strip beside the TAP pads
+host rx, tx     447,   (2256, 649), in their strips beside the host pads
+                707    (2256, 1236)
+dump writer     680    (861, 1061)  381 um from ``u_dump_mem``'s pin edge
+packet builder  3,345  (1404, 1185) between the dump ring and the FIFO
+channels 0 to 5 3,648  x 1047 to    in the south half, west of the FIFO
+                to     1621, y 815
+                3,679  to 1091
+=============== ====== ============ =========================================
 
 The regions were judged at placement against a free placement of the same
 netlist (``runs/derivative.rst``, "Unit regions"). With the regions the

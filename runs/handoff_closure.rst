@@ -103,7 +103,8 @@ own check                release layout
 clock report             insertion 2.995 ns, skew 0.595 ns, leads 0.233 to
                          0.293 ns; the placement before its tree fails
 hold-cell area           1.25% (0.68% into SRAM pins); the padded tree fails
-shift hold, slow         +0.331 ns worst (``test_group1``)
+shift hold, slow         +0.303 ns worst (``test_host_group``; this row first
+                         gave +0.331 ns, the worst of the four core groups)
 shift hold, fast         +0.091 ns worst (``test_host_group``)
 shift IR, typical        0.206% worst (phase 1, VSS); 16 times the activity fails
 shift IR, slow           0.209% worst (phase 1, VSS); 16 times the activity fails
