@@ -48,12 +48,13 @@ Channel count
 The frozen RTL was synthesized at four, five, six and seven channels with
 ``make synth NUM_CHANNELS=N``, which replaces the count in a copy of
 ``medll_pkg.sv`` and leaves ``rtl/`` as it is. Each count had a build folder
-of its own and two threads, two runs at a time::
+of its own (``ch4`` to ``ch7`` below, each under one scratch folder) and two
+threads, two runs at a time::
 
-    make synth NUM_CHANNELS=4 BUILD=/var/cache/medll/ch4 THREADS=2
-    make synth NUM_CHANNELS=5 BUILD=/var/cache/medll/ch5 THREADS=2
-    make synth NUM_CHANNELS=6 BUILD=/var/cache/medll/ch6 THREADS=2
-    make synth NUM_CHANNELS=7 BUILD=/var/cache/medll/ch7 THREADS=2
+    make synth NUM_CHANNELS=4 BUILD=ch4 THREADS=2
+    make synth NUM_CHANNELS=5 BUILD=ch5 THREADS=2
+    make synth NUM_CHANNELS=6 BUILD=ch6 THREADS=2
+    make synth NUM_CHANNELS=7 BUILD=ch7 THREADS=2
 
 Six and seven channels were run at commit ``2bafc9c``, and four and five
 just before it, on a tree whose synthesis inputs that commit took in
