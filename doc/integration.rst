@@ -330,6 +330,8 @@ Hand-off views
 
 ``make views`` builds the views from the final layout. LEF, Liberty and
 SDC are committed under ``views/``, and the rest stay in the build folder.
+The derivative's (``make views CHIP=medll6``) are committed under
+``views/medll6/`` with the same names.
 
 =============================== ========== ====================================
 view                            kept in    use
@@ -351,7 +353,9 @@ at the slow and fast corners, the functional IR drop and the shift IR drop of
 each phase. The committed views were made by ``make views`` on the release
 layout (clean rebuild of commit ``596be00``) and committed at ``d1317d5``,
 and the reports by ``make reports`` on the same layout at ``5bc56ed``; their
-excerpt is ``runs/handoff_timing.rst``. The Liberty models time the chip at
+excerpt is ``runs/handoff_timing.rst``. The derivative's views were made on
+its release layout and committed at ``c5aa9e4``, and its reports' excerpt is
+``runs/medll6_handoff_timing.rst``. The Liberty models time the chip at
 its pins with the flow's extraction of the routed wires, whose capacitance
 lies within a few percent of sign-off's.
 

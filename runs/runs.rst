@@ -22,11 +22,21 @@ wires as sign-off, ECO       c52b5df   ECO         n/a     n/a    n/a     0     
 one-corner lead measure      487cd0a   ECO         n/a     n/a    n/a     0         n/a    n/a
 skew step, timing only       596be00   sign-off    +0.381  0      +0.053  0         n/a    1,106,583
 release layout, whole run    d1317d5   sign-off    +0.381  0      +0.053  0         0      1,106,583
+medll6 placement, free       (note 2)  placement   +1.129  0      n/a     n/a       n/a    n/a
+medll6 placement, regions    (note 2)  placement   +0.944  0      n/a     n/a       n/a    n/a
+medll6 early SRAM branches   (note 2)  ECO         n/a     n/a    n/a     0         n/a    n/a
+medll6 layout, whole run     1d8c788   sign-off    +0.028  0      +0.021  0         0      1,339,800
+medll6 layout, release run   c5aa9e4   sign-off    +0.028  0      +0.021  0         0      1,339,800
+release 1.0 rebuild, whole   1d8c788   sign-off    +0.381  0      +0.053  0         0      1,106,583
 ===========================  ========  ==========  ======  =====  ======  ========  =====  =========
 
 Records: ``trial_synthesis.rst``, ``fit_area.rst``, ``first_synthesis.rst``,
 ``placement.rst``, ``routing.rst``, ``closure.rst``, ``handoff_closure.rst``,
-``handoff_timing.rst``. Synthesis slack is the synthesis tool's estimate of the
+``handoff_timing.rst``, ``derivative.rst``, ``medll6_handoff_timing.rst``.
+The ``medll6`` rows are the six-channel derivative; its placement rows give
+setup on placement wires (global-route wires in ``derivative.rst``), and the
+early-branch row was judged by the clock report (skew 0.763 ns against
+0.519 ns from the leaves). Synthesis slack is the synthesis tool's estimate of the
 layout. The rows from ``2bafc9c`` on are clean rebuilds; the ECO rows were
 judged by the clock report (skew 0.721 ns, then 0.601 ns, then 0.595 ns).
 The release layout's build was started at ``596be00``; the whole run and the
@@ -35,3 +45,7 @@ no stage's inputs.
 
 (1) Run on the working RTL just before commit ``e087bfd``, with six
 channels and the fit engine as first written; not repeatable from a commit.
+
+(2) Run on the working tree just before commit ``ef0aafe``, whose flow
+scripts it holds apart from the fixes that ``derivative.rst`` names; not
+repeatable from a commit.
