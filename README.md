@@ -77,7 +77,7 @@ and `runs/runs.rst` lists every run that decided something.
 | clock slew at registers | 150 ps at the typical corner | 105.2 ps | 66.6 ps | sign-off |
 | hold buffers | under 8% of cell area | 1.25% (0.68% into SRAM pins) | 0.88% (0.46% into SRAM pins) | `make hold-area` |
 | shift-mode hold by group | met in every group, slow and fast | +0.303 ns slow, +0.091 ns fast (host group) | +0.301 ns slow (group 0), +0.089 ns fast (sample group) | `make shift-hold` |
-| static IR drop, func | 1.6% at the bench's peak workload | 0.185% (2.22 mV on VSS at 49.03 mW) | 0.256% (3.08 mV at 62.64 mW) | sign-off |
+| static IR drop, func | 1.6% at the bench's peak workload | 0.185% (2.22 mV on VSS at 49.03 mW) | 0.256% (3.08 mV on VDD at 62.64 mW) | sign-off |
 | static IR drop, shift | 2% in every phase | 0.206% typical, 0.209% slow | 0.348% typical, 0.350% slow (phase 2, VDD) | `make shift-ir` |
 | scan | eight chains balanced within 1% | 8 x 1,096 flops | 6 x 1,386 and 2 x 1,387 flops | `make check-scan-shift`, `make floorplan-check` |
 | BIST | passes on the final netlist, fails on a stuck bit | passes; fails as required | passes; fails as required | `make check-bist-netlist`; sign-off faults |
