@@ -154,9 +154,8 @@ design, the own BIST, four-state and scan shift simulations with their bad
 inputs, and the reference lane assertion with its bad input. For the
 derivative it then checks the generated design files against their
 generator and runs sign-off's lock, design and bench checks and its early
-run on the synthesized netlist. It passed in 16 minutes with eight threads
-in a clean clone of commit `1d8c788`, with an empty `HOME`, while other
-runs shared the machine.
+run on the synthesized netlist. It passed in 13 minutes with eight threads
+in a clean clone of commit `dc7bbb8`, with an empty `HOME`.
 
 `CHIP` selects the part: `medll` (the default, release 1.0) or `medll6`
 (the derivative), each building into `build/CHIP`. `make signoff` builds
