@@ -9,7 +9,10 @@ Cases 19 to 30 came from a review of the first full pass before hand-off, and
 from the closure runs that followed it. Cases 31 to 46 came from a review of
 the plan's section on the six-channel derivative before its layout, which
 read only the requirements, the plan and the interface specification, and
-case 47 from the derivative's mutants check. Every fix below is in the
+case 47 from the derivative's mutants check. Case 48 came from a review of
+release 1.1, and cases 49 to 56 from a review of the plan's section on
+functional ECO 1 of the derivative before the ECO touched the database,
+which again read only the requirements, the plan and the interface. Every fix below is in the
 specification or the flow. Each row names the test or run that covers
 the case. The bench runs and model tests named here pass on the RTL of
 commit ``8cb1477``, and the synthesis, placement, routing and closure runs
@@ -455,3 +458,95 @@ have records in ``runs/``.
        which kills 100. The other survivors of the six-channel draw are
        those of rows 24 to 26.
      - sign-off's mutants check of ``medll6``: 29 of 30 and 17 of 20
+   * - 48
+     - Both parts capture the same IDCODE, 0x14D11001, although their scan
+       chains (1,096 against 1,386 and 1,387 flops), pattern loads (4,384
+       against 5,548 ``test_clk`` cycles), dies and pad positions differ. A
+       test program or a board's JTAG chain cannot tell which part it
+       holds, and a host can tell only by configuring channel 4 or 5 and
+       reading the malformed count.
+     - medium
+     - Functional ECO 1 of the derivative (release 1.2): IDCODE 0x14D16001
+       with the part number 0x4D16, and the channel count in ``STATUS``
+       byte 9. Release 1.0 keeps its IDCODE and sends 0 there.
+     - the ECO's bench (IDCODE in the BIST run, byte 9 in every
+       ``STATUS``), its two netlist faults, and the whole sign-off of
+       ``medll6_eco1``
+   * - 49
+     - The goal on ``nets_rerouted`` followed the 35 nets whose pins change,
+       but the router may move a neighbour's wire to clear a spacing, so the
+       goal could fail, and a moved clock wire might seem to break the
+       frozen clock tree.
+     - medium
+     - The goal allows a bounded number of neighbours (50 in all, from a
+       trial on a copy of the database that moved 5). The frozen clock tree
+       compares cells, places and sinks, which a moved wire keeps.
+     - ``frozen`` and ``goals`` of the ECO's whole sign-off
+   * - 50
+     - Taking the fill out and placing it again changes fill cells around
+       the new cells, which could count as removed and added cells and as
+       changed placement.
+     - medium
+     - Measured before the run: on a trial of the ECO stage, sign-off's
+       ``frozen`` passed with ``placement`` kept and counted 12 cells added
+       and none removed or moved, so fill cells are not counted. The plan
+       says so.
+     - ``frozen`` and ``goals`` of the ECO's whole sign-off
+   * - 51
+     - The term's net was given as about 250 um, the straight-line distance.
+       Routed, it is longer, and the host reset level and ``datapath_hold``
+       gain branches of 210 to 360 um. The plan checked drive only on new
+       nets and gave slack only for the changed registers, while the new
+       loads on ``kind`` and ``byte_index`` also slow the other
+       ``stage_byte`` bits.
+     - low
+     - The plan gives Manhattan lengths and the drive limit. The ECO stage
+       checks slew, capacitance and fanout on every net whose pins changed,
+       which found three register outputs at the 8-load limit (now each
+       through a buffer), and reports all eight ``stage_byte`` bits before
+       and after.
+     - the ECO stage's report; sign-off's ``electrical`` and ``slack``
+   * - 52
+     - The plan said shift mode does not change, but the outputs of
+       ``kind``, ``byte_index`` and the other scanned sources also feed
+       scan inputs, so their new branches change shift paths.
+     - low
+     - The ECO stage times all three modes at both corners, and the plan
+       drops the claim.
+     - ``make shift-hold CHIP=medll6_eco1``; sign-off's ``slack`` in shift
+       mode
+   * - 53
+     - The plan did not say which limits the ECO's configuration holds,
+       which own checks run on the ECO's layout, or how its views are
+       built.
+     - low
+     - The configuration includes the derivative's locked limits. The plan
+       lists the own checks and the views and reports targets.
+     - ``make signoff CHIP=medll6_eco1``; sign-off's ``lock`` and
+       ``rebuilt``
+   * - 54
+     - The interface defined 0 in byte 9 as the four-channel part, but
+       release 1.1's six-channel layout also sends 0, so a host would take
+       such a part for four channels.
+     - low
+     - The interface says that 0 comes from both, and gives the probe that
+       tells them apart (a ``CHANNEL_CONFIG`` for channel 4 with the enable
+       clear, and the malformed count).
+     - reading of the interface specification
+   * - 55
+     - The interface said the parts differ only in the IDCODE's part
+       number, but they also differ in byte 9, accepted channels, chain
+       lengths and die.
+     - low
+     - The interface says that the two IDCODEs differ only in the part
+       number.
+     - reading of the interface specification
+   * - 56
+     - The correction rests on encodings that neither document gave: the
+       TAP state code of Capture-DR, the code of ``kind`` for ``STATUS``,
+       which byte ``byte_index`` selects, and the stored polarity of the
+       flops whose outputs are decoded.
+     - low
+     - The plan states them. Sign-off's equiv and rtl checks prove the
+       corrected netlist against the patched synthesis and the patched RTL.
+     - sign-off's ``equiv`` and ``rtl`` of ``medll6_eco1``

@@ -408,7 +408,9 @@ bytes     field
 7         bit 0 BIST running, bit 1 a BIST run has happened since the last
           counter clear
 8         dump overruns
-9..11     0
+9         channel count: 6 in the six-channel part from release 1.2, 0 in the
+          four-channel part and in release 1.1's six-channel part
+10..11    0
 ========= ===================================================================
 
 The samples-lost bit of ``FIT`` and ``RAW_TAPS`` is the channel's flag when
@@ -555,10 +557,29 @@ depends on the difference.
 ============ ========== ======== ==============================================
 instruction  code       length   register
 ============ ========== ======== ==============================================
-IDCODE       0x1        32       captures 0x14D11001
+IDCODE       0x1        32       captures the part's IDCODE (below)
 BIST         0x8        32       BIST command and status
 BYPASS       0xF        1        captures 0, also for every other code
 ============ ========== ======== ==============================================
+
+Each part has an IDCODE of its own, so that a test program or a board's JTAG
+chain can tell which part it holds. The two IDCODEs differ only in the part
+number (bits 27:12). The version (bits 31:28, 1), the manufacturer field
+(bits 11:1) and bit 0 (1) are the same:
+
+============================= ============ ============
+part                          IDCODE       part number
+============================= ============ ============
+``medll``, four channels      0x14D11001   0x4D11
+``medll6``, six channels      0x14D16001   0x4D16
+============================= ============ ============
+
+The six-channel part has its own IDCODE from release 1.2. Release 1.1's
+six-channel layout, which release 1.2 replaces, captured 0x14D11001 and sent
+0 in byte 9 of ``STATUS``. A host that reads 0 there and must still tell
+such a part from a four-channel one sends a ``CHANNEL_CONFIG`` for channel 4
+with the enable clear: a four-channel part counts it as malformed (``STATUS``
+byte 0 rises by one) and a six-channel part accepts it.
 
 BIST register
 ~~~~~~~~~~~~~

@@ -1127,3 +1127,211 @@ rollover, 40,960 samples or 100,000 cycles at the nominal code rate, and
 would fall below 26,425 cycles only at almost four times the nominal rate,
 far outside any loop's range. The bench at six channels prints the measured figures, which
 the README gives with the run.
+
+Functional ECO 1 of the derivative
+----------------------------------
+
+Releases 1.0 and 1.1 capture the same IDCODE, 0x14D11001, so a test program
+or a board's JTAG chain cannot tell which part it holds, although the scan
+chains, the pattern load, the die and the pad positions differ. A host can
+tell them apart only by configuring channel 4 or 5 and reading the malformed
+count. Release 1.2 changes the derivative only, as a functional ECO on
+release 1.1's routed database:
+
+- its IDCODE becomes 0x14D16001, with the part number 0x4D16 in bits 27:12;
+  the version (bits 31:28), the manufacturer field (bits 11:1), bit 0 and
+  the instruction codes stay;
+- byte 9 of ``STATUS`` gives the channel count, 6. Release 1.0 sends 0
+  there, and the interface defines 0 as the four-channel part.
+
+No flop is added, so the scan chains, the clock trees, the pads and the
+outline stay as they are. The RTL stays frozen. The change is a patch under
+``eco/medll6_eco1/`` that make applies to a copy of the derivative's sources
+in ``build/medll6_eco1/src``, one for the RTL (package and packet builder)
+and one for the bench. ``make signoff CHIP=medll6_eco1`` rebuilds release
+1.1's routed database, synthesizes the patched copy, runs the ECO stage on
+that database and signs the result off with ``signoff/medll6_eco1.toml``.
+
+Changed registers
+~~~~~~~~~~~~~~~~~
+
+Compared with release 1.1's netlist, the patch changes the next state of five
+registers and no other:
+
+=================================== ========== ========== =====================================
+register                            before     after      when
+=================================== ========== ========== =====================================
+``u_tap_controller.data_shift[12]`` 1          0          Capture-DR with IDCODE selected
+``u_tap_controller.data_shift[13]`` 0          1          the same
+``u_tap_controller.data_shift[14]`` 0          1          the same
+``u_packet_builder.stage_byte[1]``  0          1          the generator emits payload byte 9 of
+                                                          a ``STATUS`` (``byte_index`` 12)
+``u_packet_builder.stage_byte[2]``  0          1          the same
+=================================== ========== ========== =====================================
+
+The check byte is computed from ``stage_byte`` in the stage after it, so it
+follows without a change of its own logic.
+
+Synthesis of the patched copy does not keep the rest of the netlist. The
+units keep their borders, but the patched netlist differs from release 1.1's
+in most units, by 167 cells in the fit engine alone, and within the packet
+builder the byte multiplexer is built anew. The fan-in cones of the five
+registers in the patched synthesis hold 272 cells (182 and 169 for the two
+``stage_byte`` bits, which share most of the multiplexer, and 16 to 18 for
+each TAP bit). A structural match of those cones against release 1.1's
+netlist, from the registers and ports inwards, finds 27 of the 272 gates.
+Copying the cones would add about 245 cells to a routed block and leave as
+many dead ones to remove. The ECO therefore keeps each register's present
+input and corrects it only where the new function differs:
+
+- ``data_shift[13]`` and ``[14]`` take their old input OR ``capture_id``, and
+  ``data_shift[12]`` takes its old input AND NOT ``capture_id``, where
+  ``capture_id`` is the TAP in Capture-DR (``state`` 3) with IDCODE selected
+  (``instruction`` 1);
+- ``stage_byte[1]`` and ``[2]`` take their old input OR ``status_count``,
+  where ``status_count`` is ``kind`` STATUS (1), ``byte_index`` 12 and no
+  flush (``host_in_reset`` and ``datapath_hold`` low).
+
+The decode rests on the RTL's own encodings: the TAP's state enumeration
+puts Capture-DR at 3 (it follows the order Test-Logic-Reset, Run-Test/Idle,
+Select-DR-Scan, Capture-DR, and is not the example assignment of IEEE
+1149.1), ``kind`` is 1 for ``STATUS`` and is loaded only when a packet
+starts, and ``stage_byte`` takes the byte that ``byte_index`` selects in the
+same cycle, on every cycle without a flush, whether or not the generator
+emits. Frame byte 12 is therefore payload byte 9 (three header bytes come
+first), and at idle ``byte_index`` is 0. A ``STATUS`` packet never waits
+for tap data, and no packet ends at byte 12.
+
+Whenever a term is true, the old input is the old constant (1 for bit 12 and
+0 for the others), since neither the capture nor the payload byte depends on
+anything else then. The corrected input therefore equals the patched RTL's
+next state in every state. When a flush holds ``stage_byte``, the old input
+is the register's own output, so the term must be blocked by the flush.
+
+Each term is decoded from register outputs that the database already has:
+``state[3:0]`` and ``instruction[3:0]`` in the TAP, ``kind[1:0]`` and
+``byte_index[5:0]`` in the packet builder, ``u_host_reset_level``'s second
+stage and ``u_bist_controller.datapath_hold``. The flop of
+``instruction[0]`` resets to 1, and synthesis built it from a reset-to-0 flop
+that holds the complement, so its output enters the decode as is where the
+others enter inverted. Every other flop named here, ``data_shift[12]``
+included, resets to 0 and holds its true value. The 12 logic cells are:
+
+======== ========================================== ==========================
+unit     cells                                      function
+======== ========================================== ==========================
+TAP      ``sg13g2_nor4_1``, ``sg13g2_nor2_1``,      ``capture_id``
+         ``sg13g2_and4_1``
+TAP      two ``sg13g2_or2_1``, one                  ``data_shift[13]``,
+         ``sg13g2_nor2b_1``                         ``[14]`` and ``[12]``
+packet   ``sg13g2_nor4_1``, ``sg13g2_nor3_1``,      ``status_count``
+builder  ``sg13g2_and4_1``, ``sg13g2_and2_1``
+packet   two ``sg13g2_or2_1``                       ``stage_byte[1]``, ``[2]``
+builder
+======== ========================================== ==========================
+
+The Liberty limits every output to 8 loads. ``state[1]``, ``byte_index[1]``
+and ``byte_index[5]`` drive 8 already and drive no buffer with room, so each
+lends its value through a new ``sg13g2_buf_1`` that also takes over one of
+its loads: for the two ``byte_index`` bits the scan input of the next flop
+in the chain, since shift paths have the most room, and for ``state[1]`` a
+gate of the TAP's next-state logic. That makes 15 new cells.
+
+The equivalence checks of sign-off prove the corrected netlist against the
+synthesized patched copy (equiv) and against the patched RTL (rtl).
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+Every existing cell stays where it is. Each new cell starts at the centroid
+of the cells that it drives and is driven by, and detailed placement, with
+every existing cell locked, moves it to the nearest free sites.
+
+On release 1.1's layout the TAP's ``state`` and ``instruction`` registers
+lie within 1,134 to 1,196 um by 389 to 416 um, in the test-access strip on
+the south edge, and ``data_shift[12]`` to ``[14]`` within 1,165 to 1,200 um
+by 420 to 435 um, so the TAP's new cells sit within about 60 um of every pin
+that they touch. In the packet builder ``kind`` and ``byte_index`` lie
+within 1,443 to 1,526 um by 1,156 to 1,179 um, ``stage_byte[1]`` and ``[2]``
+at (1,605, 937) and (1,613, 915), ``u_host_reset_level``'s flop at (1,596,
+915) and ``datapath_hold`` at (1,579, 1,338). The decode of ``status_count``
+therefore sits near ``kind`` and ``byte_index``. Measured as Manhattan
+distance from the middle of that group, the term runs about 350 um to
+``stage_byte[1]`` and 380 um to ``[2]``, and the host reset level and
+``datapath_hold`` each gain a branch of 210 to 360 um, so the packet builder
+side adds up to about 1,000 um of wire. The slow corner's Liberty limits
+``sg13g2_and2_1`` to 0.3 pF, about 1.5 mm of Metal2 and Metal3 at some
+0.2 fF/um, so the term's net is well within it, and the ECO stage checks
+the routed result. The ECO's record gives the routed places.
+
+Nets whose pins change are routed again: the five old inputs, which now end
+at a correction cell; the 15 outputs of the new cells; and the 18 register
+outputs that gain a load or lose one to a buffer (``state``,
+``instruction``, ``kind``, ``byte_index``, the host reset level and
+``datapath_hold``). That is 38 nets. The router keeps every other wire where
+it can, but it may move wires of neighbouring nets to clear a spacing or an
+access point. Sign-off's ``nets_rerouted`` counts those too. A trial of the
+ECO stage on a copy of release 1.1's database moved 5 such neighbours with
+the first version of the stage, so the goal allows 12 (50 in all).
+A neighbour moved this way keeps its pins, so the clock tree's cells, places
+and sinks, which ``[frozen]`` keeps, stay as they are even if a clock wire
+moves.
+
+The fill cells are taken out for placement and placed again by the same
+command as in release 1.1. Only the gaps that the new cells take change, but
+a fill cell that starts on another site gets another name.
+
+Timing risk
+~~~~~~~~~~~
+
+The TAP runs at 10 MHz. On release 1.1's database, with sign-off's extracted
+parasitics and the constraints' 5% derate, ``data_shift[12]`` to ``[14]`` have
+94.4 ns of setup slack and 0.11 to 0.14 ns of hold slack at the fast corner.
+A correction cell adds delay to every path into them, so hold only grows.
+
+``stage_byte[1]`` and ``[2]`` end the byte generator, the longest paths in
+the packet builder. In a timing session of the flow on the same database
+(func mode alone, sign-off's extracted parasitics and the constraints'
+derate) they had 2.85 and 2.38 ns of setup slack at the slow corner and
+0.30 ns of hold at the fast corner. The OR cell adds about 0.2 to 0.3 ns at
+the slow corner, and the new path through ``status_count`` has three cells
+and about 350 um of wire, which is shorter than the byte multiplexer, so
+about 2 ns should be left. The ECO stage times all three modes at both
+corners on extracted wires after routing, and stops on a setup or hold miss
+at any of the eight ``stage_byte`` bits or the five changed registers, and
+on a slew, capacitance or fanout violation on any of the 38 nets.
+Sign-off gives the figures that count.
+
+Capture mode sees the new paths too, at 50 MHz. The chains keep their order,
+but two scan inputs now come through a buffer, and the outputs of ``kind``,
+``byte_index``, ``u_host_reset_level`` and ``datapath_hold`` are scan flops'
+outputs that also feed the next flop's scan input, so their new branches
+change shift paths as well. A buffer in a shift path only adds to its hold.
+``make shift-hold`` measures shift hold per group again, and the scan shift
+simulation shifts through every chain of the routed netlist.
+
+Checks of the ECO
+~~~~~~~~~~~~~~~~~
+
+``signoff/medll6_eco1.toml`` includes the derivative's locked limits
+(``signoff/medll6.limits.toml``), so the limits are the same, and it adds
+the ECO's own goals and its ``[frozen]`` table. ``make signoff
+CHIP=medll6_eco1`` runs the whole sign-off and then the own checks on the
+ECO's layout: ``make clock-report``, ``make hold-area``, ``make
+shift-hold``, ``make shift-ir`` and the BIST, four-state and scan shift
+simulations on the routed netlist. The BIST simulation reads IDCODE too and
+gets the same patch as the bench. The floorplan check belongs to placement,
+which the ECO does not redo. ``make views CHIP=medll6_eco1`` builds release
+1.2's hand-off views from the ECO's layout (GDS with its fill drawn again,
+LEF, Liberty, netlist, SPEF, SDC), and ``make reports CHIP=medll6_eco1``
+its hand-off reports.
+
+The patched bench expects 0x14D16001 wherever the bench reads IDCODE (three
+times in the BIST run) and a channel count of 6 in every ``STATUS`` it
+receives. The unpatched bench still expects release 1.0's values. Two faults
+of the ECO's sign-off configuration each change one new cell of the routed
+netlist, one an IDCODE bit and one a bit of byte 9, and the bench must fail
+on each. The ``[frozen]`` table starts from release 1.1's routed database
+and keeps ports, pins, pin order, outline, placement and the clock tree.
+Its goals on ``cells_added``, ``cells_removed``, ``cells_moved`` and
+``nets_rerouted`` follow from the counts above.
