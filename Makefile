@@ -38,13 +38,29 @@ SRAM_READ_REGISTERS ?= gate
 SRAM_CLOCK_BRANCH ?= tree
 COMMITTED_VIEWS_DIR := views/medll6
 IMAGES := doc/images/medll6_
+else ifeq ($(CHIP),medll6_eco1)
+# Release 1.2: functional ECO 1 on the derivative's routed database, from the patched
+# copy of its sources (doc/plan.rst, "Functional ECO 1 of the derivative")
+override NUM_CHANNELS := 6
+ECO_BASE := medll6
+COMMITTED_VIEWS_DIR := views/medll6_eco1
+IMAGES := doc/images/medll6_eco1_
 else
-$(error CHIP is medll or medll6)
+$(error CHIP is medll, medll6 or medll6_eco1)
 endif
 RESULTS := $(BUILD)/$(CHIP)
 REPORTS := $(RESULTS)/reports
 
-RTL := rtl/medll_pkg.sv $(filter-out rtl/medll_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FROZEN_RTL := $(filter-out rtl/medll_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+ifeq ($(ECO_BASE),)
+RTL := rtl/medll_pkg.sv $(FROZEN_RTL)
+else
+# the base part's package and the frozen RTL, patched, in the ECO's build folder
+ECO_SOURCES := $(RESULTS)/src
+ECO_RTL := $(ECO_SOURCES)/rtl/medll_pkg.sv $(addprefix $(ECO_SOURCES)/,$(FROZEN_RTL))
+RTL := $(ECO_RTL)
+BIST_TB := $(ECO_SOURCES)/scripts/sim/bist_tb.sv
+endif
 EXTRA_RTL ?=
 SDC := constraints/func.sdc
 SDC_PARTS := $(sort $(wildcard constraints/*.tcl))
@@ -66,7 +82,8 @@ export FLOW_THREADS := $(THREADS)
 export FLOW_SDC := $(SDC)
 export DIE_SIDE CORE_WIDTH CORE_HEIGHT PLACE_DENSITY UNIT_REGIONS SRAM_READ_REGISTERS SRAM_CLOCK_BRANCH
 
-.PHONY: ci ci-derivative all synth floorplan place cts route gds signoff clock-report hold-area shift-hold own-checks netlist-checks report checks def power-sources equivalence early picture floorplan-check ci-flow clean FORCE
+
+.PHONY: ci ci-derivative ci-eco all synth floorplan place cts route gds signoff clock-report hold-area shift-hold own-checks netlist-checks report checks def power-sources equivalence early picture floorplan-check ci-flow clean FORCE
 all: place
 
 $(RESULTS) $(REPORTS):
@@ -95,6 +112,7 @@ $(RESULTS)/synth.v: $(RESULTS)/synth.stamp
 
 synth: $(RESULTS)/synth.v
 
+ifeq ($(ECO_BASE),)
 # floorplan stages: die and pads, SRAMs, scan flops, power grid
 $(RESULTS)/2_1_floorplan.stamp: $(RESULTS)/synth.v flow/setup.tcl flow/floorplan.tcl FORCE
 	$(call stamp,$(DIE_SIDE) $(CORE_WIDTH) $(CORE_HEIGHT))
@@ -161,6 +179,10 @@ $(RESULTS)/final.odb: $(RESULTS)/6_eco.stamp | $(REPORTS)
 $(RESULTS)/final.def: $(RESULTS)/final.odb
 
 route: $(RESULTS)/final.odb
+
+else
+include flow/eco_functional.mk
+endif
 
 # GDS: the kit's layouts merged into the routed DEF, seal ring and fill
 KLAYOUT_ENV := KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2
@@ -285,6 +307,7 @@ ci:
 	$(MAKE) check-bist-netlist check-four-state check-bad-inputs check-ref-lanes check-ref-lanes-bad
 	$(MAKE) check-scan-shift NETLIST=$(RESULTS)/placed.v
 	$(MAKE) ci-derivative
+	$(MAKE) ci-eco
 
 # The derivative in CI: its generated design files against their generator, its lock,
 # design and bench checks, and sign-off's early look at its synthesized netlist.
@@ -295,6 +318,15 @@ ci-derivative:
 	signoff run signoff/medll6.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff-function6
 	$(MAKE) CHIP=medll6 synth
 	signoff run signoff/medll6.toml --early $(BUILD)/medll6/synth.v -j $(THREADS) --out $(BUILD)/medll6/signoff-early
+
+# Functional ECO 1 in CI: its design file against the generator, its patches on a copy,
+# and sign-off's lock, design and bench checks of its configuration.
+ci-eco:
+	python3 scripts/derive_design.py --eco medll6_eco1 medll6 build/medll6_eco1/src
+	git diff --exit-code --stat designs
+	@test -z "$$(git status --porcelain designs)" || { git status --porcelain designs; exit 1; }
+	$(MAKE) CHIP=medll6_eco1 eco-sources
+	signoff run signoff/medll6_eco1.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff-function-eco1
 
 clean:
 	rm -rf $(RESULTS)

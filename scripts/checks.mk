@@ -13,9 +13,11 @@ comma := ,
 
 include tools/sim.mk
 
-# the RTL at the part's channel count: the derivative's package is generated (designs/)
+# the RTL at the part's channel count: the derivative's package is generated (designs/),
+# and a functional ECO reads its patched copy, BIST bench included
 CHECK_PACKAGE := $(if $(filter medll6,$(CHIP)),designs/medll6/medll_pkg.sv,rtl/medll_pkg.sv)
-CHECK_RTL := $(CHECK_PACKAGE) $(filter-out rtl/medll_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CHECK_RTL := $(or $(ECO_RTL),$(CHECK_PACKAGE) $(filter-out rtl/medll_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+BIST_TB ?= scripts/sim/bist_tb.sv
 CHECK_SRAMS := $(SIM_SRAM_CORE) $(foreach kind,1024x32 256x48 256x32 512x32,$(call SIM_SRAM_MODEL,$(kind)))
 # The kit's models with one kind swapped for its stuck-bit model: $(call faulty_srams,KIND)
 faulty_srams = $(filter-out %_$(1)_c2_bm_bist.v,$(CHECK_SRAMS)) scripts/sim/faulty_sram_$(1).v
@@ -62,12 +64,12 @@ $(CHECKS):
 # March C- through the TAP, once on the kit's SRAM models and then with a stuck bit in one
 # memory of each kind, which must read back as that memory's number and the word's address:
 # u_ref_mem3 (3, 0x2C7), u_dump_mem (5, 0x3C), u_state_mem (6, 0xFF) and u_out_mem (7, 0x1A5).
-check-bist-netlist: $(NETLIST) | $(CHECKS)
-	$(call bench,bist_pass,bist_tb,,scripts/sim/bist_tb.sv $(NETLIST) $(CHECK_SRAMS))
-	$(call bench,bist_stuck_ref,bist_tb,+fail_memory=3 +fail_address=2C7,scripts/sim/bist_tb.sv $(NETLIST) $(call faulty_srams,1024x32))
-	$(call bench,bist_stuck_dump,bist_tb,+fail_memory=5 +fail_address=3C,scripts/sim/bist_tb.sv $(NETLIST) $(call faulty_srams,256x48))
-	$(call bench,bist_stuck_state,bist_tb,+fail_memory=6 +fail_address=FF,scripts/sim/bist_tb.sv $(NETLIST) $(call faulty_srams,256x32))
-	$(call bench,bist_stuck_bit,bist_tb,+fail_memory=7 +fail_address=1A5,scripts/sim/bist_tb.sv $(NETLIST) $(call faulty_srams,512x32))
+check-bist-netlist: $(NETLIST) $(BIST_TB) | $(CHECKS)
+	$(call bench,bist_pass,bist_tb,,$(BIST_TB) $(NETLIST) $(CHECK_SRAMS))
+	$(call bench,bist_stuck_ref,bist_tb,+fail_memory=3 +fail_address=2C7,$(BIST_TB) $(NETLIST) $(call faulty_srams,1024x32))
+	$(call bench,bist_stuck_dump,bist_tb,+fail_memory=5 +fail_address=3C,$(BIST_TB) $(NETLIST) $(call faulty_srams,256x48))
+	$(call bench,bist_stuck_state,bist_tb,+fail_memory=6 +fail_address=FF,$(BIST_TB) $(NETLIST) $(call faulty_srams,256x32))
+	$(call bench,bist_stuck_bit,bist_tb,+fail_memory=7 +fail_address=1A5,$(BIST_TB) $(NETLIST) $(call faulty_srams,512x32))
 
 check-four-state: $(NETLIST) | $(CHECKS)
 	$(call bench,four_state_netlist,four_state_tb,,scripts/sim/four_state_tb.sv $(NETLIST) $(CHECK_SRAMS))
@@ -82,12 +84,12 @@ check-scan-shift: $(NETLIST) | $(CHECKS)
 
 # Each check on a bad input, and the scan check on a good two-chain netlist as well. The BIST
 # pass case meets each stuck-bit model, and a stuck-bit case whose memory it does not name.
-check-bad-inputs: $(NETLIST) | $(CHECKS)
-	$(call bench_rejects,bad_bist_stuck_ref,bist_tb,,scripts/sim/bist_tb.sv $(NETLIST) $(call faulty_srams,1024x32),status 0x000163b6$(comma) expected 0x00000002)
-	$(call bench_rejects,bad_bist_stuck_dump,bist_tb,,scripts/sim/bist_tb.sv $(NETLIST) $(call faulty_srams,256x48),status 0x00001e56$(comma) expected 0x00000002)
-	$(call bench_rejects,bad_bist_stuck_state,bist_tb,,scripts/sim/bist_tb.sv $(NETLIST) $(call faulty_srams,256x32),status 0x00007fe6$(comma) expected 0x00000002)
-	$(call bench_rejects,bad_bist_stuck_bit,bist_tb,,scripts/sim/bist_tb.sv $(NETLIST) $(call faulty_srams,512x32),status 0x0000d2f6$(comma) expected 0x00000002)
-	$(call bench_rejects,bad_bist_wrong_memory,bist_tb,+fail_memory=0 +fail_address=2C7,scripts/sim/bist_tb.sv $(NETLIST) $(call faulty_srams,1024x32),status 0x000163b6$(comma) expected 0x00016386)
+check-bad-inputs: $(NETLIST) $(BIST_TB) | $(CHECKS)
+	$(call bench_rejects,bad_bist_stuck_ref,bist_tb,,$(BIST_TB) $(NETLIST) $(call faulty_srams,1024x32),status 0x000163b6$(comma) expected 0x00000002)
+	$(call bench_rejects,bad_bist_stuck_dump,bist_tb,,$(BIST_TB) $(NETLIST) $(call faulty_srams,256x48),status 0x00001e56$(comma) expected 0x00000002)
+	$(call bench_rejects,bad_bist_stuck_state,bist_tb,,$(BIST_TB) $(NETLIST) $(call faulty_srams,256x32),status 0x00007fe6$(comma) expected 0x00000002)
+	$(call bench_rejects,bad_bist_stuck_bit,bist_tb,,$(BIST_TB) $(NETLIST) $(call faulty_srams,512x32),status 0x0000d2f6$(comma) expected 0x00000002)
+	$(call bench_rejects,bad_bist_wrong_memory,bist_tb,+fail_memory=0 +fail_address=2C7,$(BIST_TB) $(NETLIST) $(call faulty_srams,1024x32),status 0x000163b6$(comma) expected 0x00016386)
 	$(call bench_rejects,bad_four_state,four_state_tb,,scripts/sim/four_state_tb.sv tests/cases/four_state_unreset.v,host_rx_ready is x)
 	$(call scan_shift,scan_pair,tests/cases/scan_pair.v,tests/cases/scan_pair_chains.txt,0$(comma)2)
 	@echo "scan_pair: two chains traced and shifted"

@@ -4,9 +4,14 @@
 The derivative is the frozen RTL with another NUM_CHANNELS. Its package is
 rtl/medll_pkg.sv with that count, and its design JSON is design.json with the
 package swapped for the generated one and every other source file named. Both are
-committed; make derived-designs writes them again and CI holds them unchanged.
+committed, and CI writes them again and holds them unchanged.
+
+A functional ECO of a part reads the patched copy of that part's sources, which
+make writes into the ECO's build folder. Its design JSON is the part's with every
+RTL and bench file taken from that copy:
 
     python3 scripts/derive_design.py medll6 6
+    python3 scripts/derive_design.py --eco medll6_eco1 medll6 build/medll6_eco1/src
 """
 import glob
 import json
@@ -43,7 +48,31 @@ def main(name, channels):
     (root / "designs" / f"{name}.json").write_text(json.dumps(design, indent=2) + "\n")
 
 
+def eco(name, part, sources):
+    root = Path(__file__).resolve().parent.parent
+    design = json.loads((root / "designs" / f"{part}.json").read_text())
+    files = []
+    for entry in design["files"]:
+        if entry == f"designs/{part}/medll_pkg.sv":
+            files.append(f"{sources}/rtl/medll_pkg.sv")
+        elif entry.startswith("rtl/"):
+            files.append(f"{sources}/{entry}")
+        else:
+            sys.exit(f"derive_design: {part}.json names {entry}, which is no RTL file")
+    design["files"] = files
+    bench = []
+    for entry in design["bench"]["files"]:
+        if entry != "tb/*.sv":
+            sys.exit(f"derive_design: {part}.json's bench names {entry}")
+        bench += [f"{sources}/{Path(path).relative_to(root)}" for path in sorted(glob.glob(str(root / entry)))]
+    design["bench"]["files"] = bench
+    (root / "designs" / f"{name}.json").write_text(json.dumps(design, indent=2) + "\n")
+
+
 if __name__ == "__main__":
-    if len(sys.argv) != 3:
+    if len(sys.argv) == 5 and sys.argv[1] == "--eco":
+        eco(*sys.argv[2:])
+    elif len(sys.argv) == 3:
+        main(sys.argv[1], int(sys.argv[2]))
+    else:
         sys.exit(__doc__)
-    main(sys.argv[1], int(sys.argv[2]))
