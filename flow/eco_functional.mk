@@ -28,9 +28,11 @@ $(ECO_RTL) $(ECO_BENCH) &: $(RESULTS)/src.stamp
 eco-sources: $(ECO_RTL) $(ECO_BENCH)
 
 # The base part's database, remade by its own rules when a frozen file changed. The
-# ECO stage follows it by checksum.
+# ECO stage follows it by checksum. The layout settings that this make exports empty
+# are cleared, so that the base part takes its own.
+BASE_SETTINGS := DIE_SIDE CORE_WIDTH CORE_HEIGHT UNIT_REGIONS SRAM_READ_REGISTERS SRAM_CLOCK_BRANCH
 base-route:
-	$(MAKE) CHIP=$(ECO_BASE) route
+	env $(addprefix -u ,$(BASE_SETTINGS)) $(MAKE) CHIP=$(ECO_BASE) route
 
 $(ECO_BASE_RESULTS)/final.odb: base-route
 
