@@ -96,6 +96,9 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+synth: $(RESULTS)/synth.v
+
+ifeq ($(ECO_BASE),)
 # synthesis
 $(RESULTS)/synth.stamp: $(RTL) $(EXTRA_RTL) $(SDC) $(SDC_PARTS) tools/synth.tcl tools/tools.mk FORCE | $(RESULTS)
 	$(call stamp,$(NUM_CHANNELS))
@@ -110,9 +113,6 @@ $(RESULTS)/synth.v: $(RESULTS)/synth.stamp
 	printf '%s\n' $(addprefix $(RESULTS)/rtl/,$(notdir $(RTL) $(EXTRA_RTL))) > $(RESULTS)/sources.f
 	$(call synthesize,$(RESULTS),$(RESULTS)/sources.f,$(SDC),$(RESULTS)/1_synth.log)
 
-synth: $(RESULTS)/synth.v
-
-ifeq ($(ECO_BASE),)
 # floorplan stages: die and pads, SRAMs, scan flops, power grid
 $(RESULTS)/2_1_floorplan.stamp: $(RESULTS)/synth.v flow/setup.tcl flow/floorplan.tcl FORCE
 	$(call stamp,$(DIE_SIDE) $(CORE_WIDTH) $(CORE_HEIGHT))

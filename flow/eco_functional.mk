@@ -49,8 +49,46 @@ route: $(RESULTS)/final.odb
 
 # The own checks' bad inputs and the chain list are the base part's, which the ECO
 # leaves as they are.
-$(addprefix $(RESULTS)/,3_3_detailed.odb 4_1_tree.odb 4_cts.odb scan_chains.txt): $(RESULTS)/%: $(ECO_BASE_RESULTS)/final.odb
+$(addprefix $(RESULTS)/,3_3_detailed.odb 4_1_tree.odb 4_cts.odb scan_chains.txt): $(RESULTS)/%: $(RESULTS)/9_eco.stamp
 	cp $(ECO_BASE_RESULTS)/$* $@
 
-# sign-off proves the routed netlist against the synthesized patched copy
+# Synthesis draws every unit's cells anew after any edit of the text, and the frozen
+# synthesis did not build the units apart, so a whole synthesis of the patched copy
+# differs from the base part's netlist in every unit and sign-off's equiv cannot prove
+# the routed arithmetic against it. The ECO's netlist therefore takes the units that
+# the patch changes from a synthesis of the patched copy, and every other unit from a
+# synthesis of the base part's sources, which must equal the base part's netlist.
+include tools/eco.mk
+ECO_UNITS := tap_controller packet_builder
+ECO_BASE_SOURCES := designs/$(ECO_BASE)/medll_pkg.sv $(FROZEN_RTL)
+# netlists compared without the source paths in their attributes
+netlist_text = sed -E 's@[^ "]*/rtl/@@g' $(1) > $(2)
+
+$(RESULTS)/base/synth.stamp: $(ECO_BASE_SOURCES) $(SDC) $(SDC_PARTS) tools/synth.tcl tools/synth_units.tcl tools/eco.mk FORCE
+	@mkdir -p $(@D)
+	$(call stamp)
+
+$(RESULTS)/base/synth_units.v: $(RESULTS)/base/synth.stamp | base-route
+	rm -rf $(@D)/rtl && mkdir -p $(@D)/rtl
+	cp $(ECO_BASE_SOURCES) $(@D)/rtl/
+	printf '%s\n' $(@D)/rtl/medll_pkg.sv $(addprefix $(@D)/rtl/,$(notdir $(FROZEN_RTL))) > $(@D)/sources.f
+	$(call synthesize_units,$(@D),$(@D)/sources.f,$(SDC),$(@D)/1_synth.log)
+	$(call netlist_text,$(@D)/synth.v,$(@D)/synth.cmp)
+	$(call netlist_text,$(ECO_BASE_RESULTS)/synth.v,$(@D)/base_part.cmp)
+	cmp $(@D)/synth.cmp $(@D)/base_part.cmp
+
+$(RESULTS)/patched/synth.stamp: $(ECO_RTL) $(SDC) $(SDC_PARTS) tools/synth.tcl tools/synth_units.tcl tools/eco.mk FORCE
+	@mkdir -p $(@D)
+	$(call stamp)
+
+$(RESULTS)/patched/synth_units.v: $(RESULTS)/patched/synth.stamp
+	rm -rf $(@D)/rtl && mkdir -p $(@D)/rtl
+	cp $(ECO_RTL) $(@D)/rtl/
+	printf '%s\n' $(addprefix $(@D)/rtl/,$(notdir $(ECO_RTL))) > $(@D)/sources.f
+	$(call synthesize_units,$(@D),$(@D)/sources.f,$(SDC),$(@D)/1_synth.log)
+
+$(RESULTS)/synth.v: $(RESULTS)/base/synth_units.v $(RESULTS)/patched/synth_units.v scripts/compose_netlist.py
+	python3 scripts/compose_netlist.py $(RESULTS)/base/synth_units.v $(RESULTS)/patched/synth_units.v $@ $(ECO_UNITS)
+
+# sign-off proves the routed netlist against the ECO's synthesized netlist
 signoff: $(RESULTS)/synth.v
