@@ -170,3 +170,51 @@ sequencer into the fit engine's multiplier product (the ``scan_out`` port
 paths, release 1.0's worst, have +0.302 ns), and its worst hold path from a
 packet parser register into a data input of ``u_ref_mem2`` at the fast
 corner. Both are thinner than release 1.0's; nothing fails.
+
+Setup from global route to sign-off
+-----------------------------------
+
+The regions were judged on +0.894 ns of setup at global route, and sign-off
+measured +0.028 ns on the routed chip, on the same endpoint
+(``u_fit_engine.u_arithmetic.product_q[38]``). We timed the databases that
+``make CHIP=medll6`` builds again, func mode at the slow corner, each with
+the flow's Liberty and with sign-off's, to see where the 0.87 ns went. The
+largest share, about 0.71 ns, is wire capacitance that the estimate does not
+see: the platform's RC settings price Metal1 at 1e-10 pF/um, while the
+global route after the tree puts about 139,000 um of wire on Metal1, and
+sign-off scales the slow corner's extracted capacitance by 1.12. Priced with
+Metal2's value and scaled, the estimate of ``final.odb`` comes to 861 pF
+against 867 pF extracted, where the flow's estimate gives 733 pF. One net
+shows it: ``u_sequencer.delay_q[9]`` drives 814 um of Metal1 guides,
+estimated at 81 fF and extracted at 209 fF, which adds 0.52 ns at that
+output. The propagated clocks cost the endpoint 0.20 ns, and the repairs of
+the tree and route stages another 0.22 ns, spent on paths that met only on
+the light wires. Against this, the kit's standard-cell Liberty that the flow
+reads is 0.22 to 0.29 ns slower than the platform's copy that sign-off
+reads, so the flow's own session reads -0.268 ns on ``final.odb`` with
+sign-off's parasitics.
+
+=========================================================== ============== =================
+database and wires (func, slow)                             flow Liberty   sign-off Liberty
+=========================================================== ============== =================
+``3_3_detailed``, global-route estimate, ideal clocks       +0.894         +1.110
+``4_cts``, placement estimate, propagated clocks            -0.005         +0.049
+``5_2_repaired``, global-route estimate                     +0.243         +0.283
+``5_2_repaired``, global-route estimate with Metal1 priced   -0.321         -0.019
+and every layer times 1.12
+``final``, sign-off's slow parasitics                        -0.268         +0.026
+sign-off (``setup``)                                                       +0.028
+=========================================================== ============== =================
+
+The figure that tracks sign-off is the last global-route database with
+Metal1 priced, every layer scaled by 1.12 and sign-off's Liberty (-0.019 ns
+against +0.028 ns). The tree stage's -0.005 ns lay on a ``scan_out`` port
+path that sign-off puts at +0.31 ns, so it came close by chance. The next
+layout should judge its ideas on that corrected global-route figure. What
+was not measured: the ECO stage's share on extracted wires (no SPEF of
+``5_3_route.odb`` exists; on its guides it moved the endpoint by less than
+5 ps), the cause of the Liberty difference (the kit's copy changes tables in
+80 of 84 cells), and whether corrected wires would have kept the repairs
+from spending slack, which needs the repairs run again. Metal1 was priced
+with Metal2's capacitance, not with a fit to the extraction. The scripts of
+these timing sessions were not kept in the repository.
