@@ -478,8 +478,8 @@ have records in ``runs/``.
        goal could fail, and a moved clock wire might seem to break the
        frozen clock tree.
      - medium
-     - The goal allows a bounded number of neighbours (50 in all, from a
-       trial on a copy of the database that moved 5). The frozen clock tree
+     - The goal allows a bounded number of neighbours (55 in all, from
+       trials on a copy of the database that moved 5 and 7). The frozen clock tree
        compares cells, places and sinks, which a moved wire keeps.
      - ``frozen`` and ``goals`` of the ECO's whole sign-off
    * - 50

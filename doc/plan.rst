@@ -1270,9 +1270,9 @@ outputs that gain a load or lose one to a buffer (``state``,
 ``instruction``, ``kind``, ``byte_index``, the host reset level and
 ``datapath_hold``). That is 38 nets. The router keeps every other wire where
 it can, but it may move wires of neighbouring nets to clear a spacing or an
-access point. Sign-off's ``nets_rerouted`` counts those too. A trial of the
-ECO stage on a copy of release 1.1's database moved 5 such neighbours with
-the first version of the stage, so the goal allows 12 (50 in all).
+access point. Sign-off's ``nets_rerouted`` counts those too. Trials of the
+ECO stage on a copy of release 1.1's database moved 5 and 7 such
+neighbours, so the goal allows 17 (55 in all).
 A neighbour moved this way keeps its pins, so the clock tree's cells, places
 and sinks, which ``[frozen]`` keeps, stay as they are even if a clock wire
 moves.

@@ -25,7 +25,8 @@ reason = "functional ECO 1 adds 15 cells to the derivative's routed database and
 # packet builder, and 3 buffers lend the value of a register output that already drives
 # the Liberty's 8 loads. No cell is removed or moved. 38 nets change pins: the five old
 # inputs, the 15 new cells' outputs and 18 register outputs. The router may move some
-# neighbours' wires as well: a trial on a copy of the database moved 5, and 12 are allowed.
+# neighbours' wires as well: two trials on a copy of the database moved 5 and 7, and 17
+# are allowed.
 [[goal]]
 figure = "cells_added"
 max = 15
@@ -40,7 +41,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 50
+max = 55
 
 # A whole run on a DEF reads only the cell and macro LEFs, so the pad ring's and
 # the bond pads' are named here, after the kit's own technology and cells.
