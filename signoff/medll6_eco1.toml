@@ -239,14 +239,16 @@ built = "$build/medll6_eco1/views/medll_chip_capture.sdc"
 patch = "tests/faults/eco1_state_mem_stuck_bit.patch"
 fails = "bench:run/test=bist"
 
-# One correction cell of the routed netlist with the wrong function: IDCODE bit 13 stays
-# 0, and byte 9 of STATUS reads 4. The bench on the final netlist must fail on each.
+# One input of a correction cell of the routed netlist joined to its other input, so that
+# exactly one bit of the ECO is lost: IDCODE bit 13 stays 0 (0x14D14001), and byte 9 of
+# STATUS reads 4. Each fault must fail the bench on the final netlist in a short run that
+# reads that value: the BIST run reads IDCODE, and the malformed run asks for STATUS.
 [[fault]]
 name = "eco1_idcode_bit"
-build = "python3 tests/faults/swap_cell.py build/medll6_eco1/final.def eco1_idcode_bit13 sg13g2_or2_1 sg13g2_and2_1"
-fails = "gatesim"
+build = "python3 tests/faults/move_pin.py build/medll6_eco1/final.def eco1_idcode_bit13 B A"
+fails = "gatesim:final/test=bist"
 
 [[fault]]
 name = "eco1_status_byte9_bit"
-build = "python3 tests/faults/swap_cell.py build/medll6_eco1/final.def eco1_status_byte9_bit1 sg13g2_or2_1 sg13g2_and2_1"
-fails = "gatesim"
+build = "python3 tests/faults/move_pin.py build/medll6_eco1/final.def eco1_status_byte9_bit1 B A"
+fails = "gatesim:final/test=malformed"
