@@ -60,6 +60,7 @@ ECO_SOURCES := $(RESULTS)/src
 ECO_RTL := $(ECO_SOURCES)/rtl/medll_pkg.sv $(addprefix $(ECO_SOURCES)/,$(FROZEN_RTL))
 RTL := $(ECO_RTL)
 BIST_TB := $(ECO_SOURCES)/scripts/sim/bist_tb.sv
+TOP_BENCH := $(ECO_SOURCES)/tb/medll_tb.sv
 endif
 EXTRA_RTL ?=
 SDC := constraints/func.sdc

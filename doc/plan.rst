@@ -1332,8 +1332,10 @@ receives. The unpatched bench still expects release 1.0's values. Two faults
 of the ECO's sign-off configuration each join one input of a correction cell
 of the routed netlist to its other input, so that exactly one bit of the ECO
 is lost: IDCODE bit 13 (0x14D14001) in one and bit 1 of byte 9 (4) in the
-other. The bench on the final netlist must fail on each, in the BIST run and
-in the malformed-packet run, which reads ``STATUS``. The ``[frozen]`` table starts from release 1.1's routed database
+other. The top-level bench on the final netlist must fail on each, in the
+BIST run and in the malformed-packet run, which reads ``STATUS``
+(``make check-netlist-bench``, the short form of sign-off's gatesim, which
+runs every run from four starts and would take a fault some hours). The ``[frozen]`` table starts from release 1.1's routed database
 and keeps ports, pins, pin order, outline, placement and the clock tree.
 Its goals on ``cells_added``, ``cells_removed``, ``cells_moved`` and
 ``nets_rerouted`` follow from the counts above.

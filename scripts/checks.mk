@@ -113,6 +113,26 @@ grep 'reference lanes:' $(CHECKS)/ref_lanes_$(1).log
 
 endef
 
+# The top-level bench on a netlist, in its runs that read IDCODE (bist) and STATUS
+# (malformed asks for thirteen). Sign-off's gatesim runs every run from four starts;
+# this short form lets a fault of one netlist bit be judged in a minute.
+TOP_BENCH ?= tb/medll_tb.sv
+NETLIST_BENCH_RUNS := bist malformed
+
+define netlist_bench_run
+printf '%s\n' $(firstword $(CHECK_RTL)) $(TOP_BENCH) $(NETLIST) $(CHECK_SRAMS) > $(CHECKS)/netlist_bench_$(1).f
+$(call simulate,$(CHECKS)/netlist_bench_$(1).f,medll_tb,$(CHECKS)/netlist_bench_$(1).log,+test=$(1) +period_ns=10) \
+    || { tail -n 20 $(CHECKS)/netlist_bench_$(1).log; exit 1; }
+grep -q 'BENCH PASS' $(CHECKS)/netlist_bench_$(1).log || { grep -m5 -E 'ERROR|FAIL' $(CHECKS)/netlist_bench_$(1).log; exit 1; }
+@echo "netlist bench, $(1) run: BENCH PASS"
+
+endef
+
+.PHONY: check-netlist-bench
+check-netlist-bench: $(TOP_BENCH) | $(CHECKS)
+	@test -s $(NETLIST) || { echo "check-netlist-bench: there is no netlist $(NETLIST)"; exit 1; }
+	$(foreach run,$(NETLIST_BENCH_RUNS),$(call netlist_bench_run,$(run)))
+
 .PHONY: check-ref-lanes check-ref-lanes-bad
 check-ref-lanes: | $(CHECKS)
 	$(foreach run,$(REF_LANE_RUNS),$(call ref_lanes_run,$(run)))

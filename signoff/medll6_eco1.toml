@@ -241,14 +241,19 @@ fails = "bench:run/test=bist"
 
 # One input of a correction cell of the routed netlist joined to its other input, so that
 # exactly one bit of the ECO is lost: IDCODE bit 13 stays 0 (0x14D14001), and byte 9 of
-# STATUS reads 4. Each fault must fail the bench on the final netlist in a short run that
-# reads that value: the BIST run reads IDCODE, and the malformed run asks for STATUS.
+# STATUS reads 4. The top-level bench must fail on each in its runs on the netlist that
+# read IDCODE and STATUS. Sign-off's gatesim runs every run from four starts, which takes
+# a fault some hours, so the own short form of that bench judges them.
 [[fault]]
 name = "eco1_idcode_bit"
-build = "python3 tests/faults/move_pin.py build/medll6_eco1/final.def eco1_idcode_bit13 B A"
-fails = "gatesim:final/test=bist"
+build = "python3 tests/faults/move_pin.py build/medll6_eco1/final.v eco1_idcode_bit13 B A"
+command = "make check-netlist-bench CHIP=medll6_eco1 NETLIST=build/medll6_eco1/final.v"
+says = "IDCODE after reset 14d14001, expected 14d16001"
+needs = ["build/medll6_eco1/final.v"]
 
 [[fault]]
 name = "eco1_status_byte9_bit"
-build = "python3 tests/faults/move_pin.py build/medll6_eco1/final.def eco1_status_byte9_bit1 B A"
-fails = "gatesim:final/test=malformed"
+build = "python3 tests/faults/move_pin.py build/medll6_eco1/final.v eco1_status_byte9_bit1 B A"
+command = "make check-netlist-bench CHIP=medll6_eco1 NETLIST=build/medll6_eco1/final.v"
+says = "STATUS channel count 4, expected 6"
+needs = ["build/medll6_eco1/final.v"]

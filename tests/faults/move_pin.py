@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
-"""Deliberate test bug: joins one input of a cell in a routed DEF to the net of another.
+"""Deliberate test bug: joins one input of a cell in a routed netlist to the net of another.
 
-    python3 tests/faults/move_pin.py DEF INSTANCE PIN OTHER_PIN
+    python3 tests/faults/move_pin.py NETLIST.v INSTANCE PIN OTHER_PIN
 
-The pin leaves its net and joins the net of OTHER_PIN of the same instance, so that an
+The pin leaves its net and takes the net of OTHER_PIN of the same instance, so that an
 OR cell passes only its other input. A fault of a sign-off configuration runs it on its
-copy of the build, so that the bench on the final netlist meets one wrong bit. It stops
-unless each of the two nets names its pin exactly once.
+copy of the build, so that a bench on the final netlist meets one wrong bit. It stops
+unless the instance appears once with both pins on different nets.
 """
 import re
 import sys
@@ -15,28 +15,20 @@ import sys
 def main(path, instance, pin, other):
     with open(path) as handle:
         text = handle.read()
-    start = text.index("\nNETS ")
-    end = text.index("\nEND NETS", start)
-    nets = text[start:end]
-
-    def net_of(name):
-        found = [m for m in re.finditer(rf"\n    - (\S+) [^;+]*\( {re.escape(instance)} {name} \)", nets)]
-        if len(found) != 1:
-            sys.exit(f"move_pin: {len(found)} nets name {instance}/{name} in {path}")
-        return found[0]
-
-    moved = net_of(pin)
-    target = net_of(other)
-    if moved.group(1) == target.group(1):
-        sys.exit(f"move_pin: {instance}/{pin} and /{other} share the net {moved.group(1)}")
-    connection = f" ( {instance} {pin} )"
-    head_end = target.start() + len(f"\n    - {target.group(1)}")
-    edits = [(moved.end() - len(connection), moved.end(), ""), (head_end, head_end, connection)]
-    for begin, finish, replacement in sorted(edits, reverse=True):
-        nets = nets[:begin] + replacement + nets[finish:]
+    cells = list(re.finditer(rf"\n\s*\S+ {re.escape(instance)} \((.*?)\);", text, re.S))
+    if len(cells) != 1:
+        sys.exit(f"move_pin: {len(cells)} instances named {instance} in {path}")
+    body = cells[0].group(1)
+    connections = dict(re.findall(r"\.(\w+)\((.*?)\)(?=,|\s*$)", body, re.S))
+    if pin not in connections or other not in connections:
+        sys.exit(f"move_pin: {instance} has no pin {pin} or {other} in {path}")
+    if connections[pin].strip() == connections[other].strip():
+        sys.exit(f"move_pin: {instance}/{pin} and /{other} share the net {connections[pin].strip()}")
+    new_body = re.sub(rf"\.{pin}\((.*?)\)(?=,|\s*$)", lambda m: f".{pin}({connections[other]})", body, count=1, flags=re.S)
+    start, end = cells[0].span(1)
     with open(path, "w") as handle:
-        handle.write(text[:start] + nets + text[end:])
-    print(f"move_pin: {instance}/{pin} moved from {moved.group(1)} to {target.group(1)} in {path}")
+        handle.write(text[:start] + new_body + text[end:])
+    print(f"move_pin: {instance}/{pin} moved from {connections[pin].strip()} to {connections[other].strip()} in {path}")
 
 
 if __name__ == "__main__":
