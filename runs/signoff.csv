@@ -33,3 +33,20 @@ medll6,setup_slack_ns,0.028005
 medll6,synth_cells,67475
 medll6,timed_endpoints,108672
 medll6,wire_length_um,4.88358e+06
+medll6_eco1,bench_dump_update_cycles,24431
+medll6_eco1,bench_fit_cycles,4099
+medll6_eco1,bench_fits_missed,0
+medll6_eco1,cell_area_um2,1.33994e+06
+medll6_eco1,core_area_um2,3.74841e+06
+medll6_eco1,die_area_um2,7.29e+06
+medll6_eco1,excepted_endpoints,63147
+medll6_eco1,exceptions,31
+medll6_eco1,hold_slack_ns,0.02141
+medll6_eco1,max_delays_ns,10
+medll6_eco1,multicycles,4
+medll6_eco1,period_ns,10
+medll6_eco1,power_mw,62.636
+medll6_eco1,setup_slack_ns,0.028018
+medll6_eco1,synth_cells,67468
+medll6_eco1,timed_endpoints,108672
+medll6_eco1,wire_length_um,4.88511e+06
