@@ -52,6 +52,10 @@ route: $(RESULTS)/final.odb
 $(addprefix $(RESULTS)/,3_3_detailed.odb 4_1_tree.odb 4_cts.odb scan_chains.txt): $(RESULTS)/%: $(RESULTS)/9_eco.stamp
 	cp $(ECO_BASE_RESULTS)/$* $@
 
+# the checks that read them in their recipes alone
+clock-report: $(RESULTS)/3_3_detailed.odb
+shift-ir netlist-checks: $(RESULTS)/scan_chains.txt
+
 # Synthesis draws every unit's cells anew after any edit of the text, and the frozen
 # synthesis did not build the units apart, so a whole synthesis of the patched copy
 # differs from the base part's netlist in every unit and sign-off's equiv cannot prove
