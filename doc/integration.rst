@@ -9,10 +9,12 @@ and Q samples and their clock from the RF front end, runs its core on a
 bytes out. A tester reaches it through eight scan chains and an IEEE 1149.1
 TAP, which also starts the memory BIST. Packets and registers are given in
 Tarboro-MEDLL ports, packets and registers, and the design in Tarboro-MEDLL
-specification. This is release 1.1, which holds release 1.0 unchanged and
-adds the six-channel derivative ``medll6`` (`Six-channel derivative`_). For
-each part the whole sign-off of a clean build ended ``SIGNOFF PASS``, and
-every own check passed on the same layout.
+specification. This is release 1.2. It holds release 1.0 unchanged, and
+its six-channel derivative ``medll6`` is release 1.1's layout with
+functional ECO 1, which gives that part its own IDCODE and its channel count
+in ``STATUS`` (`Telling the parts apart`_). For each part the whole sign-off
+of a clean build ended ``SIGNOFF PASS``, and every own check passed on the
+same layout.
 
 Pads
 ----
@@ -284,10 +286,13 @@ and Shift-DR.
 =========== ===== ====== ==========================================
 instruction code  length register
 =========== ===== ====== ==========================================
-IDCODE      0x1   32     captures 0x14D11001, selected after reset
+IDCODE      0x1   32     the part's IDCODE, selected after reset
 BIST        0x8   32     BIST command and status
 BYPASS      0xF   1      captures 0, also for every other code
 =========== ===== ====== ==========================================
+
+The IDCODE is 0x14D11001 for ``medll`` and 0x14D16001 for ``medll6`` from
+release 1.2 (`Telling the parts apart`_).
 
 An Update-DR of the BIST register with bit 0 set requests a run and the other
 bits are ignored, so shifting zeros reads the status. Capture-DR loads:
@@ -330,8 +335,9 @@ Hand-off views
 
 ``make views`` builds the views from the final layout. LEF, Liberty and
 SDC are committed under ``views/``, and the rest stay in the build folder.
-The derivative's (``make views CHIP=medll6``) are committed under
-``views/medll6/`` with the same names.
+The derivative's are committed under ``views/medll6/`` for release 1.1
+(``make views CHIP=medll6``) and ``views/medll6_eco1/`` for release 1.2
+(``make views CHIP=medll6_eco1``), which replaces it, with the same names.
 
 =============================== ========== ====================================
 view                            kept in    use
@@ -367,9 +373,9 @@ twelve-satellite receiver. Everything the board and the tester see is the
 same as in release 1.0 except the figures below: the top ``medll_chip``, the
 68 pads and their order on each side, the pad cells, the board loads, the
 clocks, resets, modes, scan protocol, TAP instructions, BIST memory numbers
-and the SDC files. A host can tell the parts apart by a ``CHANNEL_CONFIG`` for
-channel 4 or 5, which release 1.0 drops and counts as malformed and the
-derivative accepts. The derivative's figures come from its release layout (``README.md``).
+and the SDC files. From release 1.2 the derivative also has an IDCODE and a
+``STATUS`` byte of its own (`Telling the parts apart`_). Its figures come
+from its release layout (``README.md``).
 
 ================================== ===================== =====================
 item                               ``medll``             ``medll6``
@@ -389,18 +395,44 @@ worst static drop, grid            0.185%                0.256% (3.08 mV, VDD)
 shift power, worst phase (typical) 15.69 mW (phase 2)    18.69 mW (phase 2)
 shift drop, worst phase            0.206%                0.348% (phase 2, VDD)
 ``RAW_TAPS`` room threshold        458 words             438 words
-views                              ``views/``            ``views/medll6/``
+views                              ``views/``            ``views/medll6_eco1/``
 ================================== ===================== =====================
 
 The pads keep their side and order, but every pad centre moves, since the
 pads are spread evenly along the longer rows of the 2,700 um die. The
-derivative's LEF abstract (``views/medll6/medll_chip.lef``) gives their
-positions. The supply budget of `Supplies and power`_ scales with the
+derivative's LEF abstract (``views/medll6_eco1/medll_chip.lef``, equal to
+release 1.1's) gives their positions. The supply budget of `Supplies and power`_ scales with the
 power. At 1.25 times the derivative's peak, 78.3 mW, each rail carries
 65.2 mA, or 16.3 mA a pad. The grid drops 0.256% x 1.25 = 0.32% there,
 within its 0.5% share, and the 18 mV left to the package and the board
 allow 18 / 16.3 = 1.10 ohm for each supply pad path, against 1.41 ohm for
 release 1.0. At the peak itself the paths carry 13.0 mA a pad.
+
+Telling the parts apart
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is release 1.1's derivative layout with functional ECO 1, which
+gives the six-channel part its own IDCODE and puts the channel count into
+``STATUS``. Nothing else that the board or the tester sees changes: no pad,
+pin, chain, scan length, pattern load or instruction code moves, and the
+views in ``views/medll6_eco1/`` replace those of ``views/medll6/`` for the
+six-channel part.
+
+============================ ============== ========================== ==========================
+what is read                 ``medll``      ``medll6``, release 1.1    ``medll6``, release 1.2
+============================ ============== ========================== ==========================
+IDCODE (TAP, after reset)    0x14D11001     0x14D11001                 0x14D16001
+``STATUS`` byte 9            0              0                          6
+============================ ============== ========================== ==========================
+
+A test program reads IDCODE, which Test-Logic-Reset selects, so 32 ``tck``
+cycles in Shift-DR after a TAP reset give the part number (bits 27:12,
+0x4D11 or 0x4D16), and a board's JTAG chain sees the same. A host sends a
+``STATUS_REQUEST`` and reads byte 9: 6 is the six-channel part, 0 is the
+four-channel part or release 1.1's six-channel layout. Where the latter may
+be fitted, a ``CHANNEL_CONFIG`` for channel 4 with the enable clear tells
+them apart, since the four-channel part counts it as malformed (``STATUS``
+byte 0 rises by one) and the six-channel part accepts it.
 
 Open items and limits
 ---------------------
@@ -430,3 +462,7 @@ Open items and limits
 * Sign-off times the chip with the platform's copy of the standard-cell
   Liberty; the kit's newer copy is slower, and ``make reports
   REPORT_LIBERTY=kit`` gives the figures with it.
+* ``constraints/board.tcl`` sources the sign-off command's SDC helper
+  although none of its procedures is used. The constraints stay as they are
+  while releases 1.0 and 1.1 are frozen, so the line goes at the next
+  rebuild of the base layouts.
