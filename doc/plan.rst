@@ -1238,7 +1238,13 @@ in the chain, since shift paths have the most room, and for ``state[1]`` a
 gate of the TAP's next-state logic. That makes 15 new cells.
 
 The equivalence checks of sign-off prove the corrected netlist against the
-synthesized patched copy (equiv) and against the patched RTL (rtl).
+synthesized patched copy (equiv) and against the patched RTL (rtl). Since
+synthesis draws every unit's cells anew after any edit, the synthesized
+netlist of the ECO takes ``tap_controller`` and ``packet_builder`` from a
+synthesis of the patched copy and every other unit from a synthesis of the
+derivative's own sources, which make holds equal to the derivative's
+netlist. Against a whole synthesis of the patched copy, equiv could not
+decide 42 of the fit engine's accumulator bits (``runs/medll6_eco1.rst``).
 
 Placement and routing
 ~~~~~~~~~~~~~~~~~~~~~
