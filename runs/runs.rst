@@ -28,6 +28,11 @@ medll6 early SRAM branches   (note 2)  ECO         n/a     n/a    n/a     0     
 medll6 layout, whole run     1d8c788   sign-off    +0.028  0      +0.021  0         0      1,339,800
 medll6 layout, release run   c5aa9e4   sign-off    +0.028  0      +0.021  0         0      1,339,800
 release 1.0 rebuild, whole   1d8c788   sign-off    +0.381  0      +0.053  0         0      1,106,583
+release 1.1 rebuild, whole   7040023   sign-off    +0.028  0      +0.021  0         0      1,339,800
+release 1.0 rebuild, whole   7040023   sign-off    +0.381  0      +0.053  0         0      1,106,583
+medll6_eco1 trials 1 to 4    (note 3)  ECO         n/a     n/a    n/a     0         0      n/a
+medll6_eco1, whole run       63ca08f   sign-off    +0.028  0      +0.021  0         0      1,339,943
+medll6_eco1, release run     5f4c2be   sign-off    +0.028  0      +0.021  0         0      1,339,943
 ===========================  ========  ==========  ======  =====  ======  ========  =====  =========
 
 Records: ``trial_synthesis.rst``, ``fit_area.rst``, ``first_synthesis.rst``,
@@ -49,3 +54,9 @@ channels and the fit engine as first written; not repeatable from a commit.
 (2) Run on the working tree just before commit ``ef0aafe``, whose flow
 scripts it holds apart from the fixes that ``derivative.rst`` names; not
 repeatable from a commit.
+
+(3) The ECO stage on a copy of release 1.1's database, run on the working
+tree before commit ``9d5b983``. Trial 4's stage differs from that commit's
+only in the lines that write the netlist, and its check against the ECO's
+composed synthesis ran before commit ``798c7ff``. ``runs/medll6_eco1.rst``
+gives what each trial showed.
