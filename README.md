@@ -179,7 +179,11 @@ Known weaknesses, which no check fails on:
   SRAM's read registers onto its clock gate's group. Release 1.0 keeps its
   5 ps of skew margin, set by `u_ref_mem4`'s late SRAM clock branch;
 - the derivative's unit regions cost 6.5% of wire length at global route
-  (`runs/derivative.rst`); they gain 0.74 ns of setup there;
+  (`runs/derivative.rst`); they gain 0.74 ns of setup there. The flow's
+  setup figure at global route was 0.87 ns above sign-off's on the same
+  endpoint, mostly Metal1 capacitance that the platform's RC settings leave
+  out; the corrected figure tracks sign-off within 0.05 ns
+  (`runs/derivative.rst`, "Setup from global route to sign-off");
 - mutants that survive: in release 1.0, two that cannot be seen at the pins
   and one that shows only with a faulty SRAM (rows 24 to 26); the
   derivative's draw has the same three and mutant 94, which is equivalent
