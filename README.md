@@ -227,8 +227,9 @@ run on the synthesized netlist, and for release 1.2 it checks the ECO's
 design file against its generator, applies the ECO's patches to a copy and
 runs sign-off's lock, design and bench checks of the ECO's configuration.
 It passed with eight threads and an empty `HOME` in a clean clone of
-commit `63ca08f` in 15 minutes, with one whole sign-off running beside it,
-and of `50cd42f` in 30 minutes, with two beside it.
+commit `d1e8eaa` in 16 minutes with nothing else running, of `63ca08f` in
+15 minutes with one whole sign-off beside it, and of `50cd42f` in 30
+minutes with two beside it.
 
 `CHIP` selects the build: `medll` (the default, release 1.0), `medll6`
 (the derivative, release 1.1) or `medll6_eco1` (the derivative with
