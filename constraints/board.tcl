@@ -12,8 +12,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-source /opt/signoff/sdc.tcl
-
 # Every port sits on a pad, and pads are judged by pin timing: a port delay counts from
 # its clock's own edge. So the port delays name their clock alone, with no reference
 # pin at the mean register arrival, which would shift them by the tree's latency.
