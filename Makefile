@@ -43,24 +43,55 @@ else ifeq ($(CHIP),medll6_eco1)
 # copy of its sources (doc/plan.rst, "Functional ECO 1 of the derivative")
 override NUM_CHANNELS := 6
 ECO_BASE := medll6
+PATCH_BASE := medll6
+SOURCE_PATCHES := eco/medll6_eco1/rtl.patch
+BENCH_PATCHES := eco/medll6_eco1/tb.patch
 COMMITTED_VIEWS_DIR := views/medll6_eco1
 IMAGES := doc/images/medll6_eco1_
+else ifeq ($(CHIP),medll6b)
+# Revision B of the six-channel part: a new layout of the sources of release 1.2 with
+# the IDCODE's version 2, in release 1.1's outline and pad ring (doc/plan.rst,
+# "Revision B of the six-channel part")
+override NUM_CHANNELS :=
+PATCH_BASE := medll6
+SOURCE_PATCHES := eco/medll6_eco1/rtl.patch revision/medll6b/rtl.patch
+BENCH_PATCHES := eco/medll6_eco1/tb.patch revision/medll6b/tb.patch
+DIE_SIDE ?= 2700
+CORE_WIDTH ?= 1936.80
+CORE_HEIGHT ?= 1935.36
+# The fit engine in a block 1,150 um wide in a band of 680 um between the SRAM rows, in
+# place of release 1.1's band across the die (doc/plan.rst, "Revision B ...")
+FIT_BAND ?= 680
+UNIT_REGIONS ?= block
+FIT_WIDTH ?= 1150
+SRAM_READ_REGISTERS ?= gate
+SRAM_CLOCK_BRANCH ?= tree
+# wires fitted to sign-off's extraction, extracted wires for every scene of a corner,
+# and a grid of spare cells after scan stitching
+FLOW_WIRE_MODEL := flow/wire_model.tcl
+FLOW_SESSION := per_scene
+STAGE_SCRIPTS := $(FLOW_WIRE_MODEL) flow/session.tcl
+SPARE_PITCH ?= 200
+# the revision's own skew target, inside the specification's 0.6 ns
+export CLOCK_MAX_SKEW := 0.55
+COMMITTED_VIEWS_DIR := views/medll6b
+IMAGES := doc/images/medll6b_
 else
-$(error CHIP is medll, medll6 or medll6_eco1)
+$(error CHIP is medll, medll6, medll6_eco1 or medll6b)
 endif
 RESULTS := $(BUILD)/$(CHIP)
 REPORTS := $(RESULTS)/reports
 
 FROZEN_RTL := $(filter-out rtl/medll_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-ifeq ($(ECO_BASE),)
+ifeq ($(PATCH_BASE),)
 RTL := rtl/medll_pkg.sv $(FROZEN_RTL)
 else
-# the base part's package and the frozen RTL, patched, in the ECO's build folder
-ECO_SOURCES := $(RESULTS)/src
-ECO_RTL := $(ECO_SOURCES)/rtl/medll_pkg.sv $(addprefix $(ECO_SOURCES)/,$(FROZEN_RTL))
-RTL := $(ECO_RTL)
-BIST_TB := $(ECO_SOURCES)/scripts/sim/bist_tb.sv
-TOP_BENCH := $(ECO_SOURCES)/tb/medll_tb.sv
+# the base part's package and the frozen RTL, patched, in the build folder
+PATCHED_SOURCES := $(RESULTS)/src
+PATCHED_RTL := $(PATCHED_SOURCES)/rtl/medll_pkg.sv $(addprefix $(PATCHED_SOURCES)/,$(FROZEN_RTL))
+RTL := $(PATCHED_RTL)
+BIST_TB := $(PATCHED_SOURCES)/scripts/sim/bist_tb.sv
+TOP_BENCH := $(PATCHED_SOURCES)/tb/medll_tb.sv
 endif
 EXTRA_RTL ?=
 SDC := constraints/func.sdc
@@ -76,15 +107,20 @@ include tools/tools.mk
 include scripts/checks.mk
 include scripts/shift_ir.mk
 include scripts/shift_hold.mk
+include scripts/session_check.mk
 include scripts/reports.mk
 include flow/views.mk
+ifneq ($(PATCH_BASE),)
+include flow/sources.mk
+endif
 
 export FLOW_THREADS := $(THREADS)
 export FLOW_SDC := $(SDC)
-export DIE_SIDE CORE_WIDTH CORE_HEIGHT PLACE_DENSITY UNIT_REGIONS SRAM_READ_REGISTERS SRAM_CLOCK_BRANCH
+export DIE_SIDE CORE_WIDTH CORE_HEIGHT PLACE_DENSITY UNIT_REGIONS SRAM_READ_REGISTERS SRAM_CLOCK_BRANCH FIT_BAND FIT_WIDTH
+export FLOW_WIRE_MODEL FLOW_SESSION SPARE_PITCH
 
 
-.PHONY: ci ci-derivative ci-eco all synth floorplan place cts route gds signoff clock-report hold-area shift-hold own-checks netlist-checks report checks def power-sources equivalence early picture floorplan-check ci-flow clean FORCE
+.PHONY: ci ci-derivative ci-eco all synth floorplan place cts route gds signoff clock-report hold-area shift-hold own-checks netlist-checks report checks def power-sources equivalence early picture floorplan-check ci-flow spare-list session-check wire-model clean FORCE
 all: place
 
 $(RESULTS) $(REPORTS):
@@ -118,7 +154,7 @@ $(RESULTS)/synth.v: $(RESULTS)/synth.stamp
 $(RESULTS)/2_1_floorplan.stamp: $(RESULTS)/synth.v flow/setup.tcl flow/floorplan.tcl FORCE
 	$(call stamp,$(DIE_SIDE) $(CORE_WIDTH) $(CORE_HEIGHT))
 $(RESULTS)/2_2_macros.stamp: $(RESULTS)/2_1_floorplan.odb flow/setup.tcl flow/macros.tcl FORCE
-	$(call stamp)
+	$(call stamp,$(FIT_BAND))
 $(RESULTS)/2_3_scan.stamp: $(RESULTS)/2_2_macros.odb flow/setup.tcl flow/scan_swap.tcl FORCE
 	$(call stamp)
 $(RESULTS)/2_4_pdn.stamp: $(RESULTS)/2_3_scan.odb flow/setup.tcl flow/pdn.tcl FORCE
@@ -136,11 +172,21 @@ $(RESULTS)/2_4_pdn.odb: $(RESULTS)/2_4_pdn.stamp
 floorplan: $(RESULTS)/2_4_pdn.odb
 
 # placement stages: global, scan chains by location, repair and detailed
-$(RESULTS)/3_1_global.stamp: $(RESULTS)/2_4_pdn.odb flow/setup.tcl flow/global_place.tcl flow/regions.tcl FORCE
-	$(call stamp,$(PLACE_DENSITY) $(UNIT_REGIONS))
-$(RESULTS)/3_2_scan.stamp: $(RESULTS)/3_1_global.odb flow/setup.tcl flow/scan_stitch.tcl FORCE
+$(RESULTS)/3_1_global.stamp: $(RESULTS)/2_4_pdn.odb flow/setup.tcl flow/global_place.tcl flow/regions.tcl $(STAGE_SCRIPTS) FORCE
+	$(call stamp,$(PLACE_DENSITY) $(UNIT_REGIONS) $(FIT_WIDTH))
+$(RESULTS)/3_2_scan.stamp: $(RESULTS)/3_1_global.odb flow/setup.tcl flow/scan_stitch.tcl $(STAGE_SCRIPTS) FORCE
 	$(call stamp,$(SRAM_READ_REGISTERS))
-$(RESULTS)/3_3_detailed.stamp: $(RESULTS)/3_2_scan.odb flow/setup.tcl flow/place.tcl FORCE
+ifeq ($(SPARE_PITCH),)
+PLACE_INPUT := $(RESULTS)/3_2_scan.odb
+else
+# spare cells on a grid, after the chains are stitched so that no spare flop joins one
+PLACE_INPUT := $(RESULTS)/3_2_spares.odb
+$(RESULTS)/3_2_spares.stamp: $(RESULTS)/3_2_scan.odb flow/setup.tcl flow/spares.tcl $(STAGE_SCRIPTS) FORCE
+	$(call stamp,$(SPARE_PITCH))
+$(RESULTS)/3_2_spares.odb: $(RESULTS)/3_2_spares.stamp
+	FLOW_INPUT=$(RESULTS)/3_2_scan.odb FLOW_OUTPUT=$@ $(call layout,flow/spares.tcl) > $(RESULTS)/3_2_spares.log 2>&1
+endif
+$(RESULTS)/3_3_detailed.stamp: $(PLACE_INPUT) flow/setup.tcl flow/place.tcl $(STAGE_SCRIPTS) FORCE
 	$(call stamp)
 
 $(RESULTS)/3_1_global.odb: $(RESULTS)/3_1_global.stamp
@@ -149,7 +195,7 @@ $(RESULTS)/3_2_scan.odb: $(RESULTS)/3_2_scan.stamp
 	FLOW_INPUT=$(RESULTS)/3_1_global.odb FLOW_OUTPUT=$@ $(call layout,flow/scan_stitch.tcl) > $(RESULTS)/3_2_scan.log 2>&1
 $(RESULTS)/scan_chains.txt: $(RESULTS)/3_2_scan.odb
 $(RESULTS)/3_3_detailed.odb: $(RESULTS)/3_3_detailed.stamp
-	FLOW_INPUT=$(RESULTS)/3_2_scan.odb FLOW_OUTPUT=$@ $(call layout,flow/place.tcl) > $(RESULTS)/3_3_detailed.log 2>&1
+	FLOW_INPUT=$(PLACE_INPUT) FLOW_OUTPUT=$@ $(call layout,flow/place.tcl) > $(RESULTS)/3_3_detailed.log 2>&1
 
 place: $(RESULTS)/3_3_detailed.odb
 
@@ -157,7 +203,7 @@ place: $(RESULTS)/3_3_detailed.odb
 LATE_CORNERS := slow fast
 
 # clock tree, with timing repair on it
-$(RESULTS)/4_cts.stamp: $(RESULTS)/3_3_detailed.odb flow/setup.tcl flow/modes.tcl flow/sram_lead.tcl flow/cts.tcl $(SDC_PARTS) constraints/shift.sdc constraints/capture.sdc FORCE
+$(RESULTS)/4_cts.stamp: $(RESULTS)/3_3_detailed.odb flow/setup.tcl flow/modes.tcl flow/sram_lead.tcl flow/cts.tcl $(SDC_PARTS) constraints/shift.sdc constraints/capture.sdc $(STAGE_SCRIPTS) FORCE
 	$(call stamp,$(LATE_CORNERS) $(SRAM_CLOCK_BRANCH))
 $(RESULTS)/4_cts.odb: $(RESULTS)/4_cts.stamp | $(REPORTS)
 	FLOW_CORNERS="$(LATE_CORNERS)" FLOW_INPUT=$(RESULTS)/3_3_detailed.odb FLOW_OUTPUT=$@ $(call layout,flow/cts.tcl) > $(RESULTS)/4_cts.log 2>&1
@@ -165,14 +211,14 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/4_cts.stamp | $(REPORTS)
 cts: $(RESULTS)/4_cts.odb
 
 # routing: global, repair, antennas, fill, detailed
-$(RESULTS)/5_route.stamp: $(RESULTS)/4_cts.odb flow/setup.tcl flow/modes.tcl flow/sram_lead.tcl flow/route.tcl FORCE
+$(RESULTS)/5_route.stamp: $(RESULTS)/4_cts.odb flow/setup.tcl flow/modes.tcl flow/sram_lead.tcl flow/route.tcl $(STAGE_SCRIPTS) FORCE
 	$(call stamp,$(LATE_CORNERS))
 $(RESULTS)/5_3_route.odb: $(RESULTS)/5_route.stamp | $(REPORTS)
 	FLOW_CORNERS="$(LATE_CORNERS)" FLOW_INPUT=$(RESULTS)/4_cts.odb FLOW_OUTPUT=$@ FLOW_REPORTS=$(REPORTS) \
 	    $(call layout,flow/route.tcl) > $(RESULTS)/5_route.log 2>&1
 
 # ECO on the routed chip: SRAM clock leads on extracted wires
-$(RESULTS)/6_eco.stamp: $(RESULTS)/5_3_route.odb flow/setup.tcl flow/modes.tcl flow/sram_lead.tcl flow/extraction.tcl flow/lead_measure.tcl flow/eco.tcl FORCE
+$(RESULTS)/6_eco.stamp: $(RESULTS)/5_3_route.odb flow/setup.tcl flow/modes.tcl flow/sram_lead.tcl flow/extraction.tcl flow/lead_measure.tcl flow/eco.tcl $(STAGE_SCRIPTS) FORCE
 	$(call stamp,$(LATE_CORNERS))
 $(RESULTS)/final.odb: $(RESULTS)/6_eco.stamp | $(REPORTS)
 	FLOW_CORNERS="$(LATE_CORNERS)" FLOW_INPUT=$(RESULTS)/5_3_route.odb FLOW_OUTPUT=$@ FLOW_REPORTS=$(REPORTS) \
@@ -205,6 +251,10 @@ signoff: $(RESULTS)/final.gds
 
 # own checks on the routed chip and its netlist
 own-checks: clock-report hold-area shift-hold shift-ir netlist-checks
+ifeq ($(CHIP),medll6b)
+# revision B's spares, its sessions against sign-off's, and its placement and chains
+own-checks: spare-list session-check floorplan-check
+endif
 
 netlist-checks: $(RESULTS)/final.odb
 	$(MAKE) check-bist-netlist check-four-state check-scan-shift NETLIST=$(RESULTS)/final.v
@@ -228,6 +278,39 @@ clock-report: $(RESULTS)/final.odb scripts/clock_report.tcl scripts/parasitics.t
 	    echo "the clock report passed a design with no tree"; exit 1; fi
 	@grep -q "^FAIL skew" $(REPORTS)/clock_untreed.rpt
 	@echo "clock report: the untreed placement fails as it must"
+
+# Revision B's wire model, fitted to sign-off's extraction of the six-channel part's
+# routed chip (make CHIP=medll6 wire-model): capacitance on the global route's layer
+# lengths, resistance on the routed wires, the placement estimate on the tree stage's
+# Steiner lengths. The fit runs once more on the DEF with its Metal1 wires moved to
+# Metal2, which must fail, because a layer without wire cannot be fitted.
+WIRE_FIT := $(RESULTS)/wire_fit
+WIRE_FIT_ARGS = --def $(RESULTS)/final.def --spef $(WIRE_FIT)/signoff/parasitics/typ_1p20V_25C.spef \
+    --corner slow=$(WIRE_FIT)/signoff/parasitics/slow_1p08V_125C.spef --corner fast=$(WIRE_FIT)/signoff/parasitics/fast_1p32V_m40C.spef \
+    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --lengths $(WIRE_FIT)/placement_lengths.spef \
+    --global-lengths $(WIRE_FIT)/global_lengths
+wire-model: $(RESULTS)/final.def $(RESULTS)/5_2_repaired.odb $(RESULTS)/4_cts.odb scripts/wire_fit.py scripts/wire_check.tcl
+	rm -rf $(WIRE_FIT) && mkdir -p $(WIRE_FIT)
+	signoff run signoff/$(CHIP).toml --only slack -D build=$(BUILD) -j $(THREADS) --out $(WIRE_FIT)/signoff > $(WIRE_FIT)/signoff.log
+	FLOW_WIRE_MODEL= FLOW_CORNERS=slow FLOW_INPUT=$(RESULTS)/5_2_repaired.odb WIRE_CHECK_LENGTHS=global WIRE_CHECK_OUT=$(WIRE_FIT)/global_lengths \
+	    $(call layout,scripts/wire_check.tcl) > $(WIRE_FIT)/global_lengths.log 2>&1
+	FLOW_WIRE_MODEL= FLOW_CORNERS=slow FLOW_INPUT=$(RESULTS)/4_cts.odb WIRE_CHECK_LENGTHS=placement WIRE_CHECK_OUT=$(WIRE_FIT)/placement_lengths \
+	    $(call layout,scripts/wire_check.tcl) > $(WIRE_FIT)/placement_lengths.log 2>&1
+	python3 scripts/wire_fit.py $(WIRE_FIT_ARGS) --tcl flow/wire_model.tcl --record runs/wire_fit.txt
+	sed -E '/^ *(\+ ROUTED|NEW) Metal1 /s/ Metal1 / Metal2 /' $(RESULTS)/final.def > $(WIRE_FIT)/no_metal1.def
+	@if python3 scripts/wire_fit.py $(subst $(RESULTS)/final.def,$(WIRE_FIT)/no_metal1.def,$(WIRE_FIT_ARGS)) \
+	    > $(WIRE_FIT)/no_metal1.log 2>&1; then echo "the wire fit passed a layout with no Metal1 wire"; exit 1; fi
+	@grep -q "wire_fit: FAIL" $(WIRE_FIT)/no_metal1.log
+	@echo "wire model: the layout without Metal1 fails as it must"
+
+# Spare cells of the routed chip, listed by name, kind and place into runs/, and once a
+# bad input whose clusters stand too far apart, which must fail
+spare-list: $(RESULTS)/final.def scripts/spare_list.py
+	python3 scripts/spare_list.py $< --csv runs/$(CHIP)_spares.csv
+	@if python3 scripts/spare_list.py tests/cases/spares_wide_pitch.def --csv $(RESULTS)/bad_spares.csv \
+	    > $(RESULTS)/bad_spares.log 2>&1; then echo "the spare check passed clusters 250 um apart"; exit 1; fi
+	@grep -q "^spare check: FAIL" $(RESULTS)/bad_spares.log
+	@echo "spare list: the wide grid fails as it must"
 
 # reports and checks on the placed design
 $(REPORTS)/slack.rpt: $(RESULTS)/3_3_detailed.odb flow/report.tcl | $(REPORTS)

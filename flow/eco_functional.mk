@@ -2,35 +2,19 @@
 #
 # The base part's routed database is rebuilt by its own make from the frozen files.
 # The ECO's patches under eco/$(CHIP)/ go onto a copy of the base part's sources in
-# $(ECO_SOURCES), which synthesis reads and the ECO's sign-off judges.
+# $(PATCHED_SOURCES) (flow/sources.mk), which synthesis reads and the ECO's sign-off judges.
 
 ECO_DIR := eco/$(CHIP)
 ECO_BASE_RESULTS := $(BUILD)/$(ECO_BASE)
-ECO_BENCH := $(ECO_SOURCES)/tb/medll_tb.sv $(BIST_TB)
 
 .PHONY: eco-sources base-route
 
-# the patched copy
-$(RESULTS)/src.stamp: designs/$(ECO_BASE)/medll_pkg.sv $(FROZEN_RTL) tb/medll_tb.sv scripts/sim/bist_tb.sv \
-    $(ECO_DIR)/rtl.patch $(ECO_DIR)/tb.patch FORCE | $(RESULTS)
-	$(call stamp)
-
-$(ECO_RTL) $(ECO_BENCH) &: $(RESULTS)/src.stamp
-	rm -rf $(ECO_SOURCES)
-	mkdir -p $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $(ECO_SOURCES)/scripts/sim
-	cp $(FROZEN_RTL) $(ECO_SOURCES)/rtl/
-	cp designs/$(ECO_BASE)/medll_pkg.sv $(ECO_SOURCES)/rtl/
-	cp tb/medll_tb.sv $(ECO_SOURCES)/tb/
-	cp scripts/sim/bist_tb.sv $(ECO_SOURCES)/scripts/sim/
-	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCES) < $(ECO_DIR)/rtl.patch
-	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCES) < $(ECO_DIR)/tb.patch
-
-eco-sources: $(ECO_RTL) $(ECO_BENCH)
+eco-sources: patched-sources
 
 # The base part's database, remade by its own rules when a frozen file changed. The
 # ECO stage follows it by checksum. The layout settings that this make exports empty
 # are cleared, so that the base part takes its own.
-BASE_SETTINGS := DIE_SIDE CORE_WIDTH CORE_HEIGHT UNIT_REGIONS SRAM_READ_REGISTERS SRAM_CLOCK_BRANCH
+BASE_SETTINGS := DIE_SIDE CORE_WIDTH CORE_HEIGHT UNIT_REGIONS SRAM_READ_REGISTERS SRAM_CLOCK_BRANCH FIT_BAND FIT_WIDTH FLOW_WIRE_MODEL FLOW_SESSION SPARE_PITCH
 base-route:
 	env $(addprefix -u ,$(BASE_SETTINGS)) $(MAKE) CHIP=$(ECO_BASE) route
 
@@ -81,14 +65,14 @@ $(RESULTS)/base/synth_units.v: $(RESULTS)/base/synth.stamp | base-route
 	$(call netlist_text,$(ECO_BASE_RESULTS)/synth.v,$(@D)/base_part.cmp)
 	cmp $(@D)/synth.cmp $(@D)/base_part.cmp
 
-$(RESULTS)/patched/synth.stamp: $(ECO_RTL) $(SDC) $(SDC_PARTS) tools/synth.tcl tools/synth_units.tcl tools/eco.mk FORCE
+$(RESULTS)/patched/synth.stamp: $(PATCHED_RTL) $(SDC) $(SDC_PARTS) tools/synth.tcl tools/synth_units.tcl tools/eco.mk FORCE
 	@mkdir -p $(@D)
 	$(call stamp)
 
 $(RESULTS)/patched/synth_units.v: $(RESULTS)/patched/synth.stamp
 	rm -rf $(@D)/rtl && mkdir -p $(@D)/rtl
-	cp $(ECO_RTL) $(@D)/rtl/
-	printf '%s\n' $(addprefix $(@D)/rtl/,$(notdir $(ECO_RTL))) > $(@D)/sources.f
+	cp $(PATCHED_RTL) $(@D)/rtl/
+	printf '%s\n' $(addprefix $(@D)/rtl/,$(notdir $(PATCHED_RTL))) > $(@D)/sources.f
 	$(call synthesize_units,$(@D),$(@D)/sources.f,$(SDC),$(@D)/1_synth.log)
 
 $(RESULTS)/synth.v: $(RESULTS)/base/synth_units.v $(RESULTS)/patched/synth_units.v scripts/compose_netlist.py

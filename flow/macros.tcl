@@ -53,6 +53,9 @@ foreach inst $lanes index {0 1 2 3} {
 # Middle row under the fit band: the fifth lane in the centre and the state memory east
 # of it, both facing north into the band; the dump ring at the west end facing south.
 set fit_band 420.0
+if {[info exists ::env(FIT_BAND)] && $::env(FIT_BAND) ne ""} {
+    set fit_band $::env(FIT_BAND)
+}
 set middle_top [expr {$core_top - $lane_height - $fit_band}]
 set lane4 [sram u_ref_mem4]
 put $lane4 [expr {$core_left + ($core_width - $lane_width) / 2}] [expr {$middle_top - $lane_height}] MX

@@ -31,3 +31,8 @@ foreach mode {capture func shift} {
     set_mode $mode
     set_propagated_clock [all_clocks]
 }
+
+# revision B's sessions give extracted wires to every scene of a corner
+if {[info exists ::env(FLOW_SESSION)] && $::env(FLOW_SESSION) ne ""} {
+    source [file join [file dirname [info script]] session.tcl]
+}

@@ -67,11 +67,33 @@ foreach lane {1 2 3} {
     set band_top [expr {min($band_top, [[box_of u_core.u_ref_mem$lane.u_macro] yMin])}]
 }
 set band_top [expr {$band_top - $halo}]
-set fit_prefixes {u_core.u_fit_engine. u_core.u_bist_collar_state. u_core.u_state_mem.}
-foreach lane {0 1 2 3 4} {
-    lappend fit_prefixes u_core.u_bist_collar_ref$lane. u_core.u_ref_mem$lane.
+if {$::env(UNIT_REGIONS) eq "dataflow"} {
+    set fit_prefixes {u_core.u_fit_engine. u_core.u_bist_collar_state. u_core.u_state_mem.}
+    foreach lane {0 1 2 3 4} {
+        lappend fit_prefixes u_core.u_bist_collar_ref$lane. u_core.u_ref_mem$lane.
+    }
+    unit_region fit_band [list [list [$core xMin] $band_bottom [$core xMax] $band_top]] $fit_prefixes
+} else {
+    # The fit engine alone in a block of FIT_WIDTH um in the middle of the band, so that
+    # no path inside it spans the die. The SRAM wrappers and collars stay free to sit
+    # at their SRAMs' pins.
+    set fit_width [expr {$::env(FIT_WIDTH) * $dbu}]
+    set fit_left [expr {([$core xMin] + [$core xMax] - $fit_width) / 2}]
+    set fit_right [expr {$fit_left + $fit_width}]
+    unit_region fit_block [list [list $fit_left $band_bottom $fit_right $band_top]] {u_core.u_fit_engine.}
+
+    # The packet parser and builder in the band's east end, between the fit engine's
+    # results and the host pads
+    unit_region host_interface [list [list [expr {$fit_right + $halo}] $band_bottom [$core xMax] $band_top]] \
+        {u_core.u_packet_parser. u_core.u_packet_builder.}
+
+    # The channels spilled into the band's west end and were split across the die. A soft
+    # blockage keeps them in the south half, below a strip left for the SRAM collars.
+    set collar_strip [expr {80 * $dbu}]
+    set west_end [odb::dbBlockage_create $block [$core xMin] $band_bottom [expr {$fit_left - $halo}] \
+        [expr {$band_top - $collar_strip}]]
+    $west_end setSoft
 }
-unit_region fit_band [list [list [$core xMin] $band_bottom [$core xMax] $band_top]] $fit_prefixes
 
 # Sample port on the west edge, beside its clock and data pads
 set strip [expr {120 * $dbu}]

@@ -70,3 +70,9 @@ close $tech_lef
 if {$cuts < 7} {
     error "setup: $cuts cut resistances found in the technology LEF"
 }
+
+# Revision B's wires, fitted to sign-off's extraction layer by layer, in place of the
+# platform's (scripts/wire_fit.py)
+if {[info exists ::env(FLOW_WIRE_MODEL)] && $::env(FLOW_WIRE_MODEL) ne ""} {
+    source $::env(FLOW_WIRE_MODEL)
+}

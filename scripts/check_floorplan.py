@@ -34,6 +34,8 @@ SRAMS = {
     "u_dump_mem": ("middle", {"N"}), "u_out_mem": ("southeast", {"N"}),
 }
 TURNED = {"E", "W", "FE", "FW"}
+# names of the spare cells (flow/spares.tcl), whose flops are on no chain
+SPARE_PREFIX = "spare_"
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 
 # Units by instance path, and the SRAMs whose pins each one drives or reads directly.
@@ -298,7 +300,11 @@ def main():
              if re.match(r"sg13g2_dfrbp", m) and "u_tap_controller" not in n and "u_shift_phase" not in n]
     if plain:
         failures.append(f"scan: {len(plain)} flops outside the TAP have no scan twin, such as {plain[0]}")
-    scan = {n for n, (m, _) in design["components"].items() if m.startswith("sg13g2_sdfrb")}
+    # Spare flops (flow/spares.tcl) come after stitching and stay off the chains.
+    scan = {n for n, (m, _) in design["components"].items()
+            if m.startswith("sg13g2_sdfrb") and not n.startswith(SPARE_PREFIX)}
+    spare_flops = sum(1 for n, (m, _) in design["components"].items()
+                      if m.startswith("sg13g2_sdfrb") and n.startswith(SPARE_PREFIX))
 
     # chains: eight, balanced within 1%, every scan flop on one
     if args.chains and os.path.exists(args.chains):
@@ -315,7 +321,8 @@ def main():
             else:
                 lengths[current] += 1
                 members.append(line.replace("\\", ""))
-        notes.append(f"scan: {len(scan)} scan flops, chains of {sorted(lengths.values())}")
+        notes.append(f"scan: {len(scan)} scan flops, chains of {sorted(lengths.values())}, "
+                     f"{spare_flops} spare scan flops on none")
         if len(lengths) != 8:
             failures.append(f"scan: {len(lengths)} chains, the target is eight")
         elif max(lengths.values()) > 1.01 * min(lengths.values()):

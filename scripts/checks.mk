@@ -16,7 +16,7 @@ include tools/sim.mk
 # the RTL at the part's channel count: the derivative's package is generated (designs/),
 # and a functional ECO reads its patched copy, BIST bench included
 CHECK_PACKAGE := $(if $(filter medll6,$(CHIP)),designs/medll6/medll_pkg.sv,rtl/medll_pkg.sv)
-CHECK_RTL := $(or $(ECO_RTL),$(CHECK_PACKAGE) $(filter-out rtl/medll_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+CHECK_RTL := $(or $(PATCHED_RTL),$(CHECK_PACKAGE) $(filter-out rtl/medll_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 BIST_TB ?= scripts/sim/bist_tb.sv
 CHECK_SRAMS := $(SIM_SRAM_CORE) $(foreach kind,1024x32 256x48 256x32 512x32,$(call SIM_SRAM_MODEL,$(kind)))
 # The kit's models with one kind swapped for its stuck-bit model: $(call faulty_srams,KIND)

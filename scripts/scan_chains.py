@@ -16,6 +16,8 @@ TOKEN = re.compile(r"""
 """, re.VERBOSE)
 
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
+# spare cells (flow/spares.tcl): their scan flops are added after stitching, on no chain
+SPARE_PREFIX = "spare_"
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate4sd\d)_\d+$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
 LOCKUP = re.compile(r"^sg13g2_dl[lh]r?q?_\d+$")
@@ -298,7 +300,8 @@ def trace(netlist, chain_numbers):
             net, inverts = onward[0]
             parity ^= inverts
             where = target
-    scan_flops = [inst for inst, cell in netlist.cells.items() if SCAN_FLOP.match(cell)]
+    scan_flops = [inst for inst, cell in netlist.cells.items()
+                  if SCAN_FLOP.match(cell) and not inst.startswith(SPARE_PREFIX)]
     orphans = sorted(set(scan_flops) - set(on_chain))
     if orphans:
         errors.append(f"{len(orphans)} of {len(scan_flops)} scan flops are on no chain, for example "
