@@ -120,7 +120,7 @@ export DIE_SIDE CORE_WIDTH CORE_HEIGHT PLACE_DENSITY UNIT_REGIONS SRAM_READ_REGI
 export FLOW_WIRE_MODEL FLOW_SESSION SPARE_PITCH
 
 
-.PHONY: ci ci-derivative ci-eco all synth floorplan place cts route gds signoff clock-report hold-area shift-hold own-checks netlist-checks report checks def power-sources equivalence early picture floorplan-check ci-flow spare-list session-check wire-model clean FORCE
+.PHONY: ci ci-derivative ci-eco ci-revision all synth floorplan place cts route gds signoff clock-report hold-area shift-hold own-checks netlist-checks report checks def power-sources equivalence early picture floorplan-check ci-flow spare-list session-check wire-model clean FORCE
 all: place
 
 $(RESULTS) $(REPORTS):
@@ -392,6 +392,7 @@ ci:
 	$(MAKE) check-scan-shift NETLIST=$(RESULTS)/placed.v
 	$(MAKE) ci-derivative
 	$(MAKE) ci-eco
+	$(MAKE) ci-revision
 
 # The derivative in CI: its generated design files against their generator, its lock,
 # design and bench checks, and sign-off's early look at its synthesized netlist.
@@ -411,6 +412,15 @@ ci-eco:
 	@test -z "$$(git status --porcelain designs)" || { git status --porcelain designs; exit 1; }
 	$(MAKE) CHIP=medll6_eco1 eco-sources
 	signoff run signoff/medll6_eco1.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff-function-eco1
+
+# Revision B in CI: its design file against the generator, its patches on a copy, and
+# sign-off's lock, design and bench checks of its configuration.
+ci-revision:
+	python3 scripts/derive_design.py --eco medll6b medll6 build/medll6b/src
+	git diff --exit-code --stat designs
+	@test -z "$$(git status --porcelain designs)" || { git status --porcelain designs; exit 1; }
+	$(MAKE) CHIP=medll6b patched-sources
+	signoff run signoff/medll6b.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff-function-revision
 
 clean:
 	rm -rf $(RESULTS)

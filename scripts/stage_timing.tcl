@@ -69,7 +69,9 @@ dict for {corner path} $spef_files {
 foreach scene [sta::scenes] {
     set mode [sta::scene_mode_name $scene]
     set name [$scene name]
-    if {![regexp "^(?:${mode}_)?(\\w+)\$" $name -> corner] || $corner ni $corners} {
+    if {$ideal} {
+        set corner slow
+    } elseif {![regexp "^(?:${mode}_)?(\\w+)\$" $name -> corner] || $corner ni $corners} {
         error "stage_timing: scene $name of mode $mode is at no loaded corner"
     }
     foreach {check side} {setup max hold min} {
