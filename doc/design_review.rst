@@ -12,7 +12,11 @@ read only the requirements, the plan and the interface specification, and
 case 47 from the derivative's mutants check. Case 48 came from a review of
 release 1.1, and cases 49 to 56 from a review of the plan's section on
 functional ECO 1 of the derivative before the ECO touched the database,
-which again read only the requirements, the plan and the interface. Every fix below is in the
+which again read only the requirements, the plan and the interface. Cases
+57 to 62 came from a review of release 1.2's records, and cases 63 to 79
+from a review of the plan's section on revision B of the six-channel part
+before its first layout, which read only the requirements, the plan and the
+interface. Every fix below is in the
 specification or the flow. Each row names the test or run that covers
 the case. The bench runs and model tests named here pass on the RTL of
 commit ``8cb1477``, and the synthesis, placement, routing and closure runs
@@ -550,3 +554,192 @@ have records in ``runs/``.
      - The plan states them. Sign-off's equiv and rtl checks prove the
        corrected netlist against the patched synthesis and the patched RTL.
      - sign-off's ``equiv`` and ``rtl`` of ``medll6_eco1``
+   * - 57
+     - Sign-off passes releases 1.1 and 1.2 at +0.028 ns of setup and +0.021
+       ns of func hold with the platform's copy of the standard-cell Liberty,
+       and the kit's current copy, which the flow reads, puts the same chip
+       at -0.268 ns of setup on sign-off's parasitics.
+     - high
+     - Revision B (release 1.3) is laid out again with goals of +0.20 ns
+       setup and +0.040 ns hold in sign-off's configuration, and the hand-off
+       reports time it with both Liberty copies.
+     - sign-off ``goals`` of ``medll6b``; ``make reports CHIP=medll6b
+       REPORT_LIBERTY=kit``
+   * - 58
+     - The flow's wire model priced Metal1 at 1e-10 pF/um, so repairs worked
+       on wires too light (``u_sequencer.delay_q[9]``: 814 um of Metal1, 81
+       fF estimated, 209 fF extracted).
+     - high
+     - Every routing layer's capacitance and resistance is fitted to sign-
+       off's extraction of a routed database that make builds
+       (``scripts/wire_fit.py``, ``flow/wire_model.tcl``), and revision B's
+       stages read it.
+     - ``runs/wire_fit.txt``; the stage table of ``runs/medll6b.rst``
+   * - 59
+     - The fit engine's 30,063 cells lay in a band about 1,900 um wide under
+       the reference SRAMs, and its worst paths crossed it from the sequencer
+       into the multiplier.
+     - medium
+     - Revision B places the fit engine in a block 1,150 um wide and 640 um
+       tall, with the middle row of SRAMs 260 um lower.
+     - ``doc/images/medll6b_placed_units.png``; the worst paths in
+       ``runs/medll6b.rst``
+   * - 60
+     - No release has spare cells, so no later change can be metal-only.
+     - medium
+     - Revision B has clusters of spare gates and a scan flop on a grid of
+       193.7 um, created after scan stitching, inputs tied, dont_touch and
+       FIRM.
+     - ``make spare-list CHIP=medll6b``; sign-off's ``equiv`` and
+       ``structure``
+   * - 61
+     - The ECO stage's two-corner session read -0.263 ns of func hold at
+       ``u_ref_mem4``'s data input 26 where sign-off read +0.021 ns.
+     - medium
+     - ``read_spef -corner`` gave the SPEF to the scene named after the
+       corner alone, which is capture mode's, so func and shift kept no
+       wires. ``flow/session.tcl`` reads it into every scene of the corner,
+       for revision B's stages.
+     - ``make session-check CHIP=medll6b``
+   * - 62
+     - ``tests/faults/swap_cell.py`` was committed but unused once the ECO's
+       faults moved to ``move_pin.py``.
+     - low
+     - It was removed in commit ``830ef98``, with the move.
+     - the repository
+   * - 63
+     - Revision B's IDCODE differs from release 1.2's only in the version
+       field, which many test programs mask, and the interface still said the
+       IDCODEs differ only in the part number.
+     - high
+     - The interface lists all three IDCODEs with their chains and says that
+       a tester must compare all 32 bits before it loads patterns, and the
+       integration notes say the same.
+     - reading of the interface specification and the integration notes
+   * - 64
+     - No test shows that the version field is really set: a lost patch gives
+       release 1.2's IDCODE.
+     - low
+     - A fault removes the version from the patched package, and the bench's
+       BIST run must fail on the IDCODE.
+     - sign-off ``faults`` of ``medll6b``
+   * - 65
+     - Equivalence against a whole synthesis of the patched copy left 42
+       accumulator bits undecided for the ECO.
+     - medium
+     - That came from proving a netlist of one synthesis against another.
+       Revision B's routed netlist descends from its own whole synthesis, as
+       release 1.1's did, and a placed trial went through ``equiv`` first.
+     - sign-off ``equiv`` and ``rtl`` of ``medll6b``
+   * - 66
+     - The wire model's acceptance compared a flow figure with the kit's
+       Liberty against sign-off's with the platform's copy, whose gap alone
+       exceeds 0.10 ns, and one endpoint says little.
+     - high
+     - The global-route figure is also taken with sign-off's Liberty, net
+       capacitances over 200 um are compared with the extraction, and the fit
+       is checked on release 1.0's layout, which it did not see.
+     - ``runs/wire_fit.txt``; the stage table of ``runs/medll6b.rst``
+   * - 67
+     - A non-negative fit can put Metal1 on its bound with few long Metal1
+       nets, and 'enough wire' was undefined.
+     - medium
+     - A layer needs 200 nets and 2,000 um, every value stays within 0.3 to 3
+       times the technology's, and the fit stops otherwise, which a bad input
+       shows.
+     - ``scripts/wire_fit.py`` on its bad input
+   * - 68
+     - Corner factors, clock nets and vias could bias the fit.
+     - low
+     - The fit reads sign-off's nominal SPEF and takes sign-off's factors
+       (capacitance 1.12 and 0.88, resistance 1), leaves clock and non-
+       default-rule nets out and takes each via's resistance off before
+       fitting.
+     - ``runs/wire_fit.txt``
+   * - 69
+     - The session's disagreement could partly be the Liberty, not the
+       session.
+     - medium
+     - It was diagnosed with sign-off's Liberty on the rebuilt release 1.1
+       layout: every mode and corner then agrees within 2 ps on the worst
+       path and 18 ps on the top 100 endpoints.
+     - ``make session-check``; ``runs/medll6b.rst``
+   * - 70
+     - +0.20 ns of setup with the platform's Liberty is about -0.05 ns with
+       the kit's, so the two bars disagree.
+     - medium
+     - The kit's row is the binding one: the flow repairs with the kit's
+       Liberty toward its own margin, and a margin goal missed after three
+       attempts goes on the pending list.
+     - ``make reports CHIP=medll6b REPORT_LIBERTY=kit``; sign-off ``goals``
+   * - 71
+     - The fit engine's block fills the band between the halos, where the
+       SRAM read registers must sit at the pin edges.
+     - medium
+     - The regions only bind their own cells, so the read registers and
+       collars are placed at the pins inside the block's area, as the placed
+       picture shows, and the SRAM clock leads are measured again.
+     - ``make floorplan-check``, ``make clock-report`` of ``medll6b``
+   * - 72
+     - The BIST collars are left free and were far from their SRAMs in
+       release 1.0.
+     - low
+     - The floorplan check reports every collar's distance to its SRAM's pin
+       edge.
+     - ``make floorplan-check CHIP=medll6b``
+   * - 73
+     - The block's flops fall mostly into the two middle stripes of the scan
+       groups.
+     - medium
+     - The stitching stage sets the stripe edges by flop count (961, 1,530
+       and 1,905 um), so the groups stay balanced, and shift IR, shift hold
+       and skew are measured again.
+     - ``make shift-ir``, ``make shift-hold``, ``make clock-report`` of
+       ``medll6b``
+   * - 74
+     - The packet builder in the band's east end is far from ``u_dump_mem``,
+       whose ring it reads.
+     - medium
+     - The ring read is a register-to-register path at 100 MHz. Its slack is
+       part of sign-off's setup, and the record names the builder's worst
+       paths.
+     - sign-off ``slack`` of ``medll6b``
+   * - 75
+     - The host transmitter's strip ends at the middle row's halo and shrinks
+       with the row's move.
+     - low
+     - It holds 747 cells in 40,727 um2. The host ports keep their budgets in
+       sign-off's timing.
+     - sign-off ``slack``
+   * - 76
+     - The spare flop's clock, tie polarity and the meaning of 1% were not
+       given, and a later change that uses a spare flop changes the chains.
+     - low
+     - Every spare input is tied low, the flop's clock and reset too (held in
+       reset, no tree sink), 1% counts cells, ties and tie nets are
+       dont_touch, and a change that puts a spare flop on a chain needs a new
+       IDCODE version.
+     - the spare list; sign-off ``structure``, ``constrained`` and ``equiv``
+   * - 77
+     - No overflow limit for the shorter south half, and the clock root's
+       place moves.
+     - low
+     - Global routing stops on any overflow, and the clock root goes to the
+       clock sinks' centre of mass as before.
+     - the route stage's log
+   * - 78
+     - The split of the 0.55 ns skew goal was not given, and the clock report
+       failed only at 0.6 ns.
+     - low
+     - ``make clock-report CHIP=medll6b`` holds skew to 0.55 ns and every
+       SRAM lead to 0.2 to 0.3 ns.
+     - ``make clock-report CHIP=medll6b``
+   * - 79
+     - Missing risks: func IR drop of the denser block, antennas on long
+       buses, the views, and keeping releases 1.0 to 1.2 buildable.
+     - low
+     - Sign-off's ``ir``, ``antenna`` and ``rebuilt`` run on revision B. The
+       shared stage scripts keep the released parts' behaviour unless a
+       revision B setting is given, and releases 1.0 to 1.2 are rebuilt by
+       make to their checksums.
+     - sign-off of ``medll6b``; the rebuilds in ``runs/medll6b.rst``

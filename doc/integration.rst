@@ -413,21 +413,26 @@ Telling the parts apart
 
 Release 1.2 is release 1.1's derivative layout with functional ECO 1, which
 gives the six-channel part its own IDCODE and puts the channel count into
-``STATUS``. Nothing else that the board or the tester sees changes: no pad,
-pin, chain, scan length, pattern load or instruction code moves, and the
-views in ``views/medll6_eco1/`` replace those of ``views/medll6/`` for the
-six-channel part.
+``STATUS``. No pad, pin, chain, scan length, pattern load or instruction
+code moved in it. Release 1.3 is revision B of the six-channel part, a new
+layout of release 1.2's sources in the same die, pad ring and pin order. Its
+scan chains are stitched anew, so its pattern set is its own, and its IDCODE
+carries version 2. The views in ``views/medll6b/`` are those of revision B.
 
-============================ ============== ========================== ==========================
-what is read                 ``medll``      ``medll6``, release 1.1    ``medll6``, release 1.2
-============================ ============== ========================== ==========================
-IDCODE (TAP, after reset)    0x14D11001     0x14D11001                 0x14D16001
-``STATUS`` byte 9            0              0                          6
-============================ ============== ========================== ==========================
+============================ ============== ================ ================ ================
+what is read                 ``medll``      ``medll6``, 1.1  ``medll6``, 1.2  ``medll6b``, 1.3
+============================ ============== ================ ================ ================
+IDCODE (TAP, after reset)    0x14D11001     0x14D11001       0x14D16001       0x24D16001
+``STATUS`` byte 9            0              0                6                6
+scan chains and patterns     1.0's          1.1's            1.1's            revision B's
+============================ ============== ================ ================ ================
 
 A test program reads IDCODE, which Test-Logic-Reset selects, so 32 ``tck``
 cycles in Shift-DR after a TAP reset give the part number (bits 27:12,
-0x4D11 or 0x4D16), and a board's JTAG chain sees the same. A host sends a
+0x4D11 or 0x4D16) and the version (bits 31:28, 2 for revision B), and a
+board's JTAG chain sees the same. The test program must compare all 32 bits
+before it picks a pattern set, because releases 1.2 and 1.3 differ only in
+the version. A host sends a
 ``STATUS_REQUEST`` and reads byte 9: 6 is the six-channel part, 0 is the
 four-channel part or release 1.1's six-channel layout. Where the latter may
 be fitted, a ``CHANNEL_CONFIG`` for channel 4 with the enable clear tells
@@ -462,7 +467,7 @@ Open items and limits
 * Sign-off times the chip with the platform's copy of the standard-cell
   Liberty; the kit's newer copy is slower, and ``make reports
   REPORT_LIBERTY=kit`` gives the figures with it.
-* ``constraints/board.tcl`` sources the sign-off command's SDC helper
-  although none of its procedures is used. The constraints stay as they are
-  while releases 1.0 and 1.1 are frozen, so the line goes at the next
-  rebuild of the base layouts.
+* ``constraints/board.tcl`` no longer sources the sign-off command's SDC
+  helper, whose procedures none of the modes used. Releases 1.0, 1.1 and
+  1.2 were rebuilt from make after the change with their routed databases'
+  checksums unchanged (``runs/medll6b.rst``).

@@ -563,16 +563,21 @@ BYPASS       0xF        1        captures 0, also for every other code
 ============ ========== ======== ==============================================
 
 Each part has an IDCODE of its own, so that a test program or a board's JTAG
-chain can tell which part it holds. The two IDCODEs differ only in the part
-number (bits 27:12). The version (bits 31:28, 1), the manufacturer field
-(bits 11:1) and bit 0 (1) are the same:
+chain can tell which part it holds. The part number (bits 27:12) tells the
+four-channel part from the six-channel one, and the version (bits 31:28)
+tells the six-channel part's layouts apart, because revision B stitches the
+scan chains anew and needs its own pattern set. The manufacturer field
+(bits 11:1) and bit 0 (1) are the same in all. A tester must compare all 32
+bits before it loads patterns, since a test program that masks the version
+would load release 1.2's patterns into revision B's chains:
 
-============================= ============ ============
-part                          IDCODE       part number
-============================= ============ ============
-``medll``, four channels      0x14D11001   0x4D11
-``medll6``, six channels      0x14D16001   0x4D16
-============================= ============ ============
+============================= ============ ============ ======= ==================
+part                          IDCODE       part number  version scan chains
+============================= ============ ============ ======= ==================
+``medll``, four channels      0x14D11001   0x4D11       1       release 1.0's
+``medll6``, release 1.2       0x14D16001   0x4D16       1       release 1.1's
+``medll6``, revision B (1.3)  0x24D16001   0x4D16       2       revision B's
+============================= ============ ============ ======= ==================
 
 The six-channel part has its own IDCODE from release 1.2. Release 1.1's
 six-channel layout, which release 1.2 replaces, captured 0x14D11001 and sent

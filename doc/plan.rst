@@ -1345,3 +1345,204 @@ runs every run from four starts and would take a fault some hours). The ``[froze
 and keeps ports, pins, pin order, outline, placement and the clock tree.
 Its goals on ``cells_added``, ``cells_removed``, ``cells_moved`` and
 ``nets_rerouted`` follow from the counts above.
+
+Revision B of the six-channel part
+----------------------------------
+
+Releases 1.1 and 1.2 pass sign-off with little to spare: +0.028 ns of setup
+and +0.021 ns of func hold, timed with the platform's copy of the
+standard-cell Liberty. The kit's current copy, which the flow reads and
+which changes the tables of 80 of 84 cells, puts the same routed chip at
+-0.268 ns of setup on sign-off's parasitics (``runs/derivative.rst``,
+"Setup from global route to sign-off"). The flow did not see it, for three
+reasons that the records show. Its wire model prices Metal1 at 1e-10 pF/um,
+so repairs worked on wires that were too light, and one sequencer output
+(``u_sequencer.delay_q[9]``) drove 814 um of Metal1 estimated at 81 fF and
+extracted at 209 fF. The fit engine's 30,000 cells were spread over a band
+1,900 um wide and about 380 um high under the reference SRAMs, and its worst
+paths ran from the sequencer across that band into the multiplier. And the
+flow's two-corner timing session read -0.263 ns of func hold at
+``u_ref_mem4``'s data input 26 where sign-off read +0.021 ns, so its hold
+repair acted on figures that were not sign-off's. No release has spare
+cells, so no later change can be metal-only.
+
+Revision B (``medll6b``, release 1.3) lays the six-channel part out again
+from the same sources to fix these. Releases 1.0, 1.1 and 1.2 stay as they
+are and must still build from make with their checksums.
+
+Sources
+~~~~~~~
+
+The sources are the frozen RTL with the derivative's package, functional
+ECO 1's patch (IDCODE part number 0x4D16, channel count in ``STATUS`` byte 9)
+and one more patch, ``revision/medll6b/rtl.patch``, which sets the IDCODE's
+version field (bits 31:28) to 2. The new layout stitches the scan chains
+again, so a tester must be able to tell which pattern set the part needs:
+
+========== ============ ================================================
+release    IDCODE       scan chains
+========== ============ ================================================
+1.0        0x14D11001   four-channel layout
+1.1        0x14D11001   six-channel layout
+1.2        0x14D16001   release 1.1's chains
+1.3        0x24D16001   revision B's chains
+========== ============ ================================================
+
+``STATUS`` byte 9 stays 6. Releases 1.2 and 1.3 differ only in the version,
+which some test programs mask, so the interface requires a tester to compare
+all 32 bits before it loads patterns (interface specification, "Test access
+port"). The bench is locked, so its change (the expected
+IDCODE, in the top-level bench and the BIST check on the netlist) is a patch
+too, ``revision/medll6b/tb.patch``, applied after ECO 1's. ``make
+CHIP=medll6b`` applies both pairs of patches to a copy of the sources in
+``build/medll6b/src``, which synthesis, the own checks and
+``signoff/medll6b.toml`` read. No other RTL change is planned. One would
+need a reason from a report, a patch of its own, a review row and the
+bench's figures kept (at most 5,000 fit cycles, at most 32,000 cycles from
+dump to update, no fit missed).
+
+Wire model
+~~~~~~~~~~
+
+The flow's layer resistances and capacitances are fitted to sign-off's
+extraction of a routed database that make builds: the six-channel part of
+release 1.1, rebuilt. For every net with enough wire, the routed length on
+each layer is taken from the DEF and its total capacitance and resistance
+from sign-off's SPEF, and a least-squares fit with non-negative values gives
+each layer's capacitance and resistance per um, Metal1 on its own.
+Sign-off's slow corner reads the nominal capacitance times 1.12 and the fast
+corner times 0.88, so the flow takes the fitted values with the same
+factors at each corner. The placement estimate's averages for signal and
+clock nets follow from the fitted layers, weighted by how much of the
+routed wire each layer holds and by the ratio of routed length to the
+estimate's. The generated model, the fit and its residuals are committed
+with the fitting script. A stage of revision B reads the model after the
+platform's settings, and the released parts keep the platform's.
+
+The acceptance test is on revision B's own layout: the func setup figure at
+global route with the model must lie within 0.10 ns of sign-off's on the
+routed chip, on the same endpoint or with the difference explained. Both
+figures are taken with sign-off's Liberty, since the kit's copy alone moves
+setup by more than 0.10 ns, and the worst path between registers is compared
+as well as the worst path overall. Before any layout, the model is checked
+on release 1.0's routed chip, which the fit does not see, net by net and on
+its setup figure. Every idea is then judged at global route on that figure.
+
+Timing sessions
+~~~~~~~~~~~~~~~
+
+The flow's stages load the slow and fast corners in one session to repair
+setup and hold together, and sign-off times one mode and corner a session.
+The cause of the -0.263 ns is found on release 1.1's rebuilt layout and the
+session mended for revision B, so that it agrees with sign-off corner by
+corner within 20 ps on the worst hold and setup path of each mode when both
+read the same Liberty and parasitics. The mended session is switched on for
+revision B only.
+
+Floorplan
+~~~~~~~~~
+
+The die, the pad ring, the pin order and the core stay release 1.1's (2,700
+um die, 1,936.80 x 1,935.36 um core), so the board does not change. The
+north row of reference SRAMs stays. The middle row (``u_dump_mem`` west,
+``u_ref_mem4`` in the centre facing north, ``u_state_mem`` east of it
+facing north) moves 260 um south, so the band between the rows is 680 um
+tall instead of 420. The fit engine is placed in a block 1,150 um wide and
+640 um tall in the middle of the band, instead of the band's whole width:
+
+============================== ================== ==================
+fit engine region              release 1.1        revision B
+============================== ================== ==================
+size (um)                      1,937 x 380        1,150 x 640
+area (um2)                     736,000            736,000
+longest path inside (um)       2,317              1,790
+============================== ================== ==================
+
+No register-to-register path inside the fit engine can then span more than
+the block's half perimeter, against the band's 2,317 um. The SRAM wrappers
+and BIST collars are no longer part of the fit engine's region and are left
+to sit at their SRAMs' pins. The band's east end becomes a region for the
+packet parser and builder, between the fit engine's results and the host
+pads. A first placement of the block alone let two channels spill into the
+band's west end, split from the rest of their cells, so a soft blockage
+keeps global placement out of the west end below an 80 um strip for the
+collars. Like the other regions, it ends with global placement.
+
+The middle row's move leaves the south half 260 um shorter for the six
+channels, the packet path to the outbound FIFO and the host strips. The
+core stays at 53% at the start, and the south half then holds about half
+of its area in cells.
+
+If a high-fanout sequencer register still binds after the new model and
+floorplan, the record says why the flow's buffering and cloning do not reach
+it before any RTL change is considered.
+
+Spare cells
+~~~~~~~~~~~
+
+About 1% of the standard cells are spares, in clusters on a regular grid of
+at most 200 um pitch over the standard-cell area outside the SRAM halos.
+Each cluster holds NAND2, NOR2 and inverter cells, a MUX2, an AOI21, an
+OAI21, a mid-size buffer and a scan flop, with every input tied through
+tie cells (at most eight pins a tie cell, the Liberty's fanout limit) and
+the outputs open. They are created after global placement and scan
+stitching, so that no spare flop joins a chain, and are kept from the
+repairs. A generated list gives every spare's name, kind and place, with
+the count, the share and the pitch as placed. A placed trial goes through
+sign-off's ``equiv`` and ``structure`` checks first, to show that sign-off
+accepts the spares.
+
+Margin targets
+~~~~~~~~~~~~~~
+
+Every target of the specification is measured again, as for release 1.1,
+and the revision adds its own:
+
+=================================== ========================== ==============================================
+target                              bar                        measured by
+=================================== ========================== ==============================================
+setup, every mode, slow corner      at least +0.20 ns          sign-off, a goal on ``setup_slack_ns``
+hold, every mode, slow and fast     at least +0.040 ns         sign-off, a goal on ``hold_slack_ns``
+the same chip, kit's Liberty        setup and hold met in      ``make reports CHIP=medll6b
+                                    every mode, slow and fast  REPORT_LIBERTY=kit``
+core clock skew, insertion          at most 0.55 ns, 3.5 ns    ``make clock-report``
+spare cells                         about 1%, pitch at most    the generated list
+                                    200 um
+global-route setup against sign-off within 0.10 ns             the record's stage table
+=================================== ========================== ==============================================
+
+The kit's Liberty is 0.22 to 0.29 ns slower than the platform's copy on
+the derivative's worst paths, so +0.20 ns with sign-off's copy is about
+what meeting timing with the kit's takes. The flow repairs with the kit's
+copy, so it aims at zero with the kit's Liberty plus its usual margin. A
+margin goal that three different, well-founded attempts miss goes on the
+pending list with the best figure and what limits it; the specification's
+targets never do.
+
+Risks
+~~~~~
+
+- SRAM clock leads. The middle row moves, so the tree reaches
+  ``u_dump_mem``, ``u_ref_mem4`` and ``u_state_mem`` by other branches. The
+  lead stages (``flow/sram_lead.tcl``) set each SRAM's lead again, and
+  ``make clock-report`` holds every lead to 0.2 to 0.3 ns.
+- Hold into the SRAMs. Hold into SRAM data inputs is the tightest in
+  release 1.1 (+0.021 ns). With the mended session the flow repairs it
+  toward +0.1 ns at the fast corner, and hold cells must stay under 8% of
+  cell area (``make hold-area``).
+- Shift hold per group. The chains are stitched again by location, so
+  every group's shift paths change. ``make shift-hold`` measures each group
+  at slow and fast.
+- Shift IR drop. The groups' flops are placed anew, and a denser fit block
+  draws more current per area in the phase that shifts its group. ``make
+  shift-ir`` measures every phase. The spares do not switch.
+- Routing in the south half, which is shorter. Judged at global route by
+  the overflow and the congestion map.
+- The kit's Liberty. If setup cannot reach zero with it after three
+  attempts, the goal goes on the pending list with the best figure.
+- Func IR drop of the denser fit block, antennas on the buses that leave it,
+  and the views. Sign-off's ``ir``, ``antenna`` and ``rebuilt`` checks run
+  on revision B as on every part.
+- The released parts. The shared stage scripts take revision B's settings
+  only from make, and releases 1.0 to 1.2 are built again at the release
+  commit to their routed databases' checksums.

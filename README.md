@@ -15,18 +15,22 @@ channels (release 1.0) and `medll6` with six (the derivative, new in
 release 1.1), so that two chips serve a twelve-satellite receiver. Release
 1.2 gives the derivative an IDCODE of its own and puts the channel count
 into the `STATUS` packet, as a functional ECO on its routed layout
-(`medll6_eco1`).
+(`medll6_eco1`). Release 1.3 lays the six-channel part out again as
+revision B (`medll6b`), with timing margin against both copies of the
+standard-cell Liberty, a wire model that tracks sign-off, and spare cells.
 
-![routed layout of the derivative](doc/images/medll6_routed.png)
+![routed layout of revision B](doc/images/medll6b_routed.png)
 
-The picture is the routed derivative (2,700 um die, 1,937 um core), with the
-top metals and the supply wiring hidden: the reference SRAMs along the north
-edge, the fit engine in the band below them, the dump, reference and state
-SRAMs in the middle row, the six channels in the south and the outbound FIFO
-in the east (`make routed-picture CHIP=medll6`). Release 1.2 adds 15 cells
-to it, which do not show at this scale. `doc/images/routed.png` is release
-1.0's, and `doc/images/medll6_placed_units.png` shows the derivative's
-placed cells by unit.
+The picture is revision B of the six-channel part (2,700 um die, 1,937 um
+core, release 1.1's pad ring), with the top metals and the supply wiring
+hidden: the reference SRAMs along the north edge, the fit engine in a block
+below them with the packet parser and builder east of it, the dump,
+reference and state SRAMs in the middle row, the six channels in the south
+and the outbound FIFO in the east (`make routed-picture CHIP=medll6b`).
+`doc/images/medll6b_placed_units.png` shows its placed cells by unit,
+`doc/images/medll6_routed.png` and `doc/images/medll6_placed_units.png`
+release 1.1's layout, which release 1.2 keeps, and `doc/images/routed.png`
+release 1.0's.
 
 ## Release 1.2
 
