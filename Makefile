@@ -120,7 +120,7 @@ export DIE_SIDE CORE_WIDTH CORE_HEIGHT PLACE_DENSITY UNIT_REGIONS SRAM_READ_REGI
 export FLOW_WIRE_MODEL FLOW_SESSION SPARE_PITCH
 
 
-.PHONY: ci ci-derivative ci-eco ci-revision all synth floorplan place cts route gds signoff clock-report hold-area shift-hold own-checks netlist-checks report checks def power-sources equivalence early picture floorplan-check ci-flow spare-list session-check wire-model clean FORCE
+.PHONY: ci ci-designs ci-function ci-release ci-derivative ci-eco ci-revision all synth floorplan place cts route gds signoff clock-report hold-area shift-hold own-checks netlist-checks report checks def power-sources equivalence early picture floorplan-check ci-flow spare-list session-check wire-model clean FORCE
 all: place
 
 $(RESULTS) $(REPORTS):
@@ -377,50 +377,54 @@ floorplan-check: $(RESULTS)/placed.def
 ci-flow: checks equivalence floorplan-check
 
 # Continuous integration: the models' unit tests, the committed bench cases against
-# their generator, sign-off's function checks, the flow through placement with its
-# checks and equivalence, and sign-off's early look at the placed design.
+# their generator, and the design files of the derivative, ECO 1 and revision B against
+# their generator with the patches applied to copies. Then, side by side as make jobs:
+# sign-off's function checks of release 1.0, its flow through placement with its checks,
+# equivalence and sign-off's early look, and the derivative's, ECO's and revision's
+# lock, design and bench checks. Output is grouped by job (-O).
 CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_JOBS ?= 5
+CI_SIDE_THREADS ?= 2
 ci:
 	mkdir -p $(BUILD)
 	python3 -m pytest -q model
 	python3 -m model.cases > $(BUILD)/cases.log
 	git diff --exit-code --stat tests/cases
-	signoff run signoff/medll.toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff-function
-	$(MAKE) ci-flow
-	$(MAKE) early
-	$(MAKE) check-bist-netlist check-four-state check-bad-inputs check-ref-lanes check-ref-lanes-bad
-	$(MAKE) check-scan-shift NETLIST=$(RESULTS)/placed.v
-	$(MAKE) ci-derivative
-	$(MAKE) ci-eco
-	$(MAKE) ci-revision
+	$(MAKE) -j1 ci-designs
+	$(MAKE) -j $(CI_JOBS) -Orecurse ci-function ci-release ci-derivative ci-eco ci-revision
 
-# The derivative in CI: its generated design files against their generator, its lock,
-# design and bench checks, and sign-off's early look at its synthesized netlist.
-ci-derivative:
+ci-designs:
 	python3 scripts/derive_design.py medll6 6
-	git diff --exit-code --stat designs
-	@test -z "$$(git status --porcelain designs)" || { git status --porcelain designs; exit 1; }
-	signoff run signoff/medll6.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff-function6
-	$(MAKE) CHIP=medll6 synth
-	signoff run signoff/medll6.toml --early $(BUILD)/medll6/synth.v -j $(THREADS) --out $(BUILD)/medll6/signoff-early
-
-# Functional ECO 1 in CI: its design file against the generator, its patches on a copy,
-# and sign-off's lock, design and bench checks of its configuration.
-ci-eco:
 	python3 scripts/derive_design.py --eco medll6_eco1 medll6 build/medll6_eco1/src
-	git diff --exit-code --stat designs
-	@test -z "$$(git status --porcelain designs)" || { git status --porcelain designs; exit 1; }
-	$(MAKE) CHIP=medll6_eco1 eco-sources
-	signoff run signoff/medll6_eco1.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff-function-eco1
-
-# Revision B in CI: its design file against the generator, its patches on a copy, and
-# sign-off's lock, design and bench checks of its configuration.
-ci-revision:
 	python3 scripts/derive_design.py --eco medll6b medll6 build/medll6b/src
 	git diff --exit-code --stat designs
 	@test -z "$$(git status --porcelain designs)" || { git status --porcelain designs; exit 1; }
-	$(MAKE) CHIP=medll6b patched-sources
-	signoff run signoff/medll6b.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff-function-revision
+	$(MAKE) -j1 CHIP=medll6_eco1 patched-sources
+	$(MAKE) -j1 CHIP=medll6b patched-sources
+
+ci-function:
+	signoff run signoff/medll.toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff-function
+
+ci-release:
+	$(MAKE) -j1 ci-flow
+	$(MAKE) -j1 early
+	$(MAKE) -j1 check-bist-netlist check-four-state check-bad-inputs check-ref-lanes check-ref-lanes-bad
+	$(MAKE) -j1 check-scan-shift NETLIST=$(RESULTS)/placed.v
+
+# The derivative in CI: its lock, design and bench checks, and sign-off's early look at
+# its synthesized netlist.
+ci-derivative:
+	signoff run signoff/medll6.toml --only lock,design,bench -j $(CI_SIDE_THREADS) --out $(BUILD)/signoff-function6
+	$(MAKE) -j1 CHIP=medll6 synth
+	signoff run signoff/medll6.toml --early $(BUILD)/medll6/synth.v -j $(CI_SIDE_THREADS) --out $(BUILD)/medll6/signoff-early
+
+# Functional ECO 1 and revision B in CI: sign-off's lock, design and bench checks of
+# their configurations on the patched copies that ci-designs made.
+ci-eco:
+	signoff run signoff/medll6_eco1.toml --only lock,design,bench -j $(CI_SIDE_THREADS) --out $(BUILD)/signoff-function-eco1
+
+ci-revision:
+	signoff run signoff/medll6b.toml --only lock,design,bench -j $(CI_SIDE_THREADS) --out $(BUILD)/signoff-function-revision
 
 clean:
 	rm -rf $(RESULTS)
