@@ -50,3 +50,20 @@ medll6_eco1,setup_slack_ns,0.028018
 medll6_eco1,synth_cells,67468
 medll6_eco1,timed_endpoints,108672
 medll6_eco1,wire_length_um,4.88511e+06
+medll6b,bench_dump_update_cycles,24431
+medll6b,bench_fit_cycles,4099
+medll6b,bench_fits_missed,0
+medll6b,cell_area_um2,1.35761e+06
+medll6b,core_area_um2,3.74841e+06
+medll6b,die_area_um2,7.29e+06
+medll6b,excepted_endpoints,63147
+medll6b,exceptions,31
+medll6b,hold_slack_ns,0.049716
+medll6b,max_delays_ns,10
+medll6b,multicycles,4
+medll6b,period_ns,10
+medll6b,power_mw,61.956
+medll6b,setup_slack_ns,0.402325
+medll6b,synth_cells,67377
+medll6b,timed_endpoints,108672
+medll6b,wire_length_um,5.25605e+06
