@@ -442,11 +442,18 @@ byte 0 rises by one) and the six-channel part accepts it.
 Open items and limits
 ---------------------
 
-* Nothing is open in sign-off for either part. The items below are limits
-  of this release.
-* The derivative's setup slack is +0.028 ns and its hold slack +0.021 ns
-  (func mode, fast corner), both thinner than release 1.0's. Its clock skew
-  is 0.519 ns against 0.6 ns.
+* Nothing is open in sign-off for any part. The items below are limits
+  of these releases.
+* The derivative of releases 1.1 and 1.2 has +0.028 ns of setup and
+  +0.021 ns of hold (func mode, fast corner), both thinner than release
+  1.0's, and -0.268 ns of setup with the kit's Liberty. Its clock skew is
+  0.519 ns against 0.6 ns.
+* Revision B (release 1.3) has +0.402 ns of setup and +0.050 ns of hold
+  with sign-off's Liberty, and +0.327 ns and +0.029 ns with the kit's
+  (``runs/medll6b.rst``); its clock skew is 0.498 ns. Its hold margin lies
+  on SRAM data inputs from the packet builder. It carries 748 spare cells
+  in 68 clusters (``runs/medll6b_spares.csv``); the spare flop is held in
+  reset with its clock tied low, and it is on no scan chain.
 * The clock skew has 5 ps of margin (0.595 ns against 0.6 ns), set by the
   late SRAM clock branch of ``u_ref_mem4``. The worst hold slack is
   +0.053 ns at the fast corner, on ``sample_q[1]`` in shift and capture mode,

@@ -32,13 +32,13 @@ route`` and ``make THREADS=8 CHIP=medll6_eco1 route`` in clean checkouts of
 ``a514fb8``, which made the routed databases that their hand-off reports
 name:
 
-=============== ============================ =================
-release         routed database              sha256
-=============== ============================ =================
-1.0             ``build/medll/final.odb``    ``82b3194d...``
-1.1             ``build/medll6/final.odb``   ``5121ef75...``
-1.2             ``build/medll6_eco1/final.odb`` ``8f9ce467...``
-=============== ============================ =================
+======= ================================= =================
+release routed database                   sha256
+======= ================================= =================
+1.0     ``build/medll/final.odb``         ``82b3194d...``
+1.1     ``build/medll6/final.odb``        ``5121ef75...``
+1.2     ``build/medll6_eco1/final.odb``   ``8f9ce467...``
+======= ================================= =================
 
 The revision's settings enter the shared stage scripts only when make gives
 them (``FLOW_WIRE_MODEL``, ``FLOW_SESSION``, ``FIT_BAND``, ``UNIT_REGIONS=block``,
@@ -278,3 +278,137 @@ every register-to-register path has at least
 path, whose slack follows the clock tree's latency to the last flop of the
 chain. The high-fanout sequencer registers therefore no longer bind, and no
 RTL change was needed.
+
+Whole run of the release layout
+-------------------------------
+
+``make signoff CHIP=medll6b THREADS=8 SIGNOFF_FLAGS=--record`` ran in a
+clean checkout of ``3019b76`` from an empty build folder. No stage input
+changed between ``fb69d5f`` and ``3019b76``, and the build repeated the
+release layout's figures at every point read: the tree stage's worst slacks
+(+0.166 ns setup, +0.093 ns hold with the kit's Liberty), the global route's
++0.380 ns at ``scan_out[2]`` with sign-off's Liberty
+(``scripts/stage_timing.tcl`` on ``5_2_repaired.odb``), the ECO stage's
+skew of 0.498 ns and the views, which sign-off's ``rebuilt`` check held
+equal to those committed from the ``fb69d5f`` build. The routed database's
+sha256 is ``b24b3795...``. An earlier start of the same run, in another
+clean checkout, was cut off by a stop of the machine after 14 checks had
+passed; it was not resumed, and this run started from nothing.
+
+Sign-off ended ``SIGNOFF PASS``, 31 checks passed (``frozen``, ``levels``
+and ``record`` not applicable in a recording run), both goals among them:
+
+================================== ===================== ===================================================
+figure                             value                 where
+================================== ===================== ===================================================
+setup, func, slow                  +0.402 ns             ``scan_out[2]``, from channel 5's ``held_i[159]``
+setup between registers            +1.097 ns             ``u_ref_mem1`` read register, bit 17
+setup, fit engine's scorer         +1.216 ns             ``power_1_q[0]``, from the correlator's lane I
+hold, func, fast                   +0.050 ns             ``u_out_mem`` data input 18, from the packet builder
+hold, shift and capture            +0.109 ns (fast)      the TAP's status toggle synchronizer
+setup, shift and capture           +1.628 ns (slow)      recovery of ``stamp_q[15]`` from ``rst_n``
+clock slew at registers            112.8 ps (typical)    ``u_state_mem``'s read register, bit 31
+static IR drop, func               0.245%                2.94 mV on VDD at 61.96 mW
+cells                              67,377 (63,680        11,166 registers
+                                   without buffers
+                                   and ties)
+coverage                           98.2% lines,
+                                   95.9% branches
+mutants                            29 of 30, 17 of 20    survivors 29, 90, 94 and 99, those of release 1.1
+faults                             2 of 2 caught         stuck state-memory bit (BIST), IDCODE version lost
+================================== ===================== ===================================================
+
+Sign-off's ``rtl`` check passed with 220 of 34,834 compare points resting
+on 20,000 random cycles rather than a proof (the gold generators' chip
+registers), as it notes.
+
+The own checks that end ``make signoff`` all passed on the same layout:
+
+================================ ======================================================================
+check                            result
+================================ ======================================================================
+``make clock-report``            insertion 3.210 ns (late 3.419 ns), skew 0.498 ns over 10,908 sinks;
+                                 SRAM leads 0.223 to 0.272 ns, 8 of 8; the untreed placement fails
+``make hold-area``               1,262 hold cells, 1.01% of cell area (0.40% into SRAM pins); the
+                                 padded layout fails
+``make shift-hold``              slow +0.311 ns (group 0), fast +0.094 ns (host group), every group
+                                 met
+``make shift-ir``                0.351% typical, 0.356% slow, both in phase 2 on VDD; sixteen times
+                                 the activity fails
+``make netlist-checks``          BIST passes on the routed netlist with IDCODE 0x24D16001 and fails
+                                 on each of four stuck bits as required; four-state passes on the
+                                 netlist and the RTL; scan trace and shift pass on all eight chains
+``make floorplan-check``         utilization 52.7%; chains 6 x 1,386 and 2 x 1,387 flops (0.07%
+                                 apart), 68 spare scan flops on no chain
+``make spare-list``              748 spares and 272 ties in 68 clusters, 0.93% of the routed chip's
+                                 80,498 standard cells (1.00% of the 74,510 when the spare stage ran);
+                                 pitch as placed 193.9 um in x and 196.6 um in y; the 250 um grid fails
+``make session-check``           the 12 rows within 2.2 ps of sign-off; unset, func fast hold reads
+                                 -0.263 ns and fails
+================================ ======================================================================
+
+A pattern load takes the longest chain, 1,387 shifts, in each of the four
+staggered shift phases: 5,548 ``test_clk`` cycles, as in release 1.1.
+
+Timing with the kit's Liberty
+-----------------------------
+
+``make reports CHIP=medll6b REPORT_LIBERTY=kit`` times the same layout on
+sign-off's parasitics with the kit's current copy of the standard-cell
+Liberty, each mode and corner in a session of its own
+(``runs/medll6b_handoff_timing_kit.rst``), and ``make reports CHIP=medll6b``
+with sign-off's copy (``runs/medll6b_handoff_timing.rst``):
+
+======== ====== ============================== ============================== ===================================
+mode     corner setup, sign-off / kit (ns)     hold, sign-off / kit (ns)      worst endpoints (kit)
+======== ====== ============================== ============================== ===================================
+func     slow   +0.402 / +0.327                +0.246 / +0.189                ``scan_out[2]``; ``u_dump_mem`` data input 11
+func     fast   +3.975 / +3.923                +0.050 / +0.029                ``scan_out[2]``; ``u_out_mem`` data input 18
+shift    slow   +1.625 / +1.573                +0.324 / +0.315                recovery of ``stamp_q[15]``; a channel 5 scan input
+shift    fast   +6.703 / +6.674                +0.109 / +0.095                recovery of ``stamp_q[15]``; a host FIFO synchronizer
+capture  slow   +1.625 / +1.573                +0.324 / +0.315                as shift
+capture  fast   +6.703 / +6.674                +0.109 / +0.095                as shift
+======== ====== ============================== ============================== ===================================
+
+Every mode meets setup and hold at both corners with the kit's Liberty.
+Hold with it is thinner than the revision's goal of +0.040 ns, which
+sign-off measures with the platform's copy.
+
+Against release 1.1
+-------------------
+
+============================ ============================= ================================
+figure                       release 1.1 (``medll6``)      revision B (``medll6b``)
+============================ ============================= ================================
+setup, func, slow            +0.028 ns (``product_q[38]``) +0.402 ns (``scan_out[2]``)
+setup between registers      +0.028 ns                     +1.097 ns
+multiplier's worst endpoint  +0.028 ns (``product_q[38]``) +1.239 ns (``product_q[24]``)
+setup with the kit's Liberty -0.268 ns                     +0.327 ns (``scan_out[2]``)
+hold, func, fast             +0.021 ns                     +0.050 ns
+hold with the kit's Liberty  not measured                  +0.029 ns (fast)
+clock skew, insertion        0.519 ns, 3.127 ns            0.498 ns, 3.210 ns
+SRAM clock leads             0.247 to 0.272 ns             0.223 to 0.272 ns
+hold cells                   0.88% of cell area            1.01%
+cell area                    1,339,800 um2                 1,357,614 um2 (748 spares in it)
+wire length                  4.884 m                       5.256 m
+func power, IR drop          62.64 mW, 0.256%              61.96 mW, 0.245%
+shift IR drop, slow          0.350%                        0.356%
+clock slew at registers      66.6 ps                       112.8 ps
+============================ ============================= ================================
+
+The wire length grew 7.6%; which nets grew was not traced. The clock slew at registers rose to 112.8 ps
+(limit 150 ps) at ``u_state_mem``'s read register; it was not traced.
+
+What failed on the way
+----------------------
+
+- The first wire fit, on routed lengths, priced the global route 0.51 ns
+  too slow (above, "Wire model").
+- Trial 0's placement split two channels across the die, and its tree stage
+  read -0.155 ns at a ``scan_out`` port (above, "Trials and the release
+  layout").
+- The flow's two-corner session read -0.241 ns of func hold where sign-off
+  read +0.356 ns, until each SPEF reached every scene (above, "Timing
+  sessions").
+- The first whole run of the release layout was cut off by a stop of the
+  machine and started again from an empty build folder.

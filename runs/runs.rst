@@ -33,11 +33,18 @@ release 1.0 rebuild, whole   7040023   sign-off    +0.381  0      +0.053  0     
 medll6_eco1 trials 1 to 4    (note 3)  ECO         n/a     n/a    n/a     0         0      n/a
 medll6_eco1, whole run       63ca08f   sign-off    +0.028  0      +0.021  0         0      1,339,943
 medll6_eco1, release run     5f4c2be   sign-off    +0.028  0      +0.021  0         0      1,339,943
+release rebuilds, route      a514fb8   routed      n/a     n/a    n/a     0         n/a    n/a
+medll6b trial 0, block only  (note 4)  tree        -0.155  n/a    n/a     n/a       n/a    n/a
+medll6b trial 1, spares      (note 4)  sign-off    +0.443  0      +0.059  0         n/a    n/a
+release rebuilds, route      fb69d5f   routed      n/a     n/a    n/a     0         n/a    n/a
+medll6b, global route        fb69d5f   GRT         +0.306  0      +0.100  0         n/a    n/a
+medll6b layout, whole run    3019b76   sign-off    +0.402  0      +0.050  0         0      1,357,610
 ===========================  ========  ==========  ======  =====  ======  ========  =====  =========
 
 Records: ``trial_synthesis.rst``, ``fit_area.rst``, ``first_synthesis.rst``,
 ``placement.rst``, ``routing.rst``, ``closure.rst``, ``handoff_closure.rst``,
-``handoff_timing.rst``, ``derivative.rst``, ``medll6_handoff_timing.rst``.
+``handoff_timing.rst``, ``derivative.rst``, ``medll6_handoff_timing.rst``,
+``medll6_eco1.rst``, ``medll6b.rst``, ``medll6b_handoff_timing.rst``.
 The ``medll6`` rows are the six-channel derivative; its placement rows give
 setup on placement wires (global-route wires in ``derivative.rst``), and the
 early-branch row was judged by the clock report (skew 0.763 ns against
@@ -60,3 +67,12 @@ tree before commit ``9d5b983``. Trial 4's stage differs from that commit's
 only in the lines that write the netlist, and its check against the ECO's
 composed synthesis ran before commit ``798c7ff``. ``runs/medll6_eco1.rst``
 gives what each trial showed.
+
+(4) Revision B's trials ran on the working tree between commits
+``a514fb8`` and ``c263a64``, with the flow scripts of ``c263a64`` apart
+from what ``runs/medll6b.rst`` names for each; not repeatable from a commit.
+The ``medll6b`` rows after the trials give the flow's figures with the
+kit's Liberty, which the stages read, up to global route, and sign-off's
+with the platform's copy. The release rebuilds rebuilt releases 1.0, 1.1
+and 1.2 to their routed databases' checksums (``runs/medll6b.rst``,
+"Earlier releases").
