@@ -347,6 +347,11 @@ check                            result
                                  -0.263 ns and fails
 ================================ ======================================================================
 
+The release run, ``signoff run signoff/medll6b.toml --release`` in the same
+checkout at ``2fe89b8`` (which adds the record's rows and the spare list's
+header to ``3019b76``), ended ``SIGNOFF PASS`` with 32 checks, lock and
+record included (``runs/medll6b_signoff_excerpt.txt``).
+
 A pattern load takes the longest chain, 1,387 shifts, in each of the four
 staggered shift phases: 5,548 ``test_clk`` cycles, as in release 1.1.
 

@@ -39,6 +39,7 @@ medll6b trial 1, spares      (note 4)  sign-off    +0.443  0      +0.059  0     
 release rebuilds, route      fb69d5f   routed      n/a     n/a    n/a     0         n/a    n/a
 medll6b, global route        fb69d5f   GRT         +0.306  0      +0.100  0         n/a    n/a
 medll6b layout, whole run    3019b76   sign-off    +0.402  0      +0.050  0         0      1,357,610
+medll6b layout, release run  2fe89b8   sign-off    +0.402  0      +0.050  0         0      1,357,610
 ===========================  ========  ==========  ======  =====  ======  ========  =====  =========
 
 Records: ``trial_synthesis.rst``, ``fit_area.rst``, ``first_synthesis.rst``,
