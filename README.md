@@ -32,11 +32,132 @@ and the outbound FIFO in the east (`make routed-picture CHIP=medll6b`).
 release 1.1's layout, which release 1.2 keeps, and `doc/images/routed.png`
 release 1.0's.
 
-## Release 1.2
+## Release 1.3
 
-This is release 1.2. All three builds are **signed off**: for each, the
+This is release 1.3. All four builds are **signed off**: for each, the
 whole sign-off of a clean build ends `SIGNOFF PASS`, and every own check
-passes on the same layout. The RTL is frozen at commit `8cb1477`
+passes on the same layout. Releases 1.0, 1.1 and 1.2 stay as they were
+released; release 1.3 adds revision B of the six-channel part (`medll6b`),
+a new layout of release 1.2's sources (`doc/plan.rst`, "Revision B of the
+six-channel part"; `runs/medll6b.rst`).
+
+Why: releases 1.1 and 1.2 pass sign-off at +0.028 ns of setup and
++0.021 ns of func hold with the platform's copy of the standard-cell
+Liberty, while the kit's current copy, which the flow reads, put the same
+chip at -0.268 ns of setup. The flow could not see it, because the
+platform's wire model priced Metal1 at almost nothing, and the fit engine's
+worst paths crossed a band 1,900 um wide. No release had spare cells.
+
+What changed, each in `doc/plan.rst` and `runs/medll6b.rst`:
+
+- sources: release 1.2's patched sources and one more patch
+  (`revision/medll6b/rtl.patch`) that sets the IDCODE's version field to 2,
+  0x24D16001, since a new layout re-stitches the scan chains and a tester
+  must know which pattern set it holds. `STATUS` byte 9 stays 6. The bench
+  changes go as `revision/medll6b/tb.patch` onto the same copy;
+- wire model: every routing layer's capacitance and resistance fitted to
+  sign-off's extraction of release 1.1's routed chip, which make rebuilds
+  (`make CHIP=medll6 wire-model`, `runs/wire_fit.txt`, `flow/wire_model.tcl`);
+- timing session: the flow gives each corner's SPEF to every scene of that
+  corner (`flow/session.tcl`), so that its repairs see sign-off's figures;
+  `make session-check CHIP=medll6b` holds every mode's worst setup and hold
+  path at each corner to within 20 ps of sign-off's;
+- floorplan: the same outline, pad ring and pin order as release 1.1; the
+  middle row of SRAMs 260 um lower, the fit engine in a block 1,150 um wide
+  and 640 um tall, and the packet parser and builder east of it;
+- spare cells: 748 in 68 clusters on a grid of 193.7 um by 193.5 um, 0.93%
+  of the routed chip's standard cells (1.00% of those placed when the spare
+  stage ran), inputs tied low, kept from optimization
+  (`flow/spares.tcl`); `make spare-list CHIP=medll6b` writes
+  `runs/medll6b_spares.csv`;
+- `constraints/board.tcl` no longer sources the sign-off command's SDC
+  helper. Releases 1.0, 1.1 and 1.2 were rebuilt by make after that change
+  with their routed databases' checksums unchanged (`82b3194d...`,
+  `5121ef75...`, `8f9ce467...`).
+
+    make signoff CHIP=medll6b
+
+builds revision B from its patched sources to a filled GDS, builds the
+views and runs the whole sign-off of `signoff/medll6b.toml` and the own
+checks. `make signoff`, `make signoff CHIP=medll6` and
+`make signoff CHIP=medll6_eco1` still build and sign off releases 1.0, 1.1
+and 1.2.
+
+What was run, each in a clean checkout with eight threads, on layouts built
+in empty build folders:
+
+- release 1.3 (`medll6b`): `make signoff CHIP=medll6b SIGNOFF_FLAGS=--record`
+  at commit `3019b76` built the layout from an empty build folder (routed
+  database `b24b3795...`; sign-off's rebuilt check held its views equal to
+  those committed from the build at `fb69d5f`, from which the pictures were
+  also drawn): `SIGNOFF PASS`, 31 checks passed, both margin goals among
+  them (record, frozen and levels not applicable), and every own check
+  passed on the same layout. The release run, `signoff run
+  signoff/medll6b.toml --release` at commit `2fe89b8`: `SIGNOFF PASS`, 32
+  checks passed, lock and record included
+  (`runs/medll6b_signoff_excerpt.txt`). The hand-off reports, `make reports
+  CHIP=medll6b` and `make reports CHIP=medll6b REPORT_LIBERTY=kit` in the
+  same checkout at commits `3019b76`, `2fe89b8` and `2d45da3`, which their
+  headers name (`runs/medll6b_handoff_timing.rst`,
+  `runs/medll6b_handoff_timing_kit.rst`);
+- releases 1.0, 1.1 and 1.2: `make route`, `make CHIP=medll6 route` and
+  `make CHIP=medll6_eco1 route` at commits `a514fb8` and `fb69d5f` rebuilt
+  their routed databases with the released checksums (`82b3194d...`,
+  `5121ef75...`, `8f9ce467...`). No commit after `fb69d5f` changes a
+  stage's inputs of any part. Their sign-off figures stand as released,
+  from the runs named below.
+
+| target | specification | `medll` (1.0) | `medll6` (1.1) | `medll6_eco1` (1.2) | `medll6b` (1.3) | run |
+|---|---|---|---|---|---|---|
+| IDCODE | a part number of its own | 0x14D11001 | 0x14D11001 | 0x14D16001 | 0x24D16001 (version 2) | sign-off bench, BIST run; `make check-bist-netlist` |
+| `STATUS` byte 9 | the channel count (0 in release 1.0) | 0 | 0 | 6 in every `STATUS` | 6 in every `STATUS` | sign-off bench |
+| ECO size | goals: at most 15 cells added, none removed or moved, at most 55 nets rerouted | | | 15 added, 0 removed, 0 moved, 45 nets rerouted; `frozen` passes | a new layout | sign-off frozen, goals |
+| core clock | 100 MHz, slow corner, 3% uncertainty, 5% OCV | setup +0.381 ns (a `scan_out` port path in func mode), +0.574 ns between registers | setup +0.028 ns (between registers, into the fit engine's multiplier), +0.302 ns at the `scan_out` ports | setup +0.028 ns, on release 1.1's worst path into the fit engine's multiplier | setup +0.402 ns (a `scan_out` port path in func mode), +1.097 ns between registers, +1.239 ns into the multiplier | sign-off |
+| hold | 50 ps, slow and fast, every mode | +0.068 ns (func), +0.053 ns (shift and capture, a sample input) | +0.021 ns (func, fast, a packet parser register into `u_ref_mem2`'s data input), +0.104 ns (shift and capture) | +0.021 ns (func, fast), +0.104 ns (shift and capture), as release 1.1 | +0.050 ns (func, fast, a packet builder register into `u_out_mem`'s data input), +0.109 ns (shift and capture) | sign-off |
+| shift and capture | 50 MHz test clock, four staggered groups | setup +2.682 ns (recovery from `rst_n`) | setup +2.580 ns | setup +2.580 ns | setup +1.628 ns (recovery from `rst_n`) | sign-off |
+| `scan_en` | two `test_clk` periods by the scan protocol | setup +25.27 ns, hold +18.44 ns over 8,792 endpoints (capture mode) | setup +24.34 ns, hold +18.17 ns over 11,122 endpoints | setup +24.34 ns, hold +18.17 ns over 11,122 endpoints | setup +23.36 ns, hold +18.74 ns over 11,122 endpoints | `make reports` |
+| fit cycles | at most 5,000 a fit | 4,081 | 4,099 | 4,099 | 4,099 | sign-off bench |
+| dump to code-NCO update | at most 32,000 cycles, all channels at once | 16,286 (4 channels) | 24,431 (6 channels) | 24,431 (6 channels) | 24,431 (6 channels) | sign-off bench |
+| fits missed | 0 | 0 | 0 | 0 | 0 | sign-off bench |
+| cells | at most 1.5 times the planned size (116,000; 135,000) | 58,287 (55,004 without buffers and ties) | 67,475 (63,849 without buffers and ties) | 67,468 (63,874 without buffers and ties), the synthesized netlist of units; 15 more placed than release 1.1 | 67,377 (63,680 without buffers and ties) | sign-off size |
+| die | at most 6,786,025 um2; at most 7,290,000 um2 | 6,786,025 um2 (2,605 um) | 7,290,000 um2 (2,700 um) | 7,290,000 um2 (2,700 um) | 7,290,000 um2 (2,700 um) | sign-off goals |
+| utilization | 53% at the start | 52.9% | 52.7% | release 1.1's placement | 52.7% | `make floorplan-check` |
+| clock insertion, skew | 3.5 ns from the pad, 0.6 ns | 2.995 ns, 0.595 ns | 3.127 ns, 0.519 ns | 3.127 ns, 0.519 ns | 3.210 ns, 0.498 ns | `make clock-report` |
+| SRAM clock lead | 0.2 to 0.3 ns | 0.233 to 0.293 ns, 8 of 8 | 0.247 to 0.272 ns, 8 of 8 | 0.247 to 0.272 ns, 8 of 8 | 0.223 to 0.272 ns, 8 of 8 | `make clock-report` |
+| clock slew at registers | 150 ps at the typical corner | 105.2 ps | 66.6 ps | 66.6 ps | 112.8 ps | sign-off |
+| hold buffers | under 8% of cell area | 1.25% (0.68% into SRAM pins) | 0.88% (0.46% into SRAM pins) | 0.88% (0.46% into SRAM pins) | 1.01% (0.40% into SRAM pins) | `make hold-area` |
+| shift-mode hold by group | met in every group, slow and fast | +0.303 ns slow, +0.091 ns fast (host group) | +0.301 ns slow (group 0), +0.089 ns fast (sample group) | +0.301 ns slow (group 0), +0.089 ns fast (sample group) | +0.311 ns slow (group 0), +0.094 ns fast (host group) | `make shift-hold` |
+| static IR drop, func | 1.6% at the bench's peak workload | 0.185% (2.22 mV on VSS at 49.03 mW) | 0.256% (3.08 mV on VDD at 62.64 mW) | 0.256% (3.07 mV on VDD at 62.64 mW) | 0.245% (2.94 mV on VDD at 61.96 mW) | sign-off |
+| static IR drop, shift | 2% in every phase | 0.206% typical, 0.209% slow | 0.348% typical, 0.350% slow (phase 2, VDD) | 0.348% typical, 0.350% slow (phase 2, VDD) | 0.351% typical, 0.356% slow (phase 2, VDD) | `make shift-ir` |
+| scan | eight chains balanced within 1% | 8 x 1,096 flops | 6 x 1,386 and 2 x 1,387 flops | the same chains, two scan inputs behind a buffer | 6 x 1,386 and 2 x 1,387 flops, a pattern load of 5,548 `test_clk` cycles; the 68 spare flops on no chain | `make check-scan-shift`, `make floorplan-check` |
+| BIST | passes on the final netlist, fails on a stuck bit | passes; fails as required | passes; fails as required | passes (IDCODE 0x14D16001); fails as required | passes (IDCODE 0x24D16001); fails as required | `make check-bist-netlist`; sign-off faults |
+| four-state | no control output unknown after reset | passes | passes | passes | passes | `make check-four-state` |
+| DRC, LVS, antennas | clean | clean | clean | clean | clean | sign-off |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.1%, 95.5%; 96.7% (29 of 30), 90.0% (18 of 20) | 98.2%, 95.9%; 96.7% (29 of 30), 85.0% (17 of 20) | 98.2%, 95.9%; 96.7% (29 of 30), 85.0% (17 of 20) | 98.2%, 95.9%; 96.7% (29 of 30), 85.0% (17 of 20) | sign-off |
+| setup, every mode, slow corner | revision B: at least +0.20 ns | +0.381 ns | +0.028 ns | +0.028 ns | +0.402 ns | sign-off goals |
+| hold, every mode, slow and fast | revision B: at least +0.040 ns | +0.053 ns | +0.021 ns | +0.021 ns | +0.050 ns | sign-off goals |
+| the same chip with the kit's Liberty | revision B: setup and hold met in every mode, slow and fast | not measured | setup -0.268 ns (func, slow; `runs/derivative.rst`) | not measured | setup +0.327 ns and hold +0.029 ns (func), +1.573 ns and +0.095 ns (shift and capture): met | `make reports REPORT_LIBERTY=kit` |
+| core clock skew, insertion | revision B: at most 0.55 ns, 3.5 ns | 0.595 ns, 2.995 ns | 0.519 ns, 3.127 ns | 0.519 ns, 3.127 ns | 0.498 ns, 3.210 ns | `make clock-report` |
+| spare cells | revision B: about 1% of the standard cells, grid pitch at most 200 um | none | none | none | 748 in 68 clusters, 0.93% of 80,498; pitch 193.9 um by 196.6 um as placed | `make spare-list` |
+| global-route setup against sign-off | revision B: within 0.10 ns | not measured | +0.283 ns against +0.028 ns (sign-off's Liberty, the platform's wire model; `runs/derivative.rst`) | not measured | +0.380 ns against +0.402 ns, same endpoint | `runs/medll6b.rst`, stage table |
+
+The figures of release 1.3 come from its whole run at `3019b76` and the own
+checks of that run, the kit's Liberty and `scan_en` rows from the hand-off
+reports; `runs/medll6b.rst` gives each with its path. The figures of
+releases 1.0 and 1.1 are those of their whole runs at `7040023` and their
+own checks, which equal the releases' own, and those of release 1.2 come
+from its whole run at `63ca08f` and its own checks at `b5a5c87`. The bench
+figures come from sign-off's bench on the patched copies with all six
+channels tracking and dumping on the same sample. Sign-off's clocks check
+reports a skew of its own (0.639 ns for `medll`, 0.624 ns for `medll6` and
+`medll6_eco1`, 0.616 ns for `medll6b`, over its own set of clock pins)
+and holds no limit on it. The specification's 0.6 ns and the revision's 0.55 ns are held by `make
+clock-report`, which measures every `clk` register and SRAM clock pin at
+the midpoint of its early and late latency.
+
+## Releases 1.0 to 1.2
+
+The RTL is frozen at commit `8cb1477`
 (`doc/plan.rst`, "RTL freeze and outline") and is now one of the locked
 files, so the lock check fails on any edit of `rtl/`. The derivative sets
 `NUM_CHANNELS` to 6 from the build, and release 1.2's change is a patch
@@ -101,61 +222,23 @@ and none after `c8f8e92` those of the ECO stage.
 timing), `runs/derivative.rst` the runs that decided the derivative's
 layout, and `runs/runs.rst` lists every run that decided something.
 
-| target | specification | `medll` (1.0) | `medll6` (1.1) | `medll6_eco1` (1.2) | run |
-|---|---|---|---|---|---|
-| IDCODE | a part number of its own | 0x14D11001 | 0x14D11001 | 0x14D16001 | sign-off bench, BIST run; `make check-bist-netlist` |
-| `STATUS` byte 9 | the channel count (0 in release 1.0) | 0 | 0 | 6 in every `STATUS` | sign-off bench |
-| ECO size | goals: at most 15 cells added, none removed or moved, at most 55 nets rerouted | | | 15 added, 0 removed, 0 moved, 45 nets rerouted; `frozen` passes | sign-off frozen, goals |
-| core clock | 100 MHz, slow corner, 3% uncertainty, 5% OCV | setup +0.381 ns (a `scan_out` port path in func mode), +0.574 ns between registers | setup +0.028 ns (between registers, into the fit engine's multiplier), +0.302 ns at the `scan_out` ports | setup +0.028 ns, on release 1.1's worst path into the fit engine's multiplier | sign-off |
-| hold | 50 ps, slow and fast, every mode | +0.068 ns (func), +0.053 ns (shift and capture, a sample input) | +0.021 ns (func, fast, a packet parser register into `u_ref_mem2`'s data input), +0.104 ns (shift and capture) | +0.021 ns (func, fast), +0.104 ns (shift and capture), as release 1.1 | sign-off |
-| shift and capture | 50 MHz test clock, four staggered groups | setup +2.682 ns (recovery from `rst_n`) | setup +2.580 ns | setup +2.580 ns | sign-off |
-| `scan_en` | two `test_clk` periods by the scan protocol | setup +25.27 ns, hold +18.44 ns over 8,792 endpoints (capture mode) | setup +24.34 ns, hold +18.17 ns over 11,122 endpoints | setup +24.34 ns, hold +18.17 ns over 11,122 endpoints | `make reports` |
-| fit cycles | at most 5,000 a fit | 4,081 | 4,099 | 4,099 | sign-off bench |
-| dump to code-NCO update | at most 32,000 cycles, all channels at once | 16,286 (4 channels) | 24,431 (6 channels) | 24,431 (6 channels) | sign-off bench |
-| fits missed | 0 | 0 | 0 | 0 | sign-off bench |
-| cells | at most 1.5 times the planned size (116,000; 135,000) | 58,287 (55,004 without buffers and ties) | 67,475 (63,849 without buffers and ties) | 67,468 (63,874 without buffers and ties), the synthesized netlist of units; 15 more placed than release 1.1 | sign-off size |
-| die | at most 6,786,025 um2; at most 7,290,000 um2 | 6,786,025 um2 (2,605 um) | 7,290,000 um2 (2,700 um) | 7,290,000 um2 (2,700 um) | sign-off goals |
-| utilization | 53% at the start | 52.9% | 52.7% | release 1.1's placement | `make floorplan-check` |
-| clock insertion, skew | 3.5 ns from the pad, 0.6 ns | 2.995 ns, 0.595 ns | 3.127 ns, 0.519 ns | 3.127 ns, 0.519 ns | `make clock-report` |
-| SRAM clock lead | 0.2 to 0.3 ns | 0.233 to 0.293 ns, 8 of 8 | 0.247 to 0.272 ns, 8 of 8 | 0.247 to 0.272 ns, 8 of 8 | `make clock-report` |
-| clock slew at registers | 150 ps at the typical corner | 105.2 ps | 66.6 ps | 66.6 ps | sign-off |
-| hold buffers | under 8% of cell area | 1.25% (0.68% into SRAM pins) | 0.88% (0.46% into SRAM pins) | 0.88% (0.46% into SRAM pins) | `make hold-area` |
-| shift-mode hold by group | met in every group, slow and fast | +0.303 ns slow, +0.091 ns fast (host group) | +0.301 ns slow (group 0), +0.089 ns fast (sample group) | +0.301 ns slow (group 0), +0.089 ns fast (sample group) | `make shift-hold` |
-| static IR drop, func | 1.6% at the bench's peak workload | 0.185% (2.22 mV on VSS at 49.03 mW) | 0.256% (3.08 mV on VDD at 62.64 mW) | 0.256% (3.07 mV on VDD at 62.64 mW) | sign-off |
-| static IR drop, shift | 2% in every phase | 0.206% typical, 0.209% slow | 0.348% typical, 0.350% slow (phase 2, VDD) | 0.348% typical, 0.350% slow (phase 2, VDD) | `make shift-ir` |
-| scan | eight chains balanced within 1% | 8 x 1,096 flops | 6 x 1,386 and 2 x 1,387 flops | the same chains, two scan inputs behind a buffer | `make check-scan-shift`, `make floorplan-check` |
-| BIST | passes on the final netlist, fails on a stuck bit | passes; fails as required | passes; fails as required | passes (IDCODE 0x14D16001); fails as required | `make check-bist-netlist`; sign-off faults |
-| four-state | no control output unknown after reset | passes | passes | passes | `make check-four-state` |
-| DRC, LVS, antennas | clean | clean | clean | clean | sign-off |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.1%, 95.5%; 96.7% (29 of 30), 90.0% (18 of 20) | 98.2%, 95.9%; 96.7% (29 of 30), 85.0% (17 of 20) | 98.2%, 95.9%; 96.7% (29 of 30), 85.0% (17 of 20) | sign-off |
-
-The figures of releases 1.0 and 1.1 are those of their whole runs at
-`7040023` and their own checks, which equal the releases' own. Those of
-release 1.2 come from its whole run at `63ca08f` and its own checks at
-`b5a5c87`, and the bench figures from sign-off's bench on the patched copy
-with all six channels tracking and dumping on the same sample.
-Sign-off's clocks check reports a skew of its own (0.639 ns for `medll`,
-0.624 ns for `medll6`, 0.624 ns for `medll6_eco1`, over its own set of
-clock pins) and holds no limit on it. The specification's 0.6 ns is held by
-`make clock-report`, which measures every `clk` register and SRAM clock pin
-at the midpoint of its early and late latency.
-
 ## Closed and open
 
 Closed: the specification (`doc/plan.rst`, with the sections on the
-derivative and on functional ECO 1, and `doc/interface.rst`), the review
-table (`doc/design_review.rst`, cases 1 to 56), the integration notes
-(`doc/integration.rst`), the reference models, the frozen RTL, the
+derivative, on functional ECO 1 and on revision B, and `doc/interface.rst`),
+the review table (`doc/design_review.rst`, cases 1 to 79), the integration
+notes (`doc/integration.rst`), the reference models, the frozen RTL, the
 top-level testbench with twelve runs at four and six channels, the
 constraints of the three modes, the flow from synthesis to a filled GDS
-with its ECO stage for both parts, the functional ECO of release 1.2 with
-its patch, stage and sign-off configuration, the hand-off views and reports
-of all three builds, and the own checks. `signoff/pending` is empty.
+with its ECO stage for both outlines, the functional ECO of release 1.2,
+revision B of release 1.3 with its patches, wire model, timing session,
+floorplan, spare cells and sign-off configuration, its two margin goals
+(met, no attempt listed), the hand-off views and reports of all four
+builds, and the own checks. `constraints/board.tcl` no longer sources the
+sign-off command's SDC helper, and releases 1.0 to 1.2 were rebuilt to
+their checksums. `signoff/pending` is empty.
 
-Open, for the next rebuild of the base layouts: `constraints/board.tcl`
-sources the sign-off command's SDC helper although none of its procedures
-is used. The constraints stay as they are while releases 1.0 and 1.1 are
-frozen.
+Open: nothing of the specification or of revision B's targets.
 
 Known weaknesses, which no check fails on:
 - the ECO's synthesized netlist, which sign-off's equiv proves the routed
@@ -169,13 +252,37 @@ Known weaknesses, which no check fails on:
   bench on the netlist (its BIST and malformed-packet runs), because
   sign-off's gatesim runs every run from four starts whatever item a fault
   names, which took hours a fault;
-- the ECO stage's own timing session, with both corners loaded, reads
-  -0.263 ns of func hold at a data input of `u_ref_mem4` before and after
-  the ECO; sign-off, one corner at a time, reads +0.021 ns. The stage stops
-  only on misses at the registers that it watches;
-- the derivative's setup slack is +0.028 ns and its hold slack +0.021 ns
-  (func, fast corner), both thinner than release 1.0's, in releases 1.1 and
-  1.2 alike;
+- releases 1.1 and 1.2 keep their layout and its session: the ECO stage's
+  own timing session, with both corners loaded, reads -0.263 ns of func hold
+  at a data input of `u_ref_mem4` where sign-off reads +0.021 ns, because
+  each SPEF reached only the scene named after its corner. Revision B's
+  stages give it to every scene (`flow/session.tcl`); the released parts'
+  stages are unchanged, so that they rebuild to their checksums;
+- releases 1.1 and 1.2 have +0.028 ns of setup and +0.021 ns of hold (func,
+  fast corner) with sign-off's Liberty and -0.268 ns of setup with the kit's;
+  revision B is the part with margin;
+- revision B's hold margin is thin: +0.050 ns with sign-off's Liberty
+  against its goal of +0.040 ns, and +0.029 ns with the kit's, both into
+  SRAM data inputs from the packet builder;
+- revision B's wire model is one value a layer, fitted to release 1.1's
+  extraction: the fast scenes get the slow corner's wires, as they got the
+  platform's before; crowded wires extract up to twice a lone wire's
+  capacitance, so single nets stray (on nets over 200 um, 65% within 15%);
+  the global route read 0.19 ns less than sign-off at the scorer's endpoint,
+  which the lead and skew rounds after it partly explain, not separated
+  (`runs/medll6b.rst`, "Wire model" and "Trials and the release layout");
+- `make session-check` compares the worst path of each mode and corner; on
+  the top 100 endpoints the session agreed within 18 ps on release 1.1's
+  layout, a study that is not part of the check;
+- revision B's spare flop is held in reset with its clock tied low, so a
+  change that uses it must connect its clock and reset as well, and a
+  change that puts it on a scan chain needs a new IDCODE version; the spare
+  share is 0.93% of the routed chip's cells;
+- revision B's clock slew at registers rose to 112.8 ps (limit 150 ps),
+  against 66.6 ps in release 1.1, at `u_state_mem`'s read register; not
+  traced;
+- sign-off's rtl check of revision B rests 220 of its 34,834 compare points
+  on 20,000 random cycles rather than a proof, as it notes;
 - feeding the SRAM clocks from early branches of the tree was built and
   measured, and left: on this tree a join from an earlier net reached an
   SRAM no earlier than the leaves, and the skew came out at 0.763 ns. The
@@ -190,8 +297,8 @@ Known weaknesses, which no check fails on:
   (`runs/derivative.rst`, "Setup from global route to sign-off");
 - mutants that survive: in release 1.0, two that cannot be seen at the pins
   and one that shows only with a faulty SRAM (rows 24 to 26); the
-  derivative's draw has the same three and mutant 94, which is equivalent
-  in every reachable state (row 47);
+  derivative's draw, which releases 1.2 and 1.3 share, has the same three
+  and mutant 94, which is equivalent in every reachable state (row 47);
 - the bench's fixed waits in `reset_host` and `reconfigure` have little
   room at six channels (the six-channel `reset_host` run meets its count
   of fits partly with fits from before the reset), and the runs that
@@ -205,7 +312,8 @@ Known weaknesses, which no check fails on:
   limit) (`runs/first_synthesis.rst`);
 - sign-off times with the platform's copy of the standard-cell Liberty, and
   the flow with the kit's newer one. `make reports REPORT_LIBERTY=kit` times
-  the layout with the kit's;
+  the layout with the kit's; it was run for revision B and, in the study of
+  `runs/derivative.rst`, for release 1.1, not for release 1.0;
 - the shift drop is static; the peak current of one shift edge is not
   measured;
 - CI's equivalence proof covers the globally placed netlist of release 1.0;
@@ -218,46 +326,50 @@ The test command, which CI runs, is
     make ci
 
 It runs the models' unit tests, checks the committed bench cases against
-their generator, runs sign-off's lock, design, bench, coverage and mutants
-checks, then the flow of release 1.0 through placement with its checks
-(unconstrained endpoints, unmatched constraints, legal macros, connected
-supplies), the proof that the globally placed netlist equals the RTL, the
-floorplan, unit and scan rule check, sign-off's early run on the placed
-design, the own BIST, four-state and scan shift simulations with their bad
-inputs, and the reference lane assertion with its bad input. For the
-derivative it then checks the generated design files against their
-generator and runs sign-off's lock, design and bench checks and its early
-run on the synthesized netlist, and for release 1.2 it checks the ECO's
-design file against its generator, applies the ECO's patches to a copy and
-runs sign-off's lock, design and bench checks of the ECO's configuration.
-It passed with eight threads and an empty `HOME` in a clean clone of
-commit `d1e8eaa` in 16 minutes with nothing else running, of `63ca08f` in
-15 minutes with one whole sign-off beside it, and of `50cd42f` in 30
-minutes with two beside it.
+their generator, and checks the generated design files of the derivative,
+release 1.2 and revision B against their generator, applying the patches
+of releases 1.2 and 1.3 to copies. Then five jobs run side by side:
+sign-off's lock, design, bench, coverage and mutants checks of release
+1.0; release 1.0's flow through placement with its checks (unconstrained
+endpoints, unmatched constraints, legal macros, connected supplies), the
+proof that the globally placed netlist equals the RTL, the floorplan, unit
+and scan rule check, sign-off's early run on the placed design, the own
+BIST, four-state and scan shift simulations with their bad inputs, and the
+reference lane assertion with its bad input; the derivative's lock, design
+and bench checks and sign-off's early run on its synthesized netlist; and
+the lock, design and bench checks of releases 1.2 and 1.3 on their patched
+copies. It passed with eight threads and an empty `HOME` in a clean clone
+of commit `2afa387` in 15 minutes with one layout build of eight threads
+beside it. Before the jobs ran side by side it took 16 minutes alone at
+`d1e8eaa`, when it held neither release 1.2's nor 1.3's checks.
 
 `CHIP` selects the build: `medll` (the default, release 1.0), `medll6`
-(the derivative, release 1.1) or `medll6_eco1` (the derivative with
-functional ECO 1, release 1.2), each building into `build/CHIP`.
-`make signoff` builds release 1.0 to GDS, writes the drop analysis' feed
-points and the views from that layout, runs the whole sign-off and then the
-own checks (`make own-checks`); `make signoff CHIP=medll6` and
-`make signoff CHIP=medll6_eco1` do the same for the derivative and for
-release 1.2, whose build first makes the derivative's routed database.
+(the derivative, release 1.1), `medll6_eco1` (the derivative with
+functional ECO 1, release 1.2) or `medll6b` (revision B, release 1.3), each
+building into `build/CHIP`. `make signoff` builds release 1.0 to GDS,
+writes the drop analysis' feed points and the views from that layout, runs
+the whole sign-off and then the own checks (`make own-checks`); `make
+signoff CHIP=medll6`, `CHIP=medll6_eco1` and `CHIP=medll6b` do the same for
+the later parts. Release 1.2's build first makes the derivative's routed
+database; revision B's own checks add the spare list, the session check and
+the floorplan check.
 
-The clean builds of releases 1.1 and 1.2 ran on a 15-core machine with
-47 GB, each with eight threads and never alone: one or two other builds or
-whole sign-offs of eight threads ran beside each. The steps took the
+The clean builds of releases 1.1, 1.2 and 1.3 ran on a 15-core machine
+with 47 GB, each with eight threads and never alone: one or two other
+builds or whole sign-offs of eight threads ran beside each, and a CI run,
+the kit-Liberty timing sessions and a stage timing session beside revision
+B's one clean build at `3019b76`. The steps took the
 following times, the range covering every clean build of that part. Plan
 for the longer figure.
 
-| step | `medll` | `medll6` | `medll6_eco1` |
-|---|---|---|---|
-| synthesis to routed DEF | 14 min | 13 to 26 min | the derivative's, then synthesis of the units and the ECO stage, 2 min |
-| GDS merge, seal ring and fill | 6 to 7 min | 6 to 12 min | 7 min |
-| feed points and views | 1 to 5 min | 1 to 3 min | 2 min |
-| sign-off command (`-j 8`) | 43 to 54 min | 53 to 68 min | 50 min |
-| own checks | 7 to 11 min | 7 to 8 min | 7 min |
-| `make signoff` from an empty build folder | 75 to 90 min | 84 to 105 min | 85 to 105 min |
+| step | `medll` | `medll6` | `medll6_eco1` | `medll6b` |
+|---|---|---|---|---|
+| synthesis to routed DEF | 14 min | 13 to 26 min | the derivative's, then synthesis of the units and the ECO stage, 2 min | 18 min |
+| GDS merge, seal ring and fill | 6 to 7 min | 6 to 12 min | 7 min | 10 min |
+| feed points and views | 1 to 5 min | 1 to 3 min | 2 min | 1 min |
+| sign-off command (`-j 8`) | 43 to 54 min | 53 to 68 min | 50 min | 62 min |
+| own checks | 7 to 11 min | 7 to 8 min | 7 min | 17 min |
+| `make signoff` from an empty build folder | 75 to 90 min | 84 to 105 min | 85 to 105 min | 108 min |
 
 The GDS step took 42 minutes before release 1.1, almost all of it in sizing
 every device shape of the die for the fill's keep-outs; it now reads only
@@ -272,9 +384,16 @@ the ECO stage), `make gds`, `make clock-report`, `make hold-area`,
 `make shift-hold`, `make shift-ir`, `make netlist-checks`,
 `make floorplan-check`, `make picture`, `make routed-picture`,
 `make units-picture`, `make views-commit`, each with `CHIP=medll6` for the
-derivative, and `make eco-sources` and `make check-netlist-bench` (the
+derivative, `make eco-sources` and `make check-netlist-bench` (the
 top-level bench's BIST and malformed-packet runs on a netlist) with
-`CHIP=medll6_eco1` for release 1.2.
+`CHIP=medll6_eco1` for release 1.2, and with `CHIP=medll6b` for revision
+B `make patched-sources`, `make spare-list` (the spare list and its
+check), `make session-check` (the flow's timing session against sign-off's
+figures of the same layout) and `make floorplan-check`. `make CHIP=medll6
+wire-model` fits revision B's wire model to sign-off's extraction of
+release 1.1's layout and writes `flow/wire_model.tcl` and
+`runs/wire_fit.txt`. `make reports REPORT_LIBERTY=kit HANDOFF=FOLDER`
+times the layout with the kit's Liberty into a folder of its own.
 
 The project needs the installed sign-off command `signoff` (its verdict is
 the sign-off), the IHP SG13G2 kit under `$PDK_ROOT`, OpenROAD and KLayout,
@@ -288,8 +407,9 @@ and fill, a LEF abstract, Liberty models at the slow, typical and fast
 corners, the netlist with and without supply connections, SPEF at each
 extraction corner and the SDC of each mode. The LEF, the three Liberty files
 and the three SDCs are committed under `views/` for release 1.0,
-`views/medll6/` for the derivative of release 1.1 and `views/medll6_eco1/`
-for release 1.2, which replaces it (by `make views-commit`), and
+`views/medll6/` for the derivative of release 1.1, `views/medll6_eco1/`
+for release 1.2, which replaces it, and `views/medll6b/` for revision B of
+release 1.3, a new layout with other pin timing (by `make views-commit`), and
 sign-off's rebuilt check holds them equal to a rebuild; the GDS, netlists and
 SPEF are built, not committed. `doc/integration.rst` says what each view is
 for.
@@ -299,17 +419,18 @@ for.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `medll_pkg.sv` holds `NUM_CHANNELS` |
-| `designs/` | the derivative's design description and channel package, and the ECO's design description, generated from `design.json` and `rtl/medll_pkg.sv` by `scripts/derive_design.py` |
+| `designs/` | the derivative's design description and channel package, and the design descriptions of the ECO and of revision B, generated from `design.json` and `rtl/medll_pkg.sv` by `scripts/derive_design.py` |
 | `eco/` | the functional ECO of release 1.2: its RTL and bench patches and its layout stage |
+| `revision/` | revision B of release 1.3: its RTL and bench patches (the IDCODE's version) |
 | `tb/` | top-level testbench `medll_tb`; `tb/ref_lanes/` holds the reference lane assertion and its bad-input bench |
 | `model/` | bit-exact Python models, case generator and unit tests |
 | `tests/cases/` | generated bench inputs and bad inputs for own checks |
 | `tests/faults/` | the planted faults that sign-off's faults check applies, and the script that moves a pin of the ECO's netlist |
 | `constraints/` | one SDC per mode and their shared parts |
-| `flow/` | floorplan, SRAM placement, scan swap and stitching, grid, unit regions, placement, clock tree, routing, ECO, GDS, views and picture scripts, and the make rules of a functional ECO |
-| `scripts/` | own checks and reports: floorplan rules, clock report, hold-cell area, shift-mode hold, shift-mode IR drop, BIST, four-state and scan simulations, hand-off timing and exception reports |
-| `signoff/` | sign-off configuration of each build (`medll`, `medll6`, `medll6_eco1`), locked limits and open items |
-| `views/` | committed hand-off views of release 1.0, and of the derivative in `views/medll6/` and `views/medll6_eco1/` (generated) |
+| `flow/` | floorplan, SRAM placement, scan swap and stitching, grid, unit regions, spare cells, placement, clock tree, routing, ECO, GDS, views and picture scripts, revision B's wire model and timing session, the make rules of a functional ECO and of patched sources |
+| `scripts/` | own checks and reports: floorplan rules, clock report, hold-cell area, shift-mode hold, shift-mode IR drop, BIST, four-state and scan simulations, spare list, session check, stage timing, wire fit, hand-off timing and exception reports |
+| `signoff/` | sign-off configuration of each build (`medll`, `medll6`, `medll6_eco1`, `medll6b`), locked limits and open items |
+| `views/` | committed hand-off views of release 1.0, and of the later parts in `views/medll6/`, `views/medll6_eco1/` and `views/medll6b/` (generated) |
 | `doc/` | specification, interface, integration notes, review table, pictures |
-| `runs/` | run table and records |
+| `runs/` | run table, records, sign-off figures (`signoff.csv`), the wire fit and revision B's spare list (generated) |
 | `tools/` | tool-specific commands, versions and notes |
