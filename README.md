@@ -338,10 +338,11 @@ BIST, four-state and scan shift simulations with their bad inputs, and the
 reference lane assertion with its bad input; the derivative's lock, design
 and bench checks and sign-off's early run on its synthesized netlist; and
 the lock, design and bench checks of releases 1.2 and 1.3 on their patched
-copies. It passed with eight threads and an empty `HOME` in a clean clone
-of commit `2afa387` in 15 minutes with one layout build of eight threads
-beside it. Before the jobs ran side by side it took 16 minutes alone at
-`d1e8eaa`, when it held neither release 1.2's nor 1.3's checks.
+copies. It passed with eight threads and an empty `HOME` in clean clones
+of commit `2d45da3` in 13 minutes with nothing else running, and of
+`2afa387` in 15 minutes with one layout build of eight threads beside it.
+Before the jobs ran side by side it took 16 minutes alone at `d1e8eaa`,
+when it held neither release 1.2's nor 1.3's checks.
 
 `CHIP` selects the build: `medll` (the default, release 1.0), `medll6`
 (the derivative, release 1.1), `medll6_eco1` (the derivative with
