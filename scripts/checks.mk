@@ -21,6 +21,8 @@ BIST_TB ?= scripts/sim/bist_tb.sv
 CHECK_SRAMS := $(SIM_SRAM_CORE) $(foreach kind,1024x32 256x48 256x32 512x32,$(call SIM_SRAM_MODEL,$(kind)))
 # The kit's models with one kind swapped for its stuck-bit model: $(call faulty_srams,KIND)
 faulty_srams = $(filter-out %_$(1)_c2_bm_bist.v,$(CHECK_SRAMS)) scripts/sim/faulty_sram_$(1).v
+# Models of the four kinds with the kit's function and a bridge that plusargs plant
+BRIDGE_SRAMS := scripts/sim/bridge_sram.v
 
 # Run a bench and require its pass line: $(call bench,NAME,TOP,PLUSARGS,FILES...)
 # The file list and log are $(CHECKS)/NAME.f and $(CHECKS)/NAME.log.
@@ -70,6 +72,20 @@ check-bist-netlist: $(NETLIST) $(BIST_TB) | $(CHECKS)
 	$(call bench,bist_stuck_dump,bist_tb,+fail_memory=5 +fail_address=3C,$(BIST_TB) $(NETLIST) $(call faulty_srams,256x48))
 	$(call bench,bist_stuck_state,bist_tb,+fail_memory=6 +fail_address=FF,$(BIST_TB) $(NETLIST) $(call faulty_srams,256x32))
 	$(call bench,bist_stuck_bit,bist_tb,+fail_memory=7 +fail_address=1A5,$(BIST_TB) $(NETLIST) $(call faulty_srams,512x32))
+	$(bist_bridge_runs)
+
+# Revision B1's checkerboard background sees a bridge between bits 16 and 17 of one word,
+# which the solid one misses, in one memory of each kind: u_ref_mem3 (3, 0x316),
+# u_dump_mem (5, 0xA7), u_state_mem (6, 0x4B) and u_out_mem (7, 0x1D2), as a wired-OR
+# here (the bench's BIST test plants wired-ANDs).
+ifeq ($(CHIP),medll6b1)
+define bist_bridge_runs
+$(call bench,bist_bridge_ref,bist_tb,+bridge_run=1 +bridge_kind=0 +bridge_or +fail_memory=3 +fail_address=316,$(BIST_TB) $(NETLIST) $(BRIDGE_SRAMS))
+$(call bench,bist_bridge_dump,bist_tb,+bridge_run=1 +bridge_kind=1 +bridge_or +fail_memory=5 +fail_address=A7,$(BIST_TB) $(NETLIST) $(BRIDGE_SRAMS))
+$(call bench,bist_bridge_state,bist_tb,+bridge_run=1 +bridge_kind=2 +bridge_or +fail_memory=6 +fail_address=4B,$(BIST_TB) $(NETLIST) $(BRIDGE_SRAMS))
+$(call bench,bist_bridge_out,bist_tb,+bridge_run=1 +bridge_kind=3 +bridge_or +fail_memory=7 +fail_address=1D2,$(BIST_TB) $(NETLIST) $(BRIDGE_SRAMS))
+endef
+endif
 
 check-four-state: $(NETLIST) | $(CHECKS)
 	$(call bench,four_state_netlist,four_state_tb,,scripts/sim/four_state_tb.sv $(NETLIST) $(CHECK_SRAMS))

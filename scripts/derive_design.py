@@ -8,10 +8,12 @@ committed, and CI writes them again and holds them unchanged.
 
 A functional ECO of a part reads the patched copy of that part's sources, which
 make writes into the ECO's build folder. Its design JSON is the part's with every
-RTL and bench file taken from that copy:
+RTL and bench file taken from that copy, and with a bench run's plusargs replaced
+where its bench patch extends that run (--run OLD NEW):
 
     python3 scripts/derive_design.py medll6 6
     python3 scripts/derive_design.py --eco medll6_eco1 medll6 build/medll6_eco1/src
+    python3 scripts/derive_design.py --eco medll6b1 medll6 build/medll6b1/src --run "+test=bist" "+test=bist +bridge_run=4"
 """
 import glob
 import json
@@ -48,7 +50,7 @@ def main(name, channels):
     (root / "designs" / f"{name}.json").write_text(json.dumps(design, indent=2) + "\n")
 
 
-def eco(name, part, sources):
+def eco(name, part, sources, runs=()):
     root = Path(__file__).resolve().parent.parent
     design = json.loads((root / "designs" / f"{part}.json").read_text())
     files = []
@@ -66,12 +68,19 @@ def eco(name, part, sources):
             sys.exit(f"derive_design: {part}.json's bench names {entry}")
         bench += [f"{sources}/{Path(path).relative_to(root)}" for path in sorted(glob.glob(str(root / entry)))]
     design["bench"]["files"] = bench
+    for old, new in runs:
+        plusargs = design["bench"]["plusargs"]
+        if plusargs.count(old) != 1:
+            sys.exit(f"derive_design: {part}.json has no single run {old}")
+        plusargs[plusargs.index(old)] = new
     (root / "designs" / f"{name}.json").write_text(json.dumps(design, indent=2) + "\n")
 
 
 if __name__ == "__main__":
-    if len(sys.argv) == 5 and sys.argv[1] == "--eco":
-        eco(*sys.argv[2:])
+    options = sys.argv[5:]
+    if (len(sys.argv) >= 5 and sys.argv[1] == "--eco" and len(options) % 3 == 0
+            and all(flag == "--run" for flag in options[::3])):
+        eco(*sys.argv[2:5], runs=list(zip(options[1::3], options[2::3])))
     elif len(sys.argv) == 3:
         main(sys.argv[1], int(sys.argv[2]))
     else:
