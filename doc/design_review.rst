@@ -16,6 +16,9 @@ which again read only the requirements, the plan and the interface. Cases
 57 to 62 came from a review of release 1.2's records, and cases 63 to 79
 from a review of the plan's section on revision B of the six-channel part
 before its first layout, which read only the requirements, the plan and the
+interface. Cases 80 to 82 came from a review of release 1.3's records, and
+cases 83 to 96 from a review of the plan's section on revision B1 before its
+first metal run, which again read only the requirements, the plan and the
 interface. Every fix below is in the
 specification or the flow. Each row names the test or run that covers
 the case. The bench runs and model tests named here pass on the RTL of
@@ -743,3 +746,156 @@ have records in ``runs/``.
        revision B setting is given, and releases 1.0 to 1.2 are rebuilt by
        make to their checksums.
      - sign-off of ``medll6b``; the rebuilds in ``runs/medll6b.rst``
+   * - 80
+     - Revision B's clock slew at registers rose from 66.6 ps to 112.8 ps
+       (typical, limit 150 ps) at ``u_state_mem``'s read register. One
+       ``sg13g2_buf_4`` lead buffer (net ``sram_lead20093``) drives 8 of its
+       registers in two groups 300 um apart, over 495 um of wire (266 um of
+       it on Metal1, 98.6 fF), and the lead step's guard let 188.5 ps at the
+       slow corner pass. The read registers stand a mean of 225 um from
+       their data pins, against 78 um in release 1.1.
+     - low
+     - Not changeable in a metal-only revision. A next layout places the
+       read registers at their SRAM's data-pin edge, buffers a leaf's pins
+       in groups at most 100 um wide, and holds the lead step to 0.15 ns of
+       slew at the slow corner. A larger buffer alone shortens the SRAM's
+       lead by about 22 ps.
+     - sign-off ``clocks`` (slew) and ``make clock-report`` on revision B1;
+       the trace in ``runs/medll6b1.rst``
+   * - 81
+     - Revision B's wire length grew 7.6% over release 1.1 (4.884 m to
+       5.256 m) and was not traced.
+     - low
+     - Traced by class and unit on both routed DEFs: the SRAM wrappers' nets
+       grew 158 mm (the far read registers of case 80) and the channels'
+       123 mm in the shorter south half, the fit engine's block saved 68 mm
+       and the spares' tie nets add 4.9 mm. The fix of case 80 is the
+       remedy.
+     - ``scripts/wire_by_class.py`` on both routed DEFs and on its bad
+       input, table in ``runs/medll6b1.rst``
+   * - 82
+     - The flow's fast scenes price wires with the slow corner's
+       capacitance, so its hold repairs before extraction see too much
+       delay. At the route stage's last repair ``u_out_mem``'s data input 18
+       read +0.175 ns, +0.084 ns with the fast corner's wires and +0.050 ns
+       at sign-off. 57 of 643 SRAM data and BIST endpoints fell under the
+       0.1 ns margin unseen, and all 433 hold cells into those pins were
+       sized on the wrong wires.
+     - medium
+     - For a next layout: the wire model gives its values at a corner's
+       factor without ``-corner``, and every hold repair on estimates runs
+       under the fast values, with the slow ones restored after it.
+       Per-scene values by ``set_layer_rc -corner`` move both corners'
+       estimates in the layout tool and are not used. Revision B1 changes no
+       hold cell.
+     - the comparison in ``runs/medll6b1.rst``; sign-off ``slack`` on
+       revision B1
+   * - 83
+     - After a revision B1 run every SRAM holds 0xAAAAAAAA. A host that skips
+       the reload gets a table whose every norm is 0xAAAA, above any sensible
+       floor, so fits pick a wrong path, where revision B's zeros gave none.
+     - medium
+     - The run keeps its order (solid, then checkerboard), as revision B1
+       specifies. The interface states the content and its effect, and the
+       reload after every run stays a rule for the host.
+     - interface specification, "BIST register"; no bench run checks a host
+       that skips the reload (open)
+   * - 84
+     - A core reset in the checkerboard pass was not worked through, and the
+       interface said that a core reset keeps the table.
+     - medium
+     - The background, element and state registers and the collars clear,
+       the status reads 0, and the next run starts with the solid pass. The
+       interface asks for a reload after a reset that stopped a run. The
+       bench's core reset in mid-run now comes 120 us in, in the
+       checkerboard pass, and the bridged runs that follow it must start
+       from the solid pass.
+     - the bench's ``+test=bist +bridge_run=4`` run
+   * - 85
+     - A tester that waits 150 us, or reads only the fail bit, passes a part
+       in the middle of its checkerboard pass.
+     - medium
+     - The interface gives the run length and a fixed wait for each part
+       (250 us for revision B1) and says that a result is valid only with
+       busy 0 and done 1, a pass reading exactly 0x00000002.
+     - the bench's BIST test and ``bist_tb`` compare the whole status word
+   * - 86
+     - The allowance on ``nets_rerouted`` had no basis, and what it counts
+       was not said.
+     - medium
+     - The allowance is set from the routing stage's own count of changed
+       nets and the neighbours the router moved, as the record gives them.
+     - sign-off ``frozen`` (``nets_rerouted``); the record's routing table
+   * - 87
+     - Hold from ``background`` into the BIST data pins skips the hold
+       cells, and the SRAM's clock may come later than the controller's.
+     - medium
+     - Timed by sign-off at the fast corner like every path; the record
+       lists the worst hold paths of the new nets.
+     - sign-off ``slack`` (hold, fast corner); ``runs/medll6b1.rst``
+   * - 88
+     - The pattern load figure counted one cycle for one more flop.
+     - low
+     - A chain shifts on one ``test_clk`` edge in four, so the load grows by
+       four cycles, to 5,552 if the longest chain takes the flop.
+     - ``make check-scan-shift`` (chain lengths)
+   * - 89
+     - The run length was given as about 20,500 cycles.
+     - low
+     - 20,540 core cycles (205.4 us), measured on the RTL and given once in
+       the interface.
+     - the bench's ``BIST_ANSWER_NS`` (205,900 ns) and ``bist_tb``'s
+       ``RUN_CYCLES``
+   * - 90
+     - The odd data bits were said to pass "one gate".
+     - low
+     - They pass an inverter, a MUX2 and a buffer. The SRAM samples its data
+       pins at its clock edges only and the values change between
+       elements, so with setup and hold met a glitch does no harm.
+     - sign-off ``slack`` at both corners
+   * - 91
+     - Whether a compare of the solid pass can still be in flight when
+       ``background`` changes was not said.
+     - low
+     - A collar is done only when its last read is compared, so
+       ``background`` changes after every compare of the solid pass.
+     - the bench's BIST test (both passes pass), its bridged runs
+   * - 92
+     - The status does not say which pass failed, and "first in time"
+       between memories is not fully defined.
+     - low
+     - A limitation, stated in the interface: a bridge and a stuck bit at
+       the same word read the same status.
+     - interface specification, "BIST register"
+   * - 93
+     - Only neighbouring bits of opposite parity are sensitized, and the
+       bench bridges bits 16 and 17 alone.
+     - low
+     - The checkerboard sets every even-odd pair apart, which is what it is
+       for. The bench plants wired-ANDs and the netlist check wired-ORs, in
+       one memory of each kind; other bit pairs are not simulated (open).
+     - the bench's bridged runs; ``make check-bist-netlist``
+   * - 94
+     - That the compare's nodes split into exactly half the bits in every
+       collar was not shown.
+     - low
+     - The patch script stops when no split exists. Every collar found one,
+       with nodes of 4, 8 or 12 bits, and the patch is simulated against the
+       patched RTL's synthesis before it is written.
+     - ``make CHIP=medll6b1 eco-patch``; sign-off ``equiv`` and ``rtl``
+   * - 95
+     - The equivalence set-up for revision B1 was not stated.
+     - low
+     - Sign-off's ``equiv`` compares the routed netlist with revision B's
+       synthesized netlist carrying the same patch, worked out again on it
+       by the same script and named after the spares, and ``rtl`` compares
+       it with the patched RTL.
+     - sign-off ``equiv`` and ``rtl``
+   * - 96
+     - Views, hand-off reports, review rows and the locked limits of
+       revision B1 were not listed.
+     - low
+     - ``signoff/medll6b1.toml`` includes the locked limits, ``make views``
+       and ``make reports`` run for ``medll6b1``, and these rows are the
+       review.
+     - sign-off ``rebuilt``; ``make reports CHIP=medll6b1``

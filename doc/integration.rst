@@ -291,8 +291,9 @@ BIST        0x8   32     BIST command and status
 BYPASS      0xF   1      captures 0, also for every other code
 =========== ===== ====== ==========================================
 
-The IDCODE is 0x14D11001 for ``medll`` and 0x14D16001 for ``medll6`` from
-release 1.2 (`Telling the parts apart`_).
+The IDCODE is 0x14D11001 for ``medll``, 0x14D16001 for ``medll6`` from
+release 1.2, 0x24D16001 for revision B and 0x34D16001 for revision B1
+(`Telling the parts apart`_).
 
 An Update-DR of the BIST register with bit 0 set requests a run and the other
 bits are ignored, so shifting zeros reads the status. Capture-DR loads:
@@ -323,12 +324,25 @@ fail in the same cycle. From Run-Test/Idle, a session loads instruction 0x8,
 shifts in 0x00000001 and then shifts zeros until bit 0 reads 0. A pass reads
 0x00000002, and a stuck bit at word 421 (0x1A5) of ``u_out_mem`` reads
 0x0000D2F6 (done, fail, memory 7, address 0x1A5). The run applies March C-
-to all eight SRAMs at once and takes 10,276 ``clk`` cycles (102.8 us).
+to all eight SRAMs at once. Revision B1 applies it twice, with the solid and
+then the checkerboard background (every odd bit inverted), so that a bridge
+between neighbouring bits of a word fails. A result counts only when busy
+reads 0 and done reads 1. A tester that waits a fixed time instead of polling
+waits at least:
+
+=========================== ============================== ===========
+part                        run (``clk`` cycles)           fixed wait
+=========================== ============================== ===========
+``medll`` to revision B     10,276 (102.8 us)              150 us
+revision B1 (1.4)           20,540 (205.4 us)              250 us
+=========================== ============================== ===========
 
 A start is refused while any channel is enabled, so BIST belongs after a core
 reset, before the host enables channels. A core reset stops a run and clears
-the status. The run leaves zeros in every SRAM and flushes the outbound
-packets, so the host loads the table and configures the channels again.
+the status. The run flushes the outbound packets and leaves zeros in every
+SRAM, and 0xAAAAAAAA (every odd bit set) on revision B1, so the host loads the
+table and configures the channels again, also after a core reset that stopped
+a run.
 
 Hand-off views
 --------------
@@ -418,21 +432,26 @@ code moved in it. Release 1.3 is revision B of the six-channel part, a new
 layout of release 1.2's sources in the same die, pad ring and pin order. Its
 scan chains are stitched anew, so its pattern set is its own, and its IDCODE
 carries version 2. The views in ``views/medll6b/`` are those of revision B.
+Release 1.4 is revision B1, revision B's layout with a metal-only change from
+its spare cells: the BIST's checkerboard background, and one more flop on one
+scan chain, so its pattern set is its own again and its IDCODE carries
+version 3. Its views are in ``views/medll6b1/``.
 
-============================ ============== ================ ================ ================
-what is read                 ``medll``      ``medll6``, 1.1  ``medll6``, 1.2  ``medll6b``, 1.3
-============================ ============== ================ ================ ================
-IDCODE (TAP, after reset)    0x14D11001     0x14D11001       0x14D16001       0x24D16001
-``STATUS`` byte 9            0              0                6                6
-scan chains and patterns     1.0's          1.1's            1.1's            revision B's
-============================ ============== ================ ================ ================
+============================ ============== ================ ================ ================ =================
+what is read                 ``medll``      ``medll6``, 1.1  ``medll6``, 1.2  ``medll6b``, 1.3 ``medll6b1``, 1.4
+============================ ============== ================ ================ ================ =================
+IDCODE (TAP, after reset)    0x14D11001     0x14D11001       0x14D16001       0x24D16001       0x34D16001
+``STATUS`` byte 9            0              0                6                6                6
+scan chains and patterns     1.0's          1.1's            1.1's            revision B's     revision B1's
+BIST run (``clk`` cycles)    10,276         10,276           10,276           10,276           20,540
+============================ ============== ================ ================ ================ =================
 
 A test program reads IDCODE, which Test-Logic-Reset selects, so 32 ``tck``
 cycles in Shift-DR after a TAP reset give the part number (bits 27:12,
-0x4D11 or 0x4D16) and the version (bits 31:28, 2 for revision B), and a
-board's JTAG chain sees the same. The test program must compare all 32 bits
-before it picks a pattern set, because releases 1.2 and 1.3 differ only in
-the version. A host sends a
+0x4D11 or 0x4D16) and the version (bits 31:28, 2 for revision B and 3 for
+revision B1), and a board's JTAG chain sees the same. The test program must
+compare all 32 bits before it picks a pattern set, because releases 1.2, 1.3
+and 1.4 differ only in the version. A host sends a
 ``STATUS_REQUEST`` and reads byte 9: 6 is the six-channel part, 0 is the
 four-channel part or release 1.1's six-channel layout. Where the latter may
 be fitted, a ``CHANNEL_CONFIG`` for channel 4 with the enable clear tells

@@ -448,7 +448,8 @@ It can be read back only through ``STATUS``, ``FIT`` and ``RAW_TAPS``. Every
 field is 0 after a core reset, so every channel and the front end are disabled
 and raw taps are off. The host must send a ``GLOBAL_CONFIG`` before it
 enables a channel, and load the reference table after power-up and after
-every BIST run. A core reset leaves the table in place.
+every BIST run. A core reset leaves the table in place, unless it stopped a
+BIST run, which leaves the memories holding March data.
 
 Channel configuration
 ~~~~~~~~~~~~~~~~~~~~~
@@ -566,7 +567,8 @@ Each part has an IDCODE of its own, so that a test program or a board's JTAG
 chain can tell which part it holds. The part number (bits 27:12) tells the
 four-channel part from the six-channel one, and the version (bits 31:28)
 tells the six-channel part's layouts apart, because revision B stitches the
-scan chains anew and needs its own pattern set. The manufacturer field
+scan chains anew and needs its own pattern set, and revision B1 adds a flop
+to one chain and a second background to the BIST run. The manufacturer field
 (bits 11:1) and bit 0 (1) are the same in all. A tester must compare all 32
 bits before it loads patterns, since a test program that masks the version
 would load release 1.2's patterns into revision B's chains:
@@ -577,6 +579,7 @@ part                          IDCODE       part number  version scan chains
 ``medll``, four channels      0x14D11001   0x4D11       1       release 1.0's
 ``medll6``, release 1.2       0x14D16001   0x4D16       1       release 1.1's
 ``medll6``, revision B (1.3)  0x24D16001   0x4D16       2       revision B's
+``medll6``, revision B1 (1.4) 0x34D16001   0x4D16       3       revision B1's
 ============================= ============ ============ ======= ==================
 
 The six-channel part has its own IDCODE from release 1.2. Release 1.1's
@@ -619,15 +622,41 @@ A typical session from Run-Test/Idle loads instruction 0x8, shifts in
 (done, fail, memory 7, address 0x1A5).
 
 A run applies March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0,
-down r0) to all eight SRAMs at once, with all-zero and all-one words, each
-element waiting for the slowest memory. It takes 10,276 core cycles (102.8 us)
-from the accepted start to done: 10 x 1,024 accesses of the largest memories
-and 36 cycles of mode changes. The request takes about two core cycles to
-cross and the status a few ``tck`` cycles to return. The run holds the
-datapath, so every channel is disabled, the dump ring and the fit queue are
-emptied, and the outbound side is flushed as for a host reset. Every SRAM
-holds zeros afterwards, and the host must reload the reference table and
-configure every channel again.
+down r0) to all eight SRAMs at once, each element waiting for the slowest
+memory. Up to revision B the words are all-zero and all-one. Revision B1
+applies the six elements twice, first with that solid background and then
+with the checkerboard background, in which every odd bit of each written and
+expected word is inverted, so that a bridge between two neighbouring bits of
+a word fails. The table gives the run length from the accepted start to done.
+The request takes about two core cycles to cross and the status a few
+``tck`` cycles to return. A tester polls bit 0 until it reads 0, and one
+that waits a fixed time instead must wait at least the time in the table.
+
+=================== ============================================ ================
+part                core cycles                                  fixed wait
+=================== ============================================ ================
+up to revision B    10,276 (102.8 us): 10 x 1,024 accesses of    150 us
+                    the largest memories and 36 cycles of mode
+                    changes
+revision B1         20,540 (205.4 us): 20 x 1,024 accesses and   250 us
+                    60 cycles of mode changes
+=================== ============================================ ================
+
+A result is valid only when busy reads 0 and done reads 1, and a pass reads
+exactly 0x00000002. A read in the second pass of revision B1 still shows
+busy, and a test program that looked only at fail then would pass a part
+whose checkerboard pass has not ended. The status does not tell which pass
+failed. A bridge between bits 16 and 17 of ``u_out_mem`` reads 0x00000076
+(memory 7, word 0), like a stuck bit there.
+
+The run holds the datapath, so every channel is disabled, the dump ring and
+the fit queue are emptied, and the outbound side is flushed as for a host
+reset. Every SRAM holds zeros afterwards up to revision B, and the
+checkerboard word of the last element (every odd bit set, 0xAAAAAAAA) on
+revision B1. The host must reload the reference table and configure every
+channel again. On revision B1 this matters more: an unloaded table has the
+norm 0xAAAA in every entry, above any sensible norm floor, so fits would
+pick a wrong path instead of finding none.
 
 Where requests meet
 -------------------

@@ -1546,3 +1546,188 @@ Risks
 - The released parts. The shared stage scripts take revision B's settings
   only from make, and releases 1.0 to 1.2 are built again at the release
   commit to their routed databases' checksums.
+
+Revision B1: checkerboard background in the memory BIST
+--------------------------------------------------------
+
+Each collar writes every bit of a word with the same value and compares every
+bit with the same value. Two neighbouring bits of a word therefore always hold
+the same value, and a bridge between them (data lines, write drivers, sense
+amplifier outputs) is never sensitized. March C- with a solid background finds
+stuck-at, transition, address decoder and coupling faults between words, and a
+word-oriented memory needs a second background for faults inside a word.
+Revision B1 (``medll6b1``, release 1.4) adds it to revision B as a metal-only
+change from the spare cells: the base layers stay as released and only Metal1
+to Metal3 and their vias change.
+
+The fault and its test
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bench gets a test, ``+test=bist_bridge``, that joins read data bits 16
+and 17 of one SRAM of each kind in turn (``u_ref_mem3``, ``u_dump_mem``,
+``u_state_mem``, ``u_out_mem``) as a wired-AND, runs the BIST through the TAP
+and expects fail with that memory's number. It is a patch of its own on the
+copy of the locked bench, ``eco/medll6b1/bridge_tb.patch``. On revision B's
+sources every run passes, so the test fails; ``make CHIP=medll6b1
+bridge-revision-b`` runs it there, requires that failure and writes its lines
+to ``runs/medll6b1_bridge_revision_b.txt``. On revision B1 the checkerboard
+pass writes bit 16 as 0 and bit 17 as 1 in its first element, the wired-AND
+reads both as 0, and the first read of the second element (up r0 w1, address
+0) fails.
+
+The change
+~~~~~~~~~~
+
+One run applies the six March C- elements twice, first with the solid
+background and then with the checkerboard, in which bit i of every written
+and expected word is inverted for odd i. The controller holds the pass in a
+new register, ``background``, set when the first pass's last element ends in
+every collar and cleared when busy falls after the run. At that point the
+sequencer goes back to ``ELEMENT_START`` with element 0 instead of to
+``DISABLE``, and only the second pass's last element ends the run. Each
+collar takes ``background`` and inverts its odd bits with it, on the write
+data it drives into the SRAM and on the expected value it compares. The
+status word, the refusal rules and the datapath hold stay as they are. The
+IDCODE's version becomes 3 (0x34D16001) because the BIST run and the scan
+chains change, and ``STATUS`` byte 9 stays 6. ``eco/medll6b1/rtl.patch``
+holds the change, applied after revision B's patch, and
+``eco/medll6b1/tb.patch`` the bench's expected IDCODE and run length.
+
+A run now takes 20,540 core cycles (205.4 us): 20 x 1,024 accesses of the
+largest memories and 60 cycles of mode changes, the 36 of revision B and six
+more element changes of four cycles each, one of them between the passes.
+A tester must poll the BIST register until busy falls, and one that waits a
+fixed time must wait at least 250 us (interface specification, "BIST
+register"). Every SRAM afterwards holds the checkerboard word of the
+last element (every odd bit 1) instead of zeros.
+
+The collar's rule that every pin driven into an SRAM's BIST port comes
+straight from a flop is kept for the address, enables and even data bits.
+The odd data bits pass the write value XOR ``background`` (an inverter and a
+MUX2 behind the existing hold cells) and a buffer. This is safe because the
+SRAM samples its data pins only at its clock edges, ``background`` changes
+only between elements, when no collar accesses its memory, the write value
+changes only at an element's start, and setup and hold into the BIST data
+pins are timed at both corners like every other path. A glitch between
+edges does not reach the array.
+
+The controller counts an element as done only when every collar's compare
+pipeline is empty (a collar's done needs its last read compared), so
+``background`` changes after the last compare of the solid pass, and the odd
+compare nodes never see it change under a read.
+
+Cones and spare mapping
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The changed registers are the controller's ``state[1]``, ``element[2:0]``,
+``collar_bist_enable[7:0]`` and the new ``background``, every collar's
+``fail`` and ``fail_address`` through the compare, and the TAP's
+``data_shift[28]``. Resynthesizing these cones into spares would take about
+600 cells for the eight comparators, against 748 spares in all, most far
+from the collars. The patch instead reuses the base netlist's logic and adds
+only what the new function needs, in the spare kinds (NAND2, NOR2, INV, MUX2,
+AOI21, OAI21, the buffer, the scan flop). ``scripts/eco_checkerboard.py``
+works it out from revision B's routed netlist, and before the patch is
+written it simulates every register of the BIST units and the TAP against a
+synthesis of the patched copy, on random patterns and on patterns near the
+end of a pass and near each memory's expected word. Sign-off's ``equiv``
+proves the routed netlist at the end.
+
+- Controller. The net that carries "last element done" drives the collar
+  enables, the state and the settle count. It is replaced by "last element
+  done in the checkerboard pass" (a NAND2 with ``background`` and one of the
+  two existing inverters turned round), so the solid pass's end takes the
+  next-element branch. ``element`` is cleared there by a MUX2 a bit with a
+  tie-low input, ``state[1]`` is set by a NOR2 and an inverter, and
+  ``background`` is a spare scan flop with an OAI21 and an inverter.
+- TAP. Bit 28 of the shift register loads 1 on the IDCODE capture: a NOR2 of
+  the existing capture term and the old next state, and an inverter.
+- Comparator. Synthesis built each collar's compare as nodes of four to
+  twelve bits, each "every bit equals the expected value", with the expected
+  value as one more input of the node's cells. The script finds the nodes by
+  simulation, and a node whose inner nets are read outside it is merged into
+  the node around it. It marks nodes odd until they hold exactly half the
+  bits (16, or 24 in the 48-bit memory), choosing the split that exchanges
+  the fewest and closest bits, exchanges the pins of wrong-parity bits
+  between neighbouring nodes (for example bit 0 of an odd node with bit 9
+  of an even one), and moves the odd nodes' expected-value pins to the
+  expected value (``read_value``) XOR ``background`` (a MUX2 on the read
+  value and its complement, and an inverter where the node read the
+  complement). No new gate is needed in the compare itself. Every collar
+  found such a split, with nodes of 4, 8 or 12 bits.
+- Write data. A MUX2 on the delayed write value (after the hold cells) and
+  its complement, and two buffers (three for the 48-bit memory), drive the
+  odd data pins. The even pins stay on their buffers.
+- ``background`` reaches the collars through four spare buffers: one for the
+  middle row's collars and a trunk to one for each half of the north row.
+
+``scripts/spare_assign.py`` puts each cell on the nearest free spare of its
+kind to the pins it drives and the drivers it reads, once the new cells among
+those have places, and writes ``runs/medll6b1_spare_use.csv`` (role, place
+and distance to the farthest connected pin). ``make spare-list
+CHIP=medll6b1`` marks the used and free spares. The first assignment takes 64
+spares (21 buffers, 19 MUX2, 18 inverters, 3 NOR2, one NAND2, one OAI21, one
+scan flop) and moves 477 pins.
+
+The flop, its clock, reset and chain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``background`` is the only new flop. It takes the clock leaf, the reset and
+the scan enable of the nearest controller flop and follows that flop on its
+scan chain, so the chain that holds it grows by one (1,386 or 1,387 to at
+most 1,388 flops, within 1%) and ``make check-scan-shift`` traces all eight
+chains with it in. A chain shifts on one ``test_clk`` edge in four, so the
+pattern load grows by four cycles to 4 x 1,388 = 5,552 if the longest chain
+takes the flop, and stays 5,548 otherwise. Its reset is the controller's
+(the core reset, through that flop's reset buffer), so a core reset clears
+it and the next run starts with the solid background. Its clock pin is a new sink on an existing leaf, which the frozen
+check's clock tree comparison lists under its exceptions.
+
+Masks
+~~~~~
+
+The routing stage reads revision B's final DEF, applies the edit list, and
+routes only the nets whose pins change, on Metal1 to Metal3, with every other
+net's wiring and every shape on Via3 and above held as it is. A net whose
+wiring in revision B reaches Metal4 keeps those shapes: the branch to a pin
+that leaves it is cut, and a pin that joins it is connected to its existing
+wiring on the lower metals. Antenna repair may only change layers within
+Metal1 to Metal3 or use spare buffers, never a diode. The GDS keeps revision
+B's fill on every layer above Metal3. ``signoff/medll6b1.toml`` holds the
+frozen check: start revision B's DEF, keep ``base_layers``, ``ports``,
+``pins``, ``pin_order``, ``outline`` and ``clock_tree``, layers Metal1, Via1,
+Metal2, Via2 and Metal3, and goals of 0 cells added, removed, resized and
+moved. The first patch changes 64 new nets and 392 existing ones (55 spare
+tie nets, and 207 nets that reach Metal4 or Metal5, most of them SRAM read
+data), so ``nets_rerouted`` may be at most 456 plus 10% for neighbours that
+the router has to move. If three well-founded routing attempts cannot keep
+the change within Metal3, the frozen check's failure goes on the pending
+list with the nets and layers that needed more.
+
+Timing
+~~~~~~
+
+The new paths are slow paths at 10 ns. ``background`` launches from the
+controller, crosses up to about 1,000 um to the north row through two
+buffers, and ends at a collar's ``fail`` register through a MUX2 and the
+compare (about 3 ns at the slow corner by the flow's wire model) or at an
+SRAM's BIST data pin through a MUX2 and a buffer. The odd write data leave
+the existing hold cells and pass an inverter, a MUX2 and a buffer, so their
+hold into the BIST data pins (library hold 0.32 ns, met in revision B by the
+two delay cells before the tap) gains margin at the fast corner. Hold from
+``background`` is long by construction. Setup and hold are read from
+sign-off at both corners, with revision B's goals (+0.20 ns setup, +0.040 ns
+hold), and the record lists the worst paths of the new nets.
+
+Checks of revision B1
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's whole run of ``signoff/medll6b1.toml`` on a clean rebuild, with
+``frozen`` and revision B's goals, and every own check on the same layout:
+clock insertion and skew with the new sink, SRAM clock leads, hold-cell area,
+shift hold per group at slow and fast, shift IR per phase, four-state, scan
+shift through all eight chains, and the BIST on the routed netlist, which
+passes with IDCODE 0x34D16001 and fails on a stuck bit and on a bridge of
+bits 16 and 17 in each SRAM kind. Sign-off's faults add a patch that gives
+``u_out_mem``'s collar the solid background on its odd bits again, which the
+bridge test must catch, and one that loses the IDCODE's version.
