@@ -43,6 +43,7 @@ else ifeq ($(CHIP),medll6_eco1)
 # copy of its sources (doc/plan.rst, "Functional ECO 1 of the derivative")
 override NUM_CHANNELS := 6
 ECO_BASE := medll6
+ECO_FLOW := flow/eco_functional.mk
 PATCH_BASE := medll6
 SOURCE_PATCHES := eco/medll6_eco1/rtl.patch
 BENCH_PATCHES := eco/medll6_eco1/tb.patch
@@ -76,8 +77,20 @@ SPARE_PITCH ?= 200
 export CLOCK_MAX_SKEW := 0.55
 COMMITTED_VIEWS_DIR := views/medll6b
 IMAGES := doc/images/medll6b_
+else ifeq ($(CHIP),medll6b1)
+# Revision B1: a metal-only ECO of revision B's routed chip that adds the checkerboard
+# background to the memory BIST from the spare cells, IDCODE version 3 (doc/plan.rst,
+# "Revision B1: checkerboard background in the memory BIST")
+override NUM_CHANNELS :=
+ECO_BASE := medll6b
+ECO_FLOW := flow/eco_patch.mk flow/eco_metal.mk
+PATCH_BASE := medll6
+SOURCE_PATCHES := eco/medll6_eco1/rtl.patch revision/medll6b/rtl.patch eco/medll6b1/rtl.patch
+BENCH_PATCHES := eco/medll6_eco1/tb.patch revision/medll6b/tb.patch eco/medll6b1/bridge_tb.patch eco/medll6b1/tb.patch
+COMMITTED_VIEWS_DIR := views/medll6b1
+IMAGES := doc/images/medll6b1_
 else
-$(error CHIP is medll, medll6, medll6_eco1 or medll6b)
+$(error CHIP is medll, medll6, medll6_eco1, medll6b or medll6b1)
 endif
 RESULTS := $(BUILD)/$(CHIP)
 REPORTS := $(RESULTS)/reports
@@ -113,6 +126,7 @@ include flow/views.mk
 ifneq ($(PATCH_BASE),)
 include flow/sources.mk
 endif
+include scripts/bridge.mk
 
 export FLOW_THREADS := $(THREADS)
 export FLOW_SDC := $(SDC)
@@ -120,7 +134,7 @@ export DIE_SIDE CORE_WIDTH CORE_HEIGHT PLACE_DENSITY UNIT_REGIONS SRAM_READ_REGI
 export FLOW_WIRE_MODEL FLOW_SESSION SPARE_PITCH
 
 
-.PHONY: ci ci-designs ci-function ci-release ci-derivative ci-eco ci-revision all synth floorplan place cts route gds signoff clock-report hold-area shift-hold own-checks netlist-checks report checks def power-sources equivalence early picture floorplan-check ci-flow spare-list session-check wire-model clean FORCE
+.PHONY: ci ci-designs ci-function ci-release ci-derivative ci-eco ci-revision ci-revision-b1 all synth floorplan place cts route gds signoff clock-report hold-area shift-hold own-checks netlist-checks report checks def power-sources equivalence early picture floorplan-check ci-flow spare-list session-check wire-model clean FORCE
 all: place
 
 $(RESULTS) $(REPORTS):
@@ -228,13 +242,14 @@ $(RESULTS)/final.def: $(RESULTS)/final.odb
 route: $(RESULTS)/final.odb
 
 else
-include flow/eco_functional.mk
+include $(ECO_FLOW)
 endif
 
 # GDS: the kit's layouts merged into the routed DEF, seal ring and fill
 KLAYOUT_ENV := KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2
+GDS_OPTIONS ?=
 $(RESULTS)/final.gds: $(RESULTS)/final.def flow/gds.py
-	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r flow/gds.py -rd def_path=$< -rd gds_path=$@ > $(RESULTS)/7_gds.log 2>&1
+	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r flow/gds.py -rd def_path=$< -rd gds_path=$@ $(GDS_OPTIONS) > $(RESULTS)/7_gds.log 2>&1
 gds: $(RESULTS)/final.gds
 
 # The whole sign-off of the routed chip, then the own checks on it. Both always run.
@@ -254,6 +269,10 @@ own-checks: clock-report hold-area shift-hold shift-ir netlist-checks
 ifeq ($(CHIP),medll6b)
 # revision B's spares, its sessions against sign-off's, and its placement and chains
 own-checks: spare-list session-check floorplan-check
+endif
+ifeq ($(CHIP),medll6b1)
+# revision B1's used and free spares
+own-checks: spare-list
 endif
 
 netlist-checks: $(RESULTS)/final.odb
@@ -304,9 +323,12 @@ wire-model: $(RESULTS)/final.def $(RESULTS)/5_2_repaired.odb $(RESULTS)/4_cts.od
 	@echo "wire model: the layout without Metal1 fails as it must"
 
 # Spare cells of the routed chip, listed by name, kind and place into runs/, and once a
-# bad input whose clusters stand too far apart, which must fail
+# bad input whose clusters stand too far apart, which must fail. After a metal-only
+# change the list marks the spares it took (SPARE_USE), and that change's own list of
+# them goes into runs/ beside it.
 spare-list: $(RESULTS)/final.def scripts/spare_list.py
-	python3 scripts/spare_list.py $< --csv runs/$(CHIP)_spares.csv
+	python3 scripts/spare_list.py $< --csv runs/$(CHIP)_spares.csv $(if $(SPARE_USE),--used $(SPARE_USE))
+	$(if $(SPARE_USE),cp $(SPARE_USE) runs/$(CHIP)_spare_use.csv)
 	@if python3 scripts/spare_list.py tests/cases/spares_wide_pitch.def --csv $(RESULTS)/bad_spares.csv \
 	    > $(RESULTS)/bad_spares.log 2>&1; then echo "the spare check passed clusters 250 um apart"; exit 1; fi
 	@grep -q "^spare check: FAIL" $(RESULTS)/bad_spares.log
@@ -377,13 +399,13 @@ floorplan-check: $(RESULTS)/placed.def
 ci-flow: checks equivalence floorplan-check
 
 # Continuous integration: the models' unit tests, the committed bench cases against
-# their generator, and the design files of the derivative, ECO 1 and revision B against
-# their generator with the patches applied to copies. Then, side by side as make jobs:
-# sign-off's function checks of release 1.0, its flow through placement with its checks,
-# equivalence and sign-off's early look, and the derivative's, ECO's and revision's
-# lock, design and bench checks. Output is grouped by job (-O).
+# their generator, and the design files of the derivative, ECO 1 and revisions B and B1
+# against their generator with the patches applied to copies. Then, side by side as make
+# jobs: sign-off's function checks of release 1.0, its flow through placement with its
+# checks, equivalence and sign-off's early look, and the derivative's, ECO's and
+# revisions' lock, design and bench checks. Output is grouped by job (-O).
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_JOBS ?= 5
+CI_JOBS ?= 6
 CI_SIDE_THREADS ?= 2
 ci:
 	mkdir -p $(BUILD)
@@ -391,16 +413,18 @@ ci:
 	python3 -m model.cases > $(BUILD)/cases.log
 	git diff --exit-code --stat tests/cases
 	$(MAKE) -j1 ci-designs
-	$(MAKE) -j $(CI_JOBS) -Orecurse ci-function ci-release ci-derivative ci-eco ci-revision
+	$(MAKE) -j $(CI_JOBS) -Orecurse ci-function ci-release ci-derivative ci-eco ci-revision ci-revision-b1
 
 ci-designs:
 	python3 scripts/derive_design.py medll6 6
 	python3 scripts/derive_design.py --eco medll6_eco1 medll6 build/medll6_eco1/src
 	python3 scripts/derive_design.py --eco medll6b medll6 build/medll6b/src
+	python3 scripts/derive_design.py --eco medll6b1 medll6 build/medll6b1/src --run "+test=bist" "+test=bist +bridge_run=4"
 	git diff --exit-code --stat designs
 	@test -z "$$(git status --porcelain designs)" || { git status --porcelain designs; exit 1; }
 	$(MAKE) -j1 CHIP=medll6_eco1 patched-sources
 	$(MAKE) -j1 CHIP=medll6b patched-sources
+	$(MAKE) -j1 CHIP=medll6b1 patched-sources
 
 ci-function:
 	signoff run signoff/medll.toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff-function
@@ -425,6 +449,13 @@ ci-eco:
 
 ci-revision:
 	signoff run signoff/medll6b.toml --only lock,design,bench -j $(CI_SIDE_THREADS) --out $(BUILD)/signoff-function-revision
+
+# Revision B1 in CI: its lock, design and bench checks on its patched copy, and the
+# bench's bridged runs on revision B's sources, which must fail there
+ci-revision-b1:
+	signoff run signoff/medll6b1.toml --only lock,design,bench -j $(CI_SIDE_THREADS) --out $(BUILD)/signoff-function-revision-b1
+	$(MAKE) -j1 CHIP=medll6b1 bridge-revision-b
+	git diff --exit-code --stat runs/medll6b1_bridge_revision_b.txt
 
 clean:
 	rm -rf $(RESULTS)

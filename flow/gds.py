@@ -63,6 +63,28 @@ ring = layout.add_pcell_variant(library, generator.id(), {
 top.insert(pya.CellInstArray(ring, pya.Trans(die.left, die.bottom))).flatten()
 layout.cleanup()
 
+# A metal-only change keeps the fill of its base's GDS on every layer that it leaves
+# alone (-rd fill_from=BASE.gds -rd fill_layers=8,10,30), and fills only the layers
+# that it changes. New vias must not move the base layers' fill through the cells'
+# keep-out, so nothing is recomputed there.
+fill_numbers = [1, 5, 8, 10, 30, 50, 67, 126, 134]
+fill_from = globals().get("fill_from")
+if fill_from:
+    generated = {int(number) for number in globals().get("fill_layers", "").split(",") if number}
+    if not generated or not generated <= set(fill_numbers):
+        raise SystemExit(f"gds: fill_layers must name fill layers among {fill_numbers}")
+    base = pya.Layout()
+    base.read(fill_from)
+    for number in fill_numbers:
+        if number not in generated:
+            shapes = base.top_cell().shapes(base.layer(number, 22))
+            if shapes.is_empty():
+                raise SystemExit(f"gds: {fill_from} has no fill on {number}/22")
+            top.shapes(layer(number, 22)).insert(shapes)
+            print(f"gds: {shapes.size()} fill shapes on {number}/22 kept from {fill_from}")
+else:
+    generated = set(fill_numbers)
+
 # Fill goes inside the seal ring, in tiles. Device layers keep 1.5 um clear of every
 # cell, whose own layers are never covered; metals keep their spacing to every wire.
 seal = region(39, 0)
@@ -158,34 +180,37 @@ def fill(area, number, width, height, space, name):
 
 # Activ first, in large tiles
 # The seal ring draws Activ and GatPoly of its own, outside every cell.
-devices_clear = near_free(1).sized(round(1.0 * um)) + near_free(5).sized(round(1.1 * um)) + near_free(6).sized(round(1.1 * um))
-activ_area = free_area(cells_clear + devices_clear + region(1, 23))
-fill(activ_area, 1, 4.6, 4.8, 1.6, "ACTIV_FILL")
-activ_fill = region(1, 22)
+if len({1, 5} & generated) == 1:
+    raise SystemExit("gds: Activ and GatPoly fill are laid together, so fill_layers names both or neither")
+if {1, 5} <= generated:
+    devices_clear = near_free(1).sized(round(1.0 * um)) + near_free(5).sized(round(1.1 * um)) + near_free(6).sized(round(1.1 * um))
+    activ_area = free_area(cells_clear + devices_clear + region(1, 23))
+    fill(activ_area, 1, 4.6, 4.8, 1.6, "ACTIV_FILL")
+    activ_fill = region(1, 22)
 
-# GatPoly where its own rules allow: 1.1 um from the device layers, wells and TRANS
-poly_keepout = cells_clear + region(5, 23)
-for number, datatype in [(1, 0), (5, 0), (6, 0), (7, 21), (14, 0), (26, 0), (28, 0), (31, 0), (32, 0)]:
-    poly_keepout += near_free(number, datatype).sized(round(1.1 * um))
-poly_legal = free_area(poly_keepout)
+    # GatPoly where its own rules allow: 1.1 um from the device layers, wells and TRANS
+    poly_keepout = cells_clear + region(5, 23)
+    for number, datatype in [(1, 0), (5, 0), (6, 0), (7, 21), (14, 0), (26, 0), (28, 0), (31, 0), (32, 0)]:
+        poly_keepout += near_free(number, datatype).sized(round(1.1 * um))
+    poly_legal = free_area(poly_keepout)
 
-# Each Activ tile gets a GatPoly cap 0.185 um larger all round, on the same grid, as the
-# kit's own fill lays poly over Activ fill (end cap 0.18 um). The caps keep 1.23 um
-# apart and stay under the 5 um maximum width. The cells alone leave the global GatPoly
-# density under its 15% minimum, and the bars below add little.
-cap = layout.create_cell("GATPOLY_CAP")
-cap.shapes(layer(5, 22)).insert(pya.Box(0, 0, round(4.97 * um), round(5.17 * um)))
-holder = layout.create_cell("GATPOLY_CAP_HOLDER")
-holder.fill_region(poly_legal, cap.cell_index(), pya.Box(0, 0, round(4.97 * um), round(5.17 * um)),
-                   pya.Vector(round(6.2 * um), 0), pya.Vector(0, round(6.4 * um)), pya.Point(-round(0.185 * um), -round(0.185 * um)))
-holder.flatten(True)
-print(f"gds: {holder.shapes(layer(5, 22)).size()} GatPoly caps on 5/22")
-top.shapes(layer(5, 22)).insert(holder.shapes(layer(5, 22)))
-layout.delete_cell(holder.cell_index())
+    # Each Activ tile gets a GatPoly cap 0.185 um larger all round, on the same grid, as the
+    # kit's own fill lays poly over Activ fill (end cap 0.18 um). The caps keep 1.23 um
+    # apart and stay under the 5 um maximum width. The cells alone leave the global GatPoly
+    # density under its 15% minimum, and the bars below add little.
+    cap = layout.create_cell("GATPOLY_CAP")
+    cap.shapes(layer(5, 22)).insert(pya.Box(0, 0, round(4.97 * um), round(5.17 * um)))
+    holder = layout.create_cell("GATPOLY_CAP_HOLDER")
+    holder.fill_region(poly_legal, cap.cell_index(), pya.Box(0, 0, round(4.97 * um), round(5.17 * um)),
+                       pya.Vector(round(6.2 * um), 0), pya.Vector(0, round(6.4 * um)), pya.Point(-round(0.185 * um), -round(0.185 * um)))
+    holder.flatten(True)
+    print(f"gds: {holder.shapes(layer(5, 22)).size()} GatPoly caps on 5/22")
+    top.shapes(layer(5, 22)).insert(holder.shapes(layer(5, 22)))
+    layout.delete_cell(holder.cell_index())
 
-# then plain GatPoly bars clear of the Activ tiles that got no cap
-poly_area = free_area(poly_keepout + activ_fill.sized(round(1.1 * um)) + region(5, 22).sized(round(1.1 * um)))
-fill(poly_area, 5, 5.0, 1.4, 1.1, "GATPOLY_FILL")
+    # then plain GatPoly bars clear of the Activ tiles that got no cap
+    poly_area = free_area(poly_keepout + activ_fill.sized(round(1.1 * um)) + region(5, 22).sized(round(1.1 * um)))
+    fill(poly_area, 5, 5.0, 1.4, 1.1, "GATPOLY_FILL")
 
 
 # Density of Metal1 to Metal5 with fill in the deck's 800 um windows, which step by
@@ -254,6 +279,8 @@ def window_densities(numbers):
 # Metal1 to Metal5: bars along the layer's direction, then 1 um squares between the
 # wires of the core, where the bars find no room and the 800 um windows need 25%.
 for number, width, height in [(8, 2.0, 5.0), (10, 5.0, 2.0), (30, 2.0, 5.0), (50, 5.0, 2.0), (67, 2.0, 5.0)]:
+    if number not in generated:
+        continue
     area = free_metal(number, round(0.42 * um))
     fill(area, number, width, height, 1.2, f"METAL{number}_FILL")
     fill(clear_of(area, number, round(0.6 * um)), number, 1.0, 1.0, 0.6, f"METAL{number}_SMALL_FILL")
@@ -264,8 +291,9 @@ for number, width, height in [(8, 2.0, 5.0), (10, 5.0, 2.0), (30, 2.0, 5.0), (50
 # on the grid. Arrays of two polygons that meet at a corner can come closer than the
 # spacing, so one shape of each such pair is dropped.
 target = 0.28
-densities = window_densities([8, 10, 30, 50, 67])
-bars = {8: (2.0, 5.0), 10: (5.0, 2.0), 30: (2.0, 5.0), 50: (5.0, 2.0), 67: (2.0, 5.0)}
+bars = {number: size for number, size in {8: (2.0, 5.0), 10: (5.0, 2.0), 30: (2.0, 5.0), 50: (5.0, 2.0),
+                                           67: (2.0, 5.0)}.items() if number in generated}
+densities = window_densities(sorted(bars))
 short = {}
 for number in bars:
     zone = pya.Region()
@@ -306,11 +334,13 @@ if short:
 
 # the two top metals
 for number, width, height in [(126, 10.0, 5.0), (134, 5.0, 10.0)]:
+    if number not in generated:
+        continue
     keepout = region(number, 0).sized(round(4.9 * um)) + region(number, 23) + region(number, 24) + region(160, 0)
     fill(free_area(keepout), number, width, height, 3.05, f"METAL{number}_FILL")
 
 # every fill shape on the 5 nm grid
-for number in [1, 5, 8, 10, 30, 50, 67, 126, 134]:
+for number in fill_numbers:
     off = [shape.bbox() for shape in top.shapes(layer(number, 22)).each()
            if any(value % 5 for value in (shape.bbox().left, shape.bbox().bottom, shape.bbox().right, shape.bbox().top))]
     if off:

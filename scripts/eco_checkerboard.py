@@ -167,9 +167,7 @@ def controller(netlist, patch, rng):
     last_n = roots[0]
     if not true_nets:
         raise PatchError("no net carries the last element's end")
-    last_net = true_nets[0]
-    patch.notes.append(f"controller: last element done is {last_net} (and {', '.join(true_nets[1:])}), "
-                       f"its complement {last_n}")
+    patch.notes.append(f"controller: last element done is {', '.join(true_nets)}, its complement {last_n}")
 
     # background flop: set by the first pass's last element, cleared when busy falls
     busy = q("status_busy")
@@ -177,24 +175,22 @@ def controller(netlist, patch, rng):
                Q="eco_background", **{"@chain": CONTROLLER, "@register": CONTROLLER + "background",
                                       "@clock": netlist.pins[regs["status_busy"]]["CLK"],
                                       "@reset": netlist.pins[regs["status_busy"]]["RESET_B"]})
+    # The inverters of the last element's end keep their loads (at most eight each) and
+    # are turned round onto "last element done in the checkerboard pass", so the solid
+    # pass's end takes the sequencer's next-element branch (state ELEMENT_START). A new
+    # inverter gives the end itself to the new cells.
+    patch.cell("last_element", "inv", "last element done, for the new cells", A=last_n, Y="eco_last_element")
     patch.cell("background_next_n", "o21ai", "background set or held while busy",
-               A1="eco_background", A2=last_net, B1=busy, Y="eco_background_d_n")
+               A1="eco_background", A2="eco_last_element", B1=busy, Y="eco_background_d_n")
     patch.cell("background_next", "inv", "background next state",
                A="eco_background_d_n", Y="eco_background_d")
-
-    # The last element's end counts only in the checkerboard pass; in the solid pass the
-    # sequencer takes the next-element branch, so state goes to ELEMENT_START.
     patch.cell("last_checkerboard_n", "nand2", "last element done in the checkerboard pass, inverted",
-               A=true_nets[0], B="eco_background", Y="eco_last_checkerboard_n")
-    # the second inverter of the last element's end is turned round to drive its every load
-    if len(true_nets) < 2 or not netlist.cell_of(true_nets[1]).startswith("sg13g2_inv"):
-        raise PatchError("the last element's end has no second inverter to reuse")
-    last_checkerboard = true_nets[1]
-    patch.move(netlist.driver[last_checkerboard][0], "A", "eco_last_checkerboard_n")
-    for net in true_nets[:1] + true_nets[2:]:
-        for instance, pin in netlist.loads.get(net, []):
-            patch.move(instance, pin, last_checkerboard)
+               A="eco_last_element", B="eco_background", Y="eco_last_checkerboard_n")
     inverters = {netlist.driver[net][0] for net in true_nets}
+    if not all(netlist.cells[i].startswith("sg13g2_inv") for i in inverters):
+        raise PatchError("the last element's end is not driven by inverters of its complement alone")
+    for inverter in sorted(inverters):
+        patch.move(inverter, "A", "eco_last_checkerboard_n")
     for instance, pin in netlist.loads.get(last_n, []):
         if instance not in inverters:
             patch.move(instance, pin, "eco_last_checkerboard_n")
@@ -297,7 +293,7 @@ def equal_nets(netlist, cone, data, check, rng):
     return found
 
 
-def collar(netlist, patch, name, background, layers, rng):
+def collar(netlist, patch, name, background, layers, rng, keep=(), forced=None):
     prefix = f"u_core.u_bist_collar_{name}."
     memory = COLLARS[name]
     width = WIDTH.get(name, 32)
@@ -364,9 +360,18 @@ def collar(netlist, patch, name, background, layers, rng):
     if sorted(seen) != list(range(width)) or any(len(v) != 1 for v in seen.values()):
         raise PatchError(f"{name}: the nodes do not split the {width} bits")
 
-    # parity of each node: the one that moves the fewest nets that reach Metal4
+    # Parity of each node: the split that moves the fewest and closest bits, then the
+    # fewest pins on a bit's buffered copies (a copy's short wiring may be its driver's
+    # only way out), then the fewest nets that reach Metal4.
+    forced = forced or {}
     nodes = sorted(own_bits, key=lambda node: min(own_bits[node]))
     high = lambda bit: layers(f"u_core.u_{memory}.read_data[{bit}]") >= 4
+    primary = {bit: f"u_core.u_{memory}.read_data[{bit}]" for bit in range(width)}
+    on_copy = defaultdict(int)
+    for node in nodes:
+        for _, _, net in data_pins[node]:
+            if net != primary[data[net][0]]:
+                on_copy[data[net][0]] += 1
     best = None
     for choice in range(1 << len(nodes)):
         odd_nodes = [node for i, node in enumerate(nodes) if (choice >> i) & 1]
@@ -374,16 +379,19 @@ def collar(netlist, patch, name, background, layers, rng):
             continue
         wrong_odd = sorted(b for n in odd_nodes for b in own_bits[n] if b % 2 == 0)
         wrong_even = sorted(b for n in nodes if n not in odd_nodes for b in own_bits[n] if b % 2 == 1)
-        if len(wrong_odd) != len(wrong_even):
+        if len(wrong_odd) != len(wrong_even) or set(keep) & set(wrong_odd + wrong_even):
             continue
         # pair each even bit in an odd node with the nearest odd bit in an even node
         pairs = []
         free = list(wrong_even)
-        for bit in wrong_odd:
-            partner = min(free, key=lambda other: abs(other - bit))
+        if any(a not in wrong_odd or b not in free for a, b in forced.items()):
+            continue
+        for bit in sorted(wrong_odd, key=lambda bit: bit not in forced):
+            partner = forced[bit] if bit in forced else min(free, key=lambda other: abs(other - bit))
             free.remove(partner)
             pairs.append((bit, partner))
-        cost = (len(wrong_odd), sum(abs(a - b) for a, b in pairs), sum(high(b) for b in wrong_odd + wrong_even))
+        cost = (len(wrong_odd), sum(abs(a - b) for a, b in pairs), sum(on_copy[b] for b in wrong_odd + wrong_even),
+                sum(high(b) for b in wrong_odd + wrong_even))
         if best is None or cost < best[0]:
             best = (cost, odd_nodes, pairs)
     if best is None:
@@ -409,26 +417,34 @@ def collar(netlist, patch, name, background, layers, rng):
             patch.move(instance, pin, f"eco_{name}_expected_odd_n" if check[net] else f"eco_{name}_expected_odd")
 
     # exchange bits between nodes, each pin onto the other bit's net of the same polarity
-    copies = defaultdict(dict)
-    for net, (bit, polarity) in data.items():
-        copies[bit].setdefault(polarity, net)
-    for net, (bit, polarity) in data.items():
-        if polarity == 0 and not netlist.cell_of(net).startswith(PASS_CELLS):
-            copies[bit][0] = net
+    # The compare's pins of two exchanged bits swap nets one for one: the pins on each net
+    # of bit a that the compare reads go to the net of bit b in the same place in b's
+    # list (ordered by polarity and count of pins), and the other way round. Each net then
+    # keeps about as many gates as it had, which holds its antenna ratio, and a buffered
+    # copy's new pins sit among the compare's cells as its old ones did.
+    compare_nets = defaultdict(lambda: defaultdict(int))
+    for node in nodes:
+        for _, _, net in data_pins[node]:
+            compare_nets[data[net][0]][net] += 1
+    slots = {bit: sorted(nets, key=lambda net: (data[net][1], -nets[net], net)) for bit, nets in compare_nets.items()}
     swap = {}
     for a, b in pairs:
-        swap[a], swap[b] = b, a
+        for first, second in ((a, b), (b, a)):
+            same = lambda net, polarity: data[net][1] == polarity
+            for net in slots[first]:
+                polarity = data[net][1]
+                choices = [other for other in slots[second] if same(other, polarity)]
+                if not choices:
+                    choices = [m for m, p in family(netlist, primary[second]).items() if p == polarity]
+                if not choices:
+                    choices = [patch.cell(f"{name}_data_{second}_n", "inv", f"{name} read data bit {second} inverted",
+                                          A=primary[second], Y=f"eco_{name}_data_{second}_n")]
+                ours = [own for own in slots[first] if same(own, polarity)]
+                swap[net] = choices[min(ours.index(net), len(choices) - 1)]
     for node in nodes:
         for instance, pin, net in data_pins[node]:
-            bit, polarity = data[net]
-            if bit not in swap:
-                continue
-            other = swap[bit]
-            if polarity not in copies[other]:
-                inverted = patch.cell(f"{name}_data_{other}_n", "inv", f"{name} read data bit {other} inverted",
-                                      A=copies[other][0], Y=f"eco_{name}_data_{other}_n")
-                copies[other][1] = inverted
-            patch.move(instance, pin, copies[other][polarity])
+            if net in swap:
+                patch.move(instance, pin, swap[net])
 
     # odd write data: the delayed write value, inverted under the checkerboard, on new buffers
     write_value = netlist.pins[regs["write_value"]]["Q"]
@@ -452,10 +468,14 @@ def collar(netlist, patch, name, background, layers, rng):
         if len(nexts) != 1 or pins_here:
             break
         tap_net = netlist.pins[nexts[0][0]][netlist.liberty.outputs(netlist.cells[nexts[0][0]])[0]]
+    # A buffer beside the tap keeps the new cells' wire off the even bits' net, whose
+    # slew into the data pins would otherwise grow.
+    copy = patch.cell(f"{name}_write_value_copy", "buf", f"{name} delayed write value for the odd bits",
+                      A=tap_net, X=f"eco_{name}_write_value")
     tap_n = patch.cell(f"{name}_write_value_n", "inv", f"{name} delayed write value inverted",
-                       A=tap_net, Y=f"eco_{name}_write_value_n")
+                       A=copy, Y=f"eco_{name}_write_value_n")
     patch.cell(f"{name}_write_odd", "mux2", f"{name} write data of the odd bits",
-               A0=tap_net, A1=tap_n, S=background, X=f"eco_{name}_write_odd")
+               A0=copy, A1=tap_n, S=background, X=f"eco_{name}_write_odd")
     odd = [bit for bit in range(width) if bit % 2]
     groups = [odd[i:i + 8] for i in range(0, len(odd), 8)]
     for index, group in enumerate(groups):
@@ -528,6 +548,10 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--netlist-out", help="the base netlist with the patch, for sign-off's equiv")
     parser.add_argument("--names", help="spare use list, whose spares name the new cells in --netlist-out")
+    parser.add_argument("--keep", action="append", default=[], metavar="COLLAR:BIT",
+                        help="a read data bit whose compare pins must stay where they are")
+    parser.add_argument("--pair", action="append", default=[], metavar="COLLAR:EVEN:ODD",
+                        help="two read data bits that must exchange their compare pins")
     args = parser.parse_args()
     rng = random.Random(args.seed)
     liberty = E.Liberty()
@@ -568,9 +592,17 @@ def main():
         for branch in ("north_west", "north_east"):
             patch.cell(f"background_{branch}", "buf", f"background to the {branch.replace('_', '-')} collars",
                        A="eco_background_trunk", X=f"eco_background_{branch}")
+        keep = defaultdict(list)
+        for item in args.keep:
+            collar_name, bit = item.split(":")
+            keep[collar_name].append(int(bit))
+        forced = defaultdict(dict)
+        for item in args.pair:
+            collar_name, even, odd = item.split(":")
+            forced[collar_name][int(even)] = int(odd)
         for branch, names in branches.items():
             for name in names:
-                collar(base, patch, name, f"eco_background_{branch}", layers, rng)
+                collar(base, patch, name, f"eco_background_{branch}", layers, rng, keep[name], forced[name])
         patched = patch.apply(base)
         differences = verify(base, patched, reference, rng)
     except PatchError as error:

@@ -7,8 +7,9 @@
 A cell goes to the nearest free spare of its kind from the centre of the pins it
 drives and the drivers it reads, once the new cells among those have places. A
 spare flop takes the clock, reset and scan enable of the nearest flop of its
-group and follows that flop on its scan chain. The edit list holds every
-connection that changes, for the metal-only routing stage.
+group whose clock leaf has room for one more sink, and follows that flop on its
+scan chain. The edit list holds every connection that changes, for the
+metal-only routing stage.
 """
 import argparse
 import re
@@ -191,8 +192,9 @@ def main():
         if kind == "flop":
             prefix = pins["@chain"]
             x, y = where[name]
+            # a leaf with room for one more sink under the Liberty's fanout limit of 8
             candidates = [n for n, c in netlist.cells.items() if n.startswith(prefix) and c.startswith("sg13g2_sdf")
-                          and n in places]
+                          and n in places and len(netlist.loads.get(netlist.pins[n]["CLK"], [])) < 8]
             previous = min(candidates, key=lambda n: (abs(places[n][1] - x) + abs(places[n][2] - y), n))
             link = netlist.pins[previous]["Q"]
             following = [i for i, p in netlist.loads.get(link, []) if p == "SCD"]
