@@ -53,10 +53,12 @@ $(RESULTS)/synth.v: $(RESULTS)/synth.stamp
 synth: $(RESULTS)/synth.v
 
 # The logical patch, simulated against the patched synthesis before it is written, and
-# once against revision B's own synthesis, which must fail. Bit 23 of the output
-# memory's compare stays: its buffered copy (net12285) leaves its driver only by Metal1
-# across the compare pin that would move, under other nets' Metal2.
-PATCH_KEEP := --keep out:23
+# once against revision B's own synthesis, which must fail. Two choices of the output
+# memory's compare come from routing: bit 23 stays, since its buffered copy (net12285)
+# leaves its driver only by Metal1 across the compare pin that would move, under other
+# nets' Metal2, and bit 16 takes bit 31's pins, since bit 25's found no room beside
+# net12288.
+PATCH_KEEP := --keep out:23 --pair out:16:31
 $(RESULTS)/9_1_patch.stamp: $(ECO_BASE_RESULTS)/final.v $(ECO_BASE_RESULTS)/final.def $(RESULTS)/patched/synth.v \
     scripts/eco_checkerboard.py scripts/eco_netlist.py FORCE | $(RESULTS)
 	$(call stamp)
