@@ -293,7 +293,7 @@ def equal_nets(netlist, cone, data, check, rng):
     return found
 
 
-def collar(netlist, patch, name, background, layers, rng, keep=(), forced=None):
+def collar(netlist, patch, name, background, layers, rng, keep=()):
     prefix = f"u_core.u_bist_collar_{name}."
     memory = COLLARS[name]
     width = WIDTH.get(name, 32)
@@ -363,7 +363,6 @@ def collar(netlist, patch, name, background, layers, rng, keep=(), forced=None):
     # Parity of each node: the split that moves the fewest and closest bits, then the
     # fewest pins on a bit's buffered copies (a copy's short wiring may be its driver's
     # only way out), then the fewest nets that reach Metal4.
-    forced = forced or {}
     nodes = sorted(own_bits, key=lambda node: min(own_bits[node]))
     high = lambda bit: layers(f"u_core.u_{memory}.read_data[{bit}]") >= 4
     primary = {bit: f"u_core.u_{memory}.read_data[{bit}]" for bit in range(width)}
@@ -384,10 +383,8 @@ def collar(netlist, patch, name, background, layers, rng, keep=(), forced=None):
         # pair each even bit in an odd node with the nearest odd bit in an even node
         pairs = []
         free = list(wrong_even)
-        if any(a not in wrong_odd or b not in free for a, b in forced.items()):
-            continue
-        for bit in sorted(wrong_odd, key=lambda bit: bit not in forced):
-            partner = forced[bit] if bit in forced else min(free, key=lambda other: abs(other - bit))
+        for bit in wrong_odd:
+            partner = min(free, key=lambda other: abs(other - bit))
             free.remove(partner)
             pairs.append((bit, partner))
         cost = (len(wrong_odd), sum(abs(a - b) for a, b in pairs), sum(on_copy[b] for b in wrong_odd + wrong_even),
@@ -550,8 +547,6 @@ def main():
     parser.add_argument("--names", help="spare use list, whose spares name the new cells in --netlist-out")
     parser.add_argument("--keep", action="append", default=[], metavar="COLLAR:BIT",
                         help="a read data bit whose compare pins must stay where they are")
-    parser.add_argument("--pair", action="append", default=[], metavar="COLLAR:EVEN:ODD",
-                        help="two read data bits that must exchange their compare pins")
     args = parser.parse_args()
     rng = random.Random(args.seed)
     liberty = E.Liberty()
@@ -596,13 +591,9 @@ def main():
         for item in args.keep:
             collar_name, bit = item.split(":")
             keep[collar_name].append(int(bit))
-        forced = defaultdict(dict)
-        for item in args.pair:
-            collar_name, even, odd = item.split(":")
-            forced[collar_name][int(even)] = int(odd)
         for branch, names in branches.items():
             for name in names:
-                collar(base, patch, name, f"eco_background_{branch}", layers, rng, keep[name], forced[name])
+                collar(base, patch, name, f"eco_background_{branch}", layers, rng, keep[name])
         patched = patch.apply(base)
         differences = verify(base, patched, reference, rng)
     except PatchError as error:

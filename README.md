@@ -32,6 +32,43 @@ and the outbound FIFO in the east (`make routed-picture CHIP=medll6b`).
 release 1.1's layout, which release 1.2 keeps, and `doc/images/routed.png`
 release 1.0's.
 
+## Revision B1 (release 1.4, not released)
+
+Revision B1 (`medll6b1`) gives the memory BIST a second, checkerboard
+background, as a metal-only change of revision B's routed chip from its
+spare cells. With the solid background alone a bridge between two
+neighbouring bits of a word is never sensitized; on revision B's sources the
+bench's BIST test with a bridge between bits 16 and 17 in one memory of
+each kind reads four passes and fails
+(`runs/medll6b1_bridge_revision_b.txt`, `make CHIP=medll6b1
+bridge-revision-b`). On B1 each bridge reads as its memory and word. A run
+applies the six March C- elements twice and takes 20,540 core cycles; the
+IDCODE's version is 3 (0x34D16001). The plan is `doc/plan.rst`, "Revision
+B1: checkerboard background in the memory BIST", and the record
+`runs/medll6b1.rst`.
+
+Release 1.4 is **not signed off**. What stands at commit `LANDING_COMMIT`:
+
+- the RTL and bench patches, the SRAM models that plant the bridges, the
+  three faults, and sign-off's lock, design, bench and faults checks of
+  `signoff/medll6b1.toml`, which pass on the patched copy (12 runs, bench
+  figures unchanged);
+- the patch on revision B's routed netlist (`make CHIP=medll6b1
+  eco-patch`), 73 spare cells and 474 moved pins, simulated register by
+  register against a synthesis of the patched copy, and sign-off's `equiv`,
+  which passed on an earlier trial layout;
+- the metal-only routing stage (`make CHIP=medll6b1 route`), which holds
+  every other net and Via3 and above. Its best trial layout has no DRC
+  marker and ROUTE_STATE (`runs/medll6b1.rst`, "Routing attempts").
+
+Open for release 1.4: the antenna nets of the routing, the frozen check's
+clock tree exception for the spare flop, the electrical items of the trial
+(one slew into an SRAM's BIST data pin), then the clean rebuild with its
+whole sign-off run, every own check on that layout, the views, the hand-off
+reports with both Liberty copies, the release run and the rebuild of
+releases 1.0 to 1.3 at the release commit. Releases 1.0 to 1.3 below are
+unchanged.
+
 ## Release 1.3
 
 This is release 1.3. All four builds are **signed off**: for each, the
@@ -225,8 +262,9 @@ layout, and `runs/runs.rst` lists every run that decided something.
 ## Closed and open
 
 Closed: the specification (`doc/plan.rst`, with the sections on the
-derivative, on functional ECO 1 and on revision B, and `doc/interface.rst`),
-the review table (`doc/design_review.rst`, cases 1 to 79), the integration
+derivative, on functional ECO 1, on revision B and on revision B1, and
+`doc/interface.rst`), the review table (`doc/design_review.rst`, cases 1
+to 96), the integration
 notes (`doc/integration.rst`), the reference models, the frozen RTL, the
 top-level testbench with twelve runs at four and six channels, the
 constraints of the three modes, the flow from synthesis to a filled GDS
@@ -238,7 +276,9 @@ builds, and the own checks. `constraints/board.tcl` no longer sources the
 sign-off command's SDC helper, and releases 1.0 to 1.2 were rebuilt to
 their checksums. `signoff/pending` is empty.
 
-Open: nothing of the specification or of revision B's targets.
+Open: nothing of the specification or of revision B's targets for
+releases 1.0 to 1.3. Revision B1 (release 1.4) is open as its section above
+says.
 
 Known weaknesses, which no check fails on:
 - the ECO's synthesized netlist, which sign-off's equiv proves the routed
@@ -327,8 +367,9 @@ The test command, which CI runs, is
 
 It runs the models' unit tests, checks the committed bench cases against
 their generator, and checks the generated design files of the derivative,
-release 1.2 and revision B against their generator, applying the patches
-of releases 1.2 and 1.3 to copies. Then five jobs run side by side:
+release 1.2 and revisions B and B1 against their generator, applying the
+patches of releases 1.2, 1.3 and 1.4 to copies. Then six jobs run side by
+side:
 sign-off's lock, design, bench, coverage and mutants checks of release
 1.0; release 1.0's flow through placement with its checks (unconstrained
 endpoints, unmatched constraints, legal macros, connected supplies), the
@@ -336,9 +377,10 @@ proof that the globally placed netlist equals the RTL, the floorplan, unit
 and scan rule check, sign-off's early run on the placed design, the own
 BIST, four-state and scan shift simulations with their bad inputs, and the
 reference lane assertion with its bad input; the derivative's lock, design
-and bench checks and sign-off's early run on its synthesized netlist; and
+and bench checks and sign-off's early run on its synthesized netlist;
 the lock, design and bench checks of releases 1.2 and 1.3 on their patched
-copies. It passed with eight threads and an empty `HOME` in clean clones
+copies; and revision B1's lock, design and bench checks with the bridge run
+on revision B, which must fail there and leave its record unchanged. It passed with eight threads and an empty `HOME` in clean clones
 of commit `2d45da3` in 13 minutes with nothing else running, and of
 `2afa387` in 15 minutes with one layout build of eight threads beside it.
 Before the jobs ran side by side it took 16 minutes alone at `d1e8eaa`,
