@@ -456,7 +456,9 @@ def collar(netlist, patch, name, background, layers, rng, keep=()):
         raise PatchError(f"{name}: the write value reaches {len(din)} of {width} data pins")
     if any(polarity for _, polarity in din.values()):
         raise PatchError(f"{name}: a data pin takes the inverted write value")
-    # the first copy that every data pin is behind, past the hold delay cells
+    # The tap is the last copy, past the hold delay cells, before the first net that
+    # drives data pins or branches, so that the new cells load no net of the data pins
+    # (whose slew into the SRAM would grow).
     tap_net = write_value
     while True:
         nexts = [(i, p) for i, p in netlist.loads.get(tap_net, []) if netlist.cells[i].startswith(PASS_CELLS)
@@ -464,7 +466,10 @@ def collar(netlist, patch, name, background, layers, rng, keep=()):
         pins_here = [1 for i, p in netlist.loads.get(tap_net, []) if p.startswith("A_BIST_DIN")]
         if len(nexts) != 1 or pins_here:
             break
-        tap_net = netlist.pins[nexts[0][0]][netlist.liberty.outputs(netlist.cells[nexts[0][0]])[0]]
+        following = netlist.pins[nexts[0][0]][netlist.liberty.outputs(netlist.cells[nexts[0][0]])[0]]
+        if any(p.startswith("A_BIST_DIN") for _, p in netlist.loads.get(following, [])):
+            break
+        tap_net = following
     # A buffer beside the tap keeps the new cells' wire off the even bits' net, whose
     # slew into the data pins would otherwise grow.
     copy = patch.cell(f"{name}_write_value_copy", "buf", f"{name} delayed write value for the odd bits",

@@ -244,6 +244,8 @@ fails = "bench:run/test=bist,bridge_run=4"
 start = "$build/medll6b/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["spare_r03c03_sdfrbpq_1_0"]
+reason = "the spare scan flop that holds the BIST's background takes its clock from the nearest controller leaf with room, so it is a new sink of that leaf; no tree cell or place changes"
 
 [[goal]]
 figure = "cells_added"
