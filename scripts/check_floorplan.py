@@ -282,9 +282,11 @@ def main():
     above = design["routed_layers"] - SIGNAL_LAYERS
     if above:
         failures.append(f"routing: signal wires on {', '.join(sorted(above))}")
+    # The metal-only ECO's stage routes its changed nets on Metal1 to Metal3 on purpose,
+    # so that Via3 and above stay as its base part's; it is judged by its own check.
     settings = []
     for script in sorted(os.listdir(args.flow)):
-        if script.endswith(".tcl"):
+        if script.endswith(".tcl") and script != "eco_metal.tcl":
             with open(os.path.join(args.flow, script)) as text:
                 settings += re.findall(r"set_routing_layers\s+(.*)", text.read())
     if not settings:
