@@ -66,7 +66,8 @@ module bridge_sram #(
         if (path.substr(i, i + part.len() - 1) == part) chosen = 1'b1;
     end
   end
-  always @(posedge A_BIST_EN) runs = runs + 1;
+  // A random start can raise the pin at time 0, before any run.
+  always @(posedge A_BIST_EN) if ($time > 0) runs = runs + 1;
 
   wire bridged = scheduled && chosen && (only_kind < 0 ? runs == first_run + KIND
                                                       : only_kind == KIND && runs == first_run);
