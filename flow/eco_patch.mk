@@ -53,12 +53,14 @@ $(RESULTS)/synth.v: $(RESULTS)/synth.stamp
 synth: $(RESULTS)/synth.v
 
 # The logical patch, simulated against the patched synthesis before it is written, and
-# once against revision B's own synthesis, which must fail. Two bits of the output
-# memory's compare stay, from trial routes: bit 23, whose buffered copy (net12285)
-# leaves its driver only by Metal1 across the compare pin that would move, under other
-# nets' Metal2, and bit 25, whose pins sit among revision B's buffered copies of bits 23
-# to 26 where no moved net found room beside net12288.
-PATCH_KEEP := --keep out:23 --keep out:25
+# once against revision B's own synthesis, which must fail. Three compare bits stay,
+# from trial routes: the output memory's bit 23, whose buffered copy (net12285) leaves
+# its driver only by Metal1 across the compare pin that would move, under other nets'
+# Metal2; its bit 25, whose pins sit among revision B's buffered copies of bits 23 to 26
+# where no moved net found room beside net12288; and the reference memory 2's bit 17,
+# whose net kept a Metal4 branch over its own compare pins and broke the antenna rule
+# when they left.
+PATCH_KEEP := --keep out:23 --keep out:25 --keep ref2:17
 $(RESULTS)/9_1_patch.stamp: $(ECO_BASE_RESULTS)/final.v $(ECO_BASE_RESULTS)/final.def $(RESULTS)/patched/synth.v \
     scripts/eco_checkerboard.py scripts/eco_netlist.py FORCE | $(RESULTS)
 	$(call stamp)

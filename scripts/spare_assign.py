@@ -5,7 +5,8 @@
         --edits EDITS --use CSV --chains-out CHAINS_OUT
 
 A cell goes to the nearest free spare of its kind from the centre of the pins it
-drives and the drivers it reads, once the new cells among those have places. A
+drives and the drivers it reads (of the drivers alone where the patch asks for
+it), once the new cells among those have places. A
 spare flop takes the clock, reset and scan enable of the nearest flop of its
 group whose clock leaf has room for one more sink, and follows that flop on its
 scan chain. The edit list holds every connection that changes, for the
@@ -141,6 +142,8 @@ def main():
         points = []
         for pin, net in pins.items():
             if pin.startswith("@") or net == "@low":
+                continue
+            if pin in OUTPUTS and pins.get("@near") == "inputs":
                 continue
             if pin in OUTPUTS:
                 points += [places[i][1:] for i in moved_onto.get(net, [])]
