@@ -403,10 +403,13 @@ def collar(netlist, patch, name, background, layers, rng, keep=()):
     if inverse is None:
         inverse = patch.cell(f"{name}_read_value_n", "inv", f"{name} read value inverted",
                              A=read_value, Y=f"eco_{name}_read_value_n")
-    # placed by its inputs, so that the long wire to the compare's nodes hangs on its
-    # output, which drives many gates, and not on the read value's complement
-    patch.cell(f"{name}_expected_odd", "mux2", f"{name} expected value of the odd bits",
-               A0=read_value, A1=inverse, S=background, X=f"eco_{name}_expected_odd", **{"@near": "inputs"})
+    # The MUX2 and its buffer stand by the MUX2's inputs, so that the long wire to the
+    # compare's nodes hangs on the buffer's output, which drives many gates, and not on the
+    # read value's complement (an antenna) or on the MUX2's weak output (its load limit).
+    patch.cell(f"{name}_expected_mux", "mux2", f"{name} read value XOR background",
+               A0=read_value, A1=inverse, S=background, X=f"eco_{name}_expected_mux", **{"@near": "inputs"})
+    patch.cell(f"{name}_expected_odd", "buf", f"{name} expected value of the odd bits",
+               A=f"eco_{name}_expected_mux", X=f"eco_{name}_expected_odd", **{"@near": "inputs"})
     need_inverse = any(check[net] for node in odd_nodes for _, _, net in check_pins[node])
     if need_inverse:
         patch.cell(f"{name}_expected_odd_n", "inv", f"{name} expected value of the odd bits, inverted",

@@ -262,3 +262,10 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The nets whose pins change: 82 new and 316 of revision B's in the latest patch, and
+# 10% more for neighbours that the routing stage takes off a pin's way and reconnects
+# (one in the trial route of that patch).
+[[goal]]
+figure = "nets_rerouted"
+max = 438
