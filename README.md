@@ -47,27 +47,34 @@ IDCODE's version is 3 (0x34D16001). The plan is `doc/plan.rst`, "Revision
 B1: checkerboard background in the memory BIST", and the record
 `runs/medll6b1.rst`.
 
-Release 1.4 is **not signed off**. What stands at commit `LANDING_COMMIT`:
+Release 1.4 is **not signed off**. What stands at commit `07c2d71`
+(the later commits change documents only):
 
 - the RTL and bench patches, the SRAM models that plant the bridges, the
   three faults, and sign-off's lock, design, bench and faults checks of
   `signoff/medll6b1.toml`, which pass on the patched copy (12 runs, bench
   figures unchanged);
 - the patch on revision B's routed netlist (`make CHIP=medll6b1
-  eco-patch`), 73 spare cells and 474 moved pins, simulated register by
-  register against a synthesis of the patched copy, and sign-off's `equiv`,
-  which passed on an earlier trial layout;
+  eco-patch`), 82 spare cells and 475 moved pins, simulated register by
+  register against a synthesis of the patched copy; sign-off's `equiv` and
+  `rtl` passed on an earlier trial layout;
 - the metal-only routing stage (`make CHIP=medll6b1 route`), which holds
-  every other net and Via3 and above. Its best trial layout has no DRC
-  marker and ROUTE_STATE (`runs/medll6b1.rst`, "Routing attempts").
+  every other net and Via3 and above. On the latest trial layout (attempt
+  12 of `runs/medll6b1.rst`, made by these scripts) the router finds no DRC
+  marker, and sign-off's `frozen`, `electrical` and `slack` pass, while
+  `antenna` fails on one net (ratio 205.8 against 200).
 
-Open for release 1.4: the antenna nets of the routing, the frozen check's
-clock tree exception for the spare flop, the electrical items of the trial
-(one slew into an SRAM's BIST data pin), then the clean rebuild with its
-whole sign-off run, every own check on that layout, the views, the hand-off
-reports with both Liberty copies, the release run and the rebuild of
-releases 1.0 to 1.3 at the release commit. Releases 1.0 to 1.3 below are
-unchanged.
+Open for release 1.4: that antenna net, then the clean rebuild with its
+whole sign-off run, every own check
+on that layout, the views, the hand-off reports with both Liberty copies,
+the spare lists, the release run and the rebuild of releases 1.0 to 1.3 at
+the release commit. Known weaknesses so far: sign-off's bench and gate
+simulations of revision B1 run the project's SRAM models (the kit macros'
+function and a planted bridge) instead of the kit's; the bench bridges bits
+16 and 17 only; the patch keeps the output memory's compare bits 23 and 25
+where the trial routes found no room; and the spare flop is a new sink on
+one clock leaf. Releases 1.0 to 1.3 below are unchanged, and were rebuilt
+by make at `405fdac` to their checksums (`runs/medll6b1.rst`).
 
 ## Release 1.3
 
@@ -380,16 +387,19 @@ reference lane assertion with its bad input; the derivative's lock, design
 and bench checks and sign-off's early run on its synthesized netlist;
 the lock, design and bench checks of releases 1.2 and 1.3 on their patched
 copies; and revision B1's lock, design and bench checks with the bridge run
-on revision B, which must fail there and leave its record unchanged. It passed with eight threads and an empty `HOME` in clean clones
-of commit `2d45da3` in 13 minutes with nothing else running, and of
-`2afa387` in 15 minutes with one layout build of eight threads beside it.
-Before the jobs ran side by side it took 16 minutes alone at `d1e8eaa`,
-when it held neither release 1.2's nor 1.3's checks.
+on revision B, which must fail there and leave its record unchanged. With
+revision B1's checks it passed with an empty `HOME` in a clean clone of
+`9bfaab9` in 18 minutes, beside two sign-off runs of twelve threads in all.
+Without them it passed in clean clones of commit `2d45da3` in 13 minutes
+with nothing else running, and of `2afa387` in 15 minutes with one layout
+build of eight threads beside it. Before the jobs ran side by side it took
+16 minutes alone at `d1e8eaa`, when it held neither release 1.2's nor 1.3's
+checks. No run of the current `make ci` on an idle machine has been timed.
 
 `CHIP` selects the build: `medll` (the default, release 1.0), `medll6`
 (the derivative, release 1.1), `medll6_eco1` (the derivative with
-functional ECO 1, release 1.2) or `medll6b` (revision B, release 1.3), each
-building into `build/CHIP`. `make signoff` builds release 1.0 to GDS,
+functional ECO 1, release 1.2), `medll6b` (revision B, release 1.3) or
+`medll6b1` (revision B1, not released), each building into `build/CHIP`. `make signoff` builds release 1.0 to GDS,
 writes the drop analysis' feed points and the views from that layout, runs
 the whole sign-off and then the own checks (`make own-checks`); `make
 signoff CHIP=medll6`, `CHIP=medll6_eco1` and `CHIP=medll6b` do the same for
@@ -463,17 +473,17 @@ for.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `medll_pkg.sv` holds `NUM_CHANNELS` |
 | `designs/` | the derivative's design description and channel package, and the design descriptions of the ECO and of revision B, generated from `design.json` and `rtl/medll_pkg.sv` by `scripts/derive_design.py` |
-| `eco/` | the functional ECO of release 1.2: its RTL and bench patches and its layout stage |
+| `eco/` | the functional ECO of release 1.2 (its RTL and bench patches and its layout stage) and revision B1 (its RTL, bridge and bench patches) |
 | `revision/` | revision B of release 1.3: its RTL and bench patches (the IDCODE's version) |
 | `tb/` | top-level testbench `medll_tb`; `tb/ref_lanes/` holds the reference lane assertion and its bad-input bench |
 | `model/` | bit-exact Python models, case generator and unit tests |
 | `tests/cases/` | generated bench inputs and bad inputs for own checks |
 | `tests/faults/` | the planted faults that sign-off's faults check applies, and the script that moves a pin of the ECO's netlist |
 | `constraints/` | one SDC per mode and their shared parts |
-| `flow/` | floorplan, SRAM placement, scan swap and stitching, grid, unit regions, spare cells, placement, clock tree, routing, ECO, GDS, views and picture scripts, revision B's wire model and timing session, the make rules of a functional ECO and of patched sources |
-| `scripts/` | own checks and reports: floorplan rules, clock report, hold-cell area, shift-mode hold, shift-mode IR drop, BIST, four-state and scan simulations, spare list, session check, stage timing, wire fit, hand-off timing and exception reports |
-| `signoff/` | sign-off configuration of each build (`medll`, `medll6`, `medll6_eco1`, `medll6b`), locked limits and open items |
+| `flow/` | floorplan, SRAM placement, scan swap and stitching, grid, unit regions, spare cells, placement, clock tree, routing, ECO, GDS, views and picture scripts, revision B's wire model and timing session, the make rules of a functional ECO, of patched sources and of revision B1's patch and metal-only routing stage |
+| `scripts/` | own checks and reports: floorplan rules, clock report, hold-cell area, shift-mode hold, shift-mode IR drop, BIST, four-state and scan simulations, spare list, session check, stage timing, wire fit, hand-off timing and exception reports; revision B1's patch, spare assignment, DEF surgery and routing check, the bridge run and the wire length by class |
+| `signoff/` | sign-off configuration of each build (`medll`, `medll6`, `medll6_eco1`, `medll6b`, `medll6b1`), locked limits and open items |
 | `views/` | committed hand-off views of release 1.0, and of the later parts in `views/medll6/`, `views/medll6_eco1/` and `views/medll6b/` (generated) |
 | `doc/` | specification, interface, integration notes, review table, pictures |
-| `runs/` | run table, records, sign-off figures (`signoff.csv`), the wire fit and revision B's spare list (generated) |
+| `runs/` | run table, records, sign-off figures (`signoff.csv`), the wire fit, revision B's spare list and revision B1's bridge run on revision B (generated) |
 | `tools/` | tool-specific commands, versions and notes |
