@@ -1653,11 +1653,15 @@ proves the routed netlist at the end.
   of an even one), and moves the odd nodes' expected-value pins to the
   expected value (``read_value``) XOR ``background`` (a MUX2 on the read
   value and its complement, and an inverter where the node read the
-  complement). No new gate is needed in the compare itself. Every collar
-  found such a split, with nodes of 4, 8 or 12 bits.
-- Write data. A MUX2 on the delayed write value (after the hold cells) and
-  its complement, and two buffers (three for the 48-bit memory), drive the
-  odd data pins. The even pins stay on their buffers.
+  complement, and a buffer beside it that drives the long wire to the
+  nodes). No new gate is needed in the compare itself. Every collar found
+  such a split, with nodes of 4, 8 or 12 bits. Trial routes made three bits
+  keep their pins (the output memory's 23 and 25, reference memory 2's 17),
+  as the record explains.
+- Write data. A buffer on the delayed write value (after the hold cells,
+  before the first net of data pins), an inverter, a MUX2 and two buffers
+  (three for the 48-bit memory) drive the odd data pins. The even pins stay
+  on their buffers.
 - ``background`` reaches the collars through four spare buffers: one for the
   middle row's collars and a trunk to one for each half of the north row.
 
@@ -1695,11 +1699,13 @@ wiring on the lower metals. Antenna repair may only change layers within
 Metal1 to Metal3 or use spare buffers, never a diode. The GDS keeps revision
 B's fill on every layer above Metal3. ``signoff/medll6b1.toml`` holds the
 frozen check: start revision B's DEF, keep ``base_layers``, ``ports``,
-``pins``, ``pin_order``, ``outline`` and ``clock_tree``, layers Metal1, Via1,
-Metal2, Via2 and Metal3, and goals of 0 cells added, removed, resized and
-moved. The first patch changes 64 new nets and 392 existing ones (55 spare
+``pins``, ``pin_order``, ``outline`` and ``clock_tree`` (the spare flop's
+clock pin, a new sink, its one exception), hold the wires, vias and fill of
+Via3 and every layer above, and goals of 0 cells added, removed, resized and
+moved. The first patch changed 64 new nets and 392 existing ones (55 spare
 tie nets, and 207 nets that reach Metal4 or Metal5, most of them SRAM read
-data), so ``nets_rerouted`` may be at most 456 plus 10% for neighbours that
+data); the latest changes 82 new nets and 316 existing ones, so
+``nets_rerouted`` may be at most 438, that count plus 10% for neighbours that
 the router has to move. If three well-founded routing attempts cannot keep
 the change within Metal3, the frozen check's failure goes on the pending
 list with the nets and layers that needed more.
