@@ -389,7 +389,9 @@ the lock, design and bench checks of releases 1.2 and 1.3 on their patched
 copies; and revision B1's lock, design and bench checks with the bridge run
 on revision B, which must fail there and leave its record unchanged. With
 revision B1's checks it passed with an empty `HOME` in a clean clone of
-`9bfaab9` in 18 minutes, beside two sign-off runs of twelve threads in all.
+`40c5159` in 12 minutes 30 seconds with nothing else running but the end of
+one partial sign-off run, and of `9bfaab9` in 18 minutes beside two sign-off
+runs of twelve threads in all.
 Without them it passed in clean clones of commit `2d45da3` in 13 minutes
 with nothing else running, and of `2afa387` in 15 minutes with one layout
 build of eight threads beside it. Before the jobs ran side by side it took
