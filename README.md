@@ -60,9 +60,9 @@ Release 1.4 is **not signed off**. What stands at commit `07c2d71`
   `rtl` passed on an earlier trial layout;
 - the metal-only routing stage (`make CHIP=medll6b1 route`), which holds
   every other net and Via3 and above. On the latest trial layout (attempt
-  12 of `runs/medll6b1.rst`, made by these scripts) the router finds no DRC
-  marker, and sign-off's `frozen`, `electrical` and `slack` pass, while
-  `antenna` fails on one net (ratio 205.8 against 200).
+  12 of `runs/medll6b1.rst`, made by these scripts) sign-off's `frozen`,
+  `electrical`, `routing` and `slack` pass (setup +0.406 ns, hold +0.050
+  ns), while `antenna` fails on one net (ratio 205.8 against 200).
 
 Open for release 1.4: that antenna net, then the clean rebuild with its
 whole sign-off run, every own check
