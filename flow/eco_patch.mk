@@ -43,7 +43,7 @@ $(RESULTS)/patched/synth.v: $(RESULTS)/patched/synth.stamp
 
 $(RESULTS)/synth.stamp: $(ECO_BASE_RESULTS)/synth.v $(ECO_BASE_RESULTS)/final.def $(RESULTS)/patched/synth.v \
     $(RESULTS)/spare_use.csv scripts/eco_checkerboard.py scripts/eco_netlist.py FORCE | $(RESULTS)
-	$(call stamp)
+	$(call stamp,$(PATCH_KEEP))
 $(RESULTS)/synth.v: $(RESULTS)/synth.stamp
 	python3 scripts/eco_checkerboard.py $(ECO_BASE_RESULTS)/synth.v $(RESULTS)/patched/synth.v $(PATCH_KEEP) \
 	    --layers $(ECO_BASE_RESULTS)/final.def --out $(RESULTS)/synth_patch.txt --netlist-out $@ \
@@ -59,11 +59,17 @@ synth: $(RESULTS)/synth.v
 # Metal2; its bit 25, whose pins sit among revision B's buffered copies of bits 23 to 26
 # where no moved net found room beside net12288; and the reference memory 2's bit 17,
 # whose net kept a Metal4 branch over its own compare pins and broke the antenna rule
-# when they left.
-PATCH_KEEP := --keep out:23 --keep out:25 --keep ref2:17
+# when they left. The reference memory 0's bit 6 reaches its two new compare pins, about
+# 150 um from its old ones, through an inverter and a NOR2 placed by the old ones: its
+# buffered copy (net14203) reaches its driver only through Metal4 and Metal5. On trial
+# routes the new pins' branch, hung where the old pins were, gave the new gates an
+# antenna ratio of 205.8 on Metal4 (limit 200); hung at the driver, it left the flop pin
+# on that held wiring with too little gate area (210.3); with the keep, the new split
+# of the collar's bits broke the rule on another bit's net.
+PATCH_KEEP := --keep out:23 --keep out:25 --keep ref2:17 --relay ref0:6
 $(RESULTS)/9_1_patch.stamp: $(ECO_BASE_RESULTS)/final.v $(ECO_BASE_RESULTS)/final.def $(RESULTS)/patched/synth.v \
     scripts/eco_checkerboard.py scripts/eco_netlist.py FORCE | $(RESULTS)
-	$(call stamp)
+	$(call stamp,$(PATCH_KEEP))
 $(RESULTS)/eco_patch.txt: $(RESULTS)/9_1_patch.stamp
 	python3 scripts/eco_checkerboard.py $(ECO_BASE_RESULTS)/final.v $(RESULTS)/patched/synth.v $(PATCH_KEEP) \
 	    --layers $(ECO_BASE_RESULTS)/final.def --out $@ > $(RESULTS)/9_1_patch.log 2>&1 || { tail -n 5 $(RESULTS)/9_1_patch.log; exit 1; }

@@ -293,7 +293,7 @@ def equal_nets(netlist, cone, data, check, rng):
     return found
 
 
-def collar(netlist, patch, name, background, layers, rng, keep=()):
+def collar(netlist, patch, name, background, layers, rng, keep=(), relayed=()):
     prefix = f"u_core.u_bist_collar_{name}."
     memory = COLLARS[name]
     width = WIDTH.get(name, 32)
@@ -443,6 +443,32 @@ def collar(netlist, patch, name, background, layers, rng, keep=()):
                                           A=primary[second], Y=f"eco_{name}_data_{second}_n")]
                 ours = [own for own in slots[first] if same(own, polarity)]
                 swap[net] = choices[min(ours.index(net), len(choices) - 1)]
+    # A bit listed in 'relayed' passes the compare pins that the exchange brings onto its
+    # nets through two inverting spares (an inverter and a NOR2 with its other input left
+    # on its tie), placed by the compare cells that leave the net. The inverter's gate
+    # then takes the leaving pins' place on the held wiring, and the long branch to the
+    # arriving pins hangs on a driven output.
+    exchanged = {bit for pair in pairs for bit in pair}
+    for bit in relayed:
+        if bit not in exchanged:
+            raise PatchError(f"{name}: bit {bit} is listed for a relay but is not exchanged")
+        targets = sorted({target for target in swap.values() if target in data and data[target][0] == bit})
+        if not targets:
+            raise PatchError(f"{name}: no net of bit {bit} takes moved compare pins")
+        for index, target in enumerate(targets):
+            leaving = sorted({instance for node in nodes for instance, _, net in data_pins[node] if net == target})
+            if not leaving:
+                raise PatchError(f"{name}: no compare pin leaves {target}, so the relay has no place")
+            relay_n = patch.cell(f"{name}_data_{bit}_relay_n_{index}", "inv",
+                                 f"{name} read data bit {bit} relayed to the exchanged compare pins, inverted",
+                                 A=target, Y=f"eco_{name}_data_{bit}_relay_n_{index}",
+                                 **{"@near": "cells:" + ",".join(leaving)})
+            relay = patch.cell(f"{name}_data_{bit}_relay_{index}", "nor2",
+                               f"{name} read data bit {bit} relayed to the exchanged compare pins",
+                               A=relay_n, B="@low", Y=f"eco_{name}_data_{bit}_relay_{index}", **{"@near": "inputs"})
+            for net in swap:
+                if swap[net] == target:
+                    swap[net] = relay
     for node in nodes:
         for instance, pin, net in data_pins[node]:
             if net in swap:
@@ -557,6 +583,8 @@ def main():
     parser.add_argument("--names", help="spare use list, whose spares name the new cells in --netlist-out")
     parser.add_argument("--keep", action="append", default=[], metavar="COLLAR:BIT",
                         help="a read data bit whose compare pins must stay where they are")
+    parser.add_argument("--relay", action="append", default=[], metavar="COLLAR:BIT",
+                        help="an exchanged read data bit that reaches its new compare pins through two spares")
     args = parser.parse_args()
     rng = random.Random(args.seed)
     liberty = E.Liberty()
@@ -598,12 +626,16 @@ def main():
             patch.cell(f"background_{branch}", "buf", f"background to the {branch.replace('_', '-')} collars",
                        A="eco_background_trunk", X=f"eco_background_{branch}")
         keep = defaultdict(list)
-        for item in args.keep:
-            collar_name, bit = item.split(":")
-            keep[collar_name].append(int(bit))
+        relayed = defaultdict(list)
+        for items, lists in ((args.keep, keep), (args.relay, relayed)):
+            for item in items:
+                collar_name, bit = item.split(":")
+                if collar_name not in COLLARS:
+                    raise PatchError(f"{item}: no collar {collar_name}")
+                lists[collar_name].append(int(bit))
         for branch, names in branches.items():
             for name in names:
-                collar(base, patch, name, f"eco_background_{branch}", layers, rng, keep[name])
+                collar(base, patch, name, f"eco_background_{branch}", layers, rng, keep[name], relayed[name])
         patched = patch.apply(base)
         differences = verify(base, patched, reference, rng)
     except PatchError as error:

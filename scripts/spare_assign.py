@@ -5,8 +5,8 @@
         --edits EDITS --use CSV --chains-out CHAINS_OUT
 
 A cell goes to the nearest free spare of its kind from the centre of the pins it
-drives and the drivers it reads (of the drivers alone where the patch asks for
-it), once the new cells among those have places. A
+drives and the drivers it reads (of the drivers alone, or of named cells, where
+the patch asks for it), once the new cells among those have places. A
 spare flop takes the clock, reset and scan enable of the nearest flop of its
 group whose clock leaf has room for one more sink, and follows that flop on its
 scan chain. The edit list holds every connection that changes, for the
@@ -139,6 +139,12 @@ def main():
     assigned = {}
 
     def anchors(name, pins):
+        near = pins.get("@near", "")
+        if near.startswith("cells:"):
+            missing = [cell for cell in near[6:].split(",") if cell not in places]
+            if missing:
+                raise SystemExit(f"spare_assign: FAIL {name} is to stand by {missing[0]}, which is not placed")
+            return [places[cell][1:] for cell in near[6:].split(",")]
         points = []
         for pin, net in pins.items():
             if pin.startswith("@") or net == "@low":
