@@ -1657,6 +1657,9 @@ proves the routed netlist at the end.
   nodes). No new gate is needed in the compare itself. Every collar found
   such a split, with nodes of 4, 8 or 12 bits. Trial routes made three bits
   keep their pins (the output memory's 23 and 25, reference memory 2's 17),
+  and reference memory 0's bit 6 reach its two new pins through a relay (an
+  inverter placed by its old pins and a NOR2 with its other input on its
+  tie), which keeps gate area on the held wiring that the old pins leave,
   as the record explains.
 - Write data. A buffer on the delayed write value (after the hold cells,
   before the first net of data pins), an inverter, a MUX2 and two buffers
@@ -1704,8 +1707,8 @@ clock pin, a new sink, its one exception), hold the wires, vias and fill of
 Via3 and every layer above, and goals of 0 cells added, removed, resized and
 moved. The first patch changed 64 new nets and 392 existing ones (55 spare
 tie nets, and 207 nets that reach Metal4 or Metal5, most of them SRAM read
-data); the latest changes 82 new nets and 316 existing ones, so
-``nets_rerouted`` may be at most 438, that count plus 10% for neighbours that
+data); the latest changes 84 new nets and 317 existing ones, so
+``nets_rerouted`` may be at most 441, that count plus 10% for neighbours that
 the router has to move. If three well-founded routing attempts cannot keep
 the change within Metal3, the frozen check's failure goes on the pending
 list with the nets and layers that needed more.

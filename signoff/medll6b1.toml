@@ -263,9 +263,9 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The nets whose pins change: 82 new and 316 of revision B's in the latest patch, and
+# The nets whose pins change: 84 new and 317 of revision B's in the latest patch, and
 # 10% more for neighbours that the routing stage takes off a pin's way and reconnects
-# (one in the trial route of that patch).
+# (none in the trial route of that patch, which rerouted 401).
 [[goal]]
 figure = "nets_rerouted"
-max = 438
+max = 441
