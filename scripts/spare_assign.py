@@ -30,8 +30,12 @@ def def_name(name):
 
 
 def read_components(path):
+    """Master and place of every placed component, and the names of those that the DEF
+    marks with a SOURCE attribute (the flow's timing buffers, fill and taps)."""
     places = {}
-    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    sourced = set()
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+(\+\s+SOURCE\s+\S+\s+)?\+\s+(PLACED|FIXED)"
+                         r"\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
     with open(path) as handle:
         inside = False
         for line in handle:
@@ -43,11 +47,13 @@ def read_components(path):
             if inside:
                 match = pattern.match(line)
                 if match:
-                    places[match.group(1).replace("\\", "")] = (match.group(2), int(match.group(4)) / 1000,
-                                                                int(match.group(5)) / 1000)
+                    name = match.group(1).replace("\\", "")
+                    places[name] = (match.group(2), int(match.group(5)) / 1000, int(match.group(6)) / 1000)
+                    if match.group(3):
+                        sourced.add(name)
     if not places:
         raise SystemExit(f"spare_assign: FAIL no placed components in {path}")
-    return places
+    return places, sourced
 
 
 def read_patch(path):
@@ -104,7 +110,7 @@ def main():
 
     cells, moves = read_patch(args.patch)
     netlist = E.Netlist(args.netlist)
-    places = read_components(args.placed_def)
+    places, sourced = read_components(args.placed_def)
     spares = defaultdict(list)
     for name, (master, x, y) in places.items():
         if name.startswith("spare_") and master != "sg13g2_tielo":
@@ -158,8 +164,12 @@ def main():
                 if drivers.get(net) in where:
                     points.append(where[drivers[net]])
             else:
+                # As revision B1's assignment was made and routed, a driver that the DEF
+                # marks with a SOURCE attribute (one of the flow's timing buffers) is no
+                # anchor: the reader of that time skipped such components. Read in, they
+                # would move about twenty cells to other spares.
                 driver = netlist.driver.get(net)
-                if driver and driver[0] in places:
+                if driver and driver[0] in places and driver[0] not in sourced:
                     points.append(places[driver[0]][1:])
         return points
 
