@@ -67,3 +67,20 @@ medll6b,setup_slack_ns,0.402325
 medll6b,synth_cells,67377
 medll6b,timed_endpoints,108672
 medll6b,wire_length_um,5.25605e+06
+medll6b1,bench_dump_update_cycles,24431
+medll6b1,bench_fit_cycles,4099
+medll6b1,bench_fits_missed,0
+medll6b1,cell_area_um2,1.35761e+06
+medll6b1,core_area_um2,3.74841e+06
+medll6b1,die_area_um2,7.29e+06
+medll6b1,excepted_endpoints,63153
+medll6b1,exceptions,31
+medll6b1,hold_slack_ns,0.050282
+medll6b1,max_delays_ns,10
+medll6b1,multicycles,4
+medll6b1,period_ns,10
+medll6b1,power_mw,62.0107
+medll6b1,setup_slack_ns,0.405278
+medll6b1,synth_cells,67460
+medll6b1,timed_endpoints,108682
+medll6b1,wire_length_um,5.31881e+06
