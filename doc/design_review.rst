@@ -19,7 +19,7 @@ before its first layout, which read only the requirements, the plan and the
 interface. Cases 80 to 82 came from a review of release 1.3's records, and
 cases 83 to 96 from a review of the plan's section on revision B1 before its
 first metal run, which again read only the requirements, the plan and the
-interface. Every fix below is in the
+interface, and case 97 from revision B1's mutants check. Every fix below is in the
 specification or the flow. Each row names the test or run that covers
 the case. The bench runs and model tests named here pass on the RTL of
 commit ``8cb1477``, and the synthesis, placement, routing and closure runs
@@ -899,3 +899,17 @@ have records in ``runs/``.
        and ``make reports`` run for ``medll6b1``, and these rows are the
        review.
      - sign-off ``rebuilt``; ``make reports CHIP=medll6b1``
+   * - 97
+     - Revision B1's mutants check draws its own set. Mutant 14 (the
+       controller's ``settle_count`` starts a run at 1, not 0, so the run is
+       one core cycle shorter) survived the first whole run: the STATUS
+       answer after a run leaves on every other core edge, so the bench's
+       exact answer time did not move. Mutants 29, 93 and 98 are those of
+       rows 24, 47 and 25.
+     - medium
+     - The bench's run through a TAP reset now starts with the TAP edges
+       10 ns (one core cycle) later against the core and host clocks, asks
+       for STATUS during the run and holds the answer to the time measured
+       on the RTL (205,910 ns against 205,900 ns for the first run). The
+       mutant answers at 205,890 ns there and fails.
+     - sign-off's mutants check of ``medll6b1``; the bench's BIST test
