@@ -54,3 +54,15 @@ $(RESULTS)/final.odb: $(REPORTS)/eco_route_check.rpt
 $(RESULTS)/final.def $(RESULTS)/final.v: $(RESULTS)/final.odb
 
 route: $(RESULTS)/final.odb
+
+# The routed chip with the nets whose pins the change moves or adds highlighted (with
+# their held wiring) and every other signal net hidden.
+.PHONY: eco-picture
+eco-picture: $(RESULTS)/final.def $(RESULTS)/9_eco_plan.json flow/picture.tcl
+	python3 -c 'import json, sys; print("\n".join(e["net"] for e in json.load(open(sys.argv[1]))["nets"]))' \
+	    $(RESULTS)/9_eco_plan.json > $(RESULTS)/changed_nets.txt
+	rm -f $(IMAGES)changed_nets.png
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_HIGHLIGHT=$(RESULTS)/changed_nets.txt FLOW_IMAGE=$(IMAGES)changed_nets.png \
+	    openroad -gui -exit -no_init flow/picture.tcl > $(RESULTS)/7_eco_picture.log 2>&1
+	@! grep "Failed to write image" $(RESULTS)/7_eco_picture.log && test -s $(IMAGES)changed_nets.png
+	@grep "nets highlighted" $(RESULTS)/7_eco_picture.log

@@ -33,6 +33,30 @@ foreach inst [$block getInsts] {
     add_label -position [list $x $y] -anchor center -color black -size 16 [lindex [split [$inst getName] .] end-1]
 }
 
+# With FLOW_HIGHLIGHT, a file of net names, every other signal and clock net is hidden
+# and those nets are drawn highlighted, with all their wiring.
+if {[info exists ::env(FLOW_HIGHLIGHT)] && $::env(FLOW_HIGHLIGHT) ne ""} {
+    gui::set_display_controls "Nets/Signal" visible false
+    gui::set_display_controls "Nets/Clock" visible false
+    set names [open $::env(FLOW_HIGHLIGHT)]
+    set count 0
+    foreach name [split [read $names] "\n"] {
+        if {$name eq ""} {
+            continue
+        }
+        if {[$block findNet $name] eq "NULL"} {
+            error "picture: no net $name in $::env(FLOW_DEF)"
+        }
+        gui::highlight_net $name 0
+        incr count
+    }
+    close $names
+    if {$count == 0} {
+        error "picture: no net named in $::env(FLOW_HIGHLIGHT)"
+    }
+    puts "picture: $count nets highlighted"
+}
+
 # Without -area the offscreen window has no size yet and the image is not written.
 set die [$block getDieArea]
 gui::fit
