@@ -40,12 +40,16 @@ release rebuilds, route      fb69d5f   routed      n/a     n/a    n/a     0     
 medll6b, global route        fb69d5f   GRT         +0.306  0      +0.100  0         n/a    n/a
 medll6b layout, whole run    3019b76   sign-off    +0.402  0      +0.050  0         0      1,357,610
 medll6b layout, release run  2fe89b8   sign-off    +0.402  0      +0.050  0         0      1,357,610
+medll6b1 trials 1 to 15      (note 5)  ECO route   n/a     n/a    n/a     0         0      n/a
+medll6b1 layout, whole run   9175b07   sign-off    +0.405  0      +0.050  0         0      1,357,610
+medll6b1 layout, release     d65136d   sign-off    +0.405  0      +0.050  0         0      1,357,610
 ===========================  ========  ==========  ======  =====  ======  ========  =====  =========
 
 Records: ``trial_synthesis.rst``, ``fit_area.rst``, ``first_synthesis.rst``,
 ``placement.rst``, ``routing.rst``, ``closure.rst``, ``handoff_closure.rst``,
 ``handoff_timing.rst``, ``derivative.rst``, ``medll6_handoff_timing.rst``,
-``medll6_eco1.rst``, ``medll6b.rst``, ``medll6b_handoff_timing.rst``.
+``medll6_eco1.rst``, ``medll6b.rst``, ``medll6b_handoff_timing.rst``,
+``medll6b1.rst``, ``medll6b1_handoff_timing.rst``.
 The ``medll6`` rows are the six-channel derivative; its placement rows give
 setup on placement wires (global-route wires in ``derivative.rst``), and the
 early-branch row was judged by the clock report (skew 0.763 ns against
@@ -77,3 +81,12 @@ kit's Liberty, which the stages read, up to global route, and sign-off's
 with the platform's copy. The release rebuilds rebuilt releases 1.0, 1.1
 and 1.2 to their routed databases' checksums (``runs/medll6b.rst``,
 "Earlier releases").
+
+(5) Revision B1's routing attempts ran on the working tree between commits
+``4f22ead`` and ``a4bee84``, each the whole metal-only chain on the edit
+list of its patch; ``runs/medll6b1.rst``, "Routing attempts", gives what
+each showed and by which check. The DRC column is the last attempt's (no
+router or sign-off marker); each of attempts 1 to 14 failed a routing,
+antenna or electrical check or was stopped. The ``medll6b1`` layout rows are the clean build of
+``a4bee84`` (routed database ``825d24da...``), whose DEF equals attempt
+15's.

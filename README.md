@@ -18,6 +18,8 @@ into the `STATUS` packet, as a functional ECO on its routed layout
 (`medll6_eco1`). Release 1.3 lays the six-channel part out again as
 revision B (`medll6b`), with timing margin against both copies of the
 standard-cell Liberty, a wire model that tracks sign-off, and spare cells.
+Release 1.4 adds revision B1 (`medll6b1`), a metal-only change of revision
+B from those spares that gives the memory BIST a checkerboard background.
 
 ![routed layout of revision B](doc/images/medll6b_routed.png)
 
@@ -32,53 +34,150 @@ and the outbound FIFO in the east (`make routed-picture CHIP=medll6b`).
 release 1.1's layout, which release 1.2 keeps, and `doc/images/routed.png`
 release 1.0's.
 
-## Revision B1 (release 1.4, not released)
+## Release 1.4
 
-Revision B1 (`medll6b1`) gives the memory BIST a second, checkerboard
-background, as a metal-only change of revision B's routed chip from its
-spare cells. With the solid background alone a bridge between two
-neighbouring bits of a word is never sensitized; on revision B's sources the
-bench's BIST test with a bridge between bits 16 and 17 in one memory of
-each kind reads four passes and fails
-(`runs/medll6b1_bridge_revision_b.txt`, `make CHIP=medll6b1
-bridge-revision-b`). On B1 each bridge reads as its memory and word. A run
-applies the six March C- elements twice and takes 20,540 core cycles; the
-IDCODE's version is 3 (0x34D16001). The plan is `doc/plan.rst`, "Revision
-B1: checkerboard background in the memory BIST", and the record
-`runs/medll6b1.rst`.
+This is release 1.4. It adds revision B1 of the six-channel part
+(`medll6b1`): a metal-only change of revision B's routed chip, built from
+its spare cells, that gives the memory BIST a second, checkerboard
+background. Revision B1 is **signed off**: the release run of
+`signoff/medll6b1.toml` on a clean build ends `SIGNOFF PASS`, and every own
+check passes on the same layout. Releases 1.0 to 1.3 stay as they were
+released (below).
 
-Release 1.4 is **not signed off**. What stands at commit `07c2d71`
-(the later commits change documents only):
+![the nets that revision B1 changes](doc/images/medll6b1_changed_nets.png)
 
-- the RTL and bench patches, the SRAM models that plant the bridges, the
-  three faults, and sign-off's lock, design, bench and faults checks of
-  `signoff/medll6b1.toml`, which pass on the patched copy (12 runs, bench
-  figures unchanged);
-- the patch on revision B's routed netlist (`make CHIP=medll6b1
-  eco-patch`), 82 spare cells and 475 moved pins, simulated register by
-  register against a synthesis of the patched copy; sign-off's `equiv` and
-  `rtl` passed on an earlier trial layout;
-- the metal-only routing stage (`make CHIP=medll6b1 route`), which holds
-  every other net and Via3 and above. On the latest trial layout (attempt
-  12 of `runs/medll6b1.rst`, made by these scripts) sign-off's `frozen`,
-  `electrical`, `routing` and `slack` pass (setup +0.406 ns, hold +0.050
-  ns), while `antenna` fails on one net (ratio 205.8 against 200).
+The picture shows revision B1's routed chip with every signal net hidden
+but the 401 nets whose pins the change adds or moves, drawn with all their
+wiring, the held upper layers too (`make eco-picture CHIP=medll6b1`): the
+background's tree from the controller to the eight collars, the collars'
+compares beside the SRAMs and the odd write data into them.
+`doc/images/medll6b1_routed.png` draws the whole routed chip as revision
+B's above (`make routed-picture CHIP=medll6b1`); at that scale it cannot be
+told apart from revision B's.
 
-Open for release 1.4: that antenna net, then the clean rebuild with its
-whole sign-off run, every own check
-on that layout, the views, the hand-off reports with both Liberty copies,
-the spare lists, the release run and the rebuild of releases 1.0 to 1.3 at
-the release commit. Known weaknesses so far: sign-off's bench and gate
-simulations of revision B1 run the project's SRAM models (the kit macros'
-function and a planted bridge) instead of the kit's; the bench bridges bits
-16 and 17 only; the patch keeps the output memory's compare bits 23 and 25
-where the trial routes found no room; and the spare flop is a new sink on
-one clock leaf. Releases 1.0 to 1.3 below are unchanged, and were rebuilt
-by make at `405fdac` to their checksums (`runs/medll6b1.rst`).
+Why: each collar wrote and compared every bit of a word with the same
+value, so a bridge between two neighbouring bits of one word was never
+sensitized. On revision B's sources the bench's BIST test with a wired-AND
+between bits 16 and 17 of one word, in one memory of each kind in turn,
+reads four passes and fails; on revision B1 each bridge reads as its memory
+and word (`runs/medll6b1_bridge_revision_b.txt`, `make CHIP=medll6b1
+bridge-revision-b`).
+
+What changed, each in `doc/plan.rst` ("Revision B1: checkerboard
+background in the memory BIST") and `runs/medll6b1.rst`:
+
+- sources: `eco/medll6b1/rtl.patch` on revision B's patched copy. One BIST
+  run applies the six March C- elements with the solid background and
+  again with the checkerboard (bit i of every written and expected word
+  inverted for odd i), 20,540 core cycles in all. The IDCODE's version is
+  3 (0x34D16001); the status word, the refusal rules, the datapath hold
+  and `STATUS` byte 9 stay. `doc/interface.rst` and `doc/integration.rst`
+  give the four IDCODEs and the tester's wait (250 us). The bench patches
+  (`eco/medll6b1/bridge_tb.patch`, `eco/medll6b1/tb.patch`) add the
+  bridged runs, with SRAM models that plant the bridge
+  (`scripts/sim/bridge_sram.v`), the new run length, a core reset in the
+  checkerboard pass and a second timing phase for the answer after a run;
+  `rtl/` and `tb/` equal the lock;
+- patch: `scripts/eco_checkerboard.py` (`make CHIP=medll6b1 eco-patch`)
+  maps the change onto revision B's routed netlist, 84 spare cells and 475
+  moved pins, and simulates every register of the BIST units and the TAP
+  against a synthesis of the patched copy before it writes the patch. The
+  compares get no new gate: the wrong-parity bits exchange compare pins
+  between nodes, and the odd nodes' expected value becomes the read value
+  XOR the background;
+- spares: `scripts/spare_assign.py` puts each new cell on the nearest free
+  spare of its kind; the background flop is a spare scan flop on the
+  nearest controller leaf and on its chain (chain 2, 1,388 flops);
+  `runs/medll6b1_spare_use.csv` and `runs/medll6b1_spares.csv` (`make
+  spare-list CHIP=medll6b1`);
+- metal only: `flow/eco_metal.mk` routes the changed nets on Metal1 to
+  Metal3 with every other net, and every shape on Via3 and above, held,
+  splices them into revision B's DEF and checks the result against it
+  (`make CHIP=medll6b1 route`). The GDS keeps revision B's fill above
+  Metal3 and on the device layers. Antennas were met by choosing the
+  compares' exchanges and, for one bit, a relay of two spares; no diode;
+- sign-off: `signoff/medll6b1.toml` includes the locked limits, revision
+  B's two margin goals and the frozen check (revision B's base layers,
+  ports, pins, pin order, outline and clock tree, the spare flop's clock
+  pin its one exception; Via3 and every layer above held), with goals of no
+  cell added, removed, resized or moved and at most 441 nets rerouted (the
+  401 nets whose pins change, and 10%).
+
+    make signoff CHIP=medll6b1
+
+builds revision B if it is not built, the patched copy and its synthesis,
+the patch, the spare assignment, the metal-only route and the GDS, the
+views, and runs the whole sign-off of `signoff/medll6b1.toml` and the own
+checks.
+
+What was run, in one clean checkout with eight threads; revision B was
+built there from an empty folder at `405fdac` (with six threads, routed
+database `b24b3795...`), and revision B1 from an empty folder of its own:
+
+- `make route gds views CHIP=medll6b1 THREADS=8` at `a4bee84`: routed
+  database `825d24da...`, whose DEF equals the last trial route's byte for
+  byte; its views are committed (`9175b07`);
+- the whole run, `make signoff CHIP=medll6b1 THREADS=8
+  SIGNOFF_FLAGS=--record` at `9175b07`: `SIGNOFF PASS`, 32 checks passed
+  (levels and record not applicable), both margin goals and the five
+  frozen goals among them, and every own check passed on the same layout.
+  Its mutants check passed with mutant 14 (a run one core cycle shorter)
+  among the survivors; the bench now kills it (`ad5e397`, review row 97),
+  and the release run judged that bench;
+- the release run, `signoff run signoff/medll6b1.toml --release` at
+  `d65136d` on the same layout: `SIGNOFF PASS`, 33 checks passed, lock,
+  frozen, goals and record included (levels not applicable); mutants 29 of
+  30 and 18 of 20, mutant 14 caught
+  (`runs/medll6b1_signoff_excerpt.txt`);
+- the hand-off reports, `make reports CHIP=medll6b1` and `make reports
+  CHIP=medll6b1 REPORT_LIBERTY=kit` at `d65136d`, on the whole run's
+  extraction (`runs/medll6b1_handoff_timing.rst`,
+  `runs/medll6b1_handoff_timing_kit.rst`);
+- releases 1.0 to 1.3: at `d998ad4`, the last commit that changes a
+  file of the flow, `make route` for `medll`,
+  `medll6` and `medll6_eco1` in the checkout of their rebuild at `405fdac`,
+  and for `medll6b` in this one, found every stage up to date, and the
+  routed databases keep their checksums (`82b3194d...`, `5121ef75...`,
+  `8f9ce467...`, `b24b3795...`).
+
+| target | specification | `medll6b` (1.3) | `medll6b1` (1.4) | run |
+|---|---|---|---|---|
+| IDCODE | revision B1: version 3 | 0x24D16001 | 0x34D16001 | sign-off bench; `make check-bist-netlist` |
+| a bridge between bits 16 and 17 of a word | revision B1: BIST reports the memory, in one memory of each kind | missed in all four; the bench's test fails | each found, status 0x00018b36, 0x000053d6, 0x000025e6, 0x0000e976 | `make CHIP=medll6b1 bridge-revision-b`; `make check-bist-netlist` (wired-OR bridges) |
+| BIST run | revision B1: about 20,500 core cycles | 10,276 cycles | 20,540 cycles | bench on the RTL; `make check-bist-netlist` |
+| metal-only change | revision B1: no cell added, removed, resized or moved; base layers and Via3 up unchanged | a new layout | 0, 0, 0, 0; `frozen` passes, 15 of 15 | sign-off frozen, goals |
+| nets rerouted | revision B1: at most the changed nets and an allowance (441) | | 401 | sign-off frozen, goals |
+| spares | revision B1: new logic from spares only | 748 spares, none used | 84 used (37 buffers, 21 inverters, 19 MUX2, 4 NOR2, one NAND2, one OAI21, one scan flop), 664 free | `make spare-list` |
+| core clock | 100 MHz, slow corner, 3% uncertainty, 5% OCV | setup +0.402 ns | setup +0.405 ns (a `scan_out` port path in func mode) | sign-off |
+| hold | every mode, slow and fast | +0.050 ns (func, fast, into `u_out_mem`'s data input), +0.109 ns (shift and capture) | +0.050 ns (func, fast, the same path), +0.109 ns (shift and capture) | sign-off |
+| shift and capture | 50 MHz test clock, four staggered groups | setup +1.628 ns | setup +1.619 ns (recovery from `rst_n`) | sign-off |
+| `scan_en` | two `test_clk` periods by the scan protocol | setup +23.36 ns, hold +18.74 ns over 11,122 endpoints | setup +23.38 ns, hold +18.73 ns over 11,123 endpoints (the new flop's too) | `make reports` |
+| margin goals | revision B: setup at least +0.20 ns, hold at least +0.040 ns | +0.402 ns, +0.050 ns | +0.405 ns, +0.050 ns | sign-off goals |
+| the same chip with the kit's Liberty | revision B: met in every mode | setup +0.327 ns, hold +0.029 ns (func); +1.573 ns, +0.095 ns (shift and capture) | setup +0.330 ns, hold +0.029 ns (func); +1.564 ns, +0.096 ns (shift and capture) | `make reports REPORT_LIBERTY=kit` |
+| fit cycles, dump to update, fits missed | at most 5,000; at most 32,000; 0 | 4,099; 24,431; 0 | 4,099; 24,431; 0 | sign-off bench |
+| clock insertion, skew | 3.5 ns, 0.6 ns (revision B: 0.55 ns) | 3.210 ns, 0.498 ns | 3.226 ns, 0.510 ns | `make clock-report` |
+| SRAM clock lead | 0.2 to 0.3 ns | 0.223 to 0.272 ns | 0.225 to 0.286 ns, 8 of 8 | `make clock-report` |
+| clock slew at registers | 150 ps at the typical corner | 112.8 ps | 114.5 ps, at `u_state_mem`'s read register | sign-off |
+| hold buffers | under 8% of cell area | 1.01% (0.40% into SRAM pins) | 1.01% (0.40% into SRAM pins), unchanged | `make hold-area` |
+| shift-mode hold by group | met in every group, slow and fast | +0.311 ns slow, +0.094 ns fast | +0.311 ns slow, +0.095 ns fast (group 0) | `make shift-hold` |
+| static IR drop, func | 1.6% at the bench's peak workload | 0.245% (2.94 mV on VDD at 61.96 mW) | 0.246% (2.95 mV at 62.01 mW) | sign-off |
+| static IR drop, shift | 2% in every phase | 0.351% typical, 0.356% slow | 0.352% typical, 0.357% slow (phase 2, VDD) | `make shift-ir` |
+| scan | eight chains within 1%; every chain traced with the new flop | 6 x 1,386 and 2 x 1,387 flops, 5,548 `test_clk` cycles a pattern load | 6 x 1,386, 1,387 and 1,388 flops (0.14%), 5,552 cycles a pattern load | `make check-scan-shift` |
+| BIST on the netlist | passes; fails on a stuck bit and on each bridge | passes; fails as required | passes; stuck bits and the four bridges reported | `make check-bist-netlist`; sign-off faults |
+| four-state | no control output unknown after reset | passes | passes | `make check-four-state` |
+| DRC, LVS, antennas | clean | clean | clean | sign-off |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.2%, 95.9%; 96.7%, 85.0% | 98.7%, 96.2%; 96.7% (29 of 30), 90.0% (18 of 20) | sign-off (release run) |
+| cells | at most 1.5 times the planned size (135,000) | 67,377 | 67,460 in the patched synthesis (63,726 without buffers and ties); the routed chip keeps revision B's 80,498 standard cells | sign-off size |
+
+The figures of release 1.4 come from the whole run at `9175b07` and its own
+checks, the kit's Liberty row from the hand-off reports, and coverage and
+mutants from the release run, whose bench is the one released; the release
+run's figures equal the whole run's within its record check. The bench
+figures come from sign-off's bench on the patched copy.
 
 ## Release 1.3
 
-This is release 1.3. All four builds are **signed off**: for each, the
+Release 1.3 as released. All four builds are **signed off**: for each, the
 whole sign-off of a clean build ends `SIGNOFF PASS`, and every own check
 passes on the same layout. Releases 1.0, 1.1 and 1.2 stay as they were
 released; release 1.3 adds revision B of the six-channel part (`medll6b`),
@@ -271,21 +370,23 @@ layout, and `runs/runs.rst` lists every run that decided something.
 Closed: the specification (`doc/plan.rst`, with the sections on the
 derivative, on functional ECO 1, on revision B and on revision B1, and
 `doc/interface.rst`), the review table (`doc/design_review.rst`, cases 1
-to 96), the integration
+to 97), the integration
 notes (`doc/integration.rst`), the reference models, the frozen RTL, the
 top-level testbench with twelve runs at four and six channels, the
 constraints of the three modes, the flow from synthesis to a filled GDS
 with its ECO stage for both outlines, the functional ECO of release 1.2,
 revision B of release 1.3 with its patches, wire model, timing session,
 floorplan, spare cells and sign-off configuration, its two margin goals
-(met, no attempt listed), the hand-off views and reports of all four
-builds, and the own checks. `constraints/board.tcl` no longer sources the
-sign-off command's SDC helper, and releases 1.0 to 1.2 were rebuilt to
-their checksums. `signoff/pending` is empty.
+(met, no attempt listed), revision B1 of release 1.4 with its patches, its
+bridged BIST runs, its patch on the routed netlist, its spare assignment,
+its metal-only routing stage and its frozen check and goals (met), the
+hand-off views and reports of all five builds, and the own checks.
+`constraints/board.tcl` no longer sources the sign-off command's SDC
+helper, and releases 1.0 to 1.3 were rebuilt to their checksums.
+`signoff/pending` is empty.
 
-Open: nothing of the specification or of revision B's targets for
-releases 1.0 to 1.3. Revision B1 (release 1.4) is open as its section above
-says.
+Open: nothing of the specification or of the revisions' targets for
+releases 1.0 to 1.4.
 
 Known weaknesses, which no check fails on:
 - the ECO's synthesized netlist, which sign-off's equiv proves the routed
@@ -310,7 +411,7 @@ Known weaknesses, which no check fails on:
   revision B is the part with margin;
 - revision B's hold margin is thin: +0.050 ns with sign-off's Liberty
   against its goal of +0.040 ns, and +0.029 ns with the kit's, both into
-  SRAM data inputs from the packet builder;
+  SRAM data inputs from the packet builder; revision B1 reads the same;
 - revision B's wire model is one value a layer, fitted to release 1.1's
   extraction: the fast scenes get the slow corner's wires, as they got the
   platform's before; crowded wires extract up to twice a lone wire's
@@ -321,15 +422,41 @@ Known weaknesses, which no check fails on:
 - `make session-check` compares the worst path of each mode and corner; on
   the top 100 endpoints the session agreed within 18 ps on release 1.1's
   layout, a study that is not part of the check;
-- revision B's spare flop is held in reset with its clock tied low, so a
-  change that uses it must connect its clock and reset as well, and a
-  change that puts it on a scan chain needs a new IDCODE version; the spare
-  share is 0.93% of the routed chip's cells;
+- revision B's spare flops are held in reset with their clocks tied low,
+  so a change that uses one must connect its clock and reset as well (as
+  revision B1 does, with a new IDCODE version for the longer chain); the
+  spare share is 0.93% of the routed chip's cells;
 - revision B's clock slew at registers rose to 112.8 ps (limit 150 ps),
-  against 66.6 ps in release 1.1, at `u_state_mem`'s read register; not
-  traced;
+  against 66.6 ps in release 1.1, at `u_state_mem`'s read register: one
+  lead buffer drives eight read registers in two groups 300 um apart
+  (`runs/medll6b1.rst`, review row 80). Revision B1 keeps that tree and
+  reads 114.5 ps; a next layout would split the lead net;
+- revision B1's bench and gate simulations in sign-off run the project's
+  SRAM models (the kit macros' function and a planted bridge, named under
+  `[[macro]] model`), not the kit's own models; the bench plants wired-ANDs
+  between bits 16 and 17 and the netlist check wired-ORs, one memory of
+  each kind, and no other bit pair is simulated;
+- revision B1's spare flop is a new sink on one clock leaf, the frozen
+  check's one exception; its compares keep three bits where the trial
+  routes found no room or broke the antenna rule (the output memory's 23
+  and 25, reference memory 2's 17), and reference memory 0's bit 6 reaches
+  its new compare pins through a relay of two spares
+  (`flow/eco_patch.mk`);
+- revision B1's spare assignment placed cells by the pins around them but
+  left out drivers that the DEF marks as the flow's timing buffers, so four
+  write-value copies stand 558 to 1,224 um from the hold buffers that drive
+  them and one MUX2 537 um; their long input wires load taps of the SRAMs'
+  BIST write data, which pass sign-off's slack and electrical checks. The
+  spare use list gives the true distances; mending the anchors moves about
+  twenty cells and needs a new route (`runs/medll6b1.rst`, "Spare use");
+- revision B1's mutants check drew mutant 14 (a BIST run one core cycle
+  shorter), which survived the whole run at `9175b07`; the bench now times
+  the answer after a run at a second phase of the TAP clock and kills it
+  (review row 97). Its other survivors are those of rows 24, 25 and 47;
 - sign-off's rtl check of revision B rests 220 of its 34,834 compare points
-  on 20,000 random cycles rather than a proof, as it notes;
+  on 20,000 random cycles rather than a proof, as it notes, and that of
+  revision B1 223 of 34,837 (the gold generators' chip registers among
+  them);
 - feeding the SRAM clocks from early branches of the tree was built and
   measured, and left: on this tree a join from an earlier net reached an
   SRAM no earlier than the leaves, and the skew came out at 0.763 ns. The
@@ -388,7 +515,10 @@ and bench checks and sign-off's early run on its synthesized netlist;
 the lock, design and bench checks of releases 1.2 and 1.3 on their patched
 copies; and revision B1's lock, design and bench checks with the bridge run
 on revision B, which must fail there and leave its record unchanged. With
-revision B1's checks it passed with an empty `HOME` in a clean clone of
+revision B1's checks it passed with an empty `HOME` in clean clones of
+`d998ad4` (release 1.4's last change to a file that it reads) in 17
+minutes 53 seconds and of `ad5e397` in 16 minutes 47 seconds, each beside
+the release sign-off run of eight threads, of
 `40c5159` in 12 minutes 30 seconds with nothing else running but the end of
 one partial sign-off run, and of `9bfaab9` in 18 minutes beside two sign-off
 runs of twelve threads in all.
@@ -401,30 +531,33 @@ checks. No run of the current `make ci` on an idle machine has been timed.
 `CHIP` selects the build: `medll` (the default, release 1.0), `medll6`
 (the derivative, release 1.1), `medll6_eco1` (the derivative with
 functional ECO 1, release 1.2), `medll6b` (revision B, release 1.3) or
-`medll6b1` (revision B1, not released), each building into `build/CHIP`. `make signoff` builds release 1.0 to GDS,
+`medll6b1` (revision B1, release 1.4), each building into `build/CHIP`. `make signoff` builds release 1.0 to GDS,
 writes the drop analysis' feed points and the views from that layout, runs
 the whole sign-off and then the own checks (`make own-checks`); `make
-signoff CHIP=medll6`, `CHIP=medll6_eco1` and `CHIP=medll6b` do the same for
-the later parts. Release 1.2's build first makes the derivative's routed
-database; revision B's own checks add the spare list, the session check and
-the floorplan check.
+signoff CHIP=medll6`, `CHIP=medll6_eco1`, `CHIP=medll6b` and
+`CHIP=medll6b1` do the same for the later parts. Release 1.2's build first
+makes the derivative's routed database, and revision B1's revision B's;
+revision B's own checks add the spare list, the session check and the
+floorplan check, and revision B1's the spare list with the spares it took.
 
-The clean builds of releases 1.1, 1.2 and 1.3 ran on a 15-core machine
+The clean builds of releases 1.1 to 1.4 ran on a 15-core machine
 with 47 GB, each with eight threads and never alone: one or two other
 builds or whole sign-offs of eight threads ran beside each, and a CI run,
 the kit-Liberty timing sessions and a stage timing session beside revision
-B's one clean build at `3019b76`. The steps took the
+B's one clean build at `3019b76`; a partial sign-off run and the layout
+picture's session ran beside revision B1's build, and the hand-off reports
+and the release run beside its own checks. The steps took the
 following times, the range covering every clean build of that part. Plan
 for the longer figure.
 
-| step | `medll` | `medll6` | `medll6_eco1` | `medll6b` |
-|---|---|---|---|---|
-| synthesis to routed DEF | 14 min | 13 to 26 min | the derivative's, then synthesis of the units and the ECO stage, 2 min | 18 min |
-| GDS merge, seal ring and fill | 6 to 7 min | 6 to 12 min | 7 min | 10 min |
-| feed points and views | 1 to 5 min | 1 to 3 min | 2 min | 1 min |
-| sign-off command (`-j 8`) | 43 to 54 min | 53 to 68 min | 50 min | 62 min |
-| own checks | 7 to 11 min | 7 to 8 min | 7 min | 17 min |
-| `make signoff` from an empty build folder | 75 to 90 min | 84 to 105 min | 85 to 105 min | 108 min |
+| step | `medll` | `medll6` | `medll6_eco1` | `medll6b` | `medll6b1` |
+|---|---|---|---|---|---|
+| synthesis to routed DEF | 14 min | 13 to 26 min | the derivative's, then synthesis of the units and the ECO stage, 2 min | 18 min | revision B's, then synthesis of the patched copy, the patch, the spares and the metal-only route, 7 min |
+| GDS merge, seal ring and fill | 6 to 7 min | 6 to 12 min | 7 min | 10 min | revision B's GDS (10 min), then B1's (8 min) |
+| feed points and views | 1 to 5 min | 1 to 3 min | 2 min | 1 min | 1 min |
+| sign-off command (`-j 8`) | 43 to 54 min | 53 to 68 min | 50 min | 62 min | 65 min |
+| own checks | 7 to 11 min | 7 to 8 min | 7 min | 17 min | 13 min |
+| `make signoff` from an empty build folder | 75 to 90 min | 84 to 105 min | 85 to 105 min | 108 min | 103 min with revision B routed (route, GDS and views 25 min, sign-off and own checks 78 min) |
 
 The GDS step took 42 minutes before release 1.1, almost all of it in sizing
 every device shape of the die for the fill's keep-outs; it now reads only
@@ -444,7 +577,12 @@ top-level bench's BIST and malformed-packet runs on a netlist) with
 `CHIP=medll6_eco1` for release 1.2, and with `CHIP=medll6b` for revision
 B `make patched-sources`, `make spare-list` (the spare list and its
 check), `make session-check` (the flow's timing session against sign-off's
-figures of the same layout) and `make floorplan-check`. `make CHIP=medll6
+figures of the same layout) and `make floorplan-check`, and with
+`CHIP=medll6b1` for revision B1 `make eco-patch` (the patch on revision B's
+routed netlist, with its bad input), `make eco-edits` (the spare assignment
+and edit list), `make eco-route-check` (the routed chip against revision
+B's, with its bad input), `make bridge-revision-b` (the bridged BIST runs on
+revisions B and B1), `make spare-list` and `make eco-picture`. `make CHIP=medll6
 wire-model` fits revision B's wire model to sign-off's extraction of
 release 1.1's layout and writes `flow/wire_model.tcl` and
 `runs/wire_fit.txt`. `make reports REPORT_LIBERTY=kit HANDOFF=FOLDER`
@@ -463,8 +601,9 @@ corners, the netlist with and without supply connections, SPEF at each
 extraction corner and the SDC of each mode. The LEF, the three Liberty files
 and the three SDCs are committed under `views/` for release 1.0,
 `views/medll6/` for the derivative of release 1.1, `views/medll6_eco1/`
-for release 1.2, which replaces it, and `views/medll6b/` for revision B of
-release 1.3, a new layout with other pin timing (by `make views-commit`), and
+for release 1.2, which replaces it, `views/medll6b/` for revision B of
+release 1.3, a new layout with other pin timing, and `views/medll6b1/` for
+revision B1 of release 1.4 (by `make views-commit`), and
 sign-off's rebuilt check holds them equal to a rebuild; the GDS, netlists and
 SPEF are built, not committed. `doc/integration.rst` says what each view is
 for.
@@ -485,7 +624,7 @@ for.
 | `flow/` | floorplan, SRAM placement, scan swap and stitching, grid, unit regions, spare cells, placement, clock tree, routing, ECO, GDS, views and picture scripts, revision B's wire model and timing session, the make rules of a functional ECO, of patched sources and of revision B1's patch and metal-only routing stage |
 | `scripts/` | own checks and reports: floorplan rules, clock report, hold-cell area, shift-mode hold, shift-mode IR drop, BIST, four-state and scan simulations, spare list, session check, stage timing, wire fit, hand-off timing and exception reports; revision B1's patch, spare assignment, DEF surgery and routing check, the bridge run and the wire length by class |
 | `signoff/` | sign-off configuration of each build (`medll`, `medll6`, `medll6_eco1`, `medll6b`, `medll6b1`), locked limits and open items |
-| `views/` | committed hand-off views of release 1.0, and of the later parts in `views/medll6/`, `views/medll6_eco1/` and `views/medll6b/` (generated) |
+| `views/` | committed hand-off views of release 1.0, and of the later parts in `views/medll6/`, `views/medll6_eco1/`, `views/medll6b/` and `views/medll6b1/` (generated) |
 | `doc/` | specification, interface, integration notes, review table, pictures |
-| `runs/` | run table, records, sign-off figures (`signoff.csv`), the wire fit, revision B's spare list and revision B1's bridge run on revision B (generated) |
+| `runs/` | run table, records, sign-off figures (`signoff.csv`), the wire fit, the spare lists of revisions B and B1 and revision B1's bridge run on revision B (generated) |
 | `tools/` | tool-specific commands, versions and notes |
