@@ -55,6 +55,24 @@ $(RESULTS)/final.def $(RESULTS)/final.v: $(RESULTS)/final.odb
 
 route: $(RESULTS)/final.odb
 
+# Worst setup and hold through each used spare, in func mode at the slow and the fast
+# corner, on sign-off's extraction of the routed chip (make signoff first)
+ECO_PATHS := $(REPORTS)/eco_paths
+.PHONY: eco-paths
+eco-paths: $(RESULTS)/final.odb $(RESULTS)/spare_use.csv scripts/eco_paths.tcl $(REPORT_SESSION)
+	mkdir -p $(ECO_PATHS)
+	for corner in slow fast; do \
+	    spef=$(RESULTS)/signoff/parasitics/$$( [ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C ).spef; \
+	    test -f $$spef || { echo "eco-paths: no sign-off extraction $$spef"; exit 1; }; \
+	    scripts/report_header.sh $(BUILD) $(RESULTS)/final.odb > $(ECO_PATHS)/func_$$corner.header; \
+	    FLOW_INPUT=$(RESULTS)/final.odb REPORT_BUILD=$(BUILD) REPORT_LIBERTY=signoff REPORT_CONSTRAINTS= \
+	    REPORT_HEADER=$(ECO_PATHS)/func_$$corner.header REPORT_MODE=func REPORT_CORNER=$$corner REPORT_SPEF=$$spef \
+	    ECO_PATHS_REPORT=$(ECO_PATHS)/func_$$corner.rpt ECO_SPARE_USE=$(RESULTS)/spare_use.csv \
+	        $(call layout,scripts/eco_paths.tcl) > $(ECO_PATHS)/func_$$corner.log 2>&1 \
+	        || { tail -n 20 $(ECO_PATHS)/func_$$corner.log; exit 1; }; \
+	    tail -n 2 $(ECO_PATHS)/func_$$corner.rpt; \
+	done
+
 # The routed chip with the nets whose pins the change moves or adds highlighted (with
 # their held wiring) and every other signal net hidden.
 .PHONY: eco-picture
