@@ -133,7 +133,12 @@ database `b24b3795...`), and revision B1 from an empty folder of its own:
   CHIP=medll6b1 REPORT_LIBERTY=kit` at `d65136d`, on the whole run's
   extraction (`runs/medll6b1_handoff_timing.rst`,
   `runs/medll6b1_handoff_timing_kit.rst`);
-- releases 1.0 to 1.3: at `d998ad4`, the last commit that changes a
+- the paths through the 84 used spares, `make eco-paths CHIP=medll6b1` at
+  `ef72d35` on the whole run's extraction: worst setup +1.183 ns (slow,
+  the background into reference memory 3's compare) and worst hold +0.187 ns
+  (fast, the dump memory's odd write data into its BIST data pin)
+  (`runs/medll6b1.rst`);
+- releases 1.0 to 1.3: at `ef72d35`, the last commit that changes a
   file of the flow, `make route` for `medll`,
   `medll6` and `medll6_eco1` in the checkout of their rebuild at `405fdac`,
   and for `medll6b` in this one, found every stage up to date, and the
@@ -516,9 +521,8 @@ the lock, design and bench checks of releases 1.2 and 1.3 on their patched
 copies; and revision B1's lock, design and bench checks with the bridge run
 on revision B, which must fail there and leave its record unchanged. With
 revision B1's checks it passed with an empty `HOME` in clean clones of
-`d998ad4` (release 1.4's last change to a file that it reads) in 17
-minutes 53 seconds and of `ad5e397` in 16 minutes 47 seconds, each beside
-the release sign-off run of eight threads, of
+`d998ad4` in 17 minutes 53 seconds and of `ad5e397` in 16 minutes 47
+seconds, each beside the release sign-off run of eight threads, of
 `40c5159` in 12 minutes 30 seconds with nothing else running but the end of
 one partial sign-off run, and of `9bfaab9` in 18 minutes beside two sign-off
 runs of twelve threads in all.
@@ -582,7 +586,8 @@ figures of the same layout) and `make floorplan-check`, and with
 routed netlist, with its bad input), `make eco-edits` (the spare assignment
 and edit list), `make eco-route-check` (the routed chip against revision
 B's, with its bad input), `make bridge-revision-b` (the bridged BIST runs on
-revisions B and B1), `make spare-list` and `make eco-picture`. `make CHIP=medll6
+revisions B and B1), `make spare-list`, `make eco-picture` and `make
+eco-paths` (the worst paths through the used spares). `make CHIP=medll6
 wire-model` fits revision B's wire model to sign-off's extraction of
 release 1.1's layout and writes `flow/wire_model.tcl` and
 `runs/wire_fit.txt`. `make reports REPORT_LIBERTY=kit HANDOFF=FOLDER`
