@@ -520,9 +520,11 @@ and bench checks and sign-off's early run on its synthesized netlist;
 the lock, design and bench checks of releases 1.2 and 1.3 on their patched
 copies; and revision B1's lock, design and bench checks with the bridge run
 on revision B, which must fail there and leave its record unchanged. With
-revision B1's checks it passed with an empty `HOME` in clean clones of
-`d998ad4` in 17 minutes 53 seconds and of `ad5e397` in 16 minutes 47
-seconds, each beside the release sign-off run of eight threads, of
+revision B1's checks it passed with an empty `HOME` in a clean clone of
+`8f81c16` (release 1.4) in 14 minutes 8 seconds with nothing else running,
+in clean clones of `d998ad4` in 17 minutes 53 seconds and of `ad5e397` in
+16 minutes 47 seconds, each beside the release sign-off run of eight
+threads, of
 `40c5159` in 12 minutes 30 seconds with nothing else running but the end of
 one partial sign-off run, and of `9bfaab9` in 18 minutes beside two sign-off
 runs of twelve threads in all.
@@ -530,7 +532,7 @@ Without them it passed in clean clones of commit `2d45da3` in 13 minutes
 with nothing else running, and of `2afa387` in 15 minutes with one layout
 build of eight threads beside it. Before the jobs ran side by side it took
 16 minutes alone at `d1e8eaa`, when it held neither release 1.2's nor 1.3's
-checks. No run of the current `make ci` on an idle machine has been timed.
+checks. The run at `8f81c16` is the current `make ci` on an idle machine.
 
 `CHIP` selects the build: `medll` (the default, release 1.0), `medll6`
 (the derivative, release 1.1), `medll6_eco1` (the derivative with
