@@ -202,7 +202,8 @@ After power-up the board does the following:
 1. Ramp the supplies with all four resets, ``test_mode`` and ``scan_en`` low.
 2. Start ``clk``, ``sample_clk`` and ``host_clk`` and release ``rst_n``,
    ``sample_rst_n`` and ``host_rst_n`` in any order. ``host_rx_ready`` rises
-   within eight ``host_clk`` cycles of the last release.
+   within eight ``host_clk`` cycles of the last release or of the start of
+   ``clk``, whichever is later.
 3. Release ``trst_n`` with ``tck`` running, if the TAP is used. A BIST run
    belongs here, because it clears the SRAMs.
 4. The host sends ``GLOBAL_CONFIG`` (bit 0 raises ``fe_enable``), loads the
@@ -339,7 +340,8 @@ revision B1 (1.4)           20,540 (205.4 us)              250 us
 
 A start is refused while any channel is enabled, so BIST belongs after a core
 reset, before the host enables channels. A core reset stops a run and clears
-the status. The run flushes the outbound packets and leaves zeros in every
+the status. The run flushes the outbound packets, except up to 16 bytes
+already in the FIFO at the pins, and leaves zeros in every
 SRAM, and 0xAAAAAAAA (every odd bit set) on revision B1, so the host loads the
 table and configures the channels again, also after a core reset that stopped
 a run.

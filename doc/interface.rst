@@ -337,7 +337,9 @@ For example, ``A5 04 04 3F 01 00 00 3B`` clears the flags of channels 0 to 5
 and the counters.
 
 ``STATUS_REQUEST`` (0x05) has no payload. The chip answers with one ``STATUS``
-packet. A second request before the first is answered gives no second packet.
+packet. A request is answered when the builder starts its ``STATUS``, so a
+request that commits while an earlier one's ``STATUS`` has not started yet
+(the builder busy, no room, or a BIST run) gives no packet of its own.
 
 Outbound packets
 ~~~~~~~~~~~~~~~~
@@ -365,7 +367,8 @@ bytes     field
 2         bits 2:0 path valid mask, bit p set when path p was not dropped by
           the pivot floor
 3         0
-4..5      epoch count of the dump
+4..5      epoch count of the dump, 0 for the first dump after a
+          configuration
 6..11     delays d0, d1, d2, each a 10-bit table index in a 16-bit field
 12..23    amplitudes a0, a1, a2, each a signed 16-bit I then Q, scaled so
           that the taps are a r(d) / 4096
@@ -386,7 +389,8 @@ bytes     field
 ========= ===================================================================
 0         channel
 1         bits 3:0 generation of the dump, bit 4 samples-lost flag
-2..3      epoch count of the dump
+2..3      epoch count of the dump, 0 for the first dump after a
+          configuration
 4..48     taps 0 to 8, tap k in bytes 4 + 5k to 8 + 5k as a 40-bit
           little-endian value, I in bits 19:0 and Q in bits 39:20, both
           signed
@@ -488,7 +492,8 @@ Global configuration
 ~~~~~~~~~~~~~~~~~~~~
 
 Written by ``GLOBAL_CONFIG``, and used by every fit that starts after the
-commit.
+commit. A fit that runs while a ``GLOBAL_CONFIG`` commits may use the old or
+the new value of each field at each of its steps.
 
 =================== ====== =====================================================
 field               bits   meaning
@@ -650,13 +655,14 @@ failed. A bridge between bits 16 and 17 of ``u_out_mem`` reads 0x00000076
 (memory 7, word 0), like a stuck bit there.
 
 The run holds the datapath, so every channel is disabled, the dump ring and
-the fit queue are emptied, and the outbound side is flushed as for a host
-reset. Every SRAM holds zeros afterwards up to revision B, and the
-checkerboard word of the last element (every odd bit set, 0xAAAAAAAA) on
-revision B1. The host must reload the reference table and configure every
-channel again. On revision B1 this matters more: an unloaded table has the
-norm 0xAAAA in every entry, above any sensible norm floor, so fits would
-pick a wrong path instead of finding none.
+the fit queue are emptied, and the outbound SRAM and the packet being built
+are flushed as for a host reset. The 16-byte FIFO at the pins is not, so up to
+16 bytes already in it still go out after a run starts. Every SRAM holds zeros
+afterwards up to revision B, and the checkerboard word of the last element
+(every odd bit set, 0xAAAAAAAA) on revision B1. The host must reload the
+reference table and configure every channel again. On revision B1 this matters
+more: an unloaded table has the norm 0xAAAA in every entry, above any sensible
+norm floor, so fits would pick a wrong path instead of finding none.
 
 Where requests meet
 -------------------
@@ -685,13 +691,15 @@ outbound packet in flight when a   The host gets its first part only, and the
 run starts                         next byte it receives is a sync byte.
 every channel dumps on the same    The dump writer serves waiting channels round
 sample                             robin, starting after the channel it served
-                                   last, nine cycles each. Fits follow in the
-                                   order of the dump events.
+                                   last (at channel 0 after a core reset or a
+                                   BIST run), nine cycles each. Fits follow in
+                                   the order of the dump events.
 ring write against the two readers The writer wins, then the fit engine, then
 in one cycle                       the packet builder. A refused reader keeps
                                    its request.
 a dump for a channel whose fit is  The new dump replaces the waiting one, which
-still waiting                      counts as a missed fit.
+still waiting                      counts as a missed fit, and takes its place
+                                   in the fit order.
 a dump for a channel whose fit is  The new dump waits for its own turn.
 running
 an epoch end before the previous   The new dump replaces the old one and counts
@@ -749,7 +757,8 @@ because it selects both the clocks and the resets.
 ``host_rst_n`` alone
    ``host_rx_ready`` and ``host_tx_valid`` fall at once. The parser drops a
    packet in progress without counting it and hunts again. The outbound SRAM,
-   the packet being built and the held fit result are flushed, and a fit
+   the packet being built, the held fit result, the dumps waiting for their
+   ``RAW_TAPS`` and an unanswered ``STATUS_REQUEST`` are dropped, and a fit
    result that arrives before the core sees the release (two core cycles
    later) is lost without being counted. Configuration, counters, flags,
    channels and fits are untouched. After the release ``host_rx_ready`` rises

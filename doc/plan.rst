@@ -79,7 +79,9 @@ the channel is enabled, it does the following.
    quarter-chip step, which shifts the delay line by one stage, and every
    fourth step the Gold generator moves on one chip.
 3. Each tap k (0 to 8) adds ``mix_i`` and ``mix_q``, multiplied by its chip
-   sign (+1 for chip 0, -1 for chip 1), into its two accumulators.
+   sign (+1 for chip 0, -1 for chip 1), into its two accumulators. Each
+   sample is correlated with the taps as they stood before its own code
+   step, and the shift of step 2 applies from the next sample.
 
 ======== ==== ==== ==== ==== ==== ==== ==== ====
 octant p 0    1    2    3    4    5    6    7
@@ -113,8 +115,9 @@ edge, and a flip in the middle would cancel the taps.
 channel that has both ``sync_enable`` and ``test_epoch`` set. The epoch
 counter and the accumulators clear and nothing is dumped, so no extra fit is
 queued and no epoch runs longer than 16,384 samples. When a restart and an
-epoch end fall on the same sample, the restart wins. Normal epochs ignore
-``sample_sync``.
+epoch end fall on the same sample, the restart wins. A restart neither
+applies nor clears a held loop command, which waits for the next epoch end.
+Normal epochs ignore ``sample_sync``.
 
 **Configuration.** A channel configuration loads the PRN, both rates and the
 code phase (0 to 4091 quarter chips). It clears the NCO phases,
@@ -134,9 +137,10 @@ Dump ring
 ``dump_writer`` copies every channel's dump registers into ``u_dump_mem``,
 one tap a cycle, so a channel's dump takes nine cycles. When several channels
 have a dump waiting, it serves them round robin, starting after the channel
-it served last. The ring has 28 slots of nine words, and slot s holds its
-taps at words 9s to 9s + 8. The slot counter advances with every dump and
-wraps from 27 to 0. Each 48-bit word holds
+it served last, and at channel 0 after a core reset or a BIST run. The ring
+has 28 slots of nine words, and slot s holds its taps at words 9s to 9s + 8.
+The slot counter advances with every dump and wraps from 27 to 0. Each
+48-bit word holds
 ``{I[19:0], Q[19:0], channel[2:0], tap[3:0], epoch[0]}``. On the cycle after
 the ninth word the writer releases the channel's dump registers and posts a
 dump event (channel, slot, epoch and generation) to the fit engine and to the
@@ -225,11 +229,16 @@ Chapter III.2. Both are second order on the 32-bit NCO words:
     v       = v + (error x gain) >> S_I        (wraps at 32 bits)
     command = v + (error x gain) >> S_P
 
+The command adds the proportional term to the integrator already updated,
+and >> is an arithmetic shift, which rounds toward minus infinity.
+
 ========= ============================================ ======== ===== =====
 loop      error                                        gain     S_P   S_I
 ========= ============================================ ======== ===== =====
 code      512 - d_direct, in table entries             16 bits  4     7
 carrier   sign(a_I) a_Q / (abs(a_I) + abs(a_Q)), Q14   16 bits  16    19
+          with sign(0) = +1, the division truncated
+          toward zero
 ========= ============================================ ======== ===== =====
 
 The code error is positive when the direct path is early, and the carrier
