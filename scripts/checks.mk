@@ -74,11 +74,11 @@ check-bist-netlist: $(NETLIST) $(BIST_TB) | $(CHECKS)
 	$(call bench,bist_stuck_bit,bist_tb,+fail_memory=7 +fail_address=1A5,$(BIST_TB) $(NETLIST) $(call faulty_srams,512x32))
 	$(bist_bridge_runs)
 
-# Revision B1's checkerboard background sees a bridge between bits 16 and 17 of one word,
-# which the solid one misses, in one memory of each kind: u_ref_mem3 (3, 0x316),
+# The six-channel part's checkerboard background sees a bridge between bits 16 and 17 of
+# one word, which the solid one misses, in one memory of each kind: u_ref_mem3 (3, 0x316),
 # u_dump_mem (5, 0xA7), u_state_mem (6, 0x4B) and u_out_mem (7, 0x1D2), as a wired-OR
 # here (the bench's BIST test plants wired-ANDs).
-ifeq ($(CHIP),medll6b1)
+ifeq ($(CHIP),medll6c)
 define bist_bridge_runs
 $(call bench,bist_bridge_ref,bist_tb,+bridge_run=1 +bridge_kind=0 +bridge_or +fail_memory=3 +fail_address=316,$(BIST_TB) $(NETLIST) $(BRIDGE_SRAMS))
 $(call bench,bist_bridge_dump,bist_tb,+bridge_run=1 +bridge_kind=1 +bridge_or +fail_memory=5 +fail_address=A7,$(BIST_TB) $(NETLIST) $(BRIDGE_SRAMS))
@@ -119,7 +119,7 @@ check-bad-inputs: $(NETLIST) $(BIST_TB) | $(CHECKS)
 # The reference lane checker bound into the RTL core for the bench runs that load the
 # table, and on writes that reach lane 3 a cycle late, which it must refuse.
 REF_LANE_RUNS := workload multipath refusals reconfigure
-REF_LANE_FILES := $(CHECK_RTL) $(CHECK_SRAMS) $(sort $(wildcard tb/*.sv)) tb/ref_lanes/ref_lanes_check.sv tb/ref_lanes/ref_lanes_bind.sv
+REF_LANE_FILES := $(CHECK_RTL) $(CHECK_SRAMS) $(or $(TOP_BENCH),tb/medll_tb.sv) tb/ref_lanes/ref_lanes_check.sv tb/ref_lanes/ref_lanes_bind.sv
 
 define ref_lanes_run
 printf '%s\n' $(REF_LANE_FILES) > $(CHECKS)/ref_lanes_$(1).f
@@ -149,8 +149,25 @@ check-netlist-bench: $(TOP_BENCH) | $(CHECKS)
 	@test -s $(NETLIST) || { echo "check-netlist-bench: there is no netlist $(NETLIST)"; exit 1; }
 	$(foreach run,$(NETLIST_BENCH_RUNS),$(call netlist_bench_run,$(run)))
 
+# The FIFO alone through resets of either side, with the synchronizers of its reset
+# handshake skewed against its pointer bits: the mended FIFO of the patched copy must pass,
+# and the frozen one must fail with an old word popped after a later one.
+FIFO_RESET_TB = $(PATCHED_SOURCES)/scripts/sim/fifo_reset_tb.sv
+
+.PHONY: check-fifo-reset
+check-fifo-reset: $(PATCHED_RTL) | $(CHECKS)
+	@test -n "$(PATCHED_SOURCES)" || { echo "check-fifo-reset needs a part with a patched copy (CHIP=medllb or medll6c)"; exit 1; }
+	$(call bench,fifo_reset,fifo_reset_tb,,$(PATCHED_SOURCES)/rtl/async_fifo.sv $(FIFO_RESET_TB))
+	printf '%s\n' rtl/async_fifo.sv $(FIFO_RESET_TB) > $(CHECKS)/bad_fifo_reset.f
+	$(call simulate,$(CHECKS)/bad_fifo_reset.f,fifo_reset_tb,$(CHECKS)/bad_fifo_reset.log,) || true
+	@if grep -q 'CHECK PASS' $(CHECKS)/bad_fifo_reset.log; then \
+	    echo "$(CHECKS)/bad_fifo_reset.log: the frozen FIFO passed"; exit 1; fi
+	@grep -q 'popped after word' $(CHECKS)/bad_fifo_reset.log \
+	    || { echo "$(CHECKS)/bad_fifo_reset.log: failed without an old word"; tail -n 5 $(CHECKS)/bad_fifo_reset.log; exit 1; }
+	@echo "bad_fifo_reset: rejected as expected ($$(grep -m1 'popped after word' $(CHECKS)/bad_fifo_reset.log))"
+
 .PHONY: check-ref-lanes check-ref-lanes-bad
-check-ref-lanes: | $(CHECKS)
+check-ref-lanes: $(CHECK_RTL) | $(CHECKS)
 	$(foreach run,$(REF_LANE_RUNS),$(call ref_lanes_run,$(run)))
 
 check-ref-lanes-bad: | $(CHECKS)
