@@ -5,22 +5,14 @@
 BUILD ?= build
 THREADS ?= 4
 
-# CHIP names the part: medll, release 1.0 at four channels, or medll6, the six-channel
-# derivative in its own outline. Each builds into $(BUILD)/$(CHIP) and is judged by
-# signoff/$(CHIP).toml.
+# CHIP names the build: the parts on offer, medllb (the four-channel part, revision B) and
+# medll6c (the six-channel part, revision C), and the layouts they derive from, medll
+# (release 1.0), medll6 (release 1.1) and medll6b (release 1.3). Each builds into
+# $(BUILD)/$(CHIP) and is judged by signoff/$(CHIP).toml.
 CHIP ?= medll
 ifeq ($(CHIP),medll)
 # NUM_CHANNELS=N synthesizes a copy of the RTL with that channel count
 NUM_CHANNELS ?=
-# the outline frozen with the RTL, and the utilization that it gave at the start
-DIE_SIDE ?= 2605
-CORE_WIDTH ?= 1842.24
-CORE_HEIGHT ?= 1844.64
-# placement without unit regions; SRAM read registers in the group of their stripe,
-# SRAM clocks from the nearest tree branch
-UNIT_REGIONS ?= none
-SRAM_READ_REGISTERS ?= stripe
-SRAM_CLOCK_BRANCH ?= tree
 COMMITTED_VIEWS_DIR := views
 IMAGES := doc/images/
 else ifeq ($(CHIP),medll6)
@@ -38,17 +30,6 @@ SRAM_READ_REGISTERS ?= gate
 SRAM_CLOCK_BRANCH ?= tree
 COMMITTED_VIEWS_DIR := views/medll6
 IMAGES := doc/images/medll6_
-else ifeq ($(CHIP),medll6_eco1)
-# Release 1.2: functional ECO 1 on the derivative's routed database, from the patched
-# copy of its sources (doc/plan.rst, "Functional ECO 1 of the derivative")
-override NUM_CHANNELS := 6
-ECO_BASE := medll6
-ECO_FLOW := flow/eco_functional.mk
-PATCH_BASE := medll6
-SOURCE_PATCHES := eco/medll6_eco1/rtl.patch
-BENCH_PATCHES := eco/medll6_eco1/tb.patch
-COMMITTED_VIEWS_DIR := views/medll6_eco1
-IMAGES := doc/images/medll6_eco1_
 else ifeq ($(CHIP),medll6b)
 # Revision B of the six-channel part: a new layout of the sources of release 1.2 with
 # the IDCODE's version 2, in release 1.1's outline and pad ring (doc/plan.rst,
@@ -57,40 +38,69 @@ override NUM_CHANNELS :=
 PATCH_BASE := medll6
 SOURCE_PATCHES := eco/medll6_eco1/rtl.patch revision/medll6b/rtl.patch
 BENCH_PATCHES := eco/medll6_eco1/tb.patch revision/medll6b/tb.patch
+COMMITTED_VIEWS_DIR := views/medll6b
+IMAGES := doc/images/medll6b_
+else ifeq ($(CHIP),medllb)
+# Revision B of the four-channel part: a new layout of release 1.0's sources with the
+# four mends and the IDCODE's version 2, in release 1.0's outline and with its settings
+# (doc/plan.rst, "Release 1.5: four faults mended in both parts")
+override NUM_CHANNELS :=
+PATCH_BASE := medll
+SOURCE_PATCHES := revision/medllb/rtl.patch
+BENCH_PATCHES := revision/medllb/tb.patch
+COMMITTED_VIEWS_DIR := views/medllb
+IMAGES := doc/images/medllb_
+else ifeq ($(CHIP),medll6c)
+# Revision C of the six-channel part: a new layout of revision B1's sources with the four
+# mends and the IDCODE's version 4, with revision B's floorplan, wire model, timing
+# session, spare cells and skew target (doc/plan.rst, "Release 1.5: four faults mended
+# in both parts")
+override NUM_CHANNELS :=
+PATCH_BASE := medll6
+SOURCE_PATCHES := eco/medll6_eco1/rtl.patch revision/medll6b/rtl.patch eco/medll6b1/rtl.patch revision/medll6c/rtl.patch
+BENCH_PATCHES := eco/medll6_eco1/tb.patch revision/medll6b/tb.patch eco/medll6b1/bridge_tb.patch eco/medll6b1/tb.patch \
+    revision/medll6c/tb.patch
+# Hold on the routed chip's extracted wires (flow/hold_eco.tcl). The session read
+# 0.025 ns less than sign-off at the worst SRAM data input, so 0.05 ns of margin aims
+# above the goal of +0.040 ns; 0.1 ns took 1,844 hold buffers.
+HOLD_ECO_MARGIN ?= 0.05
+COMMITTED_VIEWS_DIR := views/medll6c
+IMAGES := doc/images/medll6c_
+else
+$(error CHIP is medll, medll6, medll6b, medllb or medll6c)
+endif
+
+ifneq ($(filter medll medllb,$(CHIP)),)
+# the four-channel outline frozen with the RTL, and the utilization that it gave at the
+# start; placement without unit regions, SRAM read registers in the group of their
+# stripe, SRAM clocks from the nearest tree branch
+DIE_SIDE ?= 2605
+CORE_WIDTH ?= 1842.24
+CORE_HEIGHT ?= 1844.64
+UNIT_REGIONS ?= none
+SRAM_READ_REGISTERS ?= stripe
+SRAM_CLOCK_BRANCH ?= tree
+endif
+
+ifneq ($(filter medll6b medll6c,$(CHIP)),)
+# Revision B's layout, which revision C keeps: release 1.1's outline, the fit engine in
+# a block 1,150 um wide in a band of 680 um between the SRAM rows, in place of release
+# 1.1's band across the die (doc/plan.rst, "Revision B ..."), wires fitted to sign-off's
+# extraction, extracted wires for every scene of a corner, a grid of spare cells after
+# scan stitching and the revision's own skew target, inside the specification's 0.6 ns
 DIE_SIDE ?= 2700
 CORE_WIDTH ?= 1936.80
 CORE_HEIGHT ?= 1935.36
-# The fit engine in a block 1,150 um wide in a band of 680 um between the SRAM rows, in
-# place of release 1.1's band across the die (doc/plan.rst, "Revision B ...")
 FIT_BAND ?= 680
 UNIT_REGIONS ?= block
 FIT_WIDTH ?= 1150
 SRAM_READ_REGISTERS ?= gate
 SRAM_CLOCK_BRANCH ?= tree
-# wires fitted to sign-off's extraction, extracted wires for every scene of a corner,
-# and a grid of spare cells after scan stitching
 FLOW_WIRE_MODEL := flow/wire_model.tcl
 FLOW_SESSION := per_scene
 STAGE_SCRIPTS := $(FLOW_WIRE_MODEL) flow/session.tcl
 SPARE_PITCH ?= 200
-# the revision's own skew target, inside the specification's 0.6 ns
 export CLOCK_MAX_SKEW := 0.55
-COMMITTED_VIEWS_DIR := views/medll6b
-IMAGES := doc/images/medll6b_
-else ifeq ($(CHIP),medll6b1)
-# Revision B1: a metal-only ECO of revision B's routed chip that adds the checkerboard
-# background to the memory BIST from the spare cells, IDCODE version 3 (doc/plan.rst,
-# "Revision B1: checkerboard background in the memory BIST")
-override NUM_CHANNELS :=
-ECO_BASE := medll6b
-ECO_FLOW := flow/eco_patch.mk flow/eco_metal.mk
-PATCH_BASE := medll6
-SOURCE_PATCHES := eco/medll6_eco1/rtl.patch revision/medll6b/rtl.patch eco/medll6b1/rtl.patch
-BENCH_PATCHES := eco/medll6_eco1/tb.patch revision/medll6b/tb.patch eco/medll6b1/bridge_tb.patch eco/medll6b1/tb.patch
-COMMITTED_VIEWS_DIR := views/medll6b1
-IMAGES := doc/images/medll6b1_
-else
-$(error CHIP is medll, medll6, medll6_eco1, medll6b or medll6b1)
 endif
 RESULTS := $(BUILD)/$(CHIP)
 REPORTS := $(RESULTS)/reports
@@ -126,7 +136,6 @@ include flow/views.mk
 ifneq ($(PATCH_BASE),)
 include flow/sources.mk
 endif
-include scripts/bridge.mk
 
 export FLOW_THREADS := $(THREADS)
 export FLOW_SDC := $(SDC)
@@ -134,7 +143,7 @@ export DIE_SIDE CORE_WIDTH CORE_HEIGHT PLACE_DENSITY UNIT_REGIONS SRAM_READ_REGI
 export FLOW_WIRE_MODEL FLOW_SESSION SPARE_PITCH
 
 
-.PHONY: ci ci-designs ci-function ci-release ci-derivative ci-eco ci-revision ci-revision-b1 all synth floorplan place cts route gds signoff clock-report hold-area shift-hold own-checks netlist-checks report checks def power-sources equivalence early picture floorplan-check ci-flow spare-list session-check wire-model clean FORCE
+.PHONY: ci ci-designs ci-function ci-release ci-revision ci-fifo all synth floorplan place cts route gds signoff clock-report hold-area shift-hold own-checks netlist-checks report checks def power-sources equivalence early picture floorplan-check ci-flow spare-list session-check wire-model clean FORCE
 all: place
 
 $(RESULTS) $(REPORTS):
@@ -149,7 +158,6 @@ endef
 
 synth: $(RESULTS)/synth.v
 
-ifeq ($(ECO_BASE),)
 # synthesis
 $(RESULTS)/synth.stamp: $(RTL) $(EXTRA_RTL) $(SDC) $(SDC_PARTS) tools/synth.tcl tools/tools.mk FORCE | $(RESULTS)
 	$(call stamp,$(NUM_CHANNELS))
@@ -234,16 +242,24 @@ $(RESULTS)/5_3_route.odb: $(RESULTS)/5_route.stamp | $(REPORTS)
 # ECO on the routed chip: SRAM clock leads on extracted wires
 $(RESULTS)/6_eco.stamp: $(RESULTS)/5_3_route.odb flow/setup.tcl flow/modes.tcl flow/sram_lead.tcl flow/extraction.tcl flow/lead_measure.tcl flow/eco.tcl $(STAGE_SCRIPTS) FORCE
 	$(call stamp,$(LATE_CORNERS))
+ifeq ($(HOLD_ECO_MARGIN),)
 $(RESULTS)/final.odb: $(RESULTS)/6_eco.stamp | $(REPORTS)
 	FLOW_CORNERS="$(LATE_CORNERS)" FLOW_INPUT=$(RESULTS)/5_3_route.odb FLOW_OUTPUT=$@ FLOW_REPORTS=$(REPORTS) \
 	    $(call layout,flow/eco.tcl) > $(RESULTS)/6_eco.log 2>&1
+else
+# hold repaired once more on the extracted wires of the lead stage's result
+$(RESULTS)/6_1_leads.odb: $(RESULTS)/6_eco.stamp | $(REPORTS)
+	FLOW_CORNERS="$(LATE_CORNERS)" FLOW_INPUT=$(RESULTS)/5_3_route.odb FLOW_OUTPUT=$@ FLOW_REPORTS=$(REPORTS) \
+	    $(call layout,flow/eco.tcl) > $(RESULTS)/6_eco.log 2>&1
+$(RESULTS)/6_2_hold.stamp: $(RESULTS)/6_1_leads.odb flow/setup.tcl flow/modes.tcl flow/extraction.tcl flow/hold_eco.tcl $(STAGE_SCRIPTS) FORCE
+	$(call stamp,$(LATE_CORNERS) $(HOLD_ECO_MARGIN))
+$(RESULTS)/final.odb: $(RESULTS)/6_2_hold.stamp | $(REPORTS)
+	FLOW_CORNERS="$(LATE_CORNERS)" FLOW_INPUT=$(RESULTS)/6_1_leads.odb FLOW_OUTPUT=$@ FLOW_REPORTS=$(REPORTS) \
+	    HOLD_ECO_MARGIN=$(HOLD_ECO_MARGIN) $(call layout,flow/hold_eco.tcl) > $(RESULTS)/6_2_hold.log 2>&1
+endif
 $(RESULTS)/final.def: $(RESULTS)/final.odb
 
 route: $(RESULTS)/final.odb
-
-else
-include $(ECO_FLOW)
-endif
 
 # GDS: the kit's layouts merged into the routed DEF, seal ring and fill
 KLAYOUT_ENV := KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2
@@ -266,13 +282,9 @@ signoff: $(RESULTS)/final.gds
 
 # own checks on the routed chip and its netlist
 own-checks: clock-report hold-area shift-hold shift-ir netlist-checks
-ifeq ($(CHIP),medll6b)
-# revision B's spares, its sessions against sign-off's, and its placement and chains
+ifneq ($(filter medll6b medll6c,$(CHIP)),)
+# revision B's and C's spares, their sessions against sign-off's, and their placement and chains
 own-checks: spare-list session-check floorplan-check
-endif
-ifeq ($(CHIP),medll6b1)
-# revision B1's used and free spares
-own-checks: spare-list
 endif
 
 netlist-checks: $(RESULTS)/final.odb
@@ -399,63 +411,53 @@ floorplan-check: $(RESULTS)/placed.def
 ci-flow: checks equivalence floorplan-check
 
 # Continuous integration: the models' unit tests, the committed bench cases against
-# their generator, and the design files of the derivative, ECO 1 and revisions B and B1
-# against their generator with the patches applied to copies. Then, side by side as make
-# jobs: sign-off's function checks of release 1.0, its flow through placement with its
-# checks, equivalence and sign-off's early look, and the derivative's, ECO's and
-# revisions' lock, design and bench checks. Output is grouped by job (-O).
+# their generator, and the design files of the parts against their generator with the
+# patches applied to copies. Then, side by side as make jobs: sign-off's function checks
+# of the four-channel part, its flow through placement with its checks, equivalence and
+# sign-off's early look, the six-channel part's lock, design and bench checks and early
+# look at its synthesized netlist, and the FIFO reset bench on the frozen and the mended
+# FIFO. Output is grouped by job (-O).
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_JOBS ?= 6
+CI_JOBS ?= 4
 CI_SIDE_THREADS ?= 2
+CI_FOUR := medllb
+CI_SIX := medll6c
 ci:
 	mkdir -p $(BUILD)
 	python3 -m pytest -q model
 	python3 -m model.cases > $(BUILD)/cases.log
 	git diff --exit-code --stat tests/cases
 	$(MAKE) -j1 ci-designs
-	$(MAKE) -j $(CI_JOBS) -Orecurse ci-function ci-release ci-derivative ci-eco ci-revision ci-revision-b1
+	$(MAKE) -j $(CI_JOBS) -Orecurse ci-function ci-release ci-revision ci-fifo
 
 ci-designs:
 	python3 scripts/derive_design.py medll6 6
-	python3 scripts/derive_design.py --eco medll6_eco1 medll6 build/medll6_eco1/src
 	python3 scripts/derive_design.py --eco medll6b medll6 build/medll6b/src
-	python3 scripts/derive_design.py --eco medll6b1 medll6 build/medll6b1/src --run "+test=bist" "+test=bist +bridge_run=4"
+	python3 scripts/derive_design.py --eco medllb medll build/medllb/src
+	python3 scripts/derive_design.py --eco medll6c medll6 build/medll6c/src --run "+test=bist" "+test=bist +bridge_run=4"
 	git diff --exit-code --stat designs
 	@test -z "$$(git status --porcelain designs)" || { git status --porcelain designs; exit 1; }
-	$(MAKE) -j1 CHIP=medll6_eco1 patched-sources
-	$(MAKE) -j1 CHIP=medll6b patched-sources
-	$(MAKE) -j1 CHIP=medll6b1 patched-sources
+	$(MAKE) -j1 CHIP=$(CI_FOUR) patched-sources
+	$(MAKE) -j1 CHIP=$(CI_SIX) patched-sources
 
 ci-function:
-	signoff run signoff/medll.toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff-function
+	signoff run signoff/$(CI_FOUR).toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff-function
 
 ci-release:
-	$(MAKE) -j1 ci-flow
-	$(MAKE) -j1 early
-	$(MAKE) -j1 check-bist-netlist check-four-state check-bad-inputs check-ref-lanes check-ref-lanes-bad
-	$(MAKE) -j1 check-scan-shift NETLIST=$(RESULTS)/placed.v
+	$(MAKE) -j1 CHIP=$(CI_FOUR) ci-flow
+	$(MAKE) -j1 CHIP=$(CI_FOUR) early
+	$(MAKE) -j1 CHIP=$(CI_FOUR) check-bist-netlist check-four-state check-bad-inputs check-ref-lanes check-ref-lanes-bad
+	$(MAKE) -j1 CHIP=$(CI_FOUR) check-scan-shift NETLIST=$(BUILD)/$(CI_FOUR)/placed.v
 
-# The derivative in CI: its lock, design and bench checks, and sign-off's early look at
-# its synthesized netlist.
-ci-derivative:
-	signoff run signoff/medll6.toml --only lock,design,bench -j $(CI_SIDE_THREADS) --out $(BUILD)/signoff-function6
-	$(MAKE) -j1 CHIP=medll6 synth
-	signoff run signoff/medll6.toml --early $(BUILD)/medll6/synth.v -j $(CI_SIDE_THREADS) --out $(BUILD)/medll6/signoff-early
-
-# Functional ECO 1 and revision B in CI: sign-off's lock, design and bench checks of
-# their configurations on the patched copies that ci-designs made.
-ci-eco:
-	signoff run signoff/medll6_eco1.toml --only lock,design,bench -j $(CI_SIDE_THREADS) --out $(BUILD)/signoff-function-eco1
-
+# The six-channel part in CI: its lock, design and bench checks, and sign-off's early
+# look at its synthesized netlist.
 ci-revision:
-	signoff run signoff/medll6b.toml --only lock,design,bench -j $(CI_SIDE_THREADS) --out $(BUILD)/signoff-function-revision
+	signoff run signoff/$(CI_SIX).toml --only lock,design,bench -j $(CI_SIDE_THREADS) --out $(BUILD)/signoff-function-six
+	$(MAKE) -j1 CHIP=$(CI_SIX) synth
+	signoff run signoff/$(CI_SIX).toml --early $(BUILD)/$(CI_SIX)/synth.v -j $(CI_SIDE_THREADS) --out $(BUILD)/$(CI_SIX)/signoff-early
 
-# Revision B1 in CI: its lock, design and bench checks on its patched copy, and the
-# bench's bridged runs on revision B's sources, which must fail there
-ci-revision-b1:
-	signoff run signoff/medll6b1.toml --only lock,design,bench -j $(CI_SIDE_THREADS) --out $(BUILD)/signoff-function-revision-b1
-	$(MAKE) -j1 CHIP=medll6b1 bridge-revision-b
-	git diff --exit-code --stat runs/medll6b1_bridge_revision_b.txt
+ci-fifo:
+	$(MAKE) -j1 CHIP=$(CI_SIX) check-fifo-reset
 
 clean:
 	rm -rf $(RESULTS)

@@ -8,7 +8,10 @@ PATCHED_BENCH := $(PATCHED_SOURCES)/tb/medll_tb.sv $(BIST_TB)
 
 .PHONY: patched-sources
 
-$(RESULTS)/src.stamp: designs/$(PATCH_BASE)/medll_pkg.sv $(FROZEN_RTL) tb/medll_tb.sv scripts/sim/bist_tb.sv \
+# the four-channel part's package is the frozen one, the six-channel part's generated
+PATCH_PACKAGE := $(if $(filter medll,$(PATCH_BASE)),rtl/medll_pkg.sv,designs/$(PATCH_BASE)/medll_pkg.sv)
+
+$(RESULTS)/src.stamp: $(PATCH_PACKAGE) $(FROZEN_RTL) tb/medll_tb.sv scripts/sim/bist_tb.sv \
     $(SOURCE_PATCHES) $(BENCH_PATCHES) FORCE | $(RESULTS)
 	$(call stamp)
 
@@ -16,7 +19,7 @@ $(PATCHED_RTL) $(PATCHED_BENCH) &: $(RESULTS)/src.stamp
 	rm -rf $(PATCHED_SOURCES)
 	mkdir -p $(PATCHED_SOURCES)/rtl $(PATCHED_SOURCES)/tb $(PATCHED_SOURCES)/scripts/sim
 	cp $(FROZEN_RTL) $(PATCHED_SOURCES)/rtl/
-	cp designs/$(PATCH_BASE)/medll_pkg.sv $(PATCHED_SOURCES)/rtl/
+	cp $(PATCH_PACKAGE) $(PATCHED_SOURCES)/rtl/
 	cp tb/medll_tb.sv $(PATCHED_SOURCES)/tb/
 	cp scripts/sim/bist_tb.sv $(PATCHED_SOURCES)/scripts/sim/
 	for patch in $(SOURCE_PATCHES) $(BENCH_PATCHES); do \

@@ -6,14 +6,16 @@ rtl/medll_pkg.sv with that count, and its design JSON is design.json with the
 package swapped for the generated one and every other source file named. Both are
 committed, and CI writes them again and holds them unchanged.
 
-A functional ECO of a part reads the patched copy of that part's sources, which
-make writes into the ECO's build folder. Its design JSON is the part's with every
-RTL and bench file taken from that copy, and with a bench run's plusargs replaced
-where its bench patch extends that run (--run OLD NEW):
+An ECO or a revision of a part reads the patched copy of that part's sources, which
+make writes into its build folder. Its design JSON is the part's (design.json for the
+four-channel part medll) with every RTL and bench file taken from that copy, with a
+bench run's plusargs replaced where its bench patch extends that run (--run OLD NEW),
+and with the runs that its bench patch adds (--add NEW):
 
     python3 scripts/derive_design.py medll6 6
     python3 scripts/derive_design.py --eco medll6_eco1 medll6 build/medll6_eco1/src
     python3 scripts/derive_design.py --eco medll6b1 medll6 build/medll6b1/src --run "+test=bist" "+test=bist +bridge_run=4"
+    python3 scripts/derive_design.py --eco medllb medll build/medllb/src
 """
 import glob
 import json
@@ -50,12 +52,14 @@ def main(name, channels):
     (root / "designs" / f"{name}.json").write_text(json.dumps(design, indent=2) + "\n")
 
 
-def eco(name, part, sources, runs=()):
+def eco(name, part, sources, runs=(), added=()):
     root = Path(__file__).resolve().parent.parent
-    design = json.loads((root / "designs" / f"{part}.json").read_text())
+    base = root / "design.json" if part == "medll" else root / "designs" / f"{part}.json"
+    package = "rtl/medll_pkg.sv" if part == "medll" else f"designs/{part}/medll_pkg.sv"
+    design = json.loads(base.read_text())
     files = []
     for entry in design["files"]:
-        if entry == f"designs/{part}/medll_pkg.sv":
+        if entry == package:
             files.append(f"{sources}/rtl/medll_pkg.sv")
         elif entry.startswith("rtl/"):
             files.append(f"{sources}/{entry}")
@@ -73,14 +77,24 @@ def eco(name, part, sources, runs=()):
         if plusargs.count(old) != 1:
             sys.exit(f"derive_design: {part}.json has no single run {old}")
         plusargs[plusargs.index(old)] = new
+    for new in added:
+        if new in design["bench"]["plusargs"]:
+            sys.exit(f"derive_design: {part}.json already has the run {new}")
+        design["bench"]["plusargs"].append(new)
     (root / "designs" / f"{name}.json").write_text(json.dumps(design, indent=2) + "\n")
 
 
 if __name__ == "__main__":
     options = sys.argv[5:]
-    if (len(sys.argv) >= 5 and sys.argv[1] == "--eco" and len(options) % 3 == 0
-            and all(flag == "--run" for flag in options[::3])):
-        eco(*sys.argv[2:5], runs=list(zip(options[1::3], options[2::3])))
+    runs, added = [], []
+    while options[:1] == ["--run"] and len(options) >= 3:
+        runs.append((options[1], options[2]))
+        options = options[3:]
+    while options[:1] == ["--add"] and len(options) >= 2:
+        added.append(options[1])
+        options = options[2:]
+    if len(sys.argv) >= 5 and sys.argv[1] == "--eco" and not options:
+        eco(*sys.argv[2:5], runs=runs, added=added)
     elif len(sys.argv) == 3:
         main(sys.argv[1], int(sys.argv[2]))
     else:
