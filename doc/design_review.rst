@@ -19,7 +19,10 @@ before its first layout, which read only the requirements, the plan and the
 interface. Cases 80 to 82 came from a review of release 1.3's records, and
 cases 83 to 96 from a review of the plan's section on revision B1 before its
 first metal run, which again read only the requirements, the plan and the
-interface, and case 97 from revision B1's mutants check. Every fix below is in the
+interface, and case 97 from revision B1's mutants check. Cases 98 to 101
+are faults found in the RTL of releases 1.0 to 1.4 against the
+specification, the interface and IEEE 1149.1, mended in the four-channel
+part's revision B and the six-channel part's revision C. Every fix below is in the
 specification or the flow. Each row names the test or run that covers
 the case. The bench runs and model tests named here pass on the RTL of
 commit ``8cb1477``, and the synthesis, placement, routing and closure runs
@@ -161,10 +164,11 @@ have records in ``runs/``.
        channel is configured for a new one and overwrites its loop state and
        commands.
      - medium
-     - Each channel has a generation number that travels with every queued
-       dump. Results are discarded when it has changed, and the fit state is
-       initialized again.
-     - ``test=reconfigure``
+     - A configuration write clears the flags that tie the channel's dumps
+       in copy or in the queue, its running fit and its stored state to the
+       configuration, and results without the flag are discarded. The 4-bit
+       generation that first did this wraps after sixteen writes (row 100).
+     - ``test=reconfigure``, ``test=generation_wrap``
    * - 16
      - ``sample_sync`` cleared the samples-lost flag although the code phases
        were still wrong.
@@ -178,9 +182,10 @@ have records in ``runs/``.
      - high
      - A flop is reset asynchronously only by its own domain's reset. A
        foreign reset arrives through a synchronizer and acts as a synchronous
-       clear.
+       clear. The crossing check passes each FIFO bit by bit and does not
+       judge how the read side recombines the pointer and the hold (row 101).
      - ``test=reset_core``, ``test=reset_host``, ``test=reset_sample``,
-       sign-off's clock-domain crossing check
+       sign-off's clock-domain crossing check, ``make check-fifo-reset``
    * - 18
      - Shift IR drop averaged over the four phases hides the drop of the one
        stripe that shifts in each phase.
@@ -913,3 +918,48 @@ have records in ``runs/``.
        on the RTL (205,910 ns against 205,900 ns for the first run). The
        mutant answers at 205,890 ns there and fails.
      - sign-off's mutants check of ``medll6b1``; the bench's BIST test
+   * - 98
+     - The TAP holds a BIST start until it sees the acknowledge on ``tck``.
+       With ``tck`` stopped in Run-Test/Idle after the start, every core
+       reset cleared the controller's acknowledge and request synchronizer,
+       so the standing request looked new and a whole run started after the
+       reset: the ``STATUS`` came 202 us late with byte 7 bit 1 set, a
+       ``REF_LOAD`` was refused and the table held March data.
+     - high
+     - The request synchronizer and the acknowledge reset high, so a request
+       still standing after a core reset counts as taken. Once ``tck`` runs,
+       the TAP drops it and the pair is idle. A start shifted in during a
+       reset is dropped, and the status reads 0.
+     - ``test=bist_reset``; sign-off fault ``bist_restart``
+   * - 99
+     - An epoch that ends while the dump writer copies the channel's previous
+       dump reloaded the dump registers under the copy: the slot held the old
+       epoch's first taps and the new one's last, the event carried the new
+       epoch, and an acknowledge in the last cycle cleared the new dump.
+       Code word 408,635,646 makes a one-sample epoch after one ended by the
+       43,008-sample limit.
+     - high
+     - The channel's epoch end restarts the copy from tap 0 in the same slot,
+       so the slot holds the new epoch whole and one overrun is counted.
+     - ``test=torn_dump``; sign-off fault ``torn_dump``
+   * - 100
+     - Whether a queued or running fit and a stored state belonged to the
+       channel's configuration was decided by the 4-bit generation, which is
+       equal again after sixteen writes: the first fit of the new
+       configuration continued the old state, and an old fit wrote its
+       commands to the new configuration.
+     - medium
+     - Flags that a configuration write clears (row 15); the generation only
+       labels packets.
+     - ``test=generation_wrap``; sign-off fault ``generation_wrap``
+   * - 101
+     - A FIFO side cleared its Gray pointer asynchronously in the instant it
+       raised its hold. With the pointer bits caught one read edge before the
+       hold, the read side saw a non-empty FIFO and popped an old word (word
+       26 after word 33 at the sample port's sizes).
+     - high
+     - No pointer is reset with its hold. The other side restarts it on
+       request and the hold falls once both sides have seen both pointers at
+       zero.
+     - ``make check-fifo-reset`` (the FIFO alone with its handshake
+       synchronizers skewed by 0.1 ns; the frozen FIFO must fail)

@@ -292,9 +292,11 @@ BIST        0x8   32     BIST command and status
 BYPASS      0xF   1      captures 0, also for every other code
 =========== ===== ====== ==========================================
 
-The IDCODE is 0x14D11001 for ``medll``, 0x14D16001 for ``medll6`` from
-release 1.2, 0x24D16001 for revision B and 0x34D16001 for revision B1
-(`Telling the parts apart`_).
+The IDCODE is 0x24D11001 for the four-channel part's revision B
+(``medllb``) and 0x44D16001 for the six-channel part's revision C
+(``medll6c``). Earlier layouts captured 0x14D11001 (``medll``), 0x14D16001
+(``medll6`` from release 1.2), 0x24D16001 (revision B) and 0x34D16001
+(revision B1) (`Telling the parts apart`_).
 
 An Update-DR of the BIST register with bit 0 set requests a run and the other
 bits are ignored, so shifting zeros reads the status. Capture-DR loads:
@@ -325,26 +327,28 @@ fail in the same cycle. From Run-Test/Idle, a session loads instruction 0x8,
 shifts in 0x00000001 and then shifts zeros until bit 0 reads 0. A pass reads
 0x00000002, and a stuck bit at word 421 (0x1A5) of ``u_out_mem`` reads
 0x0000D2F6 (done, fail, memory 7, address 0x1A5). The run applies March C-
-to all eight SRAMs at once. Revision B1 applies it twice, with the solid and
+to all eight SRAMs at once. Revision B1 and revision C apply it twice, with the solid and
 then the checkerboard background (every odd bit inverted), so that a bridge
 between neighbouring bits of a word fails. A result counts only when busy
 reads 0 and done reads 1. A tester that waits a fixed time instead of polling
 waits at least:
 
-=========================== ============================== ===========
-part                        run (``clk`` cycles)           fixed wait
-=========================== ============================== ===========
-``medll`` to revision B     10,276 (102.8 us)              150 us
-revision B1 (1.4)           20,540 (205.4 us)              250 us
-=========================== ============================== ===========
+================================================== ================= ===========
+part                                               run (``clk``      fixed wait
+                                                   cycles)
+================================================== ================= ===========
+four-channel part, six-channel part to revision B  10,276 (102.8 us) 150 us
+six-channel revisions B1 and C                     20,540 (205.4 us) 250 us
+================================================== ================= ===========
 
 A start is refused while any channel is enabled, so BIST belongs after a core
 reset, before the host enables channels. A core reset stops a run and clears
-the status. The run flushes the outbound packets, except up to 16 bytes
-already in the FIFO at the pins, and leaves zeros in every
-SRAM, and 0xAAAAAAAA (every odd bit set) on revision B1, so the host loads the
-table and configures the channels again, also after a core reset that stopped
-a run.
+the status, and no run starts after it from a start shifted in before it,
+also with ``tck`` stopped. The run flushes the outbound packets, except up to
+16 bytes already in the FIFO at the pins, and leaves zeros in every SRAM, and
+0xAAAAAAAA (every odd bit set) on revision B1 and revision C, so the host
+loads the table and configures the channels again, also after a core reset
+that stopped a run.
 
 Hand-off views
 --------------
@@ -427,6 +431,13 @@ release 1.0. At the peak itself the paths carry 13.0 mA a pad.
 Telling the parts apart
 ~~~~~~~~~~~~~~~~~~~~~~~
 
+Release 1.5 lays out both parts again with four faults of the RTL mended:
+revision B of the four-channel part (``medllb``, release 1.0's die, pad ring
+and pin order) and revision C of the six-channel part (``medll6c``, revision
+B's). Both have scan chains of their own, so their IDCODEs carry new
+versions, 2 and 4. Their views are in ``views/medllb/`` and
+``views/medll6c/``.
+
 Release 1.2 is release 1.1's derivative layout with functional ECO 1, which
 gives the six-channel part its own IDCODE and puts the channel count into
 ``STATUS``. No pad, pin, chain, scan length, pattern load or instruction
@@ -439,21 +450,20 @@ its spare cells: the BIST's checkerboard background, and one more flop on one
 scan chain, so its pattern set is its own again and its IDCODE carries
 version 3. Its views are in ``views/medll6b1/``.
 
-============================ ============== ================ ================ ================ =================
-what is read                 ``medll``      ``medll6``, 1.1  ``medll6``, 1.2  ``medll6b``, 1.3 ``medll6b1``, 1.4
-============================ ============== ================ ================ ================ =================
-IDCODE (TAP, after reset)    0x14D11001     0x14D11001       0x14D16001       0x24D16001       0x34D16001
-``STATUS`` byte 9            0              0                6                6                6
-scan chains and patterns     1.0's          1.1's            1.1's            revision B's     revision B1's
-BIST run (``clk`` cycles)    10,276         10,276           10,276           10,276           20,540
-============================ ============== ================ ================ ================ =================
+============================ ============== ================ ================ ================ ================= ============== ================
+what is read                 ``medll``      ``medll6``, 1.1  ``medll6``, 1.2  ``medll6b``, 1.3 ``medll6b1``, 1.4 ``medllb``     ``medll6c``
+============================ ============== ================ ================ ================ ================= ============== ================
+IDCODE (TAP, after reset)    0x14D11001     0x14D11001       0x14D16001       0x24D16001       0x34D16001        0x24D11001     0x44D16001
+``STATUS`` byte 9            0              0                6                6                6                 0              6
+scan chains and patterns     1.0's          1.1's            1.1's            revision B's     revision B1's     its own        its own
+BIST run (``clk`` cycles)    10,276         10,276           10,276           10,276           20,540            10,276         20,540
+============================ ============== ================ ================ ================ ================= ============== ================
 
 A test program reads IDCODE, which Test-Logic-Reset selects, so 32 ``tck``
 cycles in Shift-DR after a TAP reset give the part number (bits 27:12,
-0x4D11 or 0x4D16) and the version (bits 31:28, 2 for revision B and 3 for
-revision B1), and a board's JTAG chain sees the same. The test program must
-compare all 32 bits before it picks a pattern set, because releases 1.2, 1.3
-and 1.4 differ only in the version. A host sends a
+0x4D11 or 0x4D16) and the version (bits 31:28), and a board's JTAG chain
+sees the same. The test program must compare all 32 bits before it picks a
+pattern set, because the layouts of one part differ only in the version. A host sends a
 ``STATUS_REQUEST`` and reads byte 9: 6 is the six-channel part, 0 is the
 four-channel part or release 1.1's six-channel layout. Where the latter may
 be fitted, a ``CHANNEL_CONFIG`` for channel 4 with the enable clear tells

@@ -482,7 +482,8 @@ use 4(c + 1) modulo 4,092.
 
 Each write clears the channel's NCO phases, accumulators, epoch count, any
 undrained dump, any held loop command and its samples-lost flag, and
-increases its generation (4 bits, 0 after reset, wraps at 16). The channel
+increases its generation (4 bits, 0 after reset, wraps at 16), which labels
+its ``FIT`` and ``RAW_TAPS`` packets. The channel
 takes up to 1,027 cycles (about 420 samples) to move its code generator to
 ``code_phase`` and takes no samples until then. The fit engine starts the
 channel from its initial state (delays 512, 448 and 576, zero amplitudes, loop
@@ -571,9 +572,9 @@ BYPASS       0xF        1        captures 0, also for every other code
 Each part has an IDCODE of its own, so that a test program or a board's JTAG
 chain can tell which part it holds. The part number (bits 27:12) tells the
 four-channel part from the six-channel one, and the version (bits 31:28)
-tells the six-channel part's layouts apart, because revision B stitches the
-scan chains anew and needs its own pattern set, and revision B1 adds a flop
-to one chain and a second background to the BIST run. The manufacturer field
+tells a part's layouts apart, because each new layout stitches the scan
+chains anew and needs its own pattern set, and revision B1 adds a flop to one
+chain and a second background to the BIST run. The manufacturer field
 (bits 11:1) and bit 0 (1) are the same in all. A tester must compare all 32
 bits before it loads patterns, since a test program that masks the version
 would load release 1.2's patterns into revision B's chains:
@@ -582,9 +583,11 @@ would load release 1.2's patterns into revision B's chains:
 part                          IDCODE       part number  version scan chains
 ============================= ============ ============ ======= ==================
 ``medll``, four channels      0x14D11001   0x4D11       1       release 1.0's
+``medllb``, revision B (1.5)  0x24D11001   0x4D11       2       its own
 ``medll6``, release 1.2       0x14D16001   0x4D16       1       release 1.1's
 ``medll6``, revision B (1.3)  0x24D16001   0x4D16       2       revision B's
 ``medll6``, revision B1 (1.4) 0x34D16001   0x4D16       3       revision B1's
+``medll6c``, revision C (1.5) 0x44D16001   0x4D16       4       its own
 ============================= ============ ============ ======= ==================
 
 The six-channel part has its own IDCODE from release 1.2. Release 1.1's
@@ -619,7 +622,11 @@ fail in the same cycle. The status clears when a run is accepted and holds
 from the end of the run until the next accepted start. A refused start sets
 bit 3 and leaves the other bits of the last run alone. A start shifted in
 while the core still acknowledges the previous one, or that reaches the core
-during a run, is ignored. A core reset stops a run and clears the status.
+during a run, is ignored. A core reset stops a run and clears the status, and
+no run starts after it from a start shifted in before it, also when ``tck``
+stopped after that start. A start shifted in during a core reset, or within
+about five core cycles and two ``tck`` cycles of its release, is dropped and
+the status reads 0, so a tester that polls shifts it in again.
 
 A typical session from Run-Test/Idle loads instruction 0x8, shifts in
 0x00000001, and then shifts zeros until bit 0 reads 0. A passing run reads
@@ -628,8 +635,9 @@ A typical session from Run-Test/Idle loads instruction 0x8, shifts in
 
 A run applies March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0,
 down r0) to all eight SRAMs at once, each element waiting for the slowest
-memory. Up to revision B the words are all-zero and all-one. Revision B1
-applies the six elements twice, first with that solid background and then
+memory. On the four-channel part and the six-channel part up to revision B
+the words are all-zero and all-one. Revisions B1 and C of the six-channel
+part apply the six elements twice, first with that solid background and then
 with the checkerboard background, in which every odd bit of each written and
 expected word is inverted, so that a bridge between two neighbouring bits of
 a word fails. The table gives the run length from the accepted start to done.
@@ -640,15 +648,15 @@ that waits a fixed time instead must wait at least the time in the table.
 =================== ============================================ ================
 part                core cycles                                  fixed wait
 =================== ============================================ ================
-up to revision B    10,276 (102.8 us): 10 x 1,024 accesses of    150 us
-                    the largest memories and 36 cycles of mode
-                    changes
-revision B1         20,540 (205.4 us): 20 x 1,024 accesses and   250 us
-                    60 cycles of mode changes
+four channels, and  10,276 (102.8 us): 10 x 1,024 accesses of    150 us
+six up to revision  the largest memories and 36 cycles of mode
+B                   changes
+revisions B1 and C  20,540 (205.4 us): 20 x 1,024 accesses and   250 us
+of six channels     60 cycles of mode changes
 =================== ============================================ ================
 
 A result is valid only when busy reads 0 and done reads 1, and a pass reads
-exactly 0x00000002. A read in the second pass of revision B1 still shows
+exactly 0x00000002. A read in the second pass of revisions B1 and C still shows
 busy, and a test program that looked only at fail then would pass a part
 whose checkerboard pass has not ended. The status does not tell which pass
 failed. A bridge between bits 16 and 17 of ``u_out_mem`` reads 0x00000076
@@ -658,10 +666,10 @@ The run holds the datapath, so every channel is disabled, the dump ring and
 the fit queue are emptied, and the outbound SRAM and the packet being built
 are flushed as for a host reset. The 16-byte FIFO at the pins is not, so up to
 16 bytes already in it still go out after a run starts. Every SRAM holds zeros
-afterwards up to revision B, and the checkerboard word of the last element
-(every odd bit set, 0xAAAAAAAA) on revision B1. The host must reload the
-reference table and configure every channel again. On revision B1 this matters
-more: an unloaded table has the norm 0xAAAA in every entry, above any sensible
+afterwards on the four-channel part and up to revision B, and the
+checkerboard word of the last element (every odd bit set, 0xAAAAAAAA) on
+revisions B1 and C. The host must reload the reference table and configure
+every channel again. With the checkerboard this matters more: an unloaded table has the norm 0xAAAA in every entry, above any sensible
 norm floor, so fits would pick a wrong path instead of finding none.
 
 Where requests meet
@@ -702,22 +710,26 @@ still waiting                      counts as a missed fit, and takes its place
                                    in the fit order.
 a dump for a channel whose fit is  The new dump waits for its own turn.
 running
-an epoch end before the previous   The new dump replaces the old one and counts
-dump was taken by the writer       as an overrun. The writer's priority on the
-                                   ring keeps this from happening in normal
-                                   operation.
+an epoch end before the previous   The new dump replaces the old one whole and
+dump was taken or copied by the    counts as an overrun. A copy under way starts
+writer                             again from the first tap in the same slot,
+                                   and only the new epoch is sent. This needs
+                                   two epoch ends within about nine cycles, as
+                                   when the 43,008-sample limit ends an epoch
+                                   one sample before the prompt wraps.
 outbound SRAM nearly full          ``RAW_TAPS`` dropped first, then ``FIT``, and
                                    ``STATUS`` waits (see `Outbound queue and
                                    drops`_). Channels and fits carry on.
 host stalls                        ``host_tx_valid`` stays high with its data.
 a fit result while the builder     The new result is dropped and counted.
 holds another
-``CHANNEL_CONFIG`` for a channel   The generation changes. A waiting fit of the
-whose fit is queued or running     old generation is discarded when it starts,
+``CHANNEL_CONFIG`` for a channel   A waiting fit of the old configuration is
+whose fit is queued or running     discarded when it starts,
                                    and a running one at its commit, with no
                                    command, ``FIT`` or state write. Neither counts
                                    as missed or dropped. A ``RAW_TAPS`` of the
-                                   old generation already queued still goes out.
+                                   old configuration already queued still goes
+                                   out.
 loop command and configuration of  The configuration wins and the command is
 one channel in the same cycle      discarded.
 two loop commands in one epoch     The later one takes effect at the epoch end.

@@ -149,9 +149,13 @@ packet builder.
 The ring has one port and three users. The writer always goes first, then the
 fit engine, then the packet builder, and a refused reader keeps its request
 until it is granted. An epoch that ends while the channel's previous dump
-is still waiting is an overrun. The new dump replaces the old one and the
-overrun is counted. Because the writer has first claim on the ring, this
-cannot happen in normal operation.
+is still waiting or being copied is an overrun. The new dump replaces the old
+one and the overrun is counted. When the writer is copying that channel, it
+starts again from tap 0 in the same slot, so the slot holds the new epoch
+whole, and only the new epoch's event is posted. Because the writer has first
+claim on the ring, an overrun needs two epoch ends within about nine cycles,
+as when the 43,008-sample limit ends an epoch one sample before the prompt
+wraps.
 
 Fit engine
 ~~~~~~~~~~
@@ -247,11 +251,15 @@ of epoch m is written during epoch m + 1 and governs epoch m + 2. With that
 delay the loops are stable for ``code_gain`` up to 17,952 and
 ``carrier_gain`` up to 45,728.
 
-Each queued dump carries the generation the channel had when it dumped. A
-fit is discarded when its generation differs from the channel's, or the
-channel is disabled, at the start of the fit or in the cycle that would write
-the command. A discarded fit writes no command, no result and no state, and
-the channel's next fit starts from the initial state. This keeps a fit of a
+A fit belongs to the configuration under which its channel dumped. A
+configuration write clears a flag on every dump of that channel that is
+being copied into the ring or waits in the fit queue, and on its running fit,
+and marks its stored state as not written. A fit is discarded when its flag is
+clear, or the channel is disabled, at the start of the fit or in the cycle
+that would write the command. A discarded fit writes no command, no result and
+no state, and the channel's next fit starts from the initial state, however
+many writes came in between. The 4-bit generation only labels ``FIT`` and
+``RAW_TAPS`` packets. This keeps a fit of a
 channel's old satellite from steering the newly configured one. A fit is also
 discarded when a ring word does not carry the expected channel, tap and epoch
 bit, which can happen only if its slot has been overwritten.
@@ -285,7 +293,10 @@ Test access
 
 An IEEE 1149.1 TAP on ``tck`` holds IDCODE, BYPASS and a BIST register. A
 start written to the BIST register crosses to ``clk`` as a request level held
-until ``bist_controller`` acknowledges it. The controller runs March C- on
+until ``bist_controller`` acknowledges it. The controller's request
+synchronizer and acknowledge reset high, so a request that the TAP still holds
+after a core reset (``tck`` stopped after the start) counts as taken and starts
+no run. The controller runs March C- on
 all eight SRAMs at 100 MHz through one ``bist_collar`` beside each SRAM, which
 uses the SRAM's BIST port, so the functional paths carry no test logic. The
 status (busy, done, fail and the first failing memory and address) returns as
@@ -332,6 +343,12 @@ everywhere.
 * No port accepts a transfer while the logic behind it is in reset. Each side
   of a FIFO sees the other side's reset through ``bit_sync``, clears itself,
   and keeps its ready or not-empty low until both sides are out of reset.
+  A side's Gray pointer is not reset with its hold flag, because the other
+  side synchronizes the pointer bits and the flag separately and could see
+  the jump first. The side that sees the hold restarts its own pointer, asks
+  the held side to restart its pointer while it sees it away from zero, and
+  reports once it sees it at zero. The held side drops its hold on that
+  report, once both pointers read zero on its side too.
 * In ``test_mode`` every ``reset_sync`` passes ``rst_n`` straight through, so
   the tester controls every asynchronous reset. ``test_mode`` must change
   only while ``rst_n`` is low, because it switches both clocks and resets.
@@ -1749,3 +1766,77 @@ passes with IDCODE 0x34D16001 and fails on a stuck bit and on a bridge of
 bits 16 and 17 in each SRAM kind. Sign-off's faults add a patch that gives
 ``u_out_mem``'s collar the solid background on its odd bits again, which the
 bridge test must catch, and one that loses the IDCODE's version.
+
+Release 1.5: four faults mended in both parts
+---------------------------------------------
+
+Four faults were found in the RTL that every earlier release carries. Each is
+mended at its cause, and the same mends go into both parts, which are laid
+out again: revision B of the four-channel part (``medllb``) and revision C of
+the six-channel part (``medll6c``). The specification sections above describe
+the mended behaviour.
+
+========================== ==================================================== =================================
+fault                      mend                                                 test
+========================== ==================================================== =================================
+a BIST start left standing ``bist_controller``'s request synchronizer and         ``bist_reset`` in ``reset_core``
+by a stopped ``tck``       acknowledge reset high, so a core reset takes a
+started a run after every  standing request as already acknowledged
+core reset
+an epoch end during the    the channel's epoch end (``dump_reload``) restarts    ``torn_dump`` in ``sample_gap``
+dump writer's copy tore    the copy from tap 0 in the same slot
+the ring slot
+the 4-bit generation       flags that a configuration write clears, on the      ``generation_wrap`` in
+decided whether a fit or   stored state, each queued dump, the dump being       ``reconfigure``
+state was current, and     copied and the running fit
+wraps after 16 writes
+``async_fifo`` reset its   no pointer is reset with its hold; the other side    ``make check-fifo-reset``
+Gray pointer with its      restarts it on request, and the hold falls once
+hold, so the other side    both sides read both pointers at zero
+could pop an old word
+========================== ==================================================== =================================
+
+Each test is part of an existing bench run, because the bench may have twelve
+runs at most. It fails on the frozen sources and passes on the patched copy.
+The FIFO fault shows only when the synchronizers of the reset handshake see
+their inputs later than the pointer bits, which a zero-delay simulation of
+the chip never does, so its test simulates ``async_fifo`` alone with every
+handshake synchronizer delayed by 0.1 ns, at the sample port's, ``host_tx``'s
+and ``host_rx``'s sizes and clocks. Sign-off's faults check applies each of
+the first three mends taken back in turn, and its bench run must fail.
+
+Sources
+~~~~~~~
+
+``revision/medllb/rtl.patch`` holds the mends on the frozen RTL with the
+IDCODE 0x24D11001, and ``revision/medll6c/rtl.patch`` the same mends after
+revision B1's patch with the IDCODE 0x44D16001. Each new layout stitches its
+scan chains anew, so each part's version rises. The bench changes are
+``revision/medllb/tb.patch`` and ``revision/medll6c/tb.patch``. The
+six-channel part keeps the checkerboard background of revision B1, now in
+its RTL, and ``STATUS`` byte 9 stays 0 on the four-channel part and 6 on the
+six-channel one.
+
+Layouts
+~~~~~~~
+
+Revision B of the four-channel part is laid out with release 1.0's outline,
+pad ring, pin order and settings. Revision C of the six-channel part is laid
+out with revision B's outline, floorplan, wire model, timing session, spare
+cells and skew target, and with revision B's two margin goals (setup at least
++0.20 ns, hold at least +0.040 ns). Neither is an ECO: the changes touch the
+fit sequencer, the dump writer, every FIFO and the BIST controller, and the
+pointers of every FIFO lose their reset, which no spare cluster could carry.
+The metal-only stage of revision B1 and the functional ECO stage of release
+1.2 are no longer built; their scripts and patches stay in the tree.
+
+Checks of release 1.5
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's whole run of ``signoff/medllb.toml`` and ``signoff/medll6c.toml``
+on their layouts, each with every own check on the same layout (clock
+insertion and skew, SRAM clock leads, hold-cell area, shift hold per group,
+shift IR per phase, four-state, scan shift through all eight chains, the
+BIST on the routed netlist) and ``make check-fifo-reset``. The crossing
+entries name the FIFO's new handshake flags (``wr_follow``, ``rd_follow``,
+``wr_done``, ``rd_done``) beside its pointers and holds.
