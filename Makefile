@@ -42,8 +42,8 @@ COMMITTED_VIEWS_DIR := views/medll6b
 IMAGES := doc/images/medll6b_
 else ifeq ($(CHIP),medllb)
 # Revision B of the four-channel part: a new layout of release 1.0's sources with the
-# three mends and the IDCODE's version 2, in release 1.0's outline and with its settings
-# (doc/plan.rst, "Release 1.5: faults mended in both parts")
+# four mends and the IDCODE's version 2, in release 1.0's outline and with its settings
+# (doc/plan.rst, "Release 1.5: four faults mended in both parts")
 override NUM_CHANNELS :=
 PATCH_BASE := medll
 SOURCE_PATCHES := revision/medllb/rtl.patch
@@ -51,10 +51,10 @@ BENCH_PATCHES := revision/medllb/tb.patch
 COMMITTED_VIEWS_DIR := views/medllb
 IMAGES := doc/images/medllb_
 else ifeq ($(CHIP),medll6c)
-# Revision C of the six-channel part: a new layout of revision B1's sources with the three
+# Revision C of the six-channel part: a new layout of revision B1's sources with the four
 # mends and the IDCODE's version 4, with revision B's floorplan, wire model, timing
-# session, spare cells and skew target (doc/plan.rst, "Release 1.5: faults mended in
-# both parts")
+# session, spare cells and skew target (doc/plan.rst, "Release 1.5: four faults mended
+# in both parts")
 override NUM_CHANNELS :=
 PATCH_BASE := medll6
 SOURCE_PATCHES := eco/medll6_eco1/rtl.patch revision/medll6b/rtl.patch eco/medll6b1/rtl.patch revision/medll6c/rtl.patch
@@ -143,7 +143,7 @@ export DIE_SIDE CORE_WIDTH CORE_HEIGHT PLACE_DENSITY UNIT_REGIONS SRAM_READ_REGI
 export FLOW_WIRE_MODEL FLOW_SESSION SPARE_PITCH
 
 
-.PHONY: ci ci-designs ci-function ci-release ci-revision all synth floorplan place cts route gds signoff clock-report hold-area shift-hold own-checks netlist-checks report checks def power-sources equivalence early picture floorplan-check ci-flow spare-list session-check wire-model clean FORCE
+.PHONY: ci ci-designs ci-function ci-release ci-revision ci-fifo all synth floorplan place cts route gds signoff clock-report hold-area shift-hold own-checks netlist-checks report checks def power-sources equivalence early picture floorplan-check ci-flow spare-list session-check wire-model clean FORCE
 all: place
 
 $(RESULTS) $(REPORTS):
@@ -414,9 +414,9 @@ ci-flow: checks equivalence floorplan-check
 # their generator, and the design files of the parts against their generator with the
 # patches applied to copies. Then, side by side as make jobs: sign-off's function checks
 # of the four-channel part, its flow through placement with its checks, equivalence and
-# sign-off's early look, and the six-channel part's lock, design and bench checks and
-# early look at its synthesized netlist. The FIFO reset bench (make check-fifo-reset) is
-# a listed miss (signoff/pending) and stays out. Output is grouped by job (-O).
+# sign-off's early look, the six-channel part's lock, design and bench checks and early
+# look at its synthesized netlist, and the FIFO reset bench on the frozen and the mended
+# FIFO. Output is grouped by job (-O).
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= 4
 CI_SIDE_THREADS ?= 2
@@ -428,7 +428,7 @@ ci:
 	python3 -m model.cases > $(BUILD)/cases.log
 	git diff --exit-code --stat tests/cases
 	$(MAKE) -j1 ci-designs
-	$(MAKE) -j $(CI_JOBS) -Orecurse ci-function ci-release ci-revision
+	$(MAKE) -j $(CI_JOBS) -Orecurse ci-function ci-release ci-revision ci-fifo
 
 ci-designs:
 	python3 scripts/derive_design.py medll6 6
@@ -455,6 +455,9 @@ ci-revision:
 	signoff run signoff/$(CI_SIX).toml --only lock,design,bench -j $(CI_SIDE_THREADS) --out $(BUILD)/signoff-function-six
 	$(MAKE) -j1 CHIP=$(CI_SIX) synth
 	signoff run signoff/$(CI_SIX).toml --early $(BUILD)/$(CI_SIX)/synth.v -j $(CI_SIDE_THREADS) --out $(BUILD)/$(CI_SIX)/signoff-early
+
+ci-fifo:
+	$(MAKE) -j1 CHIP=$(CI_SIX) check-fifo-reset
 
 clean:
 	rm -rf $(RESULTS)

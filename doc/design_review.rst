@@ -22,11 +22,11 @@ first metal run, which again read only the requirements, the plan and the
 interface, and case 97 from revision B1's mutants check. Cases 98 to 101
 are faults found in the RTL of releases 1.0 to 1.4 against the
 specification, the interface and IEEE 1149.1, mended in the four-channel
-part's revision B and the six-channel part's revision C, case 101 open.
-Every fix below is in the
+part's revision B and the six-channel part's revision C. Every fix below is in the
 specification or the flow. Each row names the test or run that covers
 the case. The bench runs and model tests named here pass on the RTL of
-commit ``8cb1477``, and the synthesis, placement, routing and closure runs
+commit ``8cb1477``, those of cases 98 to 101 on release 1.5's patched
+copies, and the synthesis, placement, routing and closure runs
 have records in ``runs/``.
 
 .. list-table::
@@ -959,9 +959,11 @@ have records in ``runs/``.
        hold, the read side saw a non-empty FIFO and popped an old word (word
        26 after word 33 at the sample port's sizes).
      - high
-     - Open. A mend that keeps each pointer through its own side's reset and
-       restarts it on the other side's request passed the FIFO bench, but
-       its netlist left control outputs unknown in the four-state check, so
-       it is not in the sources (``signoff/pending``).
+     - No pointer moves at its own side's reset. A side restarts its pointer
+       only while the other side is closed, and a hold falls once each side
+       has seen the other's pointer at zero after the restart. A restarted
+       flag that the reset clears masks a pointer not yet restarted, so the
+       pointers need no reset and none is unknown after power-up.
      - ``make check-fifo-reset`` (the FIFO alone with its handshake
-       synchronizers skewed by 0.1 ns), which fails on the sources
+       synchronizers skewed by 0.1 ns; the frozen FIFO must fail), the
+       four-state check on the synthesized and the routed netlist

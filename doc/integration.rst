@@ -431,7 +431,7 @@ release 1.0. At the peak itself the paths carry 13.0 mA a pad.
 Telling the parts apart
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.5 lays out both parts again with three faults of the RTL mended:
+Release 1.5 lays out both parts again with four faults of the RTL mended:
 revision B of the four-channel part (``medllb``, release 1.0's die, pad ring
 and pin order) and revision C of the six-channel part (``medll6c``, revision
 B's). Both have scan chains of their own, so their IDCODEs carry new

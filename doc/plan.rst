@@ -343,6 +343,16 @@ everywhere.
 * No port accepts a transfer while the logic behind it is in reset. Each side
   of a FIFO sees the other side's reset through ``bit_sync``, clears itself,
   and keeps its ready or not-empty low until both sides are out of reset.
+  A side's Gray pointer keeps its value through its own reset, because the
+  other side synchronizes the pointer bits and the hold flag separately and
+  could see a jump first. A side restarts its pointer only while the other
+  side is closed: while it sees the other side's hold, or, in its own
+  reset, once the echo of its hold has come back. Each side reports when it
+  sees the held side's pointer at zero after that restart, and a hold falls
+  only on that report with the other side's pointer seen at zero too. The
+  pointers have no reset of their own. A restarted flag, which the side's
+  reset clears, keeps the other side from using a pointer not yet restarted,
+  so that none is unknown after power-up.
 * In ``test_mode`` every ``reset_sync`` passes ``rst_n`` straight through, so
   the tester controls every asynchronous reset. ``test_mode`` must change
   only while ``rst_n`` is low, because it switches both clocks and resets.
@@ -1761,15 +1771,14 @@ bits 16 and 17 in each SRAM kind. Sign-off's faults add a patch that gives
 ``u_out_mem``'s collar the solid background on its odd bits again, which the
 bridge test must catch, and one that loses the IDCODE's version.
 
-Release 1.5: faults mended in both parts
-----------------------------------------
+Release 1.5: four faults mended in both parts
+---------------------------------------------
 
-Four faults were found in the RTL that every earlier release carries. Three
-are mended at their causes, and the same mends go into both parts, which are
-laid out again: revision B of the four-channel part (``medllb``) and
-revision C of the six-channel part (``medll6c``). The specification sections
-above describe the mended behaviour. The fourth, in ``async_fifo``, is open:
-its mend below failed the four-state check on the netlist.
+Four faults were found in the RTL that every earlier release carries. Each is
+mended at its cause, and the same mends go into both parts, which are laid
+out again: revision B of the four-channel part (``medllb``) and revision C of
+the six-channel part (``medll6c``). The specification sections above describe
+the mended behaviour.
 
 ========================== ==================================================== =================================
 fault                      mend                                                 test
@@ -1785,33 +1794,28 @@ the 4-bit generation       flags that a configuration write clears, on the      
 decided whether a fit or   stored state, each queued dump, the dump being       ``reconfigure``
 state was current, and     copied and the running fit
 wraps after 16 writes
-``async_fifo`` resets its  open: the mend tried (no pointer reset with its      ``make check-fifo-reset``,
-Gray pointer with its      hold, a restart on the other side's request, the     which fails
-hold, so the other side    hold released once both sides read both pointers
-can pop an old word        at zero) left control outputs unknown in the
-                           four-state check of the netlist
+``async_fifo`` reset its   no pointer moves at its own side's reset; a side     ``make check-fifo-reset``
+Gray pointer with its      restarts it only while the other side is closed,
+hold, so the other side    and a hold falls once each side has seen the
+could pop an old word      other's pointer at zero after the restart
 ========================== ==================================================== =================================
 
 Each bench test is part of an existing bench run, because the bench may have
 twelve runs at most. It fails on the frozen sources and passes on the patched
-copy.
-The FIFO fault shows only when the synchronizers of the reset handshake see
-their inputs later than the pointer bits, which a zero-delay simulation of
-the chip never does, so its test simulates ``async_fifo`` alone with every
+copy. The FIFO fault shows only when the synchronizers of the reset handshake
+see their inputs later than the pointer bits, which a zero-delay simulation
+of the chip never does, so its test simulates ``async_fifo`` alone with every
 handshake synchronizer delayed by 0.1 ns, at the sample port's, ``host_tx``'s
-and ``host_rx``'s sizes and clocks. It fails on the sources and is listed as
-open in ``signoff/pending``. The mend tried keeps each pointer through its own
-side's reset, without a reset of its own. In the four-state simulation of the
-netlist the unknown pointers reached the hold flags, whose release waits on
-their own echo, so they never left the unknown state. A mend must give the
-pointers a known value at power-up without a jump that the other side can
-see. Sign-off's faults check applies each of the three mends taken back in
-turn, and its bench run must fail.
+and ``host_rx``'s sizes and clocks, from unknown pointers at power-up; the
+frozen FIFO must fail it. The four-state check on the synthesized and the
+routed netlist covers the pointers that have no reset. Sign-off's faults
+check applies each of the first three mends taken back in turn, and its bench
+run must fail.
 
 Sources
 ~~~~~~~
 
-``revision/medllb/rtl.patch`` holds the three mends on the frozen RTL with the
+``revision/medllb/rtl.patch`` holds the four mends on the frozen RTL with the
 IDCODE 0x24D11001, and ``revision/medll6c/rtl.patch`` the same mends after
 revision B1's patch with the IDCODE 0x44D16001. Each new layout stitches its
 scan chains anew, so each part's version rises. The bench changes are
@@ -1828,8 +1832,9 @@ pad ring, pin order and settings. Revision C of the six-channel part is laid
 out with revision B's outline, floorplan, wire model, timing session, spare
 cells and skew target, and with revision B's two margin goals (setup at least
 +0.20 ns, hold at least +0.040 ns). Neither is an ECO: the changes touch the
-fit sequencer, the fit queue, the dump writer, the channels and the BIST
-controller, more than the spare clusters could carry.
+fit sequencer, the fit queue, the dump writer, the channels, the BIST
+controller and every FIFO, whose pointers lose their reset, more than the
+spare clusters could carry.
 The metal-only stage of revision B1 and the functional ECO stage of release
 1.2 are no longer built; their scripts and patches stay in the tree.
 
@@ -1840,4 +1845,6 @@ Sign-off's whole run of ``signoff/medllb.toml`` and ``signoff/medll6c.toml``
 on their layouts, each with every own check on the same layout (clock
 insertion and skew, SRAM clock leads, hold-cell area, shift hold per group,
 shift IR per phase, four-state, scan shift through all eight chains, the
-BIST on the routed netlist).
+BIST on the routed netlist), and ``make check-fifo-reset``. The crossing
+entries name the FIFO's handshake flags (``wr_restarted``, ``rd_restarted``,
+``wr_done``, ``rd_done``) beside its pointers and holds.

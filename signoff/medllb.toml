@@ -146,8 +146,9 @@ reason = "a domain's synchronized reset, which also clears the other side of eac
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.*.wr_gray", "u_core.*.rd_gray", "u_core.*.wr_hold", "u_core.*.rd_hold",
+        "u_core.*.wr_restarted", "u_core.*.rd_restarted", "u_core.*.wr_done", "u_core.*.rd_done",
         "u_core.*.u_wr_hold_sync.stage2_q", "u_core.*.u_rd_hold_sync.stage2_q"]
-reason = "Gray-coded FIFO pointers and the FIFO sides' reset handshake, each bit through a bit_sync"
+reason = "Gray-coded FIFO pointers and the FIFO sides' reset handshake (hold, echo, pointer restarted, pointer seen at zero), each bit through a bit_sync"
 
 [[crossing]]
 scheme = "synchroniser"
