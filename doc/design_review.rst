@@ -81,8 +81,8 @@ have records in ``runs/``.
        first starts or lets an epoch run to 80,960 samples and overflow the
        accumulators.
      - low
-     - A restart clears the epoch counter and the accumulators without a
-       dump.
+     - A restart clears the epoch's sample counter and the accumulators
+       without a dump; the epoch count runs on.
      - ``test=sync_and_flip``
    * - 6
      - A host reset in mid-packet clears the FIFO but not the parser, which

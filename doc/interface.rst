@@ -184,7 +184,13 @@ needs to see both sides out of reset, and when the FIFO is full. A loss, a
 sample-domain reset, or 64 core cycles without a sample sets the
 samples-lost flag of every enabled channel. The flag is sticky. Only the
 channel's next ``CHANNEL_CONFIG`` or a ``CLEAR_FLAGS`` naming it clears it,
-and ``sample_sync`` does not.
+and ``sample_sync`` does not. From the 64th core cycle without a sample the
+flag is held set for as long as the gap lasts, so a clear during the gap
+does not stay.
+
+A sample reaches the channels a few core cycles after the ``sample_clk``
+edge that follows it, so the last sample before ``sample_clk`` stops waits
+until the clock runs again.
 
 ``fe_enable`` follows bit 0 of the global configuration's control byte. It is
 low after a core reset.
@@ -259,10 +265,13 @@ next nibble, when:
   code above 4, a PRN outside 1 to 32 or a code phase above 4091,
 * a ``REF_LOAD`` names an index above 1023.
 
-Note that the hunt restarts inside the dropped packet. A 0xA5 among its
-remaining bytes starts a false packet, which can take the next real packet as
-its payload. The false packet then fails its check and is counted, and the
-real one is lost with it.
+A field out of range is found with the check byte, and the hunt then restarts
+at the nibble after the check byte, not at the next nibble.
+
+Note that in the other cases the hunt restarts inside the dropped packet. A
+0xA5 among its remaining bytes starts a false packet, which can take the next
+real packet as its payload. The false packet then fails its check and is
+counted, and the real one is lost with it.
 
 Inbound packets
 ~~~~~~~~~~~~~~~
@@ -353,6 +362,7 @@ type   name             L    words   sent
 ====== ================ ==== ======= ==========================================
 0x81   ``FIT``          36   10      after every fit that is not discarded
 0x82   ``RAW_TAPS``     52   14      after every dump, with ``raw_taps_enable``
+                                        set at its dump event
 0x83   ``STATUS``       12   4       in answer to ``STATUS_REQUEST``
 ====== ================ ==== ======= ==========================================
 
@@ -371,7 +381,9 @@ bytes     field
           configuration
 6..11     delays d0, d1, d2, each a 10-bit table index in a 16-bit field
 12..23    amplitudes a0, a1, a2, each a signed 16-bit I then Q, scaled so
-          that the taps are a r(d) / 4096
+          that the taps are a r(d) / 4096, each saturated at -32,768 and
+          32,767 (see the specification's "Fit engine", step 4, for their
+          precision)
 24..25    fit cycles, from the start of the fit to its commit
 26..27    dump-to-update cycles, from the dump event (the dump's last ring
           word written) to the command write, modulo 65,536
@@ -409,8 +421,9 @@ bytes     field
 4         samples-lost flags, bit c for channel c
 5         fit packets dropped
 6         channel enable mask, bit c for channel c
-7         bit 0 BIST running, bit 1 a BIST run has happened since the last
-          counter clear
+7         bit 0 BIST running, which reads 0 in every ``STATUS`` because none
+          is built during a run; bit 1 a BIST run has happened since the
+          last counter clear, set throughout a run
 8         dump overruns
 9         channel count: 6 in the six-channel part from release 1.2, 0 in the
           four-channel part and in release 1.1's six-channel part
@@ -500,7 +513,9 @@ the new value of each field at each of its steps.
 field               bits   meaning
 =================== ====== =====================================================
 ``fe_enable``       1      drives the ``fe_enable`` pad
-``raw_taps_enable`` 1      send a ``RAW_TAPS`` packet for every dump
+``raw_taps_enable`` 1      send a ``RAW_TAPS`` packet for every dump; a dump is
+                           queued when the bit is set at its dump event, and a
+                           queued one is sent even if the bit is cleared later
 ``table_lo``        10     lowest table index a search may use
 ``table_hi``        10     highest table index a search may use
 ``norm_floor``      16     a candidate whose norm is below max(``norm_floor``, 1)
@@ -540,7 +555,9 @@ dump overruns                    8      cycles in which a channel's new dump
                                         taken (several channels at once count
                                         once)
 samples-lost flags               1 each sticky, see `Sample port`_
-BIST ran                         1      a BIST run since the last counter clear
+BIST ran                         1      a BIST run since the last counter
+                                        clear, set throughout a run, so a
+                                        clear during the run leaves it set
 ================================ ====== =========================================
 
 The counters stop at 255. A core reset and ``CLEAR_FLAGS`` with byte 1 bit 0
@@ -662,8 +679,8 @@ whose checkerboard pass has not ended. The status does not tell which pass
 failed. A bridge between bits 16 and 17 of ``u_out_mem`` reads 0x00000076
 (memory 7, word 0), like a stuck bit there.
 
-The run holds the datapath, so every channel is disabled, the dump ring and
-the fit queue are emptied, and the outbound SRAM and the packet being built
+The run holds the datapath, so every channel is disabled and its generation
+set to 0, the dump ring and the fit queue are emptied, and the outbound SRAM and the packet being built
 are flushed as for a host reset. The 16-byte FIFO at the pins is not, so up to
 16 bytes already in it still go out after a run starts. Every SRAM holds zeros
 afterwards on the four-channel part and up to revision B, and the
@@ -729,7 +746,10 @@ whose fit is queued or running     discarded when it starts,
                                    command, ``FIT`` or state write. Neither counts
                                    as missed or dropped. A ``RAW_TAPS`` of the
                                    old configuration already queued still goes
-                                   out.
+                                   out. When the new configuration's first dump
+                                   arrives while the old one's still waits, it
+                                   replaces that dump and counts as a missed
+                                   fit.
 loop command and configuration of  The configuration wins and the command is
 one channel in the same cycle      discarded.
 two loop commands in one epoch     The later one takes effect at the epoch end.

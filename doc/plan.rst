@@ -112,9 +112,10 @@ only change there. An epoch counted from a common start would straddle a bit
 edge, and a flip in the middle would cancel the taps.
 
 **Sample sync.** A sample with ``sample_sync`` set restarts the epoch of every
-channel that has both ``sync_enable`` and ``test_epoch`` set. The epoch
-counter and the accumulators clear and nothing is dumped, so no extra fit is
-queued and no epoch runs longer than 16,384 samples. When a restart and an
+channel that has both ``sync_enable`` and ``test_epoch`` set. The epoch's
+sample counter and the accumulators clear, the epoch count runs on, and
+nothing is dumped, so no extra fit is queued and no epoch runs longer than
+16,384 samples. When a restart and an
 epoch end fall on the same sample, the restart wins. A restart neither
 applies nor clears a held loop command, which waits for the next epoch end.
 Normal epochs ignore ``sample_sync``.
@@ -181,7 +182,9 @@ division) and one 32-bit adder that both loop filters share.
 Every dump event enters a queue, and fits run one at a time in the order of
 the events, each channel waiting at most once. A dump for a channel that is
 still waiting replaces the waiting one and counts in ``fits_missed``, which
-must stay 0. A dump for a channel whose fit is running waits for its turn. A
+must stay 0 while no channel is configured again (see the interface's
+"Where requests meet" for a configuration whose first dump finds the old
+one waiting). A dump for a channel whose fit is running waits for its turn. A
 fit of channel c goes through six steps.
 
 1. Load the nine taps y from the ring, copying them into a scratch block of
@@ -201,13 +204,24 @@ fit of channel c goes through six steps.
    the top 12 bits of r(d) with the mantissas. The comparison cross-multiplies
    instead of dividing, and the winner's correlation over its norm gives a_p.
 4. Solve again at the new delays. The Gram matrix G and right-hand side b are
-   formed at full precision and G is factored as LDL', the square-root-free
-   form of Cholesky, which suits a real matrix shared by I and Q. A path whose
+   formed from exact sums of products and kept in 24 bits, G after a 10-bit
+   shift and b after a 12-bit one, and G is factored as LDL', the
+   square-root-free form of Cholesky, which suits a real matrix shared by I
+   and Q. The factor and the solve keep 16-bit quotients. A path whose
    pivot is at most 0 or below ``pivot_floor``/256 of its diagonal is
    dropped. It gets amplitude 0 exactly, the other paths are solved as if it
    were absent, and it cannot be the direct path. Equal delays give a zero
    pivot, and the divider is only started with a positive one, so no division
-   by zero can occur.
+   by zero can occur. G does not saturate for a table whose nine squared
+   values sum below 2^33 at every entry; the reference shapes reach
+   2.66 x 10^9, and a table of constant values near full scale saturates it.
+   With the reference table, delays inside 161 to 863 and every amplitude
+   within 2,000 in magnitude, the amplitudes came within 3% of the largest
+   least-squares amplitude of the same taps at the same delays (99% of the
+   sets within 1.5%). Within 8,000 that held for paths at least 128 entries
+   apart (0.9%), while closer paths erred by up to 49%
+   (``scripts/amplitude_precision.py``, seed 1, 10,000 delay sets a size).
+   Beyond that range the amplitudes are not specified.
 5. The direct path is the valid path with the smallest delay whose
    abs(a_I) + abs(a_Q) reaches max(``amp_threshold``, 1), the lower index
    winning a tie. Its delay and phase drive the loop filters, and the new
@@ -848,7 +862,8 @@ set to seven channels measured 28,352 cycles. The ``FIT`` packet's
 dump-to-update field starts at the dump event, so it reads up to about 13 + 9
 x (``NUM_CHANNELS`` - 1) cycles less than this sum. Either bound is far below
 the shortest epoch (16,384 samples, 40,000 cycles), so the command reaches the
-channel before its next dump and ``fits_missed`` stays 0. The chip-level
+channel before its next dump and ``fits_missed`` stays 0 while no channel
+is configured again. The chip-level
 testbench will print the measured figure as ``FIGURE dump_update_cycles N``.
 
 The ring holds 28 slots, four epochs of seven channels. The fit engine reads a
