@@ -64,6 +64,10 @@ BENCH_PATCHES := eco/medll6_eco1/tb.patch revision/medll6b/tb.patch eco/medll6b1
 # 0.025 ns less than sign-off at the worst SRAM data input, so 0.05 ns of margin aims
 # above the goal of +0.040 ns; 0.1 ns took 1,844 hold buffers.
 HOLD_ECO_MARGIN ?= 0.05
+# The flop that drives each scan_out pad hangs on its group clock itself: behind a
+# channel's clock gate its subtree added 1.4 ns of latency to the func-mode port path,
+# which then read +0.145 ns against the goal of +0.20 ns.
+SCAN_END_CLOCK ?= root
 COMMITTED_VIEWS_DIR := views/medll6c
 IMAGES := doc/images/medll6c_
 else
@@ -140,7 +144,7 @@ endif
 export FLOW_THREADS := $(THREADS)
 export FLOW_SDC := $(SDC)
 export DIE_SIDE CORE_WIDTH CORE_HEIGHT PLACE_DENSITY UNIT_REGIONS SRAM_READ_REGISTERS SRAM_CLOCK_BRANCH FIT_BAND FIT_WIDTH
-export FLOW_WIRE_MODEL FLOW_SESSION SPARE_PITCH
+export FLOW_WIRE_MODEL FLOW_SESSION SPARE_PITCH SCAN_END_CLOCK
 
 
 .PHONY: ci ci-designs ci-function ci-release ci-revision ci-fifo all synth floorplan place cts route gds signoff clock-report hold-area shift-hold own-checks netlist-checks report checks def power-sources equivalence early picture floorplan-check ci-flow spare-list session-check wire-model clean FORCE
@@ -197,7 +201,7 @@ floorplan: $(RESULTS)/2_4_pdn.odb
 $(RESULTS)/3_1_global.stamp: $(RESULTS)/2_4_pdn.odb flow/setup.tcl flow/global_place.tcl flow/regions.tcl $(STAGE_SCRIPTS) FORCE
 	$(call stamp,$(PLACE_DENSITY) $(UNIT_REGIONS) $(FIT_WIDTH))
 $(RESULTS)/3_2_scan.stamp: $(RESULTS)/3_1_global.odb flow/setup.tcl flow/scan_stitch.tcl $(STAGE_SCRIPTS) FORCE
-	$(call stamp,$(SRAM_READ_REGISTERS))
+	$(call stamp,$(SRAM_READ_REGISTERS) $(SCAN_END_CLOCK))
 ifeq ($(SPARE_PITCH),)
 PLACE_INPUT := $(RESULTS)/3_2_scan.odb
 else

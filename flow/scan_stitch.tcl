@@ -282,11 +282,44 @@ proc tree {flop} {
 # reset must reach flops only. So neither may end a chain, where it would also drive
 # the scan_out pad, nor stand before a lockup latch, whose D input reads it. Such an
 # end swaps with the nearest other flop.
-proc clear_end {order} {
+# With SCAN_END_CLOCK=root the flop that drives a scan_out pad must also hang on its
+# group's clock itself, not behind a functional clock gate, whose subtree would add
+# its latency to the port path in func mode. It is the one of those nearest to the
+# chain's last flop, so that the port's wire stays short.
+proc on_root_clock {flop} {
+    expr {[lsearch -exact [concat $::group_nets [list $::sample_net $::host_net]] \
+              [[$flop findITerm CLK] getNet]] >= 0}
+}
+proc end_allowed {flop wanted} {
+    expr {[tree $flop] eq $wanted && ![regexp {stage1_q|reset_sync} [$flop getName]]}
+}
+proc clear_end {order {port_end 0}} {
     set wanted [tree [lindex $order end]]
+    if {$port_end && [info exists ::env(SCAN_END_CLOCK)] && $::env(SCAN_END_CLOCK) eq "root"} {
+        lassign [centre [lindex $order end]] end_x end_y
+        set index -1
+        set best_distance ""
+        for {set i 0} {$i < [llength $order]} {incr i} {
+            set flop [lindex $order $i]
+            if {![end_allowed $flop $wanted] || ![on_root_clock $flop]} continue
+            lassign [centre $flop] x y
+            set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set index $i
+                set best_distance $distance
+            }
+        }
+        if {$index < 0} {
+            error "scan_stitch: no flop on a root clock can end a chain"
+        }
+        set flop [lindex $order $index]
+        puts [format "scan_stitch: chain end %s, %.1f um from the last flop" [$flop getName] \
+                  [expr {$best_distance / $::dbu}]]
+        return [concat [lreplace $order $index $index] [list $flop]]
+    }
     for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
         set flop [lindex $order $index]
-        if {[tree $flop] eq $wanted && ![regexp {stage1_q|reset_sync} [$flop getName]]} break
+        if {[end_allowed $flop $wanted]} break
     }
     if {$index < 0} {
         error "scan_stitch: a chain segment of synchronizer first stages alone"
@@ -332,7 +365,7 @@ foreach group {0 1 2 3} {
             set order [concat [clear_end [lrange $order 0 [expr {$split - 1}]]] \
                               [clear_end [snake $outside $entry]] [lrange $order $split end]]
         }
-        dict set chains $k [clear_end $order]
+        dict set chains $k [clear_end $order 1]
     }
 }
 
