@@ -19,7 +19,8 @@ before its first layout, which read only the requirements, the plan and the
 interface. Cases 80 to 82 came from a review of release 1.3's records, and
 cases 83 to 96 from a review of the plan's section on revision B1 before its
 first metal run, which again read only the requirements, the plan and the
-interface, and case 97 from revision B1's mutants check. Cases 98 to 101
+interface, case 97 from revision B1's mutants check and case 102 from release
+1.5's. Cases 98 to 101
 are faults found in the RTL of releases 1.0 to 1.4 against the
 specification, the interface and IEEE 1149.1, mended in the four-channel
 part's revision B and the six-channel part's revision C. Every fix below is in the
@@ -967,3 +968,22 @@ have records in ``runs/``.
      - ``make check-fifo-reset`` (the FIFO alone with its handshake
        synchronizers skewed by 0.1 ns; the frozen FIFO must fail), the
        four-state check on the synthesized and the routed netlist
+   * - 102
+     - Release 1.5's mutants checks draw new sets. Mutant 10 of both parts
+       (the sample FIFO's ``u_rd_echo_sync`` output stuck at 1) survives:
+       the echo only holds back the read side's own pointer restart during
+       its own reset, so without it the write side may see the read pointer
+       restart before the hold and accept a word into a full FIFO whose
+       words the read side's reset drops; the read side's hold still waits
+       for the write side's report, so no old word passes. Mutant 97 of
+       ``medll6c`` (channel 4's ``load_chips`` never reset) survives: the
+       register differs only in its power-up value until the channel's next
+       configuration loads it, and a disabled channel uses neither it nor
+       the Gold generator that it steps.
+     - low
+     - None, because no pin can see either in a reachable state: the bench
+       and the FIFO bench start from known values and a dropped word is
+       never read. The other survivors are those of rows 24, 25 and 26
+       (mutants 29, 97 and 90 of ``medllb``; 29 and 98 of ``medll6c``).
+     - equivalent at the pins by inspection; stay survivors of the mutants
+       check of ``signoff/medllb.toml`` and ``signoff/medll6c.toml``
