@@ -43,13 +43,23 @@ medll6b layout, release run  2fe89b8   sign-off    +0.402  0      +0.050  0     
 medll6b1 trials 1 to 15      (note 5)  ECO route   n/a     n/a    n/a     0         0      n/a
 medll6b1 layout, whole run   9175b07   sign-off    +0.405  0      +0.050  0         0      1,357,610
 medll6b1 layout, release     d65136d   sign-off    +0.405  0      +0.050  0         0      1,357,610
+medllb, first FIFO mend      0fd1d81   sign-off    +0.130  0      +0.012  0         0      1,118,240
+medll6c, first FIFO mend     (note 6)  sign-off    +0.297  0      +0.012  0         n/a    n/a
+medllb layout, timing only   6c8140a   sign-off    +0.179  0      +0.019  0         n/a    n/a
+medll6c layout, timing only  6c8140a   sign-off    +0.145  0      +0.105  0         n/a    n/a
+medll6c chain ends, timing   1638cf2   sign-off    +0.392  0      +0.100  0         n/a    n/a
+medllb layout, whole run     0e8be43   sign-off    +0.179  0      +0.019  0         0      1,114,490
+medll6c layout, whole run    0e8be43   sign-off    +0.392  0      +0.100  0         0      1,355,983
+medllb layout, release run   728230e   sign-off    +0.179  0      +0.019  0         0      1,114,490
+medll6c layout, release run  728230e   sign-off    +0.392  0      +0.100  0         0      1,355,983
 ===========================  ========  ==========  ======  =====  ======  ========  =====  =========
 
 Records: ``trial_synthesis.rst``, ``fit_area.rst``, ``first_synthesis.rst``,
 ``placement.rst``, ``routing.rst``, ``closure.rst``, ``handoff_closure.rst``,
 ``handoff_timing.rst``, ``derivative.rst``, ``medll6_handoff_timing.rst``,
 ``medll6_eco1.rst``, ``medll6b.rst``, ``medll6b_handoff_timing.rst``,
-``medll6b1.rst``, ``medll6b1_handoff_timing.rst``.
+``medll6b1.rst``, ``medll6b1_handoff_timing.rst``, ``release_1_5.rst``,
+``medllb_handoff_timing.rst``, ``medll6c_handoff_timing.rst``.
 The ``medll6`` rows are the six-channel derivative; its placement rows give
 setup on placement wires (global-route wires in ``derivative.rst``), and the
 early-branch row was judged by the clock report (skew 0.763 ns against
@@ -90,3 +100,9 @@ router or sign-off marker); each of attempts 1 to 14 failed a routing,
 antenna or electrical check or was stopped. The ``medll6b1`` layout rows are the clean build of
 ``a4bee84`` (routed database ``825d24da...``), whose DEF equals attempt
 15's.
+
+(6) Revision C's first route on ``c47b219``'s sources, which held the first
+FIFO mend, before its hold stage; ``runs/release_1_5.rst`` gives it. The
+``timing only`` rows of release 1.5 are sign-off's ``--only
+slack,electrical`` on the routed DEF, the whole-run rows the runs that
+signed the parts off.
