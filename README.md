@@ -108,9 +108,10 @@ committed at `44498eb` and `0e8be43`:
   REPORT_LIBERTY=kit` for both parts, at `728230e`
   (`runs/medllb_handoff_timing.rst`, `runs/medll6c_handoff_timing.rst` and
   their `_kit` copies);
-- CI, `make ci` through `.ci/run` with an empty `HOME` in a clean clone of
-  `d57f879`: passed in 6 minutes 13 seconds beside the end of revision C's
-  whole run.
+- CI, `make ci` through `.ci/run` with an empty `HOME` in clean clones:
+  passed at `607b276` (this README's figures and files, all but this line)
+  in 6 minutes 1 second with nothing else running, and at `d57f879` in 6
+  minutes 13 seconds beside the end of revision C's whole run.
 
 | target | specification | `medllb` (revision B, four channels) | `medll6c` (revision C, six channels) | run |
 |---|---|---|---|---|
@@ -227,7 +228,8 @@ reference lane assertion with its bad input; `medll6c`'s lock, design and
 bench checks and sign-off's early run on its synthesized netlist; and the
 FIFO reset bench on the mended FIFO, which must pass, and on the frozen
 one, which must fail. It passed with an empty `HOME` in a clean clone of
-`d57f879` in 6 minutes 13 seconds, beside the end of a whole sign-off run.
+`607b276` in 6 minutes 1 second with nothing else running, and of
+`d57f879` in 6 minutes 13 seconds beside the end of a whole sign-off run.
 
 `CHIP` selects the build: `medllb` (revision B of the four-channel part)
 and `medll6c` (revision C of the six-channel part), the parts on offer,
