@@ -420,7 +420,7 @@ ci-flow: checks equivalence floorplan-check
 # of the four-channel part, its flow through placement with its checks, equivalence and
 # sign-off's early look, the six-channel part's lock, design and bench checks and early
 # look at its synthesized netlist, and the FIFO reset bench on the frozen and the mended
-# FIFO. Output is grouped by job (-O).
+# FIFO with the time from a reset's release to host_rx_ready. Output is grouped by job (-O).
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= 4
 CI_SIDE_THREADS ?= 2
@@ -461,7 +461,7 @@ ci-revision:
 	signoff run signoff/$(CI_SIX).toml --early $(BUILD)/$(CI_SIX)/synth.v -j $(CI_SIDE_THREADS) --out $(BUILD)/$(CI_SIX)/signoff-early
 
 ci-fifo:
-	$(MAKE) -j1 CHIP=$(CI_SIX) check-fifo-reset
+	$(MAKE) -j1 CHIP=$(CI_SIX) check-fifo-reset check-ready-time
 
 clean:
 	rm -rf $(RESULTS)

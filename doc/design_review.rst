@@ -967,7 +967,10 @@ have records in ``runs/``.
        pointers need no reset and none is unknown after power-up.
      - ``make check-fifo-reset`` (the FIFO alone with its handshake
        synchronizers skewed by 0.1 ns; the frozen FIFO must fail), the
-       four-state check on the synthesized and the routed netlist
+       four-state check on the synthesized and the routed netlist, and
+       ``make check-ready-time``: the handshake's second round trip puts
+       ``host_rx_ready`` up to ten ``host_clk`` edges after a release
+       (six before), within the interface's twelve
    * - 102
      - Release 1.5's mutants checks draw new sets. Mutant 10 of both parts
        (the sample FIFO's ``u_rd_echo_sync`` output stuck at 1) survives:

@@ -202,8 +202,8 @@ After power-up the board does the following:
 1. Ramp the supplies with all four resets, ``test_mode`` and ``scan_en`` low.
 2. Start ``clk``, ``sample_clk`` and ``host_clk`` and release ``rst_n``,
    ``sample_rst_n`` and ``host_rst_n`` in any order. ``host_rx_ready`` rises
-   within eight ``host_clk`` cycles of the last release or of the start of
-   ``clk``, whichever is later.
+   within twelve ``host_clk`` cycles of the last release or of the start of
+   ``clk``, whichever is later (eight on the parts before release 1.5).
 3. Release ``trst_n`` with ``tck`` running, if the TAP is used. A BIST run
    belongs here, because it clears the SRAMs.
 4. The host sends ``GLOBAL_CONFIG`` (bit 0 raises ``fe_enable``), loads the

@@ -781,9 +781,10 @@ because it selects both the clocks and the resets.
    before it falls are lost. ``host_tx_valid`` also falls within four
    ``host_clk`` cycles, even if its byte was not taken, so the host may hold
    the start of a packet whose rest never comes. After the release
-   ``host_rx_ready`` rises within eight ``host_clk`` cycles, and a packet may
+   ``host_rx_ready`` rises within twelve ``host_clk`` cycles (eight on the
+   parts before release 1.5, whose FIFOs were not mended), and a packet may
    start on the first nibble taken. A host that does not watch
-   ``host_rx_ready`` waits eight ``host_clk`` cycles. The first outbound byte
+   ``host_rx_ready`` waits twelve ``host_clk`` cycles. The first outbound byte
    is the sync byte of a whole packet. SRAM contents are kept.
 
 ``host_rst_n`` alone
@@ -794,7 +795,8 @@ because it selects both the clocks and the resets.
    result that arrives before the core sees the release (two core cycles
    later) is lost without being counted. Configuration, counters, flags,
    channels and fits are untouched. After the release ``host_rx_ready`` rises
-   within eight ``host_clk`` cycles, a packet may start on the first nibble
+   within twelve ``host_clk`` cycles (eight before release 1.5), a packet may
+   start on the first nibble
    taken, and the first outbound byte is the sync byte of a whole packet.
 
 ``sample_rst_n`` alone

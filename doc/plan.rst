@@ -1822,7 +1822,11 @@ see their inputs later than the pointer bits, which a zero-delay simulation
 of the chip never does, so its test simulates ``async_fifo`` alone with every
 handshake synchronizer delayed by 0.1 ns, at the sample port's, ``host_tx``'s
 and ``host_rx``'s sizes and clocks, from unknown pointers at power-up; the
-frozen FIFO must fail it. The four-state check on the synthesized and the
+frozen FIFO must fail it. The mended handshake takes two round trips where the
+frozen one took one, so ``host_rx_ready`` rises up to ten ``host_clk`` edges
+after a release, against six before, and the interface's bound is twelve
+cycles where it was eight (``make check-ready-time``, which must fail with a
+bound of eight). The four-state check on the synthesized and the
 routed netlist covers the pointers that have no reset. Sign-off's faults
 check applies each of the first three mends taken back in turn, and its bench
 run must fail.

@@ -166,6 +166,15 @@ check-fifo-reset: $(PATCHED_RTL) | $(CHECKS)
 	    || { echo "$(CHECKS)/bad_fifo_reset.log: failed without an old word"; tail -n 5 $(CHECKS)/bad_fifo_reset.log; exit 1; }
 	@echo "bad_fifo_reset: rejected as expected ($$(grep -m1 'popped after word' $(CHECKS)/bad_fifo_reset.log))"
 
+# host_rx_ready after each reset's release, in host_clk edges, on the part's RTL: the
+# interface's bound (READY_BOUND, twelve) must hold, and eight, which the FIFOs before
+# their mend met, must fail, since the mended handshake takes two round trips.
+READY_BOUND ?= 12
+.PHONY: check-ready-time
+check-ready-time: $(CHECK_RTL) scripts/sim/ready_time_tb.sv | $(CHECKS)
+	$(call bench,ready_time,ready_time_tb,+bound=$(READY_BOUND),scripts/sim/ready_time_tb.sv $(CHECK_RTL) $(CHECK_SRAMS))
+	$(call bench_rejects,bad_ready_time,ready_time_tb,+bound=8,scripts/sim/ready_time_tb.sv $(CHECK_RTL) $(CHECK_SRAMS),host_rx_ready rose)
+
 .PHONY: check-ref-lanes check-ref-lanes-bad
 check-ref-lanes: $(CHECK_RTL) | $(CHECKS)
 	$(foreach run,$(REF_LANE_RUNS),$(call ref_lanes_run,$(run)))
