@@ -63,15 +63,20 @@ both parts") and `runs/release_1_5.rst`:
   compare in the fit sequencer, fit queue, dump writer and fit engine; and
   no FIFO pointer moves at its own side's reset, a side restarting its
   pointer only while the other side is closed, with a restarted flag that
-  keeps every pointer known after power-up. The IDCODEs carry versions 2
+  keeps every pointer known after power-up. That handshake takes two round
+  trips where the frozen one took one, so `host_rx_ready` now rises within
+  twelve `host_clk` cycles of a reset's release, not eight
+  (`doc/interface.rst`, "Resets at the ports"). The IDCODEs carry versions 2
   (0x24D11001) and 4 (0x44D16001), since each layout stitches its chains
   anew. `rtl/` and `tb/` equal the lock;
 - tests: `bist_reset`, `torn_dump` and `generation_wrap` in the top-level
   bench (`revision/*/tb.patch`), each failing on the frozen sources, and
   `make check-fifo-reset`, `async_fifo` alone with its handshake
   synchronizers delayed by 0.1 ns, which the frozen FIFO fails (word 26
-  popped after word 33); sign-off's faults check takes each of the first
-  three mends back and its bench run must fail;
+  popped after word 33); `make check-ready-time` (`host_rx_ready` after
+  each reset's release, which must fail with the old bound of eight);
+  sign-off's faults check takes each of the first three mends back and its
+  bench run must fail;
 - layouts: new runs, not ECOs, since the mends touch every FIFO and four
   units. `medllb` keeps release 1.0's outline, pad ring and settings;
   `medll6c` keeps revision B's outline, floorplan, wire model, timing
@@ -108,14 +113,21 @@ committed at `44498eb` and `0e8be43`:
   REPORT_LIBERTY=kit` for both parts, at `728230e`
   (`runs/medllb_handoff_timing.rst`, `runs/medll6c_handoff_timing.rst` and
   their `_kit` copies);
+- releases 1.0, 1.1 and 1.3 after the scan stitcher's new setting: `make
+  route` for `medll`, `medll6` (eight threads) and `medll6b` (six, as it was
+  released) in a new build folder at `f717bfe` rebuilt the routed databases
+  with their released checksums (`82b3194d...`, `5121ef75...`,
+  `b24b3795...`) in 9, 9 and 11 minutes; no later commit changes a stage's
+  inputs;
 - CI, `make ci` through `.ci/run` with an empty `HOME` in clean clones:
-  passed at `607b276` (this README's figures and files, all but this line)
-  in 6 minutes 1 second with nothing else running, and at `d57f879` in 6
-  minutes 13 seconds beside the end of revision C's whole run.
+  passed at `607b276`, before `make check-ready-time` joined it, in 6
+  minutes 1 second with nothing else running, and at `d57f879` in 6 minutes
+  13 seconds beside the end of revision C's whole run.
 
 | target | specification | `medllb` (revision B, four channels) | `medll6c` (revision C, six channels) | run |
 |---|---|---|---|---|
 | the four faults | interface, specification, IEEE 1149.1: each mended, with a test that fails before | each test passes; each fails on the frozen sources | each test passes; each fails on the frozen sources | sign-off bench and faults; `make check-fifo-reset` |
+| `host_rx_ready` after a reset's release or a late `clk` | interface: within twelve `host_clk` cycles (eight before release 1.5) | 10 edges at worst (6 on the frozen RTL) | 10 edges at worst | `make check-ready-time` |
 | IDCODE | a version of its own for each layout | 0x24D11001 | 0x44D16001 | sign-off bench; `make check-bist-netlist` |
 | core clock | 100 MHz, slow corner, 3% uncertainty, 5% OCV | setup +0.179 ns (the fit sequencer into the multiplier) | setup +0.392 ns (`scan_out[1]`, func), +0.521 ns between registers | sign-off |
 | hold | 50 ps uncertainty, slow and fast, every mode | +0.0185 ns (func, fast, into `u_ref_mem0`'s BIST address), +0.100 ns (shift and capture) | +0.0997 ns (func, fast, into `u_dump_mem`'s BIST address), +0.106 ns (shift and capture) | sign-off |
@@ -164,6 +176,10 @@ build and the reports of the parts on offer, and the own checks.
 Open: nothing of the specification or of the parts' targets.
 
 Known weaknesses, which no check fails on:
+- the FIFO mend's handshake takes two round trips, so `host_rx_ready` rises
+  up to 10 `host_clk` edges after a reset's release where the frozen FIFO
+  took 6, and the interface's bound grew from eight cycles to twelve; a host
+  that waited a fixed eight cycles on an earlier part must wait twelve;
 - the FIFO mend rests on the skew between one FIFO's synchronizers staying
   below its handshake's round trip (two synchronizer delays on each side,
   at least 60 ns at the FIFOs' clocks), which the constraints' 10 ns bound
@@ -182,10 +198,6 @@ Known weaknesses, which no check fails on:
   fit engine's multiplier and hold -0.011 ns at that SRAM pin (func;
   `runs/medllb_handoff_timing_kit.rst`). Release 1.0 was never timed with
   it. Revision C, which carries revision B's targets, meets both;
-- `SCAN_END_CLOCK` changed `flow/scan_stitch.tcl` after releases 1.0 to
-  1.3 were last rebuilt to their checksums (at `ef72d35`); its default path
-  is unchanged, and `medllb`'s scan stage rebuilt to the same database, but
-  those builds were not run again;
 - sign-off's rtl check rests 200 of the compare points (of 27,988 in
   `medllb`, 34,963 in `medll6c`) on 20,000 random cycles rather than a
   proof, as it notes;
@@ -227,7 +239,8 @@ BIST, four-state and scan shift simulations with their bad inputs, and the
 reference lane assertion with its bad input; `medll6c`'s lock, design and
 bench checks and sign-off's early run on its synthesized netlist; and the
 FIFO reset bench on the mended FIFO, which must pass, and on the frozen
-one, which must fail. It passed with an empty `HOME` in a clean clone of
+one, which must fail, with the time from a reset's release to
+`host_rx_ready`. It passed with an empty `HOME` in a clean clone of
 `607b276` in 6 minutes 1 second with nothing else running, and of
 `d57f879` in 6 minutes 13 seconds beside the end of a whole sign-off run.
 
@@ -268,7 +281,8 @@ the ECO stage), `make gds`, `make clock-report`, `make hold-area`,
 `make floorplan-check`, `make picture`, `make routed-picture`,
 `make units-picture`, `make views-commit`, each with `CHIP` for the other
 builds, `make check-fifo-reset` (the FIFO reset bench, on the mended and
-the frozen FIFO) with `CHIP=medllb` or `CHIP=medll6c`, at `2732b2c` `make
+the frozen FIFO) and `make check-ready-time` with `CHIP=medllb` or
+`CHIP=medll6c`, at `2732b2c` `make
 eco-sources` and `make check-netlist-bench` (the top-level bench's BIST and
 malformed-packet runs on a netlist) with `CHIP=medll6_eco1` for release
 1.2, and with `CHIP=medll6b`, `medllb` or `medll6c` `make patched-sources`, `make spare-list` (the spare list and its
