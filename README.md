@@ -120,9 +120,9 @@ committed at `44498eb` and `0e8be43`:
   `b24b3795...`) in 9, 9 and 11 minutes; no later commit changes a stage's
   inputs;
 - CI, `make ci` through `.ci/run` with an empty `HOME` in clean clones:
-  passed at `607b276`, before `make check-ready-time` joined it, in 6
-  minutes 1 second with nothing else running, and at `d57f879` in 6 minutes
-  13 seconds beside the end of revision C's whole run.
+  passed at `eb8adff`, the last commit before this README's CI lines, in 6
+  minutes 37 seconds with nothing else running, and earlier at `607b276`
+  (before `make check-ready-time` joined it) and `d57f879`.
 
 | target | specification | `medllb` (revision B, four channels) | `medll6c` (revision C, six channels) | run |
 |---|---|---|---|---|
@@ -241,8 +241,9 @@ bench checks and sign-off's early run on its synthesized netlist; and the
 FIFO reset bench on the mended FIFO, which must pass, and on the frozen
 one, which must fail, with the time from a reset's release to
 `host_rx_ready`. It passed with an empty `HOME` in a clean clone of
-`607b276` in 6 minutes 1 second with nothing else running, and of
-`d57f879` in 6 minutes 13 seconds beside the end of a whole sign-off run.
+`eb8adff` in 6 minutes 37 seconds with nothing else running; without the
+ready-time bench, at `607b276` in 6 minutes 1 second alone and at `d57f879`
+in 6 minutes 13 seconds beside the end of a whole sign-off run.
 
 `CHIP` selects the build: `medllb` (revision B of the four-channel part)
 and `medll6c` (revision C of the six-channel part), the parts on offer,
