@@ -42,8 +42,9 @@ COMMITTED_VIEWS_DIR := views/medll6b
 IMAGES := doc/images/medll6b_
 else ifeq ($(CHIP),medllb)
 # Revision B of the four-channel part: a new layout of release 1.0's sources with the
-# four mends and the IDCODE's version 2, in release 1.0's outline and with its settings
-# (doc/plan.rst, "Release 1.5: four faults mended in both parts")
+# four mends, the FIFO reset of release 1.6 and the IDCODE's version 3, in release 1.0's
+# outline and with its settings (doc/plan.rst, "Release 1.5: four faults mended in both
+# parts" and "Release 1.6: host_rx_ready within eight cycles again")
 override NUM_CHANNELS :=
 PATCH_BASE := medll
 SOURCE_PATCHES := revision/medllb/rtl.patch
@@ -52,9 +53,10 @@ COMMITTED_VIEWS_DIR := views/medllb
 IMAGES := doc/images/medllb_
 else ifeq ($(CHIP),medll6c)
 # Revision C of the six-channel part: a new layout of revision B1's sources with the four
-# mends and the IDCODE's version 4, with revision B's floorplan, wire model, timing
-# session, spare cells and skew target (doc/plan.rst, "Release 1.5: four faults mended
-# in both parts")
+# mends, the FIFO reset of release 1.6 and the IDCODE's version 5, with revision B's
+# floorplan, wire model, timing session, spare cells and skew target (doc/plan.rst,
+# "Release 1.5: four faults mended in both parts" and "Release 1.6: host_rx_ready within
+# eight cycles again")
 override NUM_CHANNELS :=
 PATCH_BASE := medll6
 SOURCE_PATCHES := eco/medll6_eco1/rtl.patch revision/medll6b/rtl.patch eco/medll6b1/rtl.patch revision/medll6c/rtl.patch

@@ -75,8 +75,9 @@ set_max_delay -ignore_clock_latency 10.0 -from [get_ports {rst_n sample_rst_n ho
 set_false_path -hold -from [get_ports {rst_n sample_rst_n host_rst_n}]
 
 # Crossings between asynchronous domains go through Gray-coded FIFO pointers, bit synchronizers
-# and held data. We bound each path to one core period, so that a pointer's bits land in
-# the same destination cycle, and drop the hold check between unrelated clocks.
+# and held data, and each FIFO's pointers take the other side's reset as well (both reset
+# only while both sides are). We bound each path to one core period, so that a pointer's
+# bits land in the same destination cycle, and drop the hold check between unrelated clocks.
 set_max_delay -ignore_clock_latency 10.0 -from $sample_clocks -to $core_clocks
 # core to sample: read pointer back to the writer
 set_max_delay -ignore_clock_latency 10.0 -from $core_clocks -to $sample_clocks

@@ -167,13 +167,18 @@ check-fifo-reset: $(PATCHED_RTL) | $(CHECKS)
 	@echo "bad_fifo_reset: rejected as expected ($$(grep -m1 'popped after word' $(CHECKS)/bad_fifo_reset.log))"
 
 # host_rx_ready after each reset's release, in host_clk edges, on the part's RTL: the
-# interface's bound (READY_BOUND, twelve) must hold, and eight, which the FIFOs before
-# their mend met, must fail, since the mended handshake takes two round trips.
-READY_BOUND ?= 12
+# interface's bound of eight must hold, and the FIFO of release 1.5, whose reset handshake
+# took two round trips after the release (tests/faults/async_fifo_two_round_trips.patch on
+# the patched copy), must fail it.
+READY_BOUND ?= 8
+SLOW_FIFO = $(CHECKS)/two_round_trips/async_fifo.sv
 .PHONY: check-ready-time
-check-ready-time: $(CHECK_RTL) scripts/sim/ready_time_tb.sv | $(CHECKS)
+check-ready-time: $(CHECK_RTL) scripts/sim/ready_time_tb.sv tests/faults/async_fifo_two_round_trips.patch | $(CHECKS)
 	$(call bench,ready_time,ready_time_tb,+bound=$(READY_BOUND),scripts/sim/ready_time_tb.sv $(CHECK_RTL) $(CHECK_SRAMS))
-	$(call bench_rejects,bad_ready_time,ready_time_tb,+bound=8,scripts/sim/ready_time_tb.sv $(CHECK_RTL) $(CHECK_SRAMS),host_rx_ready rose)
+	@test -n "$(PATCHED_SOURCES)" || { echo "check-ready-time needs a part with a patched copy (CHIP=medllb or medll6c)"; exit 1; }
+	mkdir -p $(dir $(SLOW_FIFO))
+	patch -s -o - $(PATCHED_SOURCES)/rtl/async_fifo.sv tests/faults/async_fifo_two_round_trips.patch > $(SLOW_FIFO)
+	$(call bench_rejects,bad_ready_time,ready_time_tb,+bound=$(READY_BOUND),scripts/sim/ready_time_tb.sv $(filter-out %/async_fifo.sv,$(CHECK_RTL)) $(SLOW_FIFO) $(CHECK_SRAMS),host_rx_ready rose)
 
 .PHONY: check-ref-lanes check-ref-lanes-bad
 check-ref-lanes: $(CHECK_RTL) | $(CHECKS)

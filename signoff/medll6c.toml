@@ -156,6 +156,18 @@ from = ["rst_n"]
 modes = ["shift", "capture"]
 reason = "in test mode the reset synchronizers are bypassed and the tester holds the resets inactive while it shifts and captures"
 
+# Both FIFO pointers reset on the OR of the two sides' resets: only while both sides are in
+# reset, when neither reads the other's pointer. The release comes with the first side's
+# release, while neither pointer can move, since neither side takes or gives a word before
+# its hold falls. Reset-domain crossings are not judged here; make check-fifo-reset and the
+# four-state check test the FIFO through such resets.
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_core_reset_sync.stage2_q", "u_core.u_host_reset_sync.stage2_q",
+        "u_core.u_sample_port.u_sample_reset_sync.stage2_q"]
+to = ["u_core.*.wr_gray", "u_core.*.rd_gray"]
+reason = "each FIFO's pointers are reset while both of its sides are in reset, when neither side reads a pointer; released with the first side's release, when no pointer moves"
+
 [[crossing]]
 scheme = "reset"
 from = ["u_core.u_host_reset_sync.stage2_q", "u_core.u_sample_port.u_sample_reset_sync.stage2_q"]
@@ -164,9 +176,8 @@ reason = "a domain's synchronized reset, which also clears the other side of eac
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.*.wr_gray", "u_core.*.rd_gray", "u_core.*.wr_hold", "u_core.*.rd_hold",
-        "u_core.*.wr_restarted", "u_core.*.rd_restarted", "u_core.*.wr_done", "u_core.*.rd_done",
-        "u_core.*.u_wr_hold_sync.stage2_q", "u_core.*.u_rd_hold_sync.stage2_q"]
-reason = "Gray-coded FIFO pointers and the FIFO sides' reset handshake (hold, echo, pointer restarted, pointer seen at zero), each bit through a bit_sync"
+        "u_core.*.wr_settled"]
+reason = "Gray-coded FIFO pointers and the FIFO sides' reset handshake (each side's hold, and the write side's report that it has seen the read side's hold), each bit through a bit_sync"
 
 [[crossing]]
 scheme = "synchroniser"
