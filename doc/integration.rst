@@ -202,8 +202,8 @@ After power-up the board does the following:
 1. Ramp the supplies with all four resets, ``test_mode`` and ``scan_en`` low.
 2. Start ``clk``, ``sample_clk`` and ``host_clk`` and release ``rst_n``,
    ``sample_rst_n`` and ``host_rst_n`` in any order. ``host_rx_ready`` rises
-   within twelve ``host_clk`` cycles of the last release or of the start of
-   ``clk``, whichever is later (eight on the parts before release 1.5).
+   within eight ``host_clk`` cycles of the last release or of the start of
+   ``clk``, whichever is later.
 3. Release ``trst_n`` with ``tck`` running, if the TAP is used. A BIST run
    belongs here, because it clears the SRAMs.
 4. The host sends ``GLOBAL_CONFIG`` (bit 0 raises ``fe_enable``), loads the
@@ -292,11 +292,12 @@ BIST        0x8   32     BIST command and status
 BYPASS      0xF   1      captures 0, also for every other code
 =========== ===== ====== ==========================================
 
-The IDCODE is 0x24D11001 for the four-channel part's revision B
-(``medllb``) and 0x44D16001 for the six-channel part's revision C
-(``medll6c``). Earlier layouts captured 0x14D11001 (``medll``), 0x14D16001
-(``medll6`` from release 1.2), 0x24D16001 (revision B) and 0x34D16001
-(revision B1) (`Telling the parts apart`_).
+The IDCODE is 0x34D11001 for the four-channel part's revision B
+(``medllb``) and 0x54D16001 for the six-channel part's revision C
+(``medll6c``), as laid out for release 1.6. Earlier layouts captured
+0x14D11001 (``medll``), 0x14D16001 (``medll6`` from release 1.2), 0x24D16001
+(revision B), 0x34D16001 (revision B1), and 0x24D11001 and 0x44D16001
+(the two parts' layouts of release 1.5) (`Telling the parts apart`_).
 
 An Update-DR of the BIST register with bit 0 set requests a run and the other
 bits are ignored, so shifting zeros reads the status. Capture-DR loads:
@@ -435,8 +436,12 @@ Release 1.5 lays out both parts again with four faults of the RTL mended:
 revision B of the four-channel part (``medllb``, release 1.0's die, pad ring
 and pin order) and revision C of the six-channel part (``medll6c``, revision
 B's). Both have scan chains of their own, so their IDCODEs carry new
-versions, 2 and 4. Their views are in ``views/medllb/`` and
-``views/medll6c/``.
+versions, 2 and 4. Release 1.6 lays out both again in the same dies, pad
+rings and pin orders, with the FIFO reset that brings ``host_rx_ready``
+back within eight ``host_clk`` cycles of a reset's release (twelve on the
+layouts of release 1.5). Their chains are stitched anew, so the versions are
+3 and 5. Their views are in ``views/medllb/`` and ``views/medll6c/``; those
+of release 1.5 are in the tree at its commits (README).
 
 Release 1.2 is release 1.1's derivative layout with functional ECO 1, which
 gives the six-channel part its own IDCODE and puts the channel count into
@@ -450,14 +455,17 @@ its spare cells: the BIST's checkerboard background, and one more flop on one
 scan chain, so its pattern set is its own again and its IDCODE carries
 version 3. Its views are in ``views/medll6b1/``.
 
-============================ ============== ================ ================ ================ ================= ============== ================
-what is read                 ``medll``      ``medll6``, 1.1  ``medll6``, 1.2  ``medll6b``, 1.3 ``medll6b1``, 1.4 ``medllb``     ``medll6c``
-============================ ============== ================ ================ ================ ================= ============== ================
-IDCODE (TAP, after reset)    0x14D11001     0x14D11001       0x14D16001       0x24D16001       0x34D16001        0x24D11001     0x44D16001
-``STATUS`` byte 9            0              0                6                6                6                 0              6
-scan chains and patterns     1.0's          1.1's            1.1's            revision B's     revision B1's     its own        its own
-BIST run (``clk`` cycles)    10,276         10,276           10,276           10,276           20,540            10,276         20,540
-============================ ============== ================ ================ ================ ================= ============== ================
+============================ ============== ================ ================ ================ ================= ============== ============== ============== ==============
+what is read                 ``medll``      ``medll6``, 1.1  ``medll6``, 1.2  ``medll6b``, 1.3 ``medll6b1``, 1.4 ``medllb``,    ``medll6c``,   ``medllb``,    ``medll6c``,
+                                                                                                                 1.5            1.5            1.6            1.6
+============================ ============== ================ ================ ================ ================= ============== ============== ============== ==============
+IDCODE (TAP, after reset)    0x14D11001     0x14D11001       0x14D16001       0x24D16001       0x34D16001        0x24D11001     0x44D16001     0x34D11001     0x54D16001
+``STATUS`` byte 9            0              0                6                6                6                 0              6              0              6
+scan chains and patterns     1.0's          1.1's            1.1's            revision B's     revision B1's     its own        its own        its own        its own
+BIST run (``clk`` cycles)    10,276         10,276           10,276           10,276           20,540            10,276         20,540         10,276         20,540
+``host_rx_ready`` after a    8              8                8                8                8                 12             12             8              8
+reset (``host_clk`` cycles)
+============================ ============== ================ ================ ================ ================= ============== ============== ============== ==============
 
 A test program reads IDCODE, which Test-Logic-Reset selects, so 32 ``tck``
 cycles in Shift-DR after a TAP reset give the part number (bits 27:12,

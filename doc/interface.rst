@@ -601,10 +601,12 @@ part                          IDCODE       part number  version scan chains
 ============================= ============ ============ ======= ==================
 ``medll``, four channels      0x14D11001   0x4D11       1       release 1.0's
 ``medllb``, revision B (1.5)  0x24D11001   0x4D11       2       its own
+``medllb``, revision B (1.6)  0x34D11001   0x4D11       3       its own
 ``medll6``, release 1.2       0x14D16001   0x4D16       1       release 1.1's
 ``medll6``, revision B (1.3)  0x24D16001   0x4D16       2       revision B's
 ``medll6``, revision B1 (1.4) 0x34D16001   0x4D16       3       revision B1's
 ``medll6c``, revision C (1.5) 0x44D16001   0x4D16       4       its own
+``medll6c``, revision C (1.6) 0x54D16001   0x4D16       5       its own
 ============================= ============ ============ ======= ==================
 
 The six-channel part has its own IDCODE from release 1.2. Release 1.1's
@@ -781,10 +783,9 @@ because it selects both the clocks and the resets.
    before it falls are lost. ``host_tx_valid`` also falls within four
    ``host_clk`` cycles, even if its byte was not taken, so the host may hold
    the start of a packet whose rest never comes. After the release
-   ``host_rx_ready`` rises within twelve ``host_clk`` cycles (eight on the
-   parts before release 1.5, whose FIFOs were not mended), and a packet may
+   ``host_rx_ready`` rises within eight ``host_clk`` cycles, and a packet may
    start on the first nibble taken. A host that does not watch
-   ``host_rx_ready`` waits twelve ``host_clk`` cycles. The first outbound byte
+   ``host_rx_ready`` waits eight ``host_clk`` cycles. The first outbound byte
    is the sync byte of a whole packet. SRAM contents are kept.
 
 ``host_rst_n`` alone
@@ -795,8 +796,7 @@ because it selects both the clocks and the resets.
    result that arrives before the core sees the release (two core cycles
    later) is lost without being counted. Configuration, counters, flags,
    channels and fits are untouched. After the release ``host_rx_ready`` rises
-   within twelve ``host_clk`` cycles (eight before release 1.5), a packet may
-   start on the first nibble
+   within eight ``host_clk`` cycles, a packet may start on the first nibble
    taken, and the first outbound byte is the sync byte of a whole packet.
 
 ``sample_rst_n`` alone

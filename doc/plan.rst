@@ -357,16 +357,19 @@ everywhere.
 * No port accepts a transfer while the logic behind it is in reset. Each side
   of a FIFO sees the other side's reset through ``bit_sync``, clears itself,
   and keeps its ready or not-empty low until both sides are out of reset.
-  A side's Gray pointer keeps its value through its own reset, because the
-  other side synchronizes the pointer bits and the hold flag separately and
-  could see a jump first. A side restarts its pointer only while the other
-  side is closed: while it sees the other side's hold, or, in its own
-  reset, once the echo of its hold has come back. Each side reports when it
-  sees the held side's pointer at zero after that restart, and a hold falls
-  only on that report with the other side's pointer seen at zero too. The
-  pointers have no reset of their own. A restarted flag, which the side's
-  reset clears, keeps the other side from using a pointer not yet restarted,
-  so that none is unknown after power-up.
+  No Gray pointer moves at one side's reset, because the other side
+  synchronizes the pointer bits and the hold flag separately and could see a
+  jump first. Instead the read side, while it is closed, takes the write
+  pointer as its own, which empties the FIFO: after a write-side reset while
+  it sees the write side's hold, and after a read-side reset once the write
+  side reports that it has seen the read side's hold for three of its edges,
+  so that its last word is in. The write side's hold falls once it sees the
+  read pointer equal to its own, and the read side's once its pointer has
+  equalled the write pointer for an edge. The write side's synchronizers run
+  through its reset, so its hold falls on the first edge after the release.
+  Both pointers reset on the OR of the two sides' resets, that is only while
+  both sides are in reset and neither reads, which also gives them a known
+  value after power-up.
 * In ``test_mode`` every ``reset_sync`` passes ``rst_n`` straight through, so
   the tester controls every asynchronous reset. ``test_mode`` must change
   only while ``rst_n`` is low, because it switches both clocks and resets.
@@ -1822,11 +1825,9 @@ see their inputs later than the pointer bits, which a zero-delay simulation
 of the chip never does, so its test simulates ``async_fifo`` alone with every
 handshake synchronizer delayed by 0.1 ns, at the sample port's, ``host_tx``'s
 and ``host_rx``'s sizes and clocks, from unknown pointers at power-up; the
-frozen FIFO must fail it. The mended handshake takes two round trips where the
-frozen one took one, so ``host_rx_ready`` rises up to ten ``host_clk`` edges
-after a release, against six before, and the interface's bound is twelve
-cycles where it was eight (``make check-ready-time``, which must fail with a
-bound of eight). The four-state check on the synthesized and the
+frozen FIFO must fail it. Release 1.6 replaces this FIFO handshake, which
+started only at a side's release and took two round trips after it (below).
+The four-state check on the synthesized and the
 routed netlist covers the pointers that have no reset. Sign-off's faults
 check applies each of the first three mends taken back in turn, and its bench
 run must fail.
@@ -1867,3 +1868,48 @@ shift IR per phase, four-state, scan shift through all eight chains, the
 BIST on the routed netlist), and ``make check-fifo-reset``. The crossing
 entries name the FIFO's handshake flags (``wr_restarted``, ``rd_restarted``,
 ``wr_done``, ``rd_done``) beside its pointers and holds.
+
+Release 1.6: host_rx_ready within eight cycles again
+----------------------------------------------------
+
+The FIFO handshake of release 1.5 began only when the side that had been in
+reset left it, and then took two round trips, so ``host_rx_ready`` rose up
+to ten ``host_clk`` edges after a reset's release, past the eight cycles
+that the interface gave up to release 1.4. Release 1.6 mends that in
+``async_fifo``, and so in all three FIFOs of both parts, without letting a
+pointer move while the other side may read it:
+
+* no pointer moves at one side's reset. The read side, while it is closed,
+  takes the write pointer as its own, which empties the FIFO;
+* after a write-side reset the read side does so while it sees the write
+  side's hold, which is up from the moment the reset asserts, and the write
+  side's hold falls once it sees the read pointer equal to its own. Its
+  synchronizers have no reset, so they see the read side during the reset,
+  and the hold falls on the first edge after the release;
+* after a read-side reset the write side, which closes on seeing the read
+  side's hold, reports (``wr_settled``) once it has seen that hold for three
+  edges, so that its last word is two edges behind it. The read side then
+  takes the write pointer and lets its hold fall an edge later;
+* both pointers reset on the OR of the two sides' resets, that is only while
+  both sides are in reset and neither reads a pointer. That also gives both a
+  known value after power-up. The release comes with the first side's
+  release, while neither pointer can move.
+
+``make check-ready-time`` holds the bound of eight again, with ``host_rst_n``
+low for 1 to 6 ``host_clk`` cycles and ``rst_n`` for 8 to 40 ``clk`` cycles
+at 41 phases each, both together, and ``clk`` started after a power-up
+release. The FIFO of release 1.5
+(``tests/faults/async_fifo_two_round_trips.patch`` on the patched copy) must
+fail it. ``make check-fifo-reset`` still passes, and the frozen FIFO still
+fails it. The mend relies on two arrivals keeping their order across the
+synchronizers: the write side's first word after its hold falls goes in two
+of its edges later, and its report rises two edges after its last word, while
+the constraints bound every crossing to 10 ns.
+
+Both parts are laid out again as new runs with their release 1.5 settings,
+since the change removes and adds flops in every FIFO. Each layout stitches
+its chains anew, so the IDCODEs carry versions 3 (0x34D11001) and 5
+(0x54D16001). The crossing entries name the report flag beside the pointers
+and holds, and an entry of scheme ``other`` names the pointers' reset from
+the other side's reset synchronizer, which sign-off takes on its reason
+(reset-domain crossings are not judged there, and the FIFO bench tests them).
