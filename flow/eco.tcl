@@ -7,9 +7,10 @@
 # as far as the estimate said, so the estimate's change there is scaled: by 1.5 at
 # first, then by what the SRAM's last step on that side gave. Once every lead is in
 # its window, slew and capacitance are repaired on the extracted wires, and the leads
-# are measured again after any change. A skew near its limit then trims the lead of the
-# SRAM whose registers are latest. A lead that no step can move does not hold up the
-# rest. At most six rounds.
+# are measured again after any change. A skew near the part's limit (CLOCK_MAX_SKEW)
+# then speeds up the lead buffers in front of the latest sinks, or trims the lead of the
+# SRAM whose registers are latest, or slows the earliest sinks' buffers. A lead that no
+# step can move does not hold up the rest. At most six rounds.
 
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir setup.tcl]
@@ -92,6 +93,82 @@ proc trim_lead {name lead gain target} {
     return [instance_nets $group]
 }
 
+# Makes the lead buffers that drive the latest sinks, an SRAM's read registers, larger,
+# so that those sinks come no later than ceiling, while the SRAM's lead, its extracted
+# value moved by the estimate's change times the SRAM's gain, stays at least guard inside
+# the window and the slew within the lead steps' limit. The latest sinks of a part sit
+# behind a few lead buffers of one or two SRAMs, whose mean lead the trim of all its lead
+# buffers leaves in the window. Returns the nets to route again.
+proc hasten_latest {late_sinks ceiling extracted gains} {
+    global least guard
+    set by_driver {}
+    dict for {pin time} $late_sinks {
+        if {$time <= $ceiling} continue
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]]
+        if {![string match sram_lead* [get_full_name $driver]]} {
+            puts "eco: [get_full_name $driver] drives a late sink and is no lead buffer"
+            continue
+        }
+        dict lappend by_driver [get_full_name $driver] $time
+    }
+    if {![dict size $by_driver]} {
+        return {}
+    }
+    set owners {}
+    foreach {sram sram_pins registers} [sram_clocking] {
+        foreach inst [lead_buffers $registers] {
+            dict set owners $inst [list $sram $sram_pins $registers]
+        }
+    }
+    set resized {}
+    estimate_parasitics -placement
+    dict for {driver times} $by_driver {
+        if {![dict exists $owners $driver]} {
+            puts "eco: $driver drives no SRAM's read registers"
+            continue
+        }
+        lassign [dict get $owners $driver] sram sram_pins registers
+        set gain [expr {[dict exists $gains $sram] ? [dict get $gains $sram] : 1.5}]
+        set master [get_property [get_cells $driver] ref_name]
+        if {![regexp {^sg13g2_buf_(\d+)$} $master -> size]} {
+            puts "eco: $driver ($master) is no sg13g2_buf"
+            continue
+        }
+        set sinks [get_pins -of_objects [get_nets -of_objects [get_pins $driver/X]] -filter "direction == input"]
+        set before [lmap pin $sinks { clock_latency $pin }]
+        set lead_before [sram_lead $sram_pins $registers]
+        set latest [tcl::mathfunc::max {*}$times]
+        set choice ""
+        foreach larger {2 4 8 16} {
+            if {$larger <= $size} continue
+            replace_cell $driver sg13g2_buf_$larger
+            estimate_parasitics -placement
+            set after [lmap pin $sinks { clock_latency $pin }]
+            set change [tcl::mathfunc::max {*}[lmap a $after b $before { expr {$a - $b} }]]
+            set lead [expr {[dict get $extracted $sram] + $gain * ([sram_lead $sram_pins $registers] - $lead_before)}]
+            set slew [worst_clock_slew [concat $sram_pins $sinks]]
+            replace_cell $driver $master
+            if {$slew > $::sram_lead_max_slew || $lead < $least + $guard} break
+            if {$change < -0.005} {
+                set choice sg13g2_buf_$larger
+                puts [format "eco: %s as %s: latest sink %.3f ns earlier, %s lead %.3f ns" $driver $choice [expr {-$change}] $sram $lead]
+                if {$latest + $gain * $change <= $ceiling} break
+            }
+        }
+        estimate_parasitics -placement
+        if {$choice ne ""} {
+            replace_cell $driver $choice
+            lappend resized $driver
+        }
+    }
+    if {![llength $resized]} {
+        puts "eco: no lead buffer of the latest sinks could be made larger"
+        return {}
+    }
+    detailed_placement
+    return [instance_nets $resized]
+}
+
 # Makes the clock buffers that drive the earliest sinks smaller, so that those sinks
 # come no earlier than floor, while none of their sinks passes ceiling and the slew
 # stays within the lead steps' limit. Each buffer keeps its kind (buffer or inverter).
@@ -145,7 +222,8 @@ proc delay_earliest {early_sinks floor ceiling} {
     return [instance_nets $resized]
 }
 
-set max_skew 0.6
+# the part's own skew limit, as the clock report holds it
+set max_skew [expr {[info exists ::env(CLOCK_MAX_SKEW)] ? $::env(CLOCK_MAX_SKEW) : 0.6}]
 set skew_guard 0.03
 set gains {}
 set last_changes {}
@@ -163,6 +241,7 @@ for {set round 1} {$round <= 6} {incr round} {
     set leads {}
     set register_latency {}
     set early_sinks {}
+    set late_sinks {}
     set skew ""
     set in [open $::env(LEAD_REPORT) r]
     foreach line [split [string trim [read $in]] \n] {
@@ -170,6 +249,8 @@ for {set round 1} {$round <= 6} {incr round} {
             lassign $line - skew earliest_sink latest_sink
         } elseif {[lindex $line 0] eq "early" && [llength $line] == 3} {
             dict set early_sinks [lindex $line 1] [lindex $line 2]
+        } elseif {[lindex $line 0] eq "late" && [llength $line] == 3} {
+            dict set late_sinks [lindex $line 1] [lindex $line 2]
         } elseif {[llength $line] == 3} {
             dict set leads [lindex $line 0] [lindex $line 1]
             dict set register_latency [lindex $line 0] [lindex $line 2]
@@ -218,12 +299,17 @@ for {set round 1} {$round <= 6} {incr round} {
         puts "eco round $round: slew and capacitance repair touched $touched nets"
 
         # A skew near its limit comes from the registers of an SRAM whose clock is late,
-        # which its lead pushes later still. Their lead buffers get the size that brings
-        # the lead nearest the window's low edge.
+        # which its lead pushes later still. First the lead buffers in front of the
+        # latest sinks get a larger size; failing that, all lead buffers of the SRAM whose
+        # registers are latest on average get the size that brings the lead nearest the
+        # window's low edge; failing that, the earliest sinks' buffers a smaller one.
         if {!$touched && $skew > $max_skew - $skew_guard} {
+            set skew_nets [hasten_latest $late_sinks [expr {$earliest_sink + $max_skew - $skew_guard}] $extracted $gains]
             set latest_sram [lindex [lsort -real -stride 2 -index 1 -decreasing $register_latency] 0]
-            set skew_nets [trim_lead $latest_sram [dict get $extracted $latest_sram] \
-                [expr {[dict exists $gains $latest_sram] ? [dict get $gains $latest_sram] : 1.5}] [expr {$least + $guard}]]
+            if {![llength $skew_nets]} {
+                set skew_nets [trim_lead $latest_sram [dict get $extracted $latest_sram] \
+                    [expr {[dict exists $gains $latest_sram] ? [dict get $gains $latest_sram] : 1.5}] [expr {$least + $guard}]]
+            }
             if {![llength $skew_nets]} {
                 set skew_nets [delay_earliest $early_sinks [expr {$latest_sink - $max_skew + $skew_guard}] [expr {$latest_sink - 0.02}]]
             }

@@ -49,6 +49,9 @@ foreach pin $sinks time $latencies {
     if {$time < $least + 0.04} {
         puts $out [format "early %s %.4f" [get_full_name $pin] $time]
     }
+    if {$time > $most - 0.06} {
+        puts $out [format "late %s %.4f" [get_full_name $pin] $time]
+    }
 }
 puts $out [format "skew %.4f %.4f %.4f" [expr {$most - $least}] $least $most]
 close $out
