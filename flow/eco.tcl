@@ -10,7 +10,8 @@
 # are measured again after any change. A skew near the part's limit (CLOCK_MAX_SKEW)
 # then speeds up the lead buffers in front of the latest sinks, or trims the lead of the
 # SRAM whose registers are latest, or slows the earliest sinks' buffers. A lead that no
-# step can move does not hold up the rest. At most six rounds.
+# step can move does not hold up the rest. At most ten rounds, since the skew steps
+# come only once the leads and slews are settled.
 
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir setup.tcl]
@@ -229,7 +230,7 @@ set gains {}
 set last_changes {}
 set last_extracted {}
 set leads_stuck 0
-for {set round 1} {$round <= 6} {incr round} {
+for {set round 1} {$round <= 10} {incr round} {
     # leads measured in a session with the slow corner alone
     write_db $results/6_eco${round}_measure.odb
     set ::env(FLOW_INPUT) $results/6_eco${round}_measure.odb
@@ -310,9 +311,9 @@ for {set round 1} {$round <= 6} {incr round} {
                 set skew_nets [trim_lead $latest_sram [dict get $extracted $latest_sram] \
                     [expr {[dict exists $gains $latest_sram] ? [dict get $gains $latest_sram] : 1.5}] [expr {$least + $guard}]]
             }
-            if {![llength $skew_nets]} {
-                set skew_nets [delay_earliest $early_sinks [expr {$latest_sink - $max_skew + $skew_guard}] [expr {$latest_sink - 0.02}]]
-            }
+            # the earliest sinks move in the same round, below the latest sink as measured
+            lappend skew_nets {*}[delay_earliest $early_sinks [expr {$latest_sink - $max_skew + $skew_guard}] [expr {$latest_sink - 0.02}]]
+            set skew_nets [lsort -unique $skew_nets]
             foreach name $skew_nets {
                 set net [[ord::get_db_block] findNet $name]
                 if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -377,9 +378,9 @@ for {set round 1} {$round <= 6} {incr round} {
     global_connect
 }
 if {$misses} {
-    puts "eco: $misses SRAM leads still outside $least to $most ns after six rounds"
+    puts "eco: $misses SRAM leads still outside $least to $most ns after ten rounds"
 }
-if {$round > 6} {
+if {$round > 10} {
     puts "eco: the last round's changes were routed but not measured again"
 }
 
