@@ -173,54 +173,95 @@ proc hasten_latest {late_sinks ceiling extracted gains} {
 # Makes the clock buffers that drive the earliest sinks smaller, so that those sinks
 # come no earlier than floor, while none of their sinks passes ceiling and the slew
 # stays within the lead steps' limit. Each buffer keeps its kind (buffer or inverter).
-# The change is the estimate's. Returns the nets to route again.
+# Where no smaller size will do, or the driver is a clock gate, a buffer goes in front
+# of all the net's sinks (skew_delay). The change is the estimate's. Returns the nets to
+# route again.
 proc delay_earliest {early_sinks floor ceiling} {
     set by_driver {}
+    set by_net {}
     dict for {pin time} $early_sinks {
         if {$time >= $floor} continue
-        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]]
+        # an SRAM's clock pin moves with its lead, which the lead steps keep
+        if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects [get_pins $pin]] ref_name]]} continue
+        set net [get_nets -of_objects [get_pins $pin]]
+        set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
         set master [get_property $driver ref_name]
         if {![regexp {^sg13g2_(buf|inv)_(\d+)$} $master]} {
-            puts "eco: [get_full_name $driver] ($master) drives an early sink and is no buffer"
+            dict lappend by_net [get_full_name $net] $time
             continue
         }
         dict lappend by_driver [get_full_name $driver] $time
     }
     set resized {}
+    set inserted {}
     estimate_parasitics -placement
     dict for {driver times} $by_driver {
         set master [get_property [get_cells $driver] ref_name]
         regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind size
-        set sinks [get_pins -of_objects [get_nets -of_objects [get_pins $driver/[expr {$kind eq "inv" ? "Y" : "X"}]]] -filter "direction == input"]
+        set net [get_nets -of_objects [get_pins $driver/[expr {$kind eq "inv" ? "Y" : "X"}]]]
+        set sinks [get_pins -of_objects $net -filter "direction == input"]
         set before [lmap pin $sinks { clock_latency $pin }]
         set earliest [tcl::mathfunc::min {*}$times]
         set choice ""
+        set reached 0
         foreach smaller {8 4 2 1} {
             if {$smaller >= $size} continue
             replace_cell $driver sg13g2_${kind}_$smaller
             estimate_parasitics -placement
             set after [lmap pin $sinks { clock_latency $pin }]
             set delay [expr {[tcl::mathfunc::min {*}[lmap a $after b $before { expr {$a - $b} }]]}]
-            set latest [tcl::mathfunc::max {*}[lmap a $after b $before { expr {$a - $b} }]]
+            set latest [expr {[tcl::mathfunc::max {*}[lmap a $after b $before { expr {$a - $b} }]]}]
             set slew [worst_clock_slew $sinks]
             replace_cell $driver $master
             if {$slew > $::sram_lead_max_slew || [tcl::mathfunc::max {*}$times] + $latest > $ceiling} break
             set choice sg13g2_${kind}_$smaller
             puts [format "eco: %s as %s: earliest sink %.3f ns later" $driver $choice $delay]
-            if {$earliest + $delay >= $floor} break
+            if {$earliest + $delay >= $floor} {
+                set reached 1
+                break
+            }
         }
         estimate_parasitics -placement
         if {$choice ne ""} {
             replace_cell $driver $choice
             lappend resized $driver
         }
+        if {!$reached} {
+            dict set by_net [get_full_name $net] $times
+        }
     }
-    if {![llength $resized]} {
-        puts "eco: no clock buffer of the earliest sinks could be made smaller"
+    # a buffer in front of a net's sinks, the smallest delay that reaches floor
+    dict for {name times} $by_net {
+        set net [get_nets $name]
+        set sinks [get_pins -of_objects $net -filter "direction == input"]
+        set before [lmap pin $sinks { clock_latency $pin }]
+        set earliest [tcl::mathfunc::min {*}$times]
+        set choice ""
+        foreach master {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
+            set buffer [insert_buffer -buffer_cell $master -load_pins $sinks -buffer_name skew_delay -net_name skew_delay]
+            estimate_parasitics -placement
+            set after [lmap pin $sinks { clock_latency $pin }]
+            set delay [tcl::mathfunc::min {*}[lmap a $after b $before { expr {$a - $b} }]]
+            set latest [tcl::mathfunc::max {*}[lmap a $after b $before { expr {$a - $b} }]]
+            set slew [worst_clock_slew $sinks]
+            remove_buffers $buffer
+            estimate_parasitics -placement
+            if {$slew > $::sram_lead_max_slew || [tcl::mathfunc::max {*}$times] + $latest > $ceiling} break
+            set choice $master
+            puts [format "eco: %s behind %s: earliest sink %.3f ns later" $name $master $delay]
+            if {$earliest + $delay >= $floor} break
+        }
+        if {$choice ne ""} {
+            set buffer [insert_buffer -buffer_cell $choice -load_pins $sinks -buffer_name skew_delay -net_name skew_delay]
+            lappend inserted [get_full_name $buffer]
+        }
+    }
+    if {![llength $resized] && ![llength $inserted]} {
+        puts "eco: no clock buffer of the earliest sinks could be made smaller or put in front"
         return {}
     }
     detailed_placement
-    return [instance_nets $resized]
+    return [instance_nets [concat $resized $inserted]]
 }
 
 # the part's own skew limit, as the clock report holds it
