@@ -5,8 +5,9 @@
 # sign-off's timing see. The ECO stage therefore measures each round in a session of
 # its own. Inputs by environment: FLOW_INPUT (database), LEAD_SPEF (extraction file)
 # and LEAD_REPORT. The report has one line a SRAM (instance, lead and its registers'
-# mean latency in ns), the core clock sinks within 0.04 ns of the earliest, and a last
-# line with the spread over every core clock sink.
+# mean latency in ns), the core clock sinks within 0.1 ns of the earliest (SRAM clock
+# pins among them, which the skew steps leave alone) and within 0.06 ns of the latest,
+# and a last line with the spread over every core clock sink.
 
 set ::env(FLOW_CORNERS) slow
 source [file join [file dirname [info script]] setup.tcl]
@@ -46,7 +47,7 @@ set latencies [lmap pin $sinks { latency $pin }]
 set least [tcl::mathfunc::min {*}$latencies]
 set most [tcl::mathfunc::max {*}$latencies]
 foreach pin $sinks time $latencies {
-    if {$time < $least + 0.04} {
+    if {$time < $least + 0.1} {
         puts $out [format "early %s %.4f" [get_full_name $pin] $time]
     }
     if {$time > $most - 0.06} {
