@@ -51,6 +51,9 @@ SOURCE_PATCHES := revision/medllb/rtl.patch
 BENCH_PATCHES := revision/medllb/tb.patch
 COMMITTED_VIEWS_DIR := views/medllb
 IMAGES := doc/images/medllb_
+# The ECO stage's skew steps of release 1.6 (flow/eco.tcl): the first run of this
+# layout missed the skew limit, 0.633 ns against 0.6 ns
+export ECO_SKEW_STEPS := 1
 else ifeq ($(CHIP),medll6c)
 # Revision C of the six-channel part: a new layout of revision B1's sources with the four
 # mends, the FIFO reset of release 1.6 and the IDCODE's version 5, with revision B's
@@ -70,6 +73,9 @@ HOLD_ECO_MARGIN ?= 0.05
 # channel's clock gate its subtree added 1.4 ns of latency to the func-mode port path,
 # which then read +0.145 ns against the goal of +0.20 ns.
 SCAN_END_CLOCK ?= root
+# The ECO stage's skew steps of release 1.6 (flow/eco.tcl), aimed at revision B's 0.55 ns:
+# the first run of this layout read 0.573 ns
+export ECO_SKEW_STEPS := 1
 COMMITTED_VIEWS_DIR := views/medll6c
 IMAGES := doc/images/medll6c_
 else
@@ -247,7 +253,7 @@ $(RESULTS)/5_3_route.odb: $(RESULTS)/5_route.stamp | $(REPORTS)
 
 # ECO on the routed chip: SRAM clock leads on extracted wires
 $(RESULTS)/6_eco.stamp: $(RESULTS)/5_3_route.odb flow/setup.tcl flow/modes.tcl flow/sram_lead.tcl flow/extraction.tcl flow/lead_measure.tcl flow/eco.tcl $(STAGE_SCRIPTS) FORCE
-	$(call stamp,$(LATE_CORNERS))
+	$(call stamp,$(LATE_CORNERS) $(ECO_SKEW_STEPS))
 ifeq ($(HOLD_ECO_MARGIN),)
 $(RESULTS)/final.odb: $(RESULTS)/6_eco.stamp | $(REPORTS)
 	FLOW_CORNERS="$(LATE_CORNERS)" FLOW_INPUT=$(RESULTS)/5_3_route.odb FLOW_OUTPUT=$@ FLOW_REPORTS=$(REPORTS) \

@@ -7,11 +7,17 @@
 # as far as the estimate said, so the estimate's change there is scaled: by 1.5 at
 # first, then by what the SRAM's last step on that side gave. Once every lead is in
 # its window, slew and capacitance are repaired on the extracted wires, and the leads
-# are measured again after any change. A skew near the part's limit (CLOCK_MAX_SKEW)
-# then speeds up the lead buffers in front of the latest sinks, or trims the lead of the
-# SRAM whose registers are latest, or slows the earliest sinks' buffers. A lead that no
-# step can move does not hold up the rest. At most ten rounds, since the skew steps
-# come only once the leads and slews are settled.
+# are measured again after any change. A skew near its limit then trims the lead of the
+# SRAM whose registers are latest, or else slows the earliest sinks' buffers. A lead
+# that no step can move does not hold up the rest. At most six rounds.
+#
+# With ECO_SKEW_STEPS=1 (the parts of release 1.6, whose first runs missed their skew
+# limits) the skew steps aim at the part's own limit (CLOCK_MAX_SKEW), speed up the lead
+# buffers in front of the latest sinks before the trim, slow the earliest sinks in the
+# same round, with a buffer in front of a net whose driver cannot be made smaller or is
+# a clock gate, and leave SRAM clock pins to the lead steps; and the stage has ten
+# rounds, since the skew steps come only once the leads and slews are settled. Without
+# it the stage is that of the earlier releases, which rebuild to their checksums.
 
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir setup.tcl]
@@ -182,12 +188,16 @@ proc delay_earliest {early_sinks floor ceiling} {
     dict for {pin time} $early_sinks {
         if {$time >= $floor} continue
         # an SRAM's clock pin moves with its lead, which the lead steps keep
-        if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects [get_pins $pin]] ref_name]]} continue
+        if {$::skew_steps && [string match RM_IHPSG13_* [get_property [get_cells -of_objects [get_pins $pin]] ref_name]]} continue
         set net [get_nets -of_objects [get_pins $pin]]
         set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
         set master [get_property $driver ref_name]
         if {![regexp {^sg13g2_(buf|inv)_(\d+)$} $master]} {
-            dict lappend by_net [get_full_name $net] $time
+            if {$::skew_steps} {
+                dict lappend by_net [get_full_name $net] $time
+            } else {
+                puts "eco: [get_full_name $driver] ($master) drives an early sink and is no buffer"
+            }
             continue
         }
         dict lappend by_driver [get_full_name $driver] $time
@@ -226,7 +236,7 @@ proc delay_earliest {early_sinks floor ceiling} {
             replace_cell $driver $choice
             lappend resized $driver
         }
-        if {!$reached} {
+        if {!$reached && $::skew_steps} {
             dict set by_net [get_full_name $net] $times
         }
     }
@@ -257,21 +267,23 @@ proc delay_earliest {early_sinks floor ceiling} {
         }
     }
     if {![llength $resized] && ![llength $inserted]} {
-        puts "eco: no clock buffer of the earliest sinks could be made smaller or put in front"
+        puts [expr {$::skew_steps ? "eco: no clock buffer of the earliest sinks could be made smaller or put in front" : "eco: no clock buffer of the earliest sinks could be made smaller"}]
         return {}
     }
     detailed_placement
     return [instance_nets [concat $resized $inserted]]
 }
 
-# the part's own skew limit, as the clock report holds it
-set max_skew [expr {[info exists ::env(CLOCK_MAX_SKEW)] ? $::env(CLOCK_MAX_SKEW) : 0.6}]
+set skew_steps [expr {[info exists ::env(ECO_SKEW_STEPS)] && $::env(ECO_SKEW_STEPS) eq "1"}]
+set rounds [expr {$skew_steps ? 10 : 6}]
+# with the skew steps, the part's own skew limit, as the clock report holds it
+set max_skew [expr {$skew_steps && [info exists ::env(CLOCK_MAX_SKEW)] ? $::env(CLOCK_MAX_SKEW) : 0.6}]
 set skew_guard 0.03
 set gains {}
 set last_changes {}
 set last_extracted {}
 set leads_stuck 0
-for {set round 1} {$round <= 10} {incr round} {
+for {set round 1} {$round <= $rounds} {incr round} {
     # leads measured in a session with the slow corner alone
     write_db $results/6_eco${round}_measure.odb
     set ::env(FLOW_INPUT) $results/6_eco${round}_measure.odb
@@ -346,15 +358,22 @@ for {set round 1} {$round <= 10} {incr round} {
         # registers are latest on average get the size that brings the lead nearest the
         # window's low edge; failing that, the earliest sinks' buffers a smaller one.
         if {!$touched && $skew > $max_skew - $skew_guard} {
-            set skew_nets [hasten_latest $late_sinks [expr {$earliest_sink + $max_skew - $skew_guard}] $extracted $gains]
+            set skew_nets {}
+            if {$skew_steps} {
+                set skew_nets [hasten_latest $late_sinks [expr {$earliest_sink + $max_skew - $skew_guard}] $extracted $gains]
+            }
             set latest_sram [lindex [lsort -real -stride 2 -index 1 -decreasing $register_latency] 0]
             if {![llength $skew_nets]} {
                 set skew_nets [trim_lead $latest_sram [dict get $extracted $latest_sram] \
                     [expr {[dict exists $gains $latest_sram] ? [dict get $gains $latest_sram] : 1.5}] [expr {$least + $guard}]]
             }
-            # the earliest sinks move in the same round, below the latest sink as measured
-            lappend skew_nets {*}[delay_earliest $early_sinks [expr {$latest_sink - $max_skew + $skew_guard}] [expr {$latest_sink - 0.02}]]
-            set skew_nets [lsort -unique $skew_nets]
+            if {$skew_steps} {
+                # the earliest sinks move in the same round, below the latest sink as measured
+                lappend skew_nets {*}[delay_earliest $early_sinks [expr {$latest_sink - $max_skew + $skew_guard}] [expr {$latest_sink - 0.02}]]
+                set skew_nets [lsort -unique $skew_nets]
+            } elseif {![llength $skew_nets]} {
+                set skew_nets [delay_earliest $early_sinks [expr {$latest_sink - $max_skew + $skew_guard}] [expr {$latest_sink - 0.02}]]
+            }
             foreach name $skew_nets {
                 set net [[ord::get_db_block] findNet $name]
                 if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -419,9 +438,9 @@ for {set round 1} {$round <= 10} {incr round} {
     global_connect
 }
 if {$misses} {
-    puts "eco: $misses SRAM leads still outside $least to $most ns after ten rounds"
+    puts "eco: $misses SRAM leads still outside $least to $most ns after $rounds rounds"
 }
-if {$round > 10} {
+if {$round > $rounds} {
     puts "eco: the last round's changes were routed but not measured again"
 }
 

@@ -5,11 +5,14 @@
 # sign-off's timing see. The ECO stage therefore measures each round in a session of
 # its own. Inputs by environment: FLOW_INPUT (database), LEAD_SPEF (extraction file)
 # and LEAD_REPORT. The report has one line a SRAM (instance, lead and its registers'
-# mean latency in ns), the core clock sinks within 0.1 ns of the earliest (SRAM clock
-# pins among them, which the skew steps leave alone) and within 0.06 ns of the latest,
-# and a last line with the spread over every core clock sink.
+# mean latency in ns), the core clock sinks within 0.04 ns of the earliest, and a last
+# line with the spread over every core clock sink. With ECO_SKEW_STEPS=1 (the parts of
+# release 1.6) the early sinks are those within 0.1 ns of the earliest (SRAM clock pins
+# among them, which the skew steps leave alone), and those within 0.06 ns of the latest
+# are listed too.
 
 set ::env(FLOW_CORNERS) slow
+set skew_steps [expr {[info exists ::env(ECO_SKEW_STEPS)] && $::env(ECO_SKEW_STEPS) eq "1"}]
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] extraction.tcl]
 source [file join [file dirname [info script]] sram_lead.tcl]
@@ -47,10 +50,10 @@ set latencies [lmap pin $sinks { latency $pin }]
 set least [tcl::mathfunc::min {*}$latencies]
 set most [tcl::mathfunc::max {*}$latencies]
 foreach pin $sinks time $latencies {
-    if {$time < $least + 0.1} {
+    if {$time < $least + ($skew_steps ? 0.1 : 0.04)} {
         puts $out [format "early %s %.4f" [get_full_name $pin] $time]
     }
-    if {$time > $most - 0.06} {
+    if {$skew_steps && $time > $most - 0.06} {
         puts $out [format "late %s %.4f" [get_full_name $pin] $time]
     }
 }
