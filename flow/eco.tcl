@@ -15,7 +15,7 @@
 # limits) the skew steps aim at the part's own limit (CLOCK_MAX_SKEW), speed up the lead
 # buffers in front of the latest sinks before the trim, slow the earliest sinks in the
 # same round, with a buffer in front of a net whose driver cannot be made smaller or is
-# a clock gate, and leave SRAM clock pins to the lead steps; and the stage has ten
+# a clock gate, or an SRAM's clock pin whose lead stays in the window; and the stage has ten
 # rounds, since the skew steps come only once the leads and slews are settled. Without
 # it the stage is that of the earlier releases, which rebuild to their checksums.
 
@@ -182,13 +182,23 @@ proc hasten_latest {late_sinks ceiling extracted gains} {
 # Where no smaller size will do, or the driver is a clock gate, a buffer goes in front
 # of all the net's sinks (skew_delay). The change is the estimate's. Returns the nets to
 # route again.
-proc delay_earliest {early_sinks floor ceiling} {
+proc delay_earliest {early_sinks floor ceiling {extracted {}}} {
+    global least
     set by_driver {}
     set by_net {}
+    set sram_of_net {}
     dict for {pin time} $early_sinks {
         if {$time >= $floor} continue
-        # an SRAM's clock pin moves with its lead, which the lead steps keep
-        if {$::skew_steps && [string match RM_IHPSG13_* [get_property [get_cells -of_objects [get_pins $pin]] ref_name]]} continue
+        set cell [get_cells -of_objects [get_pins $pin]]
+        if {$::skew_steps && [string match RM_IHPSG13_* [get_property $cell ref_name]]} {
+            # An SRAM's clock pin comes later only by a buffer in front of its net, and
+            # only as far as its lead, measured, stays in the window.
+            if {![dict exists $extracted [get_full_name $cell]]} continue
+            set net [get_nets -of_objects [get_pins $pin]]
+            dict lappend by_net [get_full_name $net] $time
+            dict set sram_of_net [get_full_name $net] [get_full_name $cell]
+            continue
+        }
         set net [get_nets -of_objects [get_pins $pin]]
         set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
         set master [get_property $driver ref_name]
@@ -247,7 +257,8 @@ proc delay_earliest {early_sinks floor ceiling} {
         set before [lmap pin $sinks { clock_latency $pin }]
         set earliest [tcl::mathfunc::min {*}$times]
         set choice ""
-        foreach master {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
+        foreach master {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
+            if {![dict exists $sram_of_net $name] && $master eq "sg13g2_buf_16"} continue
             set buffer [insert_buffer -buffer_cell $master -load_pins $sinks -buffer_name skew_delay -net_name skew_delay]
             estimate_parasitics -placement
             set after [lmap pin $sinks { clock_latency $pin }]
@@ -257,6 +268,12 @@ proc delay_earliest {early_sinks floor ceiling} {
             remove_buffers $buffer
             estimate_parasitics -placement
             if {$slew > $::sram_lead_max_slew || [tcl::mathfunc::max {*}$times] + $latest > $ceiling} break
+            if {[dict exists $sram_of_net $name]} {
+                set sram [dict get $sram_of_net $name]
+                set lead [expr {[dict get $extracted $sram] - $latest}]
+                if {$lead < $least + 0.01} break
+                puts [format "eco: %s lead %.3f ns with %s in front of its clock" $sram $lead $master]
+            }
             set choice $master
             puts [format "eco: %s behind %s: earliest sink %.3f ns later" $name $master $delay]
             if {$earliest + $delay >= $floor} break
@@ -369,7 +386,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
             }
             if {$skew_steps} {
                 # the earliest sinks move in the same round, below the latest sink as measured
-                lappend skew_nets {*}[delay_earliest $early_sinks [expr {$latest_sink - $max_skew + $skew_guard}] [expr {$latest_sink - 0.02}]]
+                lappend skew_nets {*}[delay_earliest $early_sinks [expr {$latest_sink - $max_skew + $skew_guard}] [expr {$latest_sink - 0.02}] $extracted]
                 set skew_nets [lsort -unique $skew_nets]
             } elseif {![llength $skew_nets]} {
                 set skew_nets [delay_earliest $early_sinks [expr {$latest_sink - $max_skew + $skew_guard}] [expr {$latest_sink - 0.02}]]
