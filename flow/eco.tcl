@@ -15,7 +15,7 @@
 # limits) the skew steps aim at the part's own limit (CLOCK_MAX_SKEW), speed up the lead
 # buffers in front of the latest sinks before the trim, slow the earliest sinks in the
 # same round, with a buffer in front of a net whose driver cannot be made smaller or is
-# a clock gate, or an SRAM's clock pin whose lead stays in the window; and the stage has ten
+# a clock gate, or an SRAM's clock pin whose lead the next lead step can restore; and the stage has ten
 # rounds, since the skew steps come only once the leads and slews are settled. Without
 # it the stage is that of the earlier releases, which rebuild to their checksums.
 
@@ -192,7 +192,9 @@ proc delay_earliest {early_sinks floor ceiling {extracted {}}} {
         set cell [get_cells -of_objects [get_pins $pin]]
         if {$::skew_steps && [string match RM_IHPSG13_* [get_property $cell ref_name]]} {
             # An SRAM's clock pin comes later only by a buffer in front of its net, and
-            # only as far as its lead, measured, stays in the window.
+            # only so far that its lead, measured, stays within 0.06 ns of the window;
+            # the next round's lead step brings it back by buffers at its registers,
+            # which are earlier than the latest sinks.
             if {![dict exists $extracted [get_full_name $cell]]} continue
             set net [get_nets -of_objects [get_pins $pin]]
             dict lappend by_net [get_full_name $net] $time
@@ -271,7 +273,7 @@ proc delay_earliest {early_sinks floor ceiling {extracted {}}} {
             if {[dict exists $sram_of_net $name]} {
                 set sram [dict get $sram_of_net $name]
                 set lead [expr {[dict get $extracted $sram] - $latest}]
-                if {$lead < $least + 0.01} break
+                if {$lead < $least - 0.06} break
                 puts [format "eco: %s lead %.3f ns with %s in front of its clock" $sram $lead $master]
             }
             set choice $master
