@@ -258,7 +258,12 @@ proc delay_earliest {early_sinks floor ceiling {extracted {}}} {
         set sinks [get_pins -of_objects $net -filter "direction == input"]
         set before [lmap pin $sinks { clock_latency $pin }]
         set earliest [tcl::mathfunc::min {*}$times]
+        # Each size is tried; the one with the least delay that reaches floor is taken,
+        # or else the one with the most delay. The buffer's own delay makes its size
+        # matter little, and the smallest is not always the slowest.
         set choice ""
+        set reaches {}
+        set short {}
         foreach master {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
             if {![dict exists $sram_of_net $name] && $master eq "sg13g2_buf_16"} continue
             set buffer [insert_buffer -buffer_cell $master -load_pins $sinks -buffer_name skew_delay -net_name skew_delay]
@@ -269,16 +274,24 @@ proc delay_earliest {early_sinks floor ceiling {extracted {}}} {
             set slew [worst_clock_slew $sinks]
             remove_buffers $buffer
             estimate_parasitics -placement
-            if {$slew > $::sram_lead_max_slew || [tcl::mathfunc::max {*}$times] + $latest > $ceiling} break
+            if {$slew > $::sram_lead_max_slew || [tcl::mathfunc::max {*}$times] + $latest > $ceiling} continue
             if {[dict exists $sram_of_net $name]} {
                 set sram [dict get $sram_of_net $name]
                 set lead [expr {[dict get $extracted $sram] - $latest}]
-                if {$lead < $least - 0.06} break
+                if {$lead < $least - 0.06} continue
                 puts [format "eco: %s lead %.3f ns with %s in front of its clock" $sram $lead $master]
             }
-            set choice $master
             puts [format "eco: %s behind %s: earliest sink %.3f ns later" $name $master $delay]
-            if {$earliest + $delay >= $floor} break
+            if {$earliest + $delay >= $floor} {
+                lappend reaches [list $master $delay]
+            } else {
+                lappend short [list $master $delay]
+            }
+        }
+        if {[llength $reaches]} {
+            set choice [lindex [lsort -real -index 1 $reaches] 0 0]
+        } elseif {[llength $short]} {
+            set choice [lindex [lsort -real -index 1 -decreasing $short] 0 0]
         }
         if {$choice ne ""} {
             set buffer [insert_buffer -buffer_cell $choice -load_pins $sinks -buffer_name skew_delay -net_name skew_delay]
