@@ -960,17 +960,13 @@ have records in ``runs/``.
        hold, the read side saw a non-empty FIFO and popped an old word (word
        26 after word 33 at the sample port's sizes).
      - high
-     - No pointer moves at its own side's reset. A side restarts its pointer
-       only while the other side is closed, and a hold falls once each side
-       has seen the other's pointer at zero after the restart. A restarted
-       flag that the reset clears masks a pointer not yet restarted, so the
-       pointers need no reset and none is unknown after power-up.
+     - No pointer moves at one side's reset. The read side, while closed,
+       takes the write pointer as its own; both pointers reset only while
+       both sides are in reset, which gives them a known value after
+       power-up (release 1.6's form, row 103).
      - ``make check-fifo-reset`` (the FIFO alone with its handshake
-       synchronizers skewed by 0.1 ns; the frozen FIFO must fail), the
-       four-state check on the synthesized and the routed netlist, and
-       ``make check-ready-time``: the handshake's second round trip puts
-       ``host_rx_ready`` up to ten ``host_clk`` edges after a release
-       (six before), within the interface's twelve
+       synchronizers skewed by 0.1 ns; the frozen FIFO must fail) and the
+       four-state check on the synthesized and the routed netlist
    * - 102
      - Release 1.5's mutants checks draw new sets. Mutant 10 of both parts
        (the sample FIFO's ``u_rd_echo_sync`` output stuck at 1) survives:
@@ -990,3 +986,18 @@ have records in ``runs/``.
        (mutants 29, 97 and 90 of ``medllb``; 29 and 98 of ``medll6c``).
      - equivalent at the pins by inspection; stay survivors of the mutants
        check of ``signoff/medllb.toml`` and ``signoff/medll6c.toml``
+   * - 103
+     - Release 1.5's FIFO mend began its reset handshake only when the side
+       in reset left it, and then took two round trips (echo, restart,
+       report back), so ``host_rx_ready`` rose up to ten ``host_clk`` edges
+       after a reset's release, past the eight cycles that the interface
+       gave up to release 1.4.
+     - high
+     - The read side takes the write pointer while it is closed; the write
+       side's synchronizers run through its reset, so its hold falls on the
+       first edge after the release; after a read-side reset the write side
+       reports once it has seen the read side's hold for three edges; both
+       pointers reset only while both sides are in reset. Worst 6 edges.
+     - ``make check-ready-time`` with the bound of eight, which release
+       1.5's FIFO (``tests/faults/async_fifo_two_round_trips.patch``) must
+       fail; ``make check-fifo-reset``; the four-state check

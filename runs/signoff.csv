@@ -87,34 +87,34 @@ medll6b1,wire_length_um,5.31881e+06
 medll6c,bench_dump_update_cycles,24431
 medll6c,bench_fit_cycles,4099
 medll6c,bench_fits_missed,0
-medll6c,cell_area_um2,1.35598e+06
+medll6c,cell_area_um2,1.35461e+06
 medll6c,core_area_um2,3.74841e+06
 medll6c,die_area_um2,7.29e+06
-medll6c,excepted_endpoints,63205
+medll6c,excepted_endpoints,62917
 medll6c,exceptions,31
-medll6c,hold_slack_ns,0.099733
+medll6c,hold_slack_ns,0.107846
 medll6c,max_delays_ns,10
 medll6c,multicycles,4
 medll6c,period_ns,10
-medll6c,power_mw,62.527
-medll6c,setup_slack_ns,0.391965
-medll6c,synth_cells,67369
-medll6c,timed_endpoints,108934
-medll6c,wire_length_um,5.20641e+06
+medll6c,power_mw,62.6189
+medll6c,setup_slack_ns,0.126828
+medll6c,synth_cells,67338
+medll6c,timed_endpoints,108363
+medll6c,wire_length_um,5.13605e+06
 medllb,bench_dump_update_cycles,16286
 medllb,bench_fit_cycles,4081
 medllb,bench_fits_missed,0
-medllb,cell_area_um2,1.11449e+06
+medllb,cell_area_um2,1.11444e+06
 medllb,core_area_um2,2.73672e+06
 medllb,die_area_um2,6.78602e+06
-medllb,excepted_endpoints,49239
+medllb,excepted_endpoints,48951
 medllb,exceptions,31
-medllb,hold_slack_ns,0.018511
+medllb,hold_slack_ns,0.043065
 medllb,max_delays_ns,10
 medllb,multicycles,4
 medllb,period_ns,10
-medllb,power_mw,49.8038
-medllb,setup_slack_ns,0.178674
-medllb,synth_cells,58218
-medllb,timed_endpoints,85652
-medllb,wire_length_um,3.95498e+06
+medllb,power_mw,51.57
+medllb,setup_slack_ns,0.361867
+medllb,synth_cells,58207
+medllb,timed_endpoints,85081
+medllb,wire_length_um,4.07939e+06

@@ -1,0 +1,212 @@
+Release 1.6: host_rx_ready within eight cycles again
+====================================================
+
+Release 1.6 mends the FIFO reset of release 1.5, whose handshake made
+``host_rx_ready`` rise up to ten ``host_clk`` edges after a reset's release,
+past the eight cycles that the interface gave up to release 1.4, and lays
+both parts out again (``doc/plan.rst``, "Release 1.6: host_rx_ready within
+eight cycles again"). This record covers the cause, the mend and its tests,
+the runs with random synchronizer delays, the layouts and the whole sign-off
+runs with their own checks, and what is open.
+
+Cause
+-----
+
+Release 1.5's ``async_fifo`` kept each side's Gray pointer through that
+side's reset and restarted it only once the echo of its hold had come back,
+and its synchronizers were held in reset with the rest of the side. So the
+handshake began only at the release: the echo (two edges), the restart, the
+other side's report that it had seen the pointer at zero (two synchronizer
+delays there and two back), the hold's fall and the ready's rise. After
+``host_rst_n`` the write side of ``host_rx`` walked that path on
+``host_clk``, after ``rst_n`` its read side, and the write side then waited
+for the report and the hold's fall through its synchronizers. The other side
+had closed and restarted its own pointer long before the release.
+
+Mend
+----
+
+``async_fifo`` in both parts' patches (``aa9f268``):
+
+- no pointer moves at one side's reset. The read side, while it is closed,
+  takes the write pointer as its own, which empties the FIFO;
+- after a write-side reset, the read side does so while it sees the write
+  side's hold, which rises when the reset asserts, and the write side's hold
+  falls once it sees the read pointer equal to its own. The write side's
+  synchronizers have no reset, so they follow the read side during the reset
+  and the hold falls on the first edge after the release;
+- after a read-side reset, the write side closes when it sees the read
+  side's hold and reports (``wr_settled``) once it has seen that hold for
+  three edges, so its last word went in two edges before the report. The read
+  side, whose synchronizers its reset clears, takes the write pointer once it
+  sees the report and lets its hold fall an edge after its pointer equals the
+  write pointer;
+- both pointers reset on the OR of the two sides' resets, only while both
+  sides are in reset, when neither reads a pointer. That gives both a known
+  value after power-up, in place of release 1.5's restarted flags.
+
+An equal pointer seen late is still true: the read pointer only moves
+towards the write pointer, which stands while the write side holds. The
+read side stops taking the write pointer when it sees the hold fall, and the
+write side's first word after that goes in two of its edges later. The
+report rises two edges after the last word and falls an edge before the
+first. Both orders hold when the synchronizers' delays differ by less than
+two periods of the sending clock less one of the receiving clock, and the
+constraints bound every crossing to 10 ns.
+
+Tests
+-----
+
+``make check-ready-time`` (``scripts/sim/ready_time_tb.sv``) now holds
+``host_rst_n`` low for 1 to 6 ``host_clk`` cycles and ``rst_n`` for 8 to 40
+``clk`` cycles, each at 41 phases of the release, both together, and
+``clk`` started 203 ns after a power-up release. Its reset pins now fall
+0.5 ns into the run: a simulator applies an asynchronous reset only on its
+edge, so with ``clk`` stopped the core's registers took no reset before
+``clk`` started, and the new FIFO's pointers stayed unknown. The bound is
+eight. Worst counts, in ``host_clk`` edges up to
+and including the one that raises ``host_rx_ready``:
+
+================================= ============ =========== =============
+case                              release 1.6  release 1.5 frozen RTL
+================================= ============ =========== =============
+``host_rst_n`` alone (41)         4            10          6
+``rst_n`` alone (41)              6 (9 of 41)  10          6
+both (41)                         6 (9 of 41)  10          6
+``clk`` started after the release 5            9           5 or less
+================================= ============ =========== =============
+
+Release 1.6's and release 1.5's columns are ``make check-ready-time``
+itself, for both parts; the FIFO of release 1.5 is
+``tests/faults/async_fifo_two_round_trips.patch`` applied to a copy of the
+patched FIFO, which the check must see fail (``bad_ready_time: rejected as
+expected``). The frozen column is the same bench on the frozen
+``async_fifo`` in a copy of the patched sources, run by hand with bounds 8
+and 5.
+
+``make check-fifo-reset`` passes on the mended FIFO of both parts and the
+frozen FIFO still fails it (word 26 popped after word 33). The four-state
+check passed on the RTL by hand before the layouts; the whole runs' own
+checks run it on the routed netlists (below).
+
+Random synchronizer delays
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The FIFO bench's ``+skew_seed=N`` gives every synchronizer a delay of its
+own of up to 8 ns, and ``+meta_ps=300`` lets first stages resolve either
+way. These runs are not part of the check. Seeds 1 to 24 (seed of the
+simulator equal to N), on the same bench and FIFO files as the check:
+
+- release 1.6's FIFO: 14 of 24 pass; 10 report 16 errors between them, in
+  the random-reset trials of the sample FIFO (7 trials) and ``host_rx``
+  (6). Each is a word reported as popped with no word waiting or before an
+  older expected one;
+- release 1.5's FIFO: 24 of 24 pass.
+
+A copy of the bench that also printed, for each word it reported, when the
+word was pushed and whether the read side was in reset then (run once on
+seeds 1 to 24, not committed; 12 of its 24 failed with 17 errors, since its
+event order differs) found every reported word pushed after the read side's
+last release, while the read side still held. The trace of one (seed 1,
+without ``+meta_ps``): a read-side reset of two cycles came 22 ns after the
+read side's previous hold fell, before the write side had seen that fall.
+The read side, once released, saw the write side's report from before its
+reset and opened; the write side then saw the old fall, opened for one edge
+and took a word, which the read side passed on. The bench counts every word
+pushed within five write edges of a read-side reset as taken during it and
+expects none of them out. Such a word was taken after the release, while
+``wr_ready`` was high, so passing it on loses nothing and passes no old word;
+but the bench's stress runs no longer pass, and this stays listed in the
+README's known weaknesses. Release 1.5's FIFO kept the read side closed for
+a second round trip, long enough for the write side to see the fall first.
+
+Layouts
+-------
+
+New runs, not ECOs: the mend removes the restarted and report flags and
+adds the write side's report in every FIFO, which the spare clusters could
+not carry, and each layout stitches its chains anew, so the IDCODEs carry
+versions 3 (0x34D11001) and 5 (0x54D16001). ``make CHIP=medll6c THREADS=8
+build/medll6c/final.gds`` and ``make CHIP=medllb THREADS=7
+build/medllb/final.gds`` ran side by side at ``aa9f268`` from synthesis on,
+with every setting of release 1.5, in 20 minutes, then ``make views`` and
+``make views-commit`` (``1d660c9``: only the timing libraries changed).
+Sign-off's ``--only slack`` on them: ``medll6c`` setup +0.219 ns, hold
++0.108 ns; ``medllb`` +0.360 ns, +0.039 ns.
+
+The whole runs at ``d7a45f7`` (``make signoff CHIP=... SIGNOFF_FLAGS=--record``)
+ended ``SIGNOFF PASS`` with 31 checks each, but the own checks failed on the
+clock report's skew: ``medllb`` 0.633 ns against 0.6 ns, ``medll6c`` 0.573
+ns against revision B's 0.55 ns (release 1.5's layouts read 0.570 and 0.533
+ns). A script read every sink's latency on the routed chips: in both the
+latest sinks were a few read registers of one SRAM behind single lead
+buffers (``medllb``: ``u_state_mem``'s at 5.306 ns, against 5.262 ns for the
+next; ``medll6c``: ``u_ref_mem3``'s at 5.386 ns), and the earliest were a
+channel's tap accumulators behind a slew-bound ``sg13g2_inv_2``
+(``medllb``, 4.673 ns) and ``u_dump_mem``'s clock pins behind its clock gate
+(``medll6c``, 4.817 ns). The ECO stage's skew step trimmed all lead buffers
+of the SRAM whose registers were latest on average (another SRAM), could
+then only shrink the earliest sinks' drivers, aimed at 0.6 ns for
+``medll6c`` too, and came in the last of six rounds.
+
+The ECO stage therefore got skew steps of its own for the two parts of
+release 1.6 (``ECO_SKEW_STEPS=1``, ``flow/eco.tcl`` and
+``flow/lead_measure.tcl``, commits ``fd67b94`` to ``8962e9c``): it aims at
+the part's own limit, first makes the lead buffers in front of the latest
+sinks larger, moves the earliest sinks in the same round, puts a buffer
+(``skew_delay``) in front of a net whose driver cannot be made smaller or is
+a clock gate, trying every size and taking the least delay that reaches its
+floor, and lets an SRAM clock pin come later until its lead is 0.06 ns below
+the window, which the next round's lead step restores at the SRAM's
+registers; and it has ten rounds. Without the setting the stage is that of
+the earlier releases. Each trial ran the stage again from the routed
+database on both parts (the ECO and the GDS in about 15 minutes):
+
+============================== ============== ==============
+trial at commit                ``medllb``     ``medll6c``
+============================== ============== ==============
+first layouts, ``aa9f268``     0.633          0.573
+lead buffers and own limit,    0.643 (stage)  not run
+``fd67b94``
+same-round steps, ten rounds,  0.624 (stage)  0.573 (stage)
+``5148970``
+buffers in front, ``ba77902``  0.570          0.569
+setting, SRAM pins and early   0.570          0.569
+window 0.1 ns, ``0bc76a4``
+SRAM lead 0.06 ns below the    not finished   0.568 (stage)
+window, ``7a032af``
+every size tried,              0.570          0.517
+``8962e9c`` (release 1.6)
+============================== ============== ==============
+
+The figures are the clock report's skew in ns, or the stage's last
+measured round where marked. Each trial but the last was stopped or
+replaced once its result was read.
+
+Whole sign-off runs
+-------------------
+
+``make signoff CHIP=medll6c THREADS=8 SIGNOFF_FLAGS=--record`` at
+``ee03bc5`` and ``make signoff CHIP=medllb THREADS=7 SIGNOFF_FLAGS=--record``
+at ``0f0f934``, side by side with CI:
+
+- ``medllb``: ``SIGNOFF PASS``, 31 checks (frozen, levels and record not
+  applicable); setup +0.362 ns, hold +0.043 ns, shift setup +1.079 ns; fit
+  4,081 cycles, dump to update 16,286; every own check passed (clock skew
+  0.570 ns, insertion 3.031 ns);
+- ``medll6c``: ``SIGNOFF FAIL``, 30 checks passed and ``goals`` failed:
+  setup +0.127 ns against the goal of +0.20 ns, on
+  ``u_dump_mem.read_data[32]`` to ``scan_out[1]`` (func, slow); hold +0.108
+  ns; fit 4,099 cycles, dump to update 24,431; every own check passed
+  (clock skew 0.517 ns against 0.55 ns, leads 0.214 to 0.286 ns). The skew
+  steps delayed ``u_dump_mem``'s clock pin, and the lead step then its read
+  registers, one of which ends chain 1, so the func-mode port path lost
+  0.09 ns against the first layout of this release (+0.219 ns).
+
+What is open
+------------
+
+``medll6c``'s setup margin goal, above; not retried in this session. The
+release runs, the hand-off reports with either Liberty and the rebuild of
+releases 1.0, 1.1 and 1.3 after the ECO stage's change were not run. The
+FIFO bench's stress runs report the errors described above.

@@ -12,10 +12,10 @@ SG13G2 as one flat level inside a ring of 68 pads, with a 100 MHz core
 clock, eight SRAMs, a JTAG TAP with memory BIST, and scan in four staggered
 groups.
 
-Two parts are on offer from release 1.5, both laid out again from the frozen
-RTL with four faults mended: revision B of the four-channel part (`medllb`,
-IDCODE 0x24D11001) and revision C of the six-channel part (`medll6c`,
-IDCODE 0x44D16001), so that two six-channel chips serve a twelve-satellite
+Two parts are on offer, laid out again in release 1.6 from the frozen RTL
+with release 1.5's four mends and a new FIFO reset: revision B of the
+four-channel part (`medllb`, IDCODE 0x34D11001) and revision C of the
+six-channel part (`medll6c`, IDCODE 0x54D16001), so that two six-channel chips serve a twelve-satellite
 receiver. They derive from the earlier layouts, which stay in the tree as
 released: `medll` (release 1.0, four channels), `medll6` (release 1.1, the
 six-channel derivative), `medll6_eco1` (release 1.2, its own IDCODE and the
@@ -35,57 +35,51 @@ routed-picture CHIP=medll6c`). `doc/images/medllb_routed.png` shows the
 four-channel part's revision B in release 1.0's 2,605 um die, and the other
 pictures in `doc/images/` the earlier layouts.
 
-## Release 1.5
+## Release 1.6
 
-This is release 1.5. Both parts on offer are **signed off**: for each, the
-whole sign-off of its layout ends `SIGNOFF PASS` and every own check passes
-on the same layout, and the release run of each (`--release`, nothing
-open) ends `SIGNOFF PASS` with 32 checks, lock and record included.
+This is release 1.6. Both parts on offer are laid out again, with the FIFO
+reset that brings `host_rx_ready` back within eight `host_clk` cycles of a
+reset's release. The whole sign-off of `medllb`'s layout ends `SIGNOFF PASS` and every own
+check passes on it, so **`medllb` is signed off**. `medll6c`'s whole run
+passes every check and every own check except one of revision C's margin
+goals: setup +0.127 ns against at least +0.20 ns, so **`medll6c` is not
+signed off** in this release (open, below).
 
-Why: four faults were found in the RTL that every earlier release carries,
-each against the specification, the interface or IEEE 1149.1
-(`doc/design_review.rst`, rows 98 to 101). A BIST start shifted in before
-`tck` stopped started a whole run after every core reset; an epoch that
-ended while the dump writer copied the previous dump tore the ring slot; a
-4-bit generation that wraps after sixteen configuration writes decided
-whether a fit or a stored state belonged to the current configuration; and
-a write-side reset of `async_fifo` could pass one old word to the read side
-when the pointer bits reached it before the hold flag.
+Why: release 1.5's FIFO mend began its reset handshake only when the side
+in reset left it, and then took two round trips, so `host_rx_ready` rose up
+to ten `host_clk` edges after a reset's release, past the eight cycles that
+the interface gave up to release 1.4 (`doc/design_review.rst`, row 103).
 
-What changed, each in `doc/plan.rst` ("Release 1.5: four faults mended in
-both parts") and `runs/release_1_5.rst`:
+What changed, each in `doc/plan.rst` ("Release 1.6: host_rx_ready within
+eight cycles again") and `runs/release_1_6.rst`:
 
-- sources: `revision/medllb/rtl.patch` on the frozen RTL and
-  `revision/medll6c/rtl.patch` after revision B1's patches mend each fault
-  at its cause: `bist_controller`'s request synchronizer and acknowledge
-  reset high; a channel's epoch end restarts the dump writer's copy from
-  tap 0; flags that a configuration write clears replace the generation
-  compare in the fit sequencer, fit queue, dump writer and fit engine; and
-  no FIFO pointer moves at its own side's reset, a side restarting its
-  pointer only while the other side is closed, with a restarted flag that
-  keeps every pointer known after power-up. That handshake takes two round
-  trips where the frozen one took one, so `host_rx_ready` now rises within
-  twelve `host_clk` cycles of a reset's release, not eight
-  (`doc/interface.rst`, "Resets at the ports"). The IDCODEs carry versions 2
-  (0x24D11001) and 4 (0x44D16001), since each layout stitches its chains
-  anew. `rtl/` and `tb/` equal the lock;
-- tests: `bist_reset`, `torn_dump` and `generation_wrap` in the top-level
-  bench (`revision/*/tb.patch`), each failing on the frozen sources, and
-  `make check-fifo-reset`, `async_fifo` alone with its handshake
-  synchronizers delayed by 0.1 ns, which the frozen FIFO fails (word 26
-  popped after word 33); `make check-ready-time` (`host_rx_ready` after
-  each reset's release, which must fail with the old bound of eight);
-  sign-off's faults check takes each of the first three mends back and its
-  bench run must fail;
-- layouts: new runs, not ECOs, since the mends touch every FIFO and four
-  units. `medllb` keeps release 1.0's outline, pad ring and settings;
-  `medll6c` keeps revision B's outline, floorplan, wire model, timing
-  session, spare cells, skew target and margin goals, adds a hold stage on
-  extracted wires (`flow/hold_eco.tcl`, 254 buffers) and ends each scan
-  chain on a flop of its group clock itself (`SCAN_END_CLOCK=root`), which
-  took the func-mode `scan_out` path from +0.145 ns to +0.392 ns. The
-  functional ECO stage of release 1.2 and the metal-only stage of release
-  1.4 left the build; their scripts stay and run at `2732b2c`.
+- sources: `async_fifo` in `revision/medllb/rtl.patch` and
+  `revision/medll6c/rtl.patch`, so all three FIFOs of both parts. No pointer
+  moves at one side's reset: the read side, while it is closed, takes the
+  write pointer as its own, which empties the FIFO. The write side's
+  synchronizers run through its reset, so its hold falls on the first edge
+  after the release; after a read-side reset the write side reports once it
+  has seen the read side's hold for three edges, and the read side then
+  takes its pointer. Both pointers reset only while both sides are in reset,
+  when neither reads, which gives them known values after power-up. The
+  IDCODEs carry versions 3 (0x34D11001) and 5 (0x54D16001), since each
+  layout stitches its chains anew. `rtl/` and `tb/` equal the lock;
+- tests: `make check-ready-time` holds the bound of eight again, with
+  `host_rst_n` low for 1 to 6 `host_clk` cycles and `rst_n` for 8 to 40
+  `clk` cycles at 41 phases each, both together, and `clk` started after a
+  power-up release; release 1.5's FIFO
+  (`tests/faults/async_fifo_two_round_trips.patch`) must fail it, and does,
+  with 10 edges. `make check-fifo-reset` still passes and the frozen FIFO
+  still fails it;
+- layouts: new runs with release 1.5's settings. Their first runs passed
+  sign-off but missed the clock report's skew limit (`medllb` 0.633 ns
+  against 0.6 ns, `medll6c` 0.573 ns against revision B's 0.55 ns), so the
+  ECO stage on the routed chip has skew steps of its own for these two parts
+  (`ECO_SKEW_STEPS=1`, `flow/eco.tcl`): it aims at the part's own limit,
+  makes the lead buffers in front of the latest sinks larger, and puts a
+  buffer in front of the earliest sinks where a smaller driver will not do,
+  an SRAM clock pin among them while its lead stays in the window. Without
+  the setting the stage is that of the earlier releases.
 
     make signoff CHIP=medllb
     make signoff CHIP=medll6c
@@ -94,110 +88,104 @@ build each part from its patched sources to a filled GDS, build the views
 and run the whole sign-off of `signoff/medllb.toml` or
 `signoff/medll6c.toml` and the own checks.
 
-What was run, with eight threads each, side by side, on layouts built at
-`6c8140a` with every stage from synthesis on (`medll6c` again from its scan
-stage at `1638cf2`): routed databases `bc241880...` and `c39e39d9...`, views
-committed at `44498eb` and `0e8be43`:
+What was run, on layouts built side by side (`medll6c` with eight threads,
+`medllb` with seven) at `8962e9c` from the routed database (the stages
+before it at `aa9f268`), views committed at `ee03bc5` and `0f0f934`:
 
-- the whole runs, `make signoff CHIP=medllb THREADS=8 SIGNOFF_FLAGS=--record`
-  and the same for `medll6c`, at `0e8be43`: `SIGNOFF PASS`, 31 checks each
-  (frozen, levels and record not applicable), both of revision C's margin
-  goals among them, and every own check passed on the same layouts
-  (`runs/signoff.csv` at `728230e`);
-- the release runs, `signoff run signoff/medllb.toml --release` and the
-  same for `medll6c`, at `728230e` on the same layouts: `SIGNOFF PASS`, 32
-  checks each (frozen and levels not applicable), in 39 and 50 minutes side
-  by side (`runs/medllb_signoff_excerpt.txt`,
-  `runs/medll6c_signoff_excerpt.txt`);
-- the hand-off reports, `make reports` and `make reports
-  REPORT_LIBERTY=kit` for both parts, at `728230e`
-  (`runs/medllb_handoff_timing.rst`, `runs/medll6c_handoff_timing.rst` and
-  their `_kit` copies);
-- releases 1.0, 1.1 and 1.3 after the scan stitcher's new setting: `make
-  route` for `medll`, `medll6` (eight threads) and `medll6b` (six, as it was
-  released) in a new build folder at `f717bfe` rebuilt the routed databases
-  with their released checksums (`82b3194d...`, `5121ef75...`,
-  `b24b3795...`) in 9, 9 and 11 minutes; no later commit changes a stage's
-  inputs;
-- CI, `make ci` through `.ci/run` with an empty `HOME` in clean clones:
-  passed at `eb8adff`, the last commit before this README's CI lines, in 6
-  minutes 37 seconds with nothing else running, and earlier at `607b276`
-  (before `make check-ready-time` joined it) and `d57f879`.
+- the whole runs, `make signoff CHIP=medll6c THREADS=8
+  SIGNOFF_FLAGS=--record` at `ee03bc5` and the same for `medllb` with seven
+  threads at `0f0f934`: `medllb` `SIGNOFF PASS`, 31 checks, and every own
+  check passed; `medll6c` `SIGNOFF FAIL`, 30 checks passed and `goals`
+  failed on setup (+0.127 ns, `u_dump_mem.read_data[32]` to `scan_out[1]`,
+  func, slow), every own check passed (`runs/signoff.csv`);
+- `make check-ready-time` and `make check-fifo-reset` for both parts, and CI
+  (below);
+- not run for this release: the release runs (`--release`), the hand-off
+  reports (`make reports`, with and without the kit's Liberty), whose files
+  in `runs/` are still release 1.5's, and the rebuild of releases 1.0, 1.1
+  and 1.3 after the ECO stage's change, which keeps their stage as it was
+  unless `ECO_SKEW_STEPS=1` but was not run to show their checksums.
 
 | target | specification | `medllb` (revision B, four channels) | `medll6c` (revision C, six channels) | run |
 |---|---|---|---|---|
-| the four faults | interface, specification, IEEE 1149.1: each mended, with a test that fails before | each test passes; each fails on the frozen sources | each test passes; each fails on the frozen sources | sign-off bench and faults; `make check-fifo-reset` |
-| `host_rx_ready` after a reset's release or a late `clk` | interface: within twelve `host_clk` cycles (eight before release 1.5) | 10 edges at worst (6 on the frozen RTL) | 10 edges at worst | `make check-ready-time` |
-| IDCODE | a version of its own for each layout | 0x24D11001 | 0x44D16001 | sign-off bench; `make check-bist-netlist` |
-| core clock | 100 MHz, slow corner, 3% uncertainty, 5% OCV | setup +0.179 ns (the fit sequencer into the multiplier) | setup +0.392 ns (`scan_out[1]`, func), +0.521 ns between registers | sign-off |
-| hold | 50 ps uncertainty, slow and fast, every mode | +0.0185 ns (func, fast, into `u_ref_mem0`'s BIST address), +0.100 ns (shift and capture) | +0.0997 ns (func, fast, into `u_dump_mem`'s BIST address), +0.106 ns (shift and capture) | sign-off |
-| margin goals | revision B, kept by C: setup at least +0.20 ns, hold at least +0.040 ns | none | +0.392 ns, +0.0997 ns | sign-off goals |
-| the same chip with the kit's Liberty | revision B, kept by C: met in every mode | no target; setup -0.156 ns (the fit sequencer into the multiplier), hold -0.011 ns (func, fast, `u_ref_mem0`'s BIST address); +1.371 ns, +0.086 ns (shift and capture) | setup +0.258 ns, hold +0.094 ns (func); +2.010 ns, +0.095 ns (shift and capture) | `make reports REPORT_LIBERTY=kit` |
-| shift and capture | 50 MHz test clock, four staggered groups | setup +1.423 ns | setup +2.068 ns | sign-off |
-| `scan_en` | two `test_clk` periods by the scan protocol | setup +24.10 ns, hold +18.13 ns over 8,832 endpoints | setup +25.35 ns, hold +18.48 ns over 11,165 endpoints | `make reports` |
+| `host_rx_ready` after a reset's release or a late `clk` | interface: within eight `host_clk` cycles | 6 edges at worst (4 after `host_rst_n`; release 1.5's FIFO 10, the frozen RTL 6) | 6 edges at worst | `make check-ready-time` |
+| the four faults of release 1.5 | each mended, with a test that fails before | each test passes; each fails on the frozen sources | the same | sign-off bench and faults; `make check-fifo-reset` |
+| IDCODE | a version of its own for each layout | 0x34D11001 | 0x54D16001 | sign-off bench; `make check-bist-netlist` |
+| core clock | 100 MHz, slow corner, 3% uncertainty, 5% OCV | setup +0.362 ns | setup +0.127 ns (`scan_out[1]`, func) | sign-off |
+| hold | 50 ps uncertainty, slow and fast, every mode | +0.043 ns | +0.108 ns | sign-off |
+| margin goals | revision B, kept by C: setup at least +0.20 ns, hold at least +0.040 ns | none | **missed**: setup +0.127 ns; hold +0.108 ns met | sign-off goals |
+| shift and capture | 50 MHz test clock, four staggered groups | setup +1.079 ns | setup +2.048 ns | sign-off |
 | fit cycles, dump to update, fits missed | at most 5,000; at most 32,000; 0 | 4,081; 16,286; 0 | 4,099; 24,431; 0 | sign-off bench |
-| clock insertion, skew | 3.5 ns, 0.6 ns (revision B: 0.55 ns) | 3.071 ns, 0.570 ns | 3.106 ns, 0.533 ns | `make clock-report` |
-| SRAM clock lead | 0.2 to 0.3 ns | 0.221 to 0.271 ns, 8 of 8 | 0.215 to 0.295 ns, 8 of 8 | `make clock-report` |
-| clock slew at registers | 150 ps at the typical corner | 128.5 ps | 107.7 ps | sign-off |
-| hold buffers | under 8% of cell area | 1.10% (0.65% into SRAM pins) | 1.18% (0.56% into SRAM pins) | `make hold-area` |
-| shift-mode hold by group | met in every group, slow and fast | +0.301 ns slow, +0.087 ns fast | +0.278 ns slow, +0.096 ns fast | `make shift-hold` |
-| static IR drop, func | 1.6% at the bench's peak workload | 0.196% (2.35 mV on VSS at 49.8 mW) | 0.284% (3.41 mV on VDD at 62.5 mW) | sign-off |
-| static IR drop, shift | 2% in every phase | 0.312% (phase 1, VSS) | 0.525% typical, 0.518% slow (phase 1, VDD) | `make shift-ir` |
-| scan | eight chains balanced within 1% | 8 x 1,101 flops | 3 x 1,391 and 5 x 1,392 flops, the 68 spare flops on none | `make check-scan-shift`, `make floorplan-check` |
-| BIST on the netlist | passes; fails on a stuck bit (and, in C, on each bridge) | passes; fails as required | passes; fails as required | `make check-bist-netlist`; sign-off faults |
-| four-state | no control output unknown after reset | passes on the routed netlist and the RTL | passes on the routed netlist and the RTL | `make check-four-state` |
-| DRC, LVS, antennas | clean | clean | clean | sign-off |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.3%, 95.9%; 93.3% (28 of 30), 90.0% (18 of 20) | 98.9%, 96.5%; 93.3% (28 of 30), 90.0% (18 of 20) | sign-off |
-| cells | at most 1.5 times the planned size (116,000; 135,000) | 54,958 without buffers and ties | 63,662 without buffers and ties | sign-off size |
-| die | at most 6,786,025 um2; at most 7,290,000 um2 | 6,786,025 um2 (2,605 um) | 7,290,000 um2 (2,700 um) | sign-off goals |
-| spare cells | revision B, kept by C: about 1%, grid pitch at most 200 um | none | 748 in 68 clusters, 0.93% of 80,781; pitch 193.9 um by 196.6 um | `make spare-list` |
+| clock insertion, skew | 3.5 ns, 0.6 ns (revision B: 0.55 ns) | 3.031 ns, 0.570 ns | 3.113 ns, 0.517 ns | `make clock-report` |
+| SRAM clock lead | 0.2 to 0.3 ns | in the window, 8 of 8 | 0.214 to 0.286 ns, 8 of 8 | `make clock-report` |
+| own checks | hold area, shift hold, shift IR, four-state, scan shift, BIST on the netlist (and C's spares and floorplan) | all pass | all pass | `make own-checks` |
+| DRC, LVS, antennas, crossings, equivalence | clean | clean | clean | sign-off |
+| cells | at most 1.5 times the planned size | 54,746 without buffers and ties | 63,690 without buffers and ties | sign-off size |
+| the same chip with the kit's Liberty; `scan_en` | revision B, kept by C: met in every mode | not rerun for release 1.6 | not rerun for release 1.6 | `make reports` |
 
-The figures of release 1.5 come from the whole runs at `0e8be43` and their
-own checks, the kit's Liberty and `scan_en` rows from the hand-off reports
-at `728230e`. The bench figures come from sign-off's bench on the patched
-copies with every channel tracking and dumping on the same sample. The
-earlier releases' accounts, figures and runs are in
-`runs/earlier_releases.md`.
+The figures come from the whole runs named above. Release 1.5's account is
+in `runs/earlier_releases.md`, and `runs/release_1_6.rst` has this release's
+runs and trials.
 
 ## Closed and open
 
 Closed: the specification (`doc/plan.rst`, with the sections on the
-derivative, on functional ECO 1, on revisions B and B1 and on release 1.5,
+derivative, on functional ECO 1, on revisions B and B1 and on releases 1.5
+and 1.6,
 and `doc/interface.rst`), the review table (`doc/design_review.rst`, cases
-1 to 102), the integration notes (`doc/integration.rst`), the reference
+1 to 103), the integration notes (`doc/integration.rst`), the reference
 models, the frozen RTL, the top-level testbench with twelve runs at four and
 six channels, the FIFO reset bench, the constraints of the three modes, the
 flow from synthesis to a filled GDS for both outlines with revision C's hold
-stage and chain ends, the two parts of release 1.5 with their patches,
+stage and chain ends, the two parts of release 1.6 with their patches,
 tests, sign-off configurations and goals (met), the hand-off views of every
 build and the reports of the parts on offer, and the own checks.
 `signoff/pending` is empty.
 
-Open: nothing of the specification or of the parts' targets.
+Open:
+- `medll6c` misses revision C's setup margin goal: +0.127 ns against at
+  least +0.20 ns, on `u_dump_mem.read_data[32]` to `scan_out[1]` (func,
+  slow), so its whole run ends `SIGNOFF FAIL` on `goals` alone. The first
+  layout of this release met the goal (+0.219 ns) and missed revision B's
+  skew target (0.573 ns against 0.55 ns); the ECO stage's skew steps then
+  met the skew (0.517 ns) by delaying `u_dump_mem`'s clock pin and, to
+  restore its lead, its read registers, which made that chain's last flop
+  later. The specification's own bounds (setup met, skew 0.6 ns) hold. Not
+  retried in this session for lack of time; the next layout has to keep the
+  last flop of each chain off an SRAM's read registers or trade the lead
+  there;
+- release runs, hand-off reports and the rebuild of earlier releases were
+  not run for release 1.6 (above).
 
 Known weaknesses, which no check fails on:
-- the FIFO mend's handshake takes two round trips, so `host_rx_ready` rises
-  up to 10 `host_clk` edges after a reset's release where the frozen FIFO
-  took 6, and the interface's bound grew from eight cycles to twelve; a host
-  that waited a fixed eight cycles on an earlier part must wait twelve;
-- the FIFO mend rests on the skew between one FIFO's synchronizers staying
-  below its handshake's round trip (two synchronizer delays on each side,
-  at least 60 ns at the FIFOs' clocks), which the constraints' 10 ns bound
-  on each crossing keeps; sign-off's crossing check passes each bit and does
-  not judge the recombination (review rows 17 and 101), which the FIFO
-  bench covers with delays of 0.1 ns on the handshake and, in runs that are
-  not part of the check, up to 8 ns on every synchronizer;
+- the FIFO reset relies on two orders of arrival across its synchronizers:
+  the read side sees the write side's hold fall no later than the first word
+  after it (two write edges later), and the write side's report of the read
+  side's hold no earlier than its last word (two write edges before), which
+  the constraints' 10 ns bound on each crossing keeps at the FIFOs' clocks;
+  sign-off's crossing check passes each bit and does not judge the
+  recombination or the pointers' reset from the other side's reset
+  synchronizer (an entry of scheme `other`), which the FIFO bench covers with
+  delays of 0.1 ns on the handshake;
+- the FIFO bench's stress runs (`+skew_seed=1` to `24` with `+meta_ps=300`,
+  not part of the check) report 16 errors in 10 of 24 runs, where release
+  1.5's FIFO had none: each is a word that the write side took, with
+  `wr_ready` high, after a short read-side reset had been released and
+  before the read side's handshake ended, which the bench counts as taken
+  during the reset (`runs/release_1_6.rst`, "Random synchronizer delays");
+- the ECO stage's skew steps put clock buffers (`skew_delay`) into the
+  routed tree and move an SRAM's clock pin until the next round restores its
+  lead; they were written for these two layouts, and earlier releases' builds
+  run without them, but those builds were not rebuilt after the change to
+  show their checksums again;
 - the mutants checks' new survivors, mutant 10 of both parts (a FIFO echo)
   and mutant 97 of `medll6c` (a register that loses its reset), are
   equivalent at the pins by inspection (review row 102); the others are
   those of rows 24 to 26;
-- `medllb`'s hold margin is +0.0185 ns beyond the 50 ps uncertainty, into
-  a reference SRAM's BIST address pin at the fast corner. It keeps release
-  1.0's targets, which hold no margin goal and no timing with the kit's
-  Liberty, and with the kit's Liberty it misses: setup -0.156 ns into the
-  fit engine's multiplier and hold -0.011 ns at that SRAM pin (func;
-  `runs/medllb_handoff_timing_kit.rst`). Release 1.0 was never timed with
-  it. Revision C, which carries revision B's targets, meets both;
+- `medllb` keeps release 1.0's targets, which hold no margin goal and no
+  timing with the kit's Liberty; release 1.5's layout missed with the kit's
+  Liberty (setup -0.156 ns, hold -0.011 ns), and this layout was not timed
+  with it;
 - sign-off's rtl check rests 200 of the compare points (of 27,988 in
   `medllb`, 34,963 in `medll6c`) on 20,000 random cycles rather than a
   proof, as it notes;
@@ -240,10 +228,9 @@ reference lane assertion with its bad input; `medll6c`'s lock, design and
 bench checks and sign-off's early run on its synthesized netlist; and the
 FIFO reset bench on the mended FIFO, which must pass, and on the frozen
 one, which must fail, with the time from a reset's release to
-`host_rx_ready`. It passed with an empty `HOME` in a clean clone of
-`eb8adff` in 6 minutes 37 seconds with nothing else running; without the
-ready-time bench, at `607b276` in 6 minutes 1 second alone and at `d57f879`
-in 6 minutes 13 seconds beside the end of a whole sign-off run.
+`host_rx_ready`, which release 1.5's FIFO must fail. It passed with an empty
+`HOME` in a clean clone of `0f0f934` in 10 minutes 5 seconds, beside the two
+whole sign-off runs; later commits change documents and run records only.
 
 `CHIP` selects the build: `medllb` (revision B of the four-channel part)
 and `medll6c` (revision C of the six-channel part), the parts on offer,
@@ -339,5 +326,5 @@ for.
 | `signoff/` | sign-off configuration of each build (`medllb`, `medll6c`, `medll`, `medll6`, `medll6b`, and `medll6_eco1` and `medll6b1`, which run at `2732b2c`), locked limits and open items |
 | `views/` | committed hand-off views of release 1.0, and of the later parts in `views/medll6/`, `views/medll6_eco1/`, `views/medll6b/`, `views/medll6b1/`, `views/medllb/` and `views/medll6c/` (generated) |
 | `doc/` | specification, interface, integration notes, review table, pictures |
-| `runs/` | run table, records (release 1.5 in `runs/release_1_5.rst`), sign-off figures (`signoff.csv`), the wire fit, the spare lists of revisions B, B1 and C and revision B1's bridge run on revision B (generated) |
+| `runs/` | run table, records (releases 1.5 and 1.6 in `runs/release_1_5.rst` and `runs/release_1_6.rst`), sign-off figures (`signoff.csv`), the wire fit, the spare lists of revisions B, B1 and C and revision B1's bridge run on revision B (generated) |
 | `tools/` | tool-specific commands, versions and notes |

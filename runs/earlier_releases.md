@@ -1,11 +1,143 @@
-# Releases 1.0 to 1.4
+# Releases 1.0 to 1.5
 
 The README's account of releases 1.0 to 1.4 as it stood at release 1.4
 (commit `9458592`), kept here as their record when release 1.5 replaced the
-parts on offer. Its figures come from the runs and commits that it names.
+parts on offer, and release 1.5's as it stood at commit `ad32912`, kept
+when release 1.6 laid the parts out again. Its figures come from the runs and commits that it names.
 Since release 1.5 the builds `medll6_eco1` (release 1.2) and `medll6b1`
 (release 1.4) are not in the Makefile; their commands below run at commit
-`2732b2c`. `runs/release_1_5.rst` and the README give release 1.5.
+`2732b2c`. `runs/release_1_5.rst` and the section below give release 1.5, `runs/release_1_6.rst` and the README release 1.6.
+
+## Release 1.5
+
+Release 1.5 as released, from the README at commit `ad32912`. Release 1.6
+lays both parts out again with a new FIFO reset, under the same names
+`medllb` and `medll6c`; the layouts, views and figures below are those of
+`0e8be43` and `728230e`, and the commands of this section rebuild them at
+`728230e`. The IDCODEs 0x24D11001 and 0x44D16001 are those of these
+layouts.
+
+This is release 1.5. Both parts on offer are **signed off**: for each, the
+whole sign-off of its layout ends `SIGNOFF PASS` and every own check passes
+on the same layout, and the release run of each (`--release`, nothing
+open) ends `SIGNOFF PASS` with 32 checks, lock and record included.
+
+Why: four faults were found in the RTL that every earlier release carries,
+each against the specification, the interface or IEEE 1149.1
+(`doc/design_review.rst`, rows 98 to 101). A BIST start shifted in before
+`tck` stopped started a whole run after every core reset; an epoch that
+ended while the dump writer copied the previous dump tore the ring slot; a
+4-bit generation that wraps after sixteen configuration writes decided
+whether a fit or a stored state belonged to the current configuration; and
+a write-side reset of `async_fifo` could pass one old word to the read side
+when the pointer bits reached it before the hold flag.
+
+What changed, each in `doc/plan.rst` ("Release 1.5: four faults mended in
+both parts") and `runs/release_1_5.rst`:
+
+- sources: `revision/medllb/rtl.patch` on the frozen RTL and
+  `revision/medll6c/rtl.patch` after revision B1's patches mend each fault
+  at its cause: `bist_controller`'s request synchronizer and acknowledge
+  reset high; a channel's epoch end restarts the dump writer's copy from
+  tap 0; flags that a configuration write clears replace the generation
+  compare in the fit sequencer, fit queue, dump writer and fit engine; and
+  no FIFO pointer moves at its own side's reset, a side restarting its
+  pointer only while the other side is closed, with a restarted flag that
+  keeps every pointer known after power-up. That handshake takes two round
+  trips where the frozen one took one, so `host_rx_ready` now rises within
+  twelve `host_clk` cycles of a reset's release, not eight
+  (`doc/interface.rst`, "Resets at the ports"). The IDCODEs carry versions 2
+  (0x24D11001) and 4 (0x44D16001), since each layout stitches its chains
+  anew. `rtl/` and `tb/` equal the lock;
+- tests: `bist_reset`, `torn_dump` and `generation_wrap` in the top-level
+  bench (`revision/*/tb.patch`), each failing on the frozen sources, and
+  `make check-fifo-reset`, `async_fifo` alone with its handshake
+  synchronizers delayed by 0.1 ns, which the frozen FIFO fails (word 26
+  popped after word 33); `make check-ready-time` (`host_rx_ready` after
+  each reset's release, which must fail with the old bound of eight);
+  sign-off's faults check takes each of the first three mends back and its
+  bench run must fail;
+- layouts: new runs, not ECOs, since the mends touch every FIFO and four
+  units. `medllb` keeps release 1.0's outline, pad ring and settings;
+  `medll6c` keeps revision B's outline, floorplan, wire model, timing
+  session, spare cells, skew target and margin goals, adds a hold stage on
+  extracted wires (`flow/hold_eco.tcl`, 254 buffers) and ends each scan
+  chain on a flop of its group clock itself (`SCAN_END_CLOCK=root`), which
+  took the func-mode `scan_out` path from +0.145 ns to +0.392 ns. The
+  functional ECO stage of release 1.2 and the metal-only stage of release
+  1.4 left the build; their scripts stay and run at `2732b2c`.
+
+    make signoff CHIP=medllb
+    make signoff CHIP=medll6c
+
+build each part from its patched sources to a filled GDS, build the views
+and run the whole sign-off of `signoff/medllb.toml` or
+`signoff/medll6c.toml` and the own checks.
+
+What was run, with eight threads each, side by side, on layouts built at
+`6c8140a` with every stage from synthesis on (`medll6c` again from its scan
+stage at `1638cf2`): routed databases `bc241880...` and `c39e39d9...`, views
+committed at `44498eb` and `0e8be43`:
+
+- the whole runs, `make signoff CHIP=medllb THREADS=8 SIGNOFF_FLAGS=--record`
+  and the same for `medll6c`, at `0e8be43`: `SIGNOFF PASS`, 31 checks each
+  (frozen, levels and record not applicable), both of revision C's margin
+  goals among them, and every own check passed on the same layouts
+  (`runs/signoff.csv` at `728230e`);
+- the release runs, `signoff run signoff/medllb.toml --release` and the
+  same for `medll6c`, at `728230e` on the same layouts: `SIGNOFF PASS`, 32
+  checks each (frozen and levels not applicable), in 39 and 50 minutes side
+  by side (`runs/medllb_signoff_excerpt.txt`,
+  `runs/medll6c_signoff_excerpt.txt`);
+- the hand-off reports, `make reports` and `make reports
+  REPORT_LIBERTY=kit` for both parts, at `728230e`
+  (`runs/medllb_handoff_timing.rst`, `runs/medll6c_handoff_timing.rst` and
+  their `_kit` copies);
+- releases 1.0, 1.1 and 1.3 after the scan stitcher's new setting: `make
+  route` for `medll`, `medll6` (eight threads) and `medll6b` (six, as it was
+  released) in a new build folder at `f717bfe` rebuilt the routed databases
+  with their released checksums (`82b3194d...`, `5121ef75...`,
+  `b24b3795...`) in 9, 9 and 11 minutes; no later commit changes a stage's
+  inputs;
+- CI, `make ci` through `.ci/run` with an empty `HOME` in clean clones:
+  passed at `eb8adff`, the last commit before this README's CI lines, in 6
+  minutes 37 seconds with nothing else running, and earlier at `607b276`
+  (before `make check-ready-time` joined it) and `d57f879`.
+
+| target | specification | `medllb` (revision B, four channels) | `medll6c` (revision C, six channels) | run |
+|---|---|---|---|---|
+| the four faults | interface, specification, IEEE 1149.1: each mended, with a test that fails before | each test passes; each fails on the frozen sources | each test passes; each fails on the frozen sources | sign-off bench and faults; `make check-fifo-reset` |
+| `host_rx_ready` after a reset's release or a late `clk` | interface: within twelve `host_clk` cycles (eight before release 1.5) | 10 edges at worst (6 on the frozen RTL) | 10 edges at worst | `make check-ready-time` |
+| IDCODE | a version of its own for each layout | 0x24D11001 | 0x44D16001 | sign-off bench; `make check-bist-netlist` |
+| core clock | 100 MHz, slow corner, 3% uncertainty, 5% OCV | setup +0.179 ns (the fit sequencer into the multiplier) | setup +0.392 ns (`scan_out[1]`, func), +0.521 ns between registers | sign-off |
+| hold | 50 ps uncertainty, slow and fast, every mode | +0.0185 ns (func, fast, into `u_ref_mem0`'s BIST address), +0.100 ns (shift and capture) | +0.0997 ns (func, fast, into `u_dump_mem`'s BIST address), +0.106 ns (shift and capture) | sign-off |
+| margin goals | revision B, kept by C: setup at least +0.20 ns, hold at least +0.040 ns | none | +0.392 ns, +0.0997 ns | sign-off goals |
+| the same chip with the kit's Liberty | revision B, kept by C: met in every mode | no target; setup -0.156 ns (the fit sequencer into the multiplier), hold -0.011 ns (func, fast, `u_ref_mem0`'s BIST address); +1.371 ns, +0.086 ns (shift and capture) | setup +0.258 ns, hold +0.094 ns (func); +2.010 ns, +0.095 ns (shift and capture) | `make reports REPORT_LIBERTY=kit` |
+| shift and capture | 50 MHz test clock, four staggered groups | setup +1.423 ns | setup +2.068 ns | sign-off |
+| `scan_en` | two `test_clk` periods by the scan protocol | setup +24.10 ns, hold +18.13 ns over 8,832 endpoints | setup +25.35 ns, hold +18.48 ns over 11,165 endpoints | `make reports` |
+| fit cycles, dump to update, fits missed | at most 5,000; at most 32,000; 0 | 4,081; 16,286; 0 | 4,099; 24,431; 0 | sign-off bench |
+| clock insertion, skew | 3.5 ns, 0.6 ns (revision B: 0.55 ns) | 3.071 ns, 0.570 ns | 3.106 ns, 0.533 ns | `make clock-report` |
+| SRAM clock lead | 0.2 to 0.3 ns | 0.221 to 0.271 ns, 8 of 8 | 0.215 to 0.295 ns, 8 of 8 | `make clock-report` |
+| clock slew at registers | 150 ps at the typical corner | 128.5 ps | 107.7 ps | sign-off |
+| hold buffers | under 8% of cell area | 1.10% (0.65% into SRAM pins) | 1.18% (0.56% into SRAM pins) | `make hold-area` |
+| shift-mode hold by group | met in every group, slow and fast | +0.301 ns slow, +0.087 ns fast | +0.278 ns slow, +0.096 ns fast | `make shift-hold` |
+| static IR drop, func | 1.6% at the bench's peak workload | 0.196% (2.35 mV on VSS at 49.8 mW) | 0.284% (3.41 mV on VDD at 62.5 mW) | sign-off |
+| static IR drop, shift | 2% in every phase | 0.312% (phase 1, VSS) | 0.525% typical, 0.518% slow (phase 1, VDD) | `make shift-ir` |
+| scan | eight chains balanced within 1% | 8 x 1,101 flops | 3 x 1,391 and 5 x 1,392 flops, the 68 spare flops on none | `make check-scan-shift`, `make floorplan-check` |
+| BIST on the netlist | passes; fails on a stuck bit (and, in C, on each bridge) | passes; fails as required | passes; fails as required | `make check-bist-netlist`; sign-off faults |
+| four-state | no control output unknown after reset | passes on the routed netlist and the RTL | passes on the routed netlist and the RTL | `make check-four-state` |
+| DRC, LVS, antennas | clean | clean | clean | sign-off |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.3%, 95.9%; 93.3% (28 of 30), 90.0% (18 of 20) | 98.9%, 96.5%; 93.3% (28 of 30), 90.0% (18 of 20) | sign-off |
+| cells | at most 1.5 times the planned size (116,000; 135,000) | 54,958 without buffers and ties | 63,662 without buffers and ties | sign-off size |
+| die | at most 6,786,025 um2; at most 7,290,000 um2 | 6,786,025 um2 (2,605 um) | 7,290,000 um2 (2,700 um) | sign-off goals |
+| spare cells | revision B, kept by C: about 1%, grid pitch at most 200 um | none | 748 in 68 clusters, 0.93% of 80,781; pitch 193.9 um by 196.6 um | `make spare-list` |
+
+The figures of release 1.5 come from the whole runs at `0e8be43` and their
+own checks, the kit's Liberty and `scan_en` rows from the hand-off reports
+at `728230e`. The bench figures come from sign-off's bench on the patched
+copies with every channel tracking and dumping on the same sample. The
+earlier releases' accounts, figures and runs are in
+`runs/earlier_releases.md`.
 
 ## Release 1.4
 
