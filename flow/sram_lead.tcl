@@ -22,13 +22,60 @@ proc mean_latency {pins} {
     expr {$sum / [llength $pins]}
 }
 
+# The flops that drive the scan_out pads, found from each pad's core-side input back
+# through buffers and inverters. Returns their instance names.
+proc scan_port_ends {} {
+    set ends {}
+    foreach port [get_ports scan_out*] {
+        set pads [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port]] -filter "ref_name =~ sg13g2_IOPad*"]
+        if {[llength $pads] != 1} {
+            error "sram_lead: [get_full_name $port] has [llength $pads] pad cells"
+        }
+        set pin [get_pins [get_full_name $pads]/c2p]
+        while 1 {
+            set drivers [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            if {[llength $drivers] != 1} {
+                error "sram_lead: [get_full_name $pin] has [llength $drivers] drivers"
+            }
+            set cell [get_cells -of_objects $drivers]
+            set master [get_property $cell ref_name]
+            if {[string match sg13g2_sdf* $master]} {
+                lappend ends [get_full_name $cell]
+                break
+            }
+            if {![regexp {^sg13g2_(buf|inv)_\d+$} $master]} {
+                error "sram_lead: [get_full_name $port] is driven through [get_full_name $cell] ($master)"
+            }
+            set pin [get_pins [get_full_name $cell]/A]
+        }
+    }
+    return $ends
+}
+
 # every SRAM instance with its clock pins and the clock pins of its read registers
+#
+# With SCAN_END_LEAD=none (revision C) a read register that drives a scan_out pad is
+# left out: it takes no lead buffer and does not count in its SRAM's lead, so that it
+# stays on its leaf of the tree. In func mode its port path starts at its clock, and
+# with the lead buffers of the first layout of release 1.6, and the skew steps that
+# moved them with their SRAM, that path read +0.127 ns against revision C's goal of
+# +0.20 ns. Its own read path gives up the lead, from a slack of more than 1.6 ns.
 proc sram_clocking {} {
+    set unled [expr {[info exists ::env(SCAN_END_LEAD)] && $::env(SCAN_END_LEAD) eq "none"}]
+    if {$unled && ![info exists ::sram_scan_port_ends]} {
+        set ::sram_scan_port_ends [scan_port_ends]
+    }
     set result {}
     foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*" *] {
         set name [get_full_name $macro]
         set wrapper [string range $name 0 [string last . $name]-1]
         set registers [get_pins -of_objects [get_cells $wrapper.read_data*] -filter "name == CLK"]
+        if {$unled} {
+            set registers [lmap pin $registers {
+                if {[get_full_name [get_cells -of_objects $pin]] in $::sram_scan_port_ends} continue
+                set pin
+            }]
+        }
         if {![llength $registers]} {
             error "sram_lead: no read data registers in $wrapper"
         }
