@@ -74,9 +74,11 @@ HOLD_ECO_MARGIN ?= 0.05
 # which then read +0.145 ns against the goal of +0.20 ns.
 SCAN_END_CLOCK ?= root
 # Each chain of the dump SRAM's group ends on one of its read registers, the only flops
-# on that group's clock itself. Those take no SRAM lead buffer (flow/sram_lead.tcl): with
-# them, and the skew steps that moved them with the SRAM, the first layout of release 1.6
-# read +0.127 ns on scan_out[1] (func) against the goal of +0.20 ns.
+# on that group's clock itself. The ECO stage clocks those from in front of their SRAM
+# lead buffers (flow/eco.tcl): with the buffers, and the skew steps that moved them with
+# the SRAM, the first layout of release 1.6 read +0.127 ns on scan_out[1] (func) against
+# the goal of +0.20 ns. The tree stage was tried without their lead buffers and gave a
+# tree whose skew the ECO stage took from 0.592 to 0.705 ns.
 SCAN_END_LEAD ?= none
 # The ECO stage's skew steps of release 1.6 (flow/eco.tcl), aimed at revision B's 0.55 ns:
 # the first run of this layout read 0.573 ns
@@ -157,7 +159,7 @@ endif
 export FLOW_THREADS := $(THREADS)
 export FLOW_SDC := $(SDC)
 export DIE_SIDE CORE_WIDTH CORE_HEIGHT PLACE_DENSITY UNIT_REGIONS SRAM_READ_REGISTERS SRAM_CLOCK_BRANCH FIT_BAND FIT_WIDTH
-export FLOW_WIRE_MODEL FLOW_SESSION SPARE_PITCH SCAN_END_CLOCK SCAN_END_LEAD
+export FLOW_WIRE_MODEL FLOW_SESSION SPARE_PITCH SCAN_END_CLOCK
 
 
 .PHONY: ci ci-designs ci-function ci-release ci-revision ci-fifo all synth floorplan place cts route gds signoff clock-report hold-area shift-hold own-checks netlist-checks report checks def power-sources equivalence early picture floorplan-check ci-flow spare-list session-check wire-model clean FORCE
@@ -243,7 +245,7 @@ LATE_CORNERS := slow fast
 
 # clock tree, with timing repair on it
 $(RESULTS)/4_cts.stamp: $(RESULTS)/3_3_detailed.odb flow/setup.tcl flow/modes.tcl flow/sram_lead.tcl flow/cts.tcl $(SDC_PARTS) constraints/shift.sdc constraints/capture.sdc $(STAGE_SCRIPTS) FORCE
-	$(call stamp,$(LATE_CORNERS) $(SRAM_CLOCK_BRANCH) $(SCAN_END_LEAD))
+	$(call stamp,$(LATE_CORNERS) $(SRAM_CLOCK_BRANCH))
 $(RESULTS)/4_cts.odb: $(RESULTS)/4_cts.stamp | $(REPORTS)
 	FLOW_CORNERS="$(LATE_CORNERS)" FLOW_INPUT=$(RESULTS)/3_3_detailed.odb FLOW_OUTPUT=$@ $(call layout,flow/cts.tcl) > $(RESULTS)/4_cts.log 2>&1
 
@@ -251,7 +253,7 @@ cts: $(RESULTS)/4_cts.odb
 
 # routing: global, repair, antennas, fill, detailed
 $(RESULTS)/5_route.stamp: $(RESULTS)/4_cts.odb flow/setup.tcl flow/modes.tcl flow/sram_lead.tcl flow/route.tcl $(STAGE_SCRIPTS) FORCE
-	$(call stamp,$(LATE_CORNERS) $(SCAN_END_LEAD))
+	$(call stamp,$(LATE_CORNERS))
 $(RESULTS)/5_3_route.odb: $(RESULTS)/5_route.stamp | $(REPORTS)
 	FLOW_CORNERS="$(LATE_CORNERS)" FLOW_INPUT=$(RESULTS)/4_cts.odb FLOW_OUTPUT=$@ FLOW_REPORTS=$(REPORTS) \
 	    $(call layout,flow/route.tcl) > $(RESULTS)/5_route.log 2>&1
@@ -262,12 +264,12 @@ $(RESULTS)/6_eco.stamp: $(RESULTS)/5_3_route.odb flow/setup.tcl flow/modes.tcl f
 ifeq ($(HOLD_ECO_MARGIN),)
 $(RESULTS)/final.odb: $(RESULTS)/6_eco.stamp | $(REPORTS)
 	FLOW_CORNERS="$(LATE_CORNERS)" FLOW_INPUT=$(RESULTS)/5_3_route.odb FLOW_OUTPUT=$@ FLOW_REPORTS=$(REPORTS) \
-	    $(call layout,flow/eco.tcl) > $(RESULTS)/6_eco.log 2>&1
+	    SCAN_END_LEAD=$(SCAN_END_LEAD) $(call layout,flow/eco.tcl) > $(RESULTS)/6_eco.log 2>&1
 else
 # hold repaired once more on the extracted wires of the lead stage's result
 $(RESULTS)/6_1_leads.odb: $(RESULTS)/6_eco.stamp | $(REPORTS)
 	FLOW_CORNERS="$(LATE_CORNERS)" FLOW_INPUT=$(RESULTS)/5_3_route.odb FLOW_OUTPUT=$@ FLOW_REPORTS=$(REPORTS) \
-	    $(call layout,flow/eco.tcl) > $(RESULTS)/6_eco.log 2>&1
+	    SCAN_END_LEAD=$(SCAN_END_LEAD) $(call layout,flow/eco.tcl) > $(RESULTS)/6_eco.log 2>&1
 $(RESULTS)/6_2_hold.stamp: $(RESULTS)/6_1_leads.odb flow/setup.tcl flow/modes.tcl flow/extraction.tcl flow/hold_eco.tcl $(STAGE_SCRIPTS) FORCE
 	$(call stamp,$(LATE_CORNERS) $(HOLD_ECO_MARGIN))
 $(RESULTS)/final.odb: $(RESULTS)/6_2_hold.stamp | $(REPORTS)

@@ -306,6 +306,61 @@ proc delay_earliest {early_sinks floor ceiling {extracted {}}} {
     return [instance_nets [concat $resized $inserted]]
 }
 
+# With SCAN_END_LEAD=none (revision C) each flop that drives a scan_out pad from behind
+# SRAM lead buffers, a read register that ends a chain, is clocked from the tree net in
+# front of those buffers, before the first round. In func mode its port path starts at
+# its clock, and its own read path has more than 3 ns to spare without the
+# lead. The lead steps then leave it out (flow/sram_lead.tcl).
+proc port_ends_off_leads {} {
+    global fillers reports
+    set block [ord::get_db_block]
+    set moves {}
+    foreach name [scan_port_ends] {
+        set iterm [[$block findInst $name] findITerm CLK]
+        set start [$iterm getNet]
+        set net $start
+        while 1 {
+            set driver ""
+            foreach pin [$net getITerms] {
+                if {[$pin isOutputSignal]} {
+                    set driver [$pin getInst]
+                }
+            }
+            if {$driver eq "" || ![string match sram_lead* [$driver getName]]} break
+            set net [[$driver findITerm A] getNet]
+        }
+        if {$net ne $start} {
+            lappend moves $iterm $start $net
+        }
+    }
+    if {![llength $moves]} {
+        puts "eco: no scan_out flop is behind SRAM lead buffers"
+        return
+    }
+    remove_fillers
+    global_route -start_incremental
+    set nets {}
+    foreach {iterm start net} $moves {
+        $iterm disconnect
+        $iterm connect $net
+        lappend nets [$start getName] [$net getName]
+        puts "eco: [[$iterm getInst] getName] clocked from [$net getName] in front of its lead buffers"
+    }
+    foreach name [lsort -unique $nets] {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -congestion_report_file $reports/congestion_eco0.rpt
+    detailed_route -output_drc $reports/eco_drc0.rpt -verbose 1
+    filler_placement $fillers
+    global_connect
+}
+if {[info exists ::env(SCAN_END_LEAD)] && $::env(SCAN_END_LEAD) eq "none"} {
+    port_ends_off_leads
+}
+
 set skew_steps [expr {[info exists ::env(ECO_SKEW_STEPS)] && $::env(ECO_SKEW_STEPS) eq "1"}]
 set rounds [expr {$skew_steps ? 10 : 6}]
 # with the skew steps, the part's own skew limit, as the clock report holds it

@@ -54,12 +54,13 @@ proc scan_port_ends {} {
 
 # every SRAM instance with its clock pins and the clock pins of its read registers
 #
-# With SCAN_END_LEAD=none (revision C) a read register that drives a scan_out pad is
-# left out: it takes no lead buffer and does not count in its SRAM's lead, so that it
-# stays on its leaf of the tree. In func mode its port path starts at its clock, and
-# with the lead buffers of the first layout of release 1.6, and the skew steps that
-# moved them with their SRAM, that path read +0.127 ns against revision C's goal of
-# +0.20 ns. Its own read path gives up the lead, from a slack of more than 1.6 ns.
+# With SCAN_END_LEAD=none, which the ECO stage of revision C is given, a read register
+# that drives a scan_out pad is left out: that stage clocks it in front of its lead
+# buffers (flow/eco.tcl), and the lead steps neither count it in its SRAM's lead nor
+# buffer it again. In func mode its port path starts at its clock; with the lead
+# buffers of the first layout of release 1.6, and the skew steps that moved them with
+# their SRAM, that path read +0.127 ns against revision C's goal of +0.20 ns. Its own
+# read path gives up the lead from a slack of more than 3 ns.
 proc sram_clocking {} {
     set unled [expr {[info exists ::env(SCAN_END_LEAD)] && $::env(SCAN_END_LEAD) eq "none"}]
     if {$unled && ![info exists ::sram_scan_port_ends]} {
