@@ -1913,3 +1913,21 @@ its chains anew, so the IDCODEs carry versions 3 (0x34D11001) and 5
 and holds, and an entry of scheme ``other`` names the pointers' reset from
 the other side's reset synchronizer, which sign-off takes on its reason
 (reset-domain crossings are not judged there, and the FIFO bench tests them).
+
+The first layouts of both parts missed their skew limits in the clock
+report (0.6 ns, revision B's 0.55 ns), so their ECO stage has skew steps
+(``ECO_SKEW_STEPS=1``): it aims at the part's own limit, makes the lead
+buffers in front of the latest sinks larger, and delays the earliest sinks by
+a smaller driver or a buffer in front of their net, an SRAM's clock pin among
+them while the next round can restore its lead. The earlier releases' builds
+run the stage without them.
+
+Revision C's chains of the dump SRAM's group end on its read registers, the
+only flops on that group's clock itself, and a chain's last flop starts the
+func-mode path to its ``scan_out`` pad at its clock. Those two registers
+are therefore clocked from the tree net in front of their SRAM lead
+buffers, a step of the ECO stage on the routed chip (``SCAN_END_LEAD=none``),
+and the lead steps leave them out; their own read paths keep more than
+3 ns. With the lead buffers, and the ECO stage's skew steps, which move an
+SRAM's read registers with its clock pin, ``scan_out[1]`` missed revision
+C's setup goal of +0.20 ns.

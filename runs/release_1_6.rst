@@ -203,6 +203,39 @@ at ``0f0f934``, side by side with CI:
   registers, one of which ends chain 1, so the func-mode port path lost
   0.09 ns against the first layout of this release (+0.219 ns).
 
+Revision C's setup margin
+-------------------------
+
+Sign-off's func-mode paths from the flops that end the scan chains to the
+``scan_out`` pads start at those flops' clocks, so each chain's last flop
+adds its clock latency to the port path. Both chains of the dump SRAM's
+group end on ``u_dump_mem``'s read registers (``read_data[25]`` and
+``read_data[32]``), the only flops on that group's clock itself, which the
+scan stitcher's ``SCAN_END_CLOCK=root`` asks for. The tree stage puts those
+registers behind two SRAM lead buffers, about 0.25 ns, and in the first
+layout the skew steps then delayed the dump SRAM's clock pin and the lead
+step its read registers: ``scan_out[1]`` read +0.127 ns against the goal of
++0.20 ns. The read registers' own paths from the SRAM have more than 3 ns of
+slack (a session on the routed chip with the flow's constraints, the
+read registers of ``u_dump_mem`` at +3.26 ns and more).
+
+Two runs from the layout of ``8962e9c`` (rebuilt at ``3bf825c`` from empty
+build folders, with views equal to the committed ones):
+
+- the tree stage without lead buffers on those two registers (``61f2969``):
+  the tree came out otherwise, and the ECO stage's lead and skew steps took
+  the skew it measures from 0.592 ns to 0.614 and 0.705 ns in three rounds,
+  then spent the fourth on hundreds of trial buffers. Stopped;
+- the tree and routing stages as before, and the ECO stage on the routed
+  chip (``SCAN_END_LEAD=none``, ``dd86595``) first moves each flop that
+  drives a ``scan_out`` pad from behind SRAM lead buffers onto the tree net
+  in front of them and routes the touched nets; the lead steps then leave it
+  out. Its rounds ran as in the first layout and ended at 0.516 ns (the
+  stage's own measure). A session with the flow's constraints read
+  ``scan_out[1]`` 0.23 ns better than on the first layout.
+
+The second is revision C's layout of release 1.6 (views at ``ab401b7``).
+
 What is open
 ------------
 
