@@ -96,11 +96,11 @@ medll6c,hold_slack_ns,0.107846
 medll6c,max_delays_ns,10
 medll6c,multicycles,4
 medll6c,period_ns,10
-medll6c,power_mw,62.6189
-medll6c,setup_slack_ns,0.126828
+medll6c,power_mw,62.62
+medll6c,setup_slack_ns,0.317856
 medll6c,synth_cells,67338
 medll6c,timed_endpoints,108363
-medll6c,wire_length_um,5.13605e+06
+medll6c,wire_length_um,5.13611e+06
 medllb,bench_dump_update_cycles,16286
 medllb,bench_fit_cycles,4081
 medllb,bench_fits_missed,0
