@@ -984,6 +984,14 @@ have records in ``runs/``.
        and the FIFO bench start from known values and a dropped word is
        never read. The other survivors are those of rows 24, 25 and 26
        (mutants 29, 97 and 90 of ``medllb``; 29 and 98 of ``medll6c``).
+       Release 1.6's FIFO has no echo, and its runs draw again: ``medllb``'s
+       release run (``--release``) leaves mutants 28, 97 and 90 (rows 24,
+       25 and 26) and 103, the sequencer's clear of ``segment_q`` at the
+       end of ``SUBSTITUTE`` never taken; ``medll6c``'s whole run leaves 28
+       and 98 (rows 24 and 25), and proves its mutant 105, the same change,
+       equivalent. ``segment_q`` is already zero there: ``RHS`` clears it
+       on every way into ``FACTOR`` and ``SUBSTITUTE``, and neither assigns
+       it.
      - equivalent at the pins by inspection; stay survivors of the mutants
        check of ``signoff/medllb.toml`` and ``signoff/medll6c.toml``
    * - 103

@@ -225,7 +225,8 @@ build folders, with views equal to the committed ones):
 - the tree stage without lead buffers on those two registers (``61f2969``):
   the tree came out otherwise, and the ECO stage's lead and skew steps took
   the skew it measures from 0.592 ns to 0.614 and 0.705 ns in three rounds,
-  then spent the fourth on hundreds of trial buffers. Stopped;
+  then spent the third round's skew step on hundreds of trial buffers.
+  Stopped;
 - the tree and routing stages as before, and the ECO stage on the routed
   chip (``SCAN_END_LEAD=none``, ``dd86595``) first moves each flop that
   drives a ``scan_out`` pad from behind SRAM lead buffers onto the tree net
@@ -236,10 +237,82 @@ build folders, with views equal to the committed ones):
 
 The second is revision C's layout of release 1.6 (views at ``ab401b7``).
 
+Runs of the layouts of release 1.6
+----------------------------------
+
+``medll6c``, views committed at ``ab401b7`` (``final.odb`` sha256
+``86b74d7c...``):
+
+- the whole run, ``make signoff CHIP=medll6c THREADS=8
+  SIGNOFF_FLAGS=--record`` at ``ab401b7``: ``SIGNOFF PASS``, 31 checks
+  (frozen, levels and record not applicable), both margin goals among them:
+  setup +0.318 ns (``g2[8]`` of channel 0's Gold generator to
+  ``scan_out[6]``, func, slow; ``scan_out[1]`` +0.354 ns, the worst path
+  between registers +0.599 ns), hold +0.108 ns (func, fast); shift and
+  capture +2.049 ns (recovery); fit 4,099 cycles, dump to update 24,431, no
+  fit missed. Every own check passed: insertion 3.113 ns, skew 0.517 ns
+  against 0.55 ns, SRAM leads 0.210 to 0.286 ns, hold cells 1.35% of the
+  cell area (``runs/signoff.csv`` at ``5bc4031``);
+- the release run, ``signoff run signoff/medll6c.toml --release`` at
+  ``ab401b7``, beside the whole run: ``SIGNOFF PASS``, 32 checks (frozen
+  and levels not applicable), on the same 73 inputs by checksum.
+
+While that release run went on, a run of ``make routed-picture`` from
+another checkout of the same commit, given this build folder, found the
+stages' records naming other paths and rebuilt synthesis, placement, the
+tree and routing of ``medll6c`` there with four threads, until it was
+stopped in the ECO stage. ``final.odb``, ``final.def``, ``final.gds`` and
+the views were not touched, and ``synth.v``, rewritten, kept its checksum,
+so both runs read the same layout; the stages before the ECO in that folder
+are no longer those of this layout.
+
+``medllb``, the layout of the whole run at ``0f0f934``, rebuilt from empty
+build folders at ``3bf825c`` with views equal to the committed ones
+(``final.odb`` sha256 ``2b1d7fd7...``): the release run, ``signoff run
+signoff/medllb.toml --release`` at ``dd86595``: ``SIGNOFF PASS``, 32 checks
+(frozen and levels not applicable); setup +0.362 ns (``scan_out[2]``, func),
+hold +0.043 ns, shift and capture +1.079 ns (recovery); its mutants check
+left mutants 28, 90, 97 and 103 (review rows 24 to 26 and 102).
+
+Hand-off reports
+----------------
+
+``make reports`` and ``make reports REPORT_LIBERTY=kit
+HANDOFF=build/CHIP/reports/handoff_kit`` for each part, on sign-off's
+extraction of the runs above (``medllb``: the release run's, given as
+``SIGNOFF_OUT``; ``medll6c``: the whole run's), at ``0b33673`` and
+``5bc4031`` (``runs/medllb_handoff_timing.rst``,
+``runs/medll6c_handoff_timing.rst`` and their ``_kit`` copies):
+
+======================== ==================== ====================
+worst slack, ns          ``medllb``           ``medll6c``
+======================== ==================== ====================
+func setup, slow         +0.363               +0.317
+func hold, fast          +0.043               +0.108
+shift and capture        +1.077, +0.094       +2.047, +0.108
+kit's Liberty, func      +0.284, +0.038       +0.271, +0.095
+kit's Liberty, shift     +1.012, +0.063       +1.993, +0.095
+======================== ==================== ====================
+
+Setup at the slow corner, hold at the fast one; shift and capture give
+setup (the asynchronous group) and hold.
+
+Earlier releases
+----------------
+
+The ECO stage's skew steps (``8962e9c``) and revision C's chain-end step
+(``dd86595``) change ``flow/eco.tcl`` and ``flow/sram_lead.tcl``, inputs of
+the tree, routing and ECO stages of every build. ``make route`` for
+``medll``, ``medll6`` (eight threads) and ``medll6b`` (six, as it was
+released) in a new build folder of a clean clone at ``5bc4031`` rebuilt the
+routed databases with their released checksums (``82b3194d...``,
+``5121ef75...``, ``b24b3795...``). ``medllb``'s build, its stages from the
+tree on made again at ``0b33673`` (whose flow is that of ``dd86595``), gave ``final.odb`` sha256
+``2b1d7fd7...`` again, the layout that was signed off.
+
 What is open
 ------------
 
-``medll6c``'s setup margin goal, above; not retried in this session. The
-release runs, the hand-off reports with either Liberty and the rebuild of
-releases 1.0, 1.1 and 1.3 after the ECO stage's change were not run. The
-FIFO bench's stress runs report the errors described above.
+Nothing of the specification, the revisions' targets or the reset bound.
+The FIFO bench's stress runs report the errors described above, and the
+README lists the known weaknesses.

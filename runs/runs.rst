@@ -52,6 +52,13 @@ medllb layout, whole run     0e8be43   sign-off    +0.179  0      +0.019  0     
 medll6c layout, whole run    0e8be43   sign-off    +0.392  0      +0.100  0         0      1,355,983
 medllb layout, release run   728230e   sign-off    +0.179  0      +0.019  0         0      1,114,490
 medll6c layout, release run  728230e   sign-off    +0.392  0      +0.100  0         0      1,355,983
+medllb 1.6, whole run        0f0f934   sign-off    +0.362  0      +0.043  0         0      1,114,437
+medll6c 1.6 skew steps       ee03bc5   sign-off    +0.127  0      +0.108  0         0      1,354,610
+medll6c tree without leads   (note 7)  ECO         n/a     n/a    n/a     n/a       n/a    n/a
+medll6c 1.6, whole run       ab401b7   sign-off    +0.318  0      +0.108  0         0      1,354,609
+medllb 1.6, release run      dd86595   sign-off    +0.362  0      +0.043  0         0      1,114,437
+medll6c 1.6, release run     ab401b7   sign-off    +0.318  0      +0.108  0         0      1,354,609
+release rebuilds, route      5bc4031   routed      n/a     n/a    n/a     0         n/a    n/a
 ===========================  ========  ==========  ======  =====  ======  ========  =====  =========
 
 Records: ``trial_synthesis.rst``, ``fit_area.rst``, ``first_synthesis.rst``,
@@ -59,7 +66,8 @@ Records: ``trial_synthesis.rst``, ``fit_area.rst``, ``first_synthesis.rst``,
 ``handoff_timing.rst``, ``derivative.rst``, ``medll6_handoff_timing.rst``,
 ``medll6_eco1.rst``, ``medll6b.rst``, ``medll6b_handoff_timing.rst``,
 ``medll6b1.rst``, ``medll6b1_handoff_timing.rst``, ``release_1_5.rst``,
-``medllb_handoff_timing.rst``, ``medll6c_handoff_timing.rst``.
+``medllb_handoff_timing.rst``, ``medll6c_handoff_timing.rst``,
+``release_1_6.rst``.
 The ``medll6`` rows are the six-channel derivative; its placement rows give
 setup on placement wires (global-route wires in ``derivative.rst``), and the
 early-branch row was judged by the clock report (skew 0.763 ns against
@@ -106,3 +114,12 @@ FIFO mend, before its hold stage; ``runs/release_1_5.rst`` gives it. The
 ``timing only`` rows of release 1.5 are sign-off's ``--only
 slack,electrical`` on the routed DEF, the whole-run rows the runs that
 signed the parts off.
+
+(7) The tree stage of ``61f2969`` on ``medll6c``, without SRAM lead buffers
+on the two read registers that end chains, and the ECO stage after it,
+stopped in its third round at a skew of 0.705 ns by the stage's own measure
+(``runs/release_1_6.rst``, "Revision C's setup margin"). The skew-step row
+is the layout that missed revision C's setup goal; the release 1.6 rows
+after it are the signed-off layouts, and the rebuild row the routed
+databases of releases 1.0, 1.1 and 1.3 (``82b3194d...``, ``5121ef75...``,
+``b24b3795...``).

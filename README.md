@@ -39,11 +39,9 @@ pictures in `doc/images/` the earlier layouts.
 
 This is release 1.6. Both parts on offer are laid out again, with the FIFO
 reset that brings `host_rx_ready` back within eight `host_clk` cycles of a
-reset's release. The whole sign-off of `medllb`'s layout ends `SIGNOFF PASS` and every own
-check passes on it, so **`medllb` is signed off**. `medll6c`'s whole run
-passes every check and every own check except one of revision C's margin
-goals: setup +0.127 ns against at least +0.20 ns, so **`medll6c` is not
-signed off** in this release (open, below).
+reset's release. The whole and release sign-off runs of both layouts end
+`SIGNOFF PASS`, with revision C's margin goals, and every own check passes
+on them, so **`medllb` and `medll6c` are signed off**.
 
 Why: release 1.5's FIFO mend began its reset handshake only when the side
 in reset left it, and then took two round trips, so `host_rx_ready` rose up
@@ -79,7 +77,14 @@ eight cycles again") and `runs/release_1_6.rst`:
   makes the lead buffers in front of the latest sinks larger, and puts a
   buffer in front of the earliest sinks where a smaller driver will not do,
   an SRAM clock pin among them while its lead stays in the window. Without
-  the setting the stage is that of the earlier releases.
+  the setting the stage is that of the earlier releases;
+- revision C's chain ends: both chains of the dump SRAM's group end on its
+  read registers, and a chain's last flop starts the func-mode path to its
+  `scan_out` pad at its clock. With their SRAM lead buffers, and the skew
+  steps that moved them with the SRAM, `scan_out[1]` read +0.127 ns against
+  the goal of +0.20 ns. The ECO stage now first clocks those two registers
+  from the tree net in front of their lead buffers (`SCAN_END_LEAD=none`,
+  `medll6c` only); their own read paths keep more than 3 ns.
 
     make signoff CHIP=medllb
     make signoff CHIP=medll6c
@@ -88,42 +93,44 @@ build each part from its patched sources to a filled GDS, build the views
 and run the whole sign-off of `signoff/medllb.toml` or
 `signoff/medll6c.toml` and the own checks.
 
-What was run, on layouts built side by side (`medll6c` with eight threads,
-`medllb` with seven) at `8962e9c` from the routed database (the stages
-before it at `aa9f268`), views committed at `ee03bc5` and `0f0f934`:
+What was run:
 
-- the whole runs, `make signoff CHIP=medll6c THREADS=8
-  SIGNOFF_FLAGS=--record` at `ee03bc5` and the same for `medllb` with seven
-  threads at `0f0f934`: `medllb` `SIGNOFF PASS`, 31 checks, and every own
-  check passed; `medll6c` `SIGNOFF FAIL`, 30 checks passed and `goals`
-  failed on setup (+0.127 ns, `u_dump_mem.read_data[32]` to `scan_out[1]`,
-  func, slow), every own check passed (`runs/signoff.csv`);
-- `make check-ready-time` and `make check-fifo-reset` for both parts, and CI
-  (below);
-- not run for this release: the release runs (`--release`), the hand-off
-  reports (`make reports`, with and without the kit's Liberty), whose files
-  in `runs/` are still release 1.5's, and the rebuild of releases 1.0, 1.1
-  and 1.3 after the ECO stage's change, which keeps their stage as it was
-  unless `ECO_SKEW_STEPS=1` but was not run to show their checksums.
+- `medllb`: layout built at `8962e9c` (views committed at `0f0f934`); the
+  whole run, `make signoff CHIP=medllb THREADS=7 SIGNOFF_FLAGS=--record` at
+  `0f0f934`: `SIGNOFF PASS`, 31 checks, every own check passed. The same
+  layout was rebuilt from empty build folders at `3bf825c` (views equal to
+  the committed ones, `final.odb` sha256 `2b1d7fd7...`), and the release
+  run, `signoff run signoff/medllb.toml --release` at `dd86595` on it:
+  `SIGNOFF PASS`, 32 checks (frozen and levels not applicable);
+- `medll6c`: layout built at `dd86595` from the placement of the rebuild at
+  `3bf825c`, whose stages that commit leaves as they were (views committed at
+  `ab401b7`, `final.odb` sha256 `86b74d7c...`); the whole run, `make signoff CHIP=medll6c THREADS=8
+  SIGNOFF_FLAGS=--record` at `ab401b7`: `SIGNOFF PASS`, 31 checks (frozen,
+  levels and record not applicable), every own check passed; the release
+  run, `signoff run signoff/medll6c.toml --release` at `ab401b7` on the same
+  layout: `SIGNOFF PASS`, 32 checks (frozen and levels not applicable);
+- `make check-ready-time` and `make check-fifo-reset` for both parts, the
+  hand-off reports (below) and CI (below).
 
 | target | specification | `medllb` (revision B, four channels) | `medll6c` (revision C, six channels) | run |
 |---|---|---|---|---|
 | `host_rx_ready` after a reset's release or a late `clk` | interface: within eight `host_clk` cycles | 6 edges at worst (4 after `host_rst_n`; release 1.5's FIFO 10, the frozen RTL 6) | 6 edges at worst | `make check-ready-time` |
 | the four faults of release 1.5 | each mended, with a test that fails before | each test passes; each fails on the frozen sources | the same | sign-off bench and faults; `make check-fifo-reset` |
 | IDCODE | a version of its own for each layout | 0x34D11001 | 0x54D16001 | sign-off bench; `make check-bist-netlist` |
-| core clock | 100 MHz, slow corner, 3% uncertainty, 5% OCV | setup +0.362 ns | setup +0.127 ns (`scan_out[1]`, func) | sign-off |
+| core clock | 100 MHz, slow corner, 3% uncertainty, 5% OCV | setup +0.362 ns (`scan_out[2]`, func) | setup +0.318 ns (`scan_out[6]`, func) | sign-off |
 | hold | 50 ps uncertainty, slow and fast, every mode | +0.043 ns | +0.108 ns | sign-off |
-| margin goals | revision B, kept by C: setup at least +0.20 ns, hold at least +0.040 ns | none | **missed**: setup +0.127 ns; hold +0.108 ns met | sign-off goals |
-| shift and capture | 50 MHz test clock, four staggered groups | setup +1.079 ns | setup +2.048 ns | sign-off |
+| margin goals | revision B, kept by C: setup at least +0.20 ns, hold at least +0.040 ns | none | met: setup +0.318 ns, hold +0.108 ns | sign-off goals |
+| shift and capture | 50 MHz test clock, four staggered groups | setup +1.079 ns | setup +2.049 ns | sign-off |
 | fit cycles, dump to update, fits missed | at most 5,000; at most 32,000; 0 | 4,081; 16,286; 0 | 4,099; 24,431; 0 | sign-off bench |
 | clock insertion, skew | 3.5 ns, 0.6 ns (revision B: 0.55 ns) | 3.031 ns, 0.570 ns | 3.113 ns, 0.517 ns | `make clock-report` |
-| SRAM clock lead | 0.2 to 0.3 ns | in the window, 8 of 8 | 0.214 to 0.286 ns, 8 of 8 | `make clock-report` |
+| SRAM clock lead | 0.2 to 0.3 ns | in the window, 8 of 8 | 0.210 to 0.286 ns, 8 of 8 | `make clock-report` |
 | own checks | hold area, shift hold, shift IR, four-state, scan shift, BIST on the netlist (and C's spares and floorplan) | all pass | all pass | `make own-checks` |
 | DRC, LVS, antennas, crossings, equivalence | clean | clean | clean | sign-off |
 | cells | at most 1.5 times the planned size | 54,746 without buffers and ties | 63,690 without buffers and ties | sign-off size |
-| the same chip with the kit's Liberty; `scan_en` | revision B, kept by C: met in every mode | not rerun for release 1.6 | not rerun for release 1.6 | `make reports` |
+| the same chip with the kit's Liberty; `scan_en` | revision B, kept by C: met in every mode | setup +0.284 ns, hold +0.038 ns (func); +1.012 ns, +0.063 ns (shift and capture); `scan_en` +25.7 ns setup, +19.1 ns hold (capture, slow) | setup +0.271 ns, hold +0.095 ns (func); +1.993 ns, +0.095 ns (shift and capture); `scan_en` +23.9 ns setup, +18.8 ns hold (capture, slow) | `make reports`, `REPORT_LIBERTY=kit` |
 
-The figures come from the whole runs named above. Release 1.5's account is
+The figures come from the whole runs named above; the release runs read the
+same. Release 1.5's account is
 in `runs/earlier_releases.md`, and `runs/release_1_6.rst` has this release's
 runs and trials.
 
@@ -142,20 +149,8 @@ tests, sign-off configurations and goals (met), the hand-off views of every
 build and the reports of the parts on offer, and the own checks.
 `signoff/pending` is empty.
 
-Open:
-- `medll6c` misses revision C's setup margin goal: +0.127 ns against at
-  least +0.20 ns, on `u_dump_mem.read_data[32]` to `scan_out[1]` (func,
-  slow), so its whole run ends `SIGNOFF FAIL` on `goals` alone. The first
-  layout of this release met the goal (+0.219 ns) and missed revision B's
-  skew target (0.573 ns against 0.55 ns); the ECO stage's skew steps then
-  met the skew (0.517 ns) by delaying `u_dump_mem`'s clock pin and, to
-  restore its lead, its read registers, which made that chain's last flop
-  later. The specification's own bounds (setup met, skew 0.6 ns) hold. Not
-  retried in this session for lack of time; the next layout has to keep the
-  last flop of each chain off an SRAM's read registers or trade the lead
-  there;
-- release runs, hand-off reports and the rebuild of earlier releases were
-  not run for release 1.6 (above).
+Open: nothing of the specification, of the revisions' targets or of the
+reset bound of this release; no locked limit misstates the requirements.
 
 Known weaknesses, which no check fails on:
 - the FIFO reset relies on two orders of arrival across its synchronizers:
@@ -176,16 +171,22 @@ Known weaknesses, which no check fails on:
 - the ECO stage's skew steps put clock buffers (`skew_delay`) into the
   routed tree and move an SRAM's clock pin until the next round restores its
   lead; they were written for these two layouts, and earlier releases' builds
-  run without them, but those builds were not rebuilt after the change to
-  show their checksums again;
-- the mutants checks' new survivors, mutant 10 of both parts (a FIFO echo)
-  and mutant 97 of `medll6c` (a register that loses its reset), are
-  equivalent at the pins by inspection (review row 102); the others are
-  those of rows 24 to 26;
+  run without them (their rebuild: "Building and testing");
+- the mutants checks leave survivors that are equivalent at the pins by
+  inspection: `medllb`'s release run mutants 28, 97 and 90 (review rows 24
+  to 26) and 103, a redundant clear of the fit sequencer's `segment_q`,
+  which `medll6c`'s draw proves equivalent (row 102); `medll6c`'s runs
+  mutants 28 and 98 (rows 24 and 25);
+- revision C's two read registers that end chains 0 and 1
+  (`u_dump_mem.read_data[25]` and `[32]`) are clocked without their SRAM
+  lead, with 3.26 ns and more of slack on their read paths (a session with
+  the flow's constraints on the routed chip); the clock report
+  counts them in the dump SRAM's mean lead (0.234 ns), and the ECO stage's
+  lead steps leave them out;
 - `medllb` keeps release 1.0's targets, which hold no margin goal and no
-  timing with the kit's Liberty; release 1.5's layout missed with the kit's
-  Liberty (setup -0.156 ns, hold -0.011 ns), and this layout was not timed
-  with it;
+  timing with the kit's Liberty; this layout meets timing with it in every
+  mode, with hold at +0.038 ns (func, fast), below the +0.040 ns that
+  revision C's goal asks of `medll6c`;
 - sign-off's rtl check rests 200 of the compare points (of 27,988 in
   `medllb`, 34,963 in `medll6c`) on 20,000 random cycles rather than a
   proof, as it notes;
@@ -259,6 +260,14 @@ with eight threads each, every stage from synthesis on (`make gds`, then
 
 Plan for more on a busier machine. The earlier builds' times are in
 `runs/earlier_releases.md`.
+
+Release 1.6's flow changes (the ECO stage's skew steps and revision C's
+chain-end step) leave the earlier builds as they were: `make route` for
+`medll`, `medll6` (eight threads) and `medll6b` (six) in a new build folder
+of a clean clone at `5bc4031` rebuilt the routed databases of releases 1.0,
+1.1 and 1.3 with their released checksums (`82b3194d...`, `5121ef75...`,
+`b24b3795...`), and `medllb`'s stages from the tree on, made again at
+`0b33673`, gave the signed-off `final.odb` (`2b1d7fd7...`) again.
 
 `make views` builds the hand-off views and `make reports` the hand-off
 reports, both from the signed-off layout of the part that `CHIP` names.
