@@ -308,7 +308,9 @@ released) in a new build folder of a clean clone at ``5bc4031`` rebuilt the
 routed databases with their released checksums (``82b3194d...``,
 ``5121ef75...``, ``b24b3795...``). ``medllb``'s build, its stages from the
 tree on made again at ``0b33673`` (whose flow is that of ``dd86595``), gave ``final.odb`` sha256
-``2b1d7fd7...`` again, the layout that was signed off.
+``2b1d7fd7...`` again, the layout that was signed off, and ``make
+CHIP=medll6c THREADS=8 route`` in the same clone, from an empty build
+folder, gave ``medll6c``'s signed-off ``final.odb`` (``86b74d7c...``).
 
 What is open
 ------------

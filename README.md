@@ -230,8 +230,8 @@ bench checks and sign-off's early run on its synthesized netlist; and the
 FIFO reset bench on the mended FIFO, which must pass, and on the frozen
 one, which must fail, with the time from a reset's release to
 `host_rx_ready`, which release 1.5's FIFO must fail. It passed with an empty
-`HOME` in a clean clone of `0f0f934` in 10 minutes 5 seconds, beside the two
-whole sign-off runs; later commits change documents and run records only.
+`HOME` in a clean clone of `5bc4031` in 11 minutes 42 seconds, beside a
+rebuild of `medll6c`; later commits change documents and run records only.
 
 `CHIP` selects the build: `medllb` (revision B of the four-channel part)
 and `medll6c` (revision C of the six-channel part), the parts on offer,
@@ -267,7 +267,9 @@ chain-end step) leave the earlier builds as they were: `make route` for
 of a clean clone at `5bc4031` rebuilt the routed databases of releases 1.0,
 1.1 and 1.3 with their released checksums (`82b3194d...`, `5121ef75...`,
 `b24b3795...`), and `medllb`'s stages from the tree on, made again at
-`0b33673`, gave the signed-off `final.odb` (`2b1d7fd7...`) again.
+`0b33673`, gave the signed-off `final.odb` (`2b1d7fd7...`) again, as did
+`make CHIP=medll6c THREADS=8 route` in the same clone for `medll6c`
+(`86b74d7c...`).
 
 `make views` builds the hand-off views and `make reports` the hand-off
 reports, both from the signed-off layout of the part that `CHIP` names.
